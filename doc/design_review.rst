@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. Findings R1 to R9 are the faults they
+showed in the plan, and cases C1 to C5 are further faults whose fixes are
+settled in ``doc/interface.rst``. Every fix is now part of ``doc/plan.rst`` or
+``doc/interface.rst``, and the last column names the test or run that covers
+it. Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With the phases of equation 4.4 stored at t, t - 1/4, t - 1/2 and t - 3/4,
+       depth 100 and delays of 4 to 8 quarter samples read times 101, 100.75,
+       100.5, 100.25 and 102, which is not monotonic and up to 1.5 samples early.
+     - Word m holds the values at m, m + 1/4, m + 1/2 and m + 3/4 and is written
+       when sample m + 1 arrives. Delay D reads word ``d + floor(D / 4)`` at phase
+       ``D mod 4``.
+     - +test=fraction_sweep, every fractional delay on a ramp checked against
+       values computed from the samples. ``tests/test_model.py`` does the same
+       for the model.
+   * - R2
+     - high
+     - Rewriting a start delay from 255 to 256 during imaging commits one delay
+       table first, so at least one frame reads 0 or 511. The null A and null B
+       weights tear the same way.
+     - All six tables' entries at one {line, group, zone} are staged (768 bits)
+       and committed together in one free cycle.
+     - +test=table_rewrite, every frame equal to the old or the new tables'
+       result.
+   * - R3
+     - medium
+     - At 8 lanes four channels share a bank, so {group, sample mod 128} needs 512
+       words of a 256-word macro and writes rise to four per sample.
+     - At 8 lanes each bank is a fakeram_256x128 holding two channels' phases per
+       word, so two writes per sample remain.
+     - The first cell-count synthesis at ``LANES = 8``, and the model's 8-lane
+       check in ``tests/test_model.py``.
+   * - R4
+     - high
+     - The envelope's clock gate is closed while its enable resets to 0, so its
+       synchronous resets never act and ``env_valid`` is unknown after reset in
+       slices 0 to 6. A 1 left by scan or by clearing the bit never clears.
+     - The gate is open while the core domain is in reset and closes only after
+       the unit drains. ``env_valid`` is qualified by the enable in an ungated
+       register.
+     - The four-state simulation after reset with the envelope off and on, and
+       +test=envelope_switch.
+   * - R5
+     - high
+     - A register reset alone during imaging returns the zone starts to 0 while
+       frames keep running, so depth 1500 gets step 1500 and every slice east of
+       this one sums garbage. The same happens at power-up before the tables are
+       loaded.
+     - ``CTRL.imaging_enable`` resets to 0. While it is 0, or the register domain
+       is in reset, every start is dropped and counted, and ``cas_in`` passes
+       through with its usual latency.
+     - +test=cfg_reset, ``cas_out`` equal to ``cas_in`` until imaging is enabled
+       again, and an access in the first cycle after the reset ends.
+   * - R6
+     - medium
+     - A core reset alone at sample 1500 restarts the sample number at 0 while
+       ``seq_depth`` stays near 1501, so reads hit stale words with valid high for
+       thousands of frames.
+     - After a core reset the slice adds zero and drops every start until the next
+       ``fe_first``. Words in flight are lost, as the interface states.
+     - +test=core_reset, zero contribution before ``fe_first`` and correct sums
+       after it.
+   * - R7
+     - medium
+     - With the register file in the row, the 23 macros are 376.2 um wide, and
+       with twelve 12 um channels the row is 520 um, longer than the 504 to
+       513 um core.
+     - Channels are sized by pin count (10 um for a bank pair, 12 um for a table
+       pair) and the register file moves into the logic band. The row is 483.8 um.
+     - ``scripts/check_floorplan.py`` (row length, macro legality, keep-outs,
+       pins), seen to fail once on a bad floorplan.
+   * - R8
+     - high
+     - Repeaters spaced for 160 ps (about 200 um) break 110 ps on about 1,100 long
+       transport nets, and SRAM inputs repaired just past 5 ps fall short at 10 ps
+       on about 860. The ECO would spend about 2,000 of its 2,500 cells.
+     - Long transport nets are buffered for about 110 ps from the first
+       placement, channel density is capped at 40%, and every routed base is
+       reported under the ECO's rules before it is frozen.
+     - The ECO-rule report of the first routed base in ``runs/``, with the
+       predicted cells added, instances touched and hold-buffer area.
+   * - R9
+     - medium
+     - A macro clock pin (25 fF) hung on a register leaf 40 to 84 um away sees
+       about 155 ps of transition against 60 ps. An extra stage makes the SRAMs
+       late, and each input then needs 3 to 4 hold buffers, 7 to 9% of cell area
+       before the ECO.
+     - The macros get their own clock branch, tapped high in the tree, with a
+       driver at the top of each channel, and are clocked 30 to 40 ps early.
+     - The record of the first clock-tree run in ``runs/``, with the transition at
+       every macro clock pin and the hold-buffer count and area.
+   * - C1
+     - high
+     - A reset asserted asynchronously reaches running logic in the other domain.
+       A core reset falling just before a ``cfg_clk`` edge can leave the AXI ready
+       logic and the request register disagreeing, which hangs the bus.
+     - Assertion and release both pass through a synchroniser in each domain's own
+       clock, and the other domain reads the synchronised state as a timed
+       synchronous path. The clocks must run and a reset must last at least 8
+       core cycles.
+     - +test=core_reset, +test=cfg_reset and the crossing check of sign-off
+       (reset scheme).
+   * - C2
+     - medium
+     - Paths between ``core_clk`` and ``cfg_clk`` had no allowance for skew
+       between the two clock ports.
+     - The ports must arrive within 15 ps of each other, and the constraints add
+       15 ps to the setup and hold uncertainty of paths between the clocks.
+     - The sign-off timing run with the constraints in ``constraints/``.
+   * - C3
+     - high
+     - A staging write could change an entry while its commit waited for a free
+       cycle, so the tables would store a mix of two entries.
+     - The commit's write response comes only after the tables are written, and
+       no other write is accepted in between.
+     - +test=table_rewrite.
+   * - C4
+     - medium
+     - A 12-bit sample number wraps at 4096 samples, 6.3 cm of depth, so deeper
+       frames read the wrong words.
+     - Sample numbers, ``seq_depth``, zone starts and steps are 14 bits (16,383
+       samples, 25 cm). The bank address keeps the low seven bits.
+     - +test=errors (window edges at large depths) and +test=fraction_sweep at
+       depths above 4096.
+   * - C5
+     - medium
+     - Disabling imaging or changing a setting mid-frame could alter a frame in
+       flight.
+     - Each frame keeps the settings sampled at its start until its last output.
+       Clearing ``CTRL.imaging_enable`` drops later starts only.
+     - +test=envelope_switch.

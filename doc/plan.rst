@@ -1,0 +1,532 @@
+Shannon-RXBF slice plan
+=======================
+
+Shannon-RXBF is one slice of a 256-channel receive beamformer. Eight identical
+slices sit in a row on the chip and each takes 32 channels. A slice delays,
+interpolates, weights and sums its own channels for eight receive lines at
+once, adds the partial sums arriving from its west neighbour and passes the
+result east. The last slice in the row also forms the envelope and the
+null-subtracted output. The slice is hardened flat as one level named
+``rxbf`` (top module ``rxbf``) in ASAP7 at 1.06 GHz at the SS corner (0.63 V,
+100 C).
+
+The delay has two levels, as in the dissertation "Algorithm and Hardware
+Design for High Volume Rate 3-D Medical Ultrasound Imaging" (section 4.3, the
+data selection and transform units). The SRAM address picks the coarse delay
+in whole samples, and one of four linearly interpolated phases (its equation
+4.4) picks the fine delay in quarter samples.
+
+This document is the design. The ports, registers and every rule that you
+need to verify the slice are specified in ``doc/interface.rst``, which this
+plan does not repeat. Where the two differ, the interface wins.
+
+Sizes
+-----
+
+The sizing parameter is ``LANES``, planned at 16 and accepted from 8 to 16.
+Receive lines per frame are ``LINES = LANES / 2`` and channel groups are
+``GROUPS = 32 / LANES``, with one sample bank for each lane. A frame therefore
+always takes ``LINES x GROUPS = 16`` read cycles, and every table holds
+``LINES x GROUPS x 16`` zones, which is 256 entries. The figures below are for
+16 lanes. ``LANES`` is fixed after the first synthesis as the value that comes
+nearest 48,000 cells, and the size estimate is corrected rather than padded if
+16 lanes stays far from it.
+
+=================  ======================================  =====  ==========================  ================================================
+Memory             Macro                                   Count  Address                     Word
+=================  ======================================  =====  ==========================  ================================================
+Sample bank        fakeram_256x64 (16.72 x 42.0 um)        16     {group, sample mod 128}     four 16-bit phases of one channel
+Delay table        fakeram_256x128 (16.72 x 84.0 um)       3      {line, group, zone}         one byte of each lane's 24-bit delay field
+Apodization table  fakeram_256x128                         3      {line, group, zone}         one signed 8-bit weight for each lane
+History            fakeregfile_128x64 (8.36 x 33.6 um)     1      {line, depth mod 16}        the three line sums, 21 bits each
+=================  ======================================  =====  ==========================  ================================================
+
+The sizes follow from the data flow.
+
+* A bank holds 128 sample times of two channels, so 2 x 128 = 256 words. A
+  frame may read back 127 words from the newest sample, which is 2.5 us of
+  echo (3.9 mm of path difference across the slice's aperture).
+* A lane's delay field is a 10-bit start delay and a 14-bit slope. It spans
+  all three delay tables, so an entry holds 16 lanes x 24 bits = 384 bits
+  over three 128-bit words.
+* Each apodization table holds one weight per lane, 16 x 8 = 128 bits.
+* The history holds 16 depths for each of the 8 lines, 128 words. A word is
+  3 x 21 = 63 bits, which fits the 64-bit word.
+* A phase is at most 4 x 2048 = 8192 in magnitude, so it fits 14 bits and is
+  carried as 16. A product is 24 bits, 32 of them make a 29-bit line sum,
+  and eight slices make 32 bits, the width of the cascade.
+
+The macros take 16 x 702.2 + 6 x 1404.5 + 280.9 = 19,944 um2. At 8 lanes each
+bank becomes a fakeram_256x128 whose word holds the four phases of two
+channels at address {channel pair, sample mod 128}, so the bank still holds 128
+sample times and a sample still needs two writes per bank. Every SRAM sits
+behind a wrapper module with its own behavioural model, because the kit has
+no usable model for the register file and its RAM models OR the write data.
+The macros' Liberty files are typical only. Figures that rest on them are
+estimates, and sign-off derates those instances by a further 10%.
+
+Data flow
+---------
+
+Capture and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``fe_valid`` the capture register takes all 32 samples. ``fe_first``
+restarts the 14-bit sample number at 0, so every slice numbers samples alike.
+The interpolator has one datapath for each bank, used for group 0 and then for
+group 1. When sample m + 1 arrives it forms the four phases of word m from
+samples m and m + 1 and writes them at bank address {group, m mod 128}. The
+phases are the values at m, m + 1/4, m + 1/2 and m + 3/4, so a delay of D
+quarter samples reads word ``d + floor(D / 4)`` at phase ``D mod 4``, and
+delays D and D + 1 always read values a quarter sample apart.
+
+Frames and tables
+~~~~~~~~~~~~~~~~~
+
+The sequencer starts a frame with ``seq_start`` and gives its reference sample
+number on ``seq_depth``. The frame controller looks up the zone and the step
+within it, samples the settings for the whole frame and issues 16 read cycles.
+Read cycle k serves line ``k / 2`` and group ``k mod 2``. In each one all six
+tables are read at {line, group, zone}. Their outputs are registered beside
+the macros and carried to the lanes through one transport stage, so every lane
+sees them with the same latency.
+
+Table writes are staged in the register domain for one entry of all six tables
+(768 bits) and committed to all six in one free cycle. A lane's start delay
+spans two tables and the null pair must change together, so a commit of part
+of an entry would show a frame a delay or weight pair that was never written.
+
+Lanes
+~~~~~
+
+Lane i serves bank i and, in group g, channel 2i + g. From its start delay S
+and slope Q it forms ``S + Q x step`` in quarter samples, rounded to the
+nearest quarter. The whole part plus ``seq_depth`` gives the bank address and
+the two fractional bits select the phase. The bank read (218 ps) and the 4:1
+phase select end in the sample register, which is duplicated for each of the
+three 16 x 8 signed multipliers.
+
+Trees
+~~~~~
+
+Three pipelined 16-input adder trees sum the lane products of one line and
+group, one tree for each apodization. The trees are split at the centre of the
+strip. Each half sums its eight lanes in pairs near the banks, the half sums
+travel to the centre through a transport register, and there the final add and
+the accumulation over the two groups give the local line sum. The reference
+tree has its own table, so its taper can differ from the sum of the two nulls.
+
+Cascade
+~~~~~~~
+
+``cas_in`` is registered at the west edge, carried to the centre, added to the
+local line sum, carried east and registered at the east edge. Those four
+registers give the fixed latency of four cycles. While the slice adds nothing
+(imaging disabled, register domain in reset, or a core reset not yet followed
+by ``fe_first``) the local sum is taken as zero and ``cas_in`` passes through
+with the same latency. In the first slice ``CTRL.first_slice`` replaces
+``cas_in`` with zero.
+
+Envelope and null subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The envelope unit works only in the slice whose envelope bit is set, and its
+clock is gated off in the others. The gate is held open while the core domain
+is in reset, so the unit's synchronous resets act, and it closes only after the
+unit has drained. ``env_valid`` is also qualified by the envelope bit in an
+ungated register. Each ``cas_out`` word is shifted, saturated to 21 bits and
+written to the history. Two lines compute in each frame. For each of the three
+sums a 15-tap Hilbert filter with four odd taps forms Q about the centre sample
+I from nine history words, with one multiplier per sum, and the magnitude
+estimate ``max + 3/8 min`` follows. The output is the reference magnitude less
+a programmed fraction of the two null magnitudes, clipped at zero and
+saturated to 16 bits.
+
+Register interface
+~~~~~~~~~~~~~~~~~~
+
+An AXI4-Lite slave on ``cfg_clk`` holds the control and status registers, the
+staging register and the windows onto the tables. It hands requests to the core
+domain with a level handshake timed as a synchronous path. Table reads and
+commits wait for a cycle outside every frame's read cycles, and the commit's
+write response waits until the tables are written.
+
+Memory port schedules
+---------------------
+
+Samples arrive at least 21 cycles apart and accepted frames start at least 21
+cycles apart. A frame's 16 bank reads and 16 table reads each fall in 16
+consecutive cycles, so any 21 consecutive cycles hold at least five free
+cycles on every bank and table.
+
+==========  ======  ===================================  =========================================
+Memory      Ports   Use in 21 cycles                     Free cycles take
+==========  ======  ===================================  =========================================
+Bank        1 RW    16 frame reads, 2 sample writes      the writes, at most 18 cycles after capture
+Table       1 RW    16 frame reads                       commits and bus table reads, one cycle each
+History     1R 1W   18 reads (two lines x 9 words)       8 writes on the write port
+==========  ======  ===================================  =========================================
+
+A sample's two writes find their cycles within 18 cycles of capture even when a
+frame's reads begin just as the interpolator is ready, so every word is written
+before the next sample arrives. A frame reads up to word N - 2 of the newest
+sample N because the write of word N - 1 may wait behind that frame's reads.
+It reads no further back than N - 127 because word N, written when sample
+N + 1 arrives during the frame, replaces word N - 128 at the same address.
+
+The history write port takes one word per line per frame. The read port takes
+18 reads per frame, in order from a queue, so a frame whose reads begin before
+the previous frame's have ended waits a few cycles. Reads and writes never meet
+on one word because a line's own word is written before its reads start.
+
+Throughput and cascade alignment
+--------------------------------
+
+At 50 MS/s and 1.06 GHz a sample period is 20 ns / 0.943 ns = 21.2 cycles, so
+samples arrive 21 or 22 cycles apart and one frame fits each. A frame produces
+3 sums for each of 8 lines, 24 sums, in 16 read cycles, leaving 5 or 6 free
+cycles per sample period for the writes above.
+
+The table below follows read cycle k through the pipeline. Each entry is the
+frame cycle at whose end the stage's register is loaded.
+
+=====  =====================================================  =============
+Stage  Work                                                   Frame cycle
+=====  =====================================================  =============
+F0     zone and step                                          1
+F0     table address of read cycle k                          2 + k
+T1     six table reads (218 ps), output register              3 + k
+T2     transport to the lanes                                 4 + k
+L1     delay arithmetic, bank address and phase select        5 + k
+L2     bank read (218 ps), phase select, sample register      6 + k
+L3     three multipliers, two stages                          8 + k
+R1     adder levels 1 and 2 within a group of four lanes      9 + k
+R2     level 3 for each half, transport to the centre         10 + k
+R3     level 4, group accumulation                            11 + k
+C1     west register, ``cas_in`` sampled                      18 + 2L
+C2     transport to the centre                                19 + 2L
+C3     cascade add                                            20 + 2L
+C4     east register, on ``cas_out`` in the next cycle        21 + 2L
+=====  =====================================================  =============
+
+Line L is complete after read cycle 2L + 1, at frame cycle 12 + 2L. The
+cascade adder needs it at the end of cycle 19 + 2L, so there are seven cycles
+of margin. Registers that the designers add to close timing come out of that
+margin, and what remains is a short delay line in front of the adder. The due
+cycle 18 + 2L is therefore fixed by the margin, not by the pipeline as it
+stands.
+
+The sequencer starts slice n's frames 4n cycles after slice 0's. The word of
+line L leaves slice n - 1 in its frame cycle 22 + 2L, which is slice n's frame
+cycle 18 + 2L, exactly when it is due. Across the row the last slice's line 7
+word leaves in its frame cycle 36, and its envelope outputs follow well before
+the specified bound of frame cycle 96.
+
+Pipeline and timing budget
+--------------------------
+
+The clock is 943 ps. The budget of an ordinary register-to-register stage at the
+SS corner is derived below. Cell and net delays carry a late derate of 1.05 and
+an early derate of 0.95, and the clock paths outside their common part are
+taken as about 120 ps.
+
+=========================================================  ======
+Item                                                       ps
+=========================================================  ======
+Clock period                                               943
+Setup uncertainty                                          -28
+Clock to output of the launching flop (90 ps, derated)     -95
+Setup of the capturing flop                                -20
+Clock path derate (10% of 120 ps)                          -12
+Logic and wire, derated                                    788
+Logic and wire at library delay (788 / 1.05)               750
+=========================================================  ======
+
+Plan about 745 ps of logic and wire per stage. Paths between ``core_clk`` and
+``cfg_clk`` carry 15 ps more uncertainty for the skew between the clock ports,
+which leaves about 735 ps. The stages above are a starting point, and the
+designers move registers until placed timing is within 5% of the period. Every
+long wire (table outputs, tree half sums, cascade) has a stage of its own.
+
+The SRAM paths differ, because the macros' delays take a further 10% and their
+clock branch is early (see the clock structure).
+
+==============================  =========================================================  ===========
+Path                            Derivation                                                 Left, ps
+==============================  =========================================================  ===========
+Bank read to sample register    943 - 28 - 218 x 1.15 - 20 - 12 + 35 (early clock)         667
+Register to SRAM input          943 - 28 - 95 - 50 (SRAM setup) - 35 (early clock) - 12    723
+Hold at an SRAM input           50 (SRAM hold) + 5 - 35 (early clock)                      20 needed
+==============================  =========================================================  ===========
+
+The bank read leaves 635 ps at library delay for the wire and the 4:1 select.
+Every SRAM input comes from a register placed beside it, so its setup slack is
+ample and the 20 ps of hold needs about one buffer per input. After the ECO the
+hold need rises to 25 ps.
+
+The port budgets count from the mean clock arrival at the registers. Every
+port has its own register next to its pin. At the cascade, slice n's east
+register must drive its pin within 330 ps, the input delay of slice n + 1, and
+slice n + 1's west register must take its pin within 943 - 28 - 375 = 540 ps,
+which respects slice n's output delay. The two together use 705 ps of the
+915 ps, so abutted slices meet with 210 ps to spare.
+
+Clocks, resets and modes
+------------------------
+
+================  ============  ==========  ========================================================
+Clock             Port          Period, ns  Notes
+================  ============  ==========  ========================================================
+core_clk          core_clk      0.943       everything but the AXI4-Lite slave
+cfg_clk           cfg_clk       1.886       divided by two from core_clk by the chip's clock unit
+================  ============  ==========  ========================================================
+
+The clocks are related, with rising edges aligned. Transfers between them are
+timed as synchronous paths with a level handshake and no synchroniser. The
+two ports must arrive within 15 ps of each other, and the constraints add that
+skew to the uncertainty of every path between the clocks.
+
+Each domain has its own active-low reset, ``core_rst_n`` and ``cfg_rst_n``.
+Both assertion and release pass through a synchroniser wrapper in the domain's
+own clock, and every register behind it has a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. The other domain reads the
+synchronised reset state as a timed synchronous path. The clocks must run while
+a reset is asserted, and a reset must last at least 8 core cycles. Pipeline
+data registers carry no reset, while every valid and state register does.
+
+There are two modes. ``func`` runs ``core_clk`` at 0.943 ns and ``cfg_clk`` at
+1.886 ns. ``shift`` drives both clock ports with the 100 MHz scan clock in
+phase, with ``scan_en`` high and both resets held inactive. Clock gates are ICG
+cells behind the wrapper ``rxbf_clock_gate``, whose test enable is
+``scan_en``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Standard cells are estimated at about 7,000 um2 after scan, clock tree and
+repair (48,000 cells), and the macros take 19,944 um2. At 46% utilization of
+the core by cells and macros, the core needs
+
+.. code-block:: text
+
+   (7,000 + 19,944) / 0.46 = 58,574 um2
+   width  = sqrt(58,574 x 4.5) = 513.4 um
+   height = 513.4 / 4.5        = 114.1 um
+
+so the core is about 513 x 114 um, with the long edges north and south, and
+the die adds a margin of 1.08 um (four rows) on every side. The outline is
+fixed from the measured cell area at RTL freeze.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 22 banks and tables stand in one row against the north edge, in R0 or MY
+only, because their pins lie along one side edge on M4. In R0 the read-data
+pins are at the macro's south end, next to the logic band, and the clock,
+address and enable pins at its north end. From west to east the row holds
+banks 0 to 7, the six tables and banks 8 to 15. The macros are placed in
+mirrored pairs whose pin edges face a shared channel, and neighbouring pairs
+abut back to back.
+
+A channel carries its pair's signal pins south to the band. M3 and M5 give
+48.6 vertical tracks per um in the channel. About 60% of them remain after
+vias, the cells' own wiring and the M5 straps, which is 29 signals per um.
+
+==========  =========================  ============  =======================================  ======
+Pair        Signals                    Routing, um   Cells in the channel                     Width
+==========  =========================  ============  =======================================  ======
+Bank pair   2 x 139 = 278              278 / 29=9.6  hold buffers only                        10 um
+Table pair  2 x 267 = 534              278 / 29=9.6  256 output registers at 40% density      12 um
+==========  =========================  ============  =======================================  ======
+
+Over the tables M5 is free apart from the macro straps, because no front-end
+pins lie above them, so a table pair's 256 write-data signals turn onto M5
+over their own macros and the channel carries the remaining 278. The table
+output registers sit in the table channels, which adds about 2 um.
+
+The row length is then
+
+.. code-block:: text
+
+   22 x 16.72 + 8 x 10 + 3 x 12 = 367.8 + 116 = 483.8 um
+
+which leaves 14.8 um at each end of the 513 um core. That is at least the
+14 um needed for the rows beside a macro to get taps. The floorplan script
+measures the row against the core width and fails if it does not fit. The
+stock tap insertion leaves the short rows inside a channel untapped, so the
+floorplan script must tap them itself. Placement density in the channels is
+capped at 40% from the first floorplan, because the hold buffers of the SRAM
+inputs must fit beside the setup-critical transport paths that run there.
+
+The history register file sits in the logic band at the east end, under bank
+15, with its pins facing west to the envelope unit.
+
+Logic band
+~~~~~~~~~~
+
+The logic band runs along the south edge under the macros, about 114 - 42 = 72
+um tall under the banks and 114 - 84 = 30 um under the tables. Each lane and
+its share of capture and interpolation sit under its bank. The table output
+and transport registers, the tree roots, the frame controller and the cascade
+adder sit in the centre, with the AXI slave south of them near its pins. The
+envelope unit sits at the east end, beside the register file and the east
+pins. Long transport nets (table outputs, tree half sums, cascade) are
+buffered at a spacing that keeps their transition near 110 ps from the first
+placement, which their delay needs anyway and which the ECO's transition limit
+will ask for.
+
+Pins
+~~~~
+
+==============  ======  ======================================================  ==========
+Edge            Pins    Group and placement                                     Layers
+==============  ======  ======================================================  ==========
+North           386     ``fe_data``, 24 bits above each bank for its two        M5, M7
+                        channels, and ``fe_valid``, ``fe_first`` above the
+                        tables
+South           166     ``seq_*``, ``axi_*``, clocks, resets and scan, near     M5, M7
+                        the centre
+West            100     ``cas_in_*``                                            M4, M6
+East            120     ``cas_out_*`` at the same heights and order as          M4, M6
+                        ``cas_in_*``, and ``env_*`` above them
+==============  ======  ======================================================  ==========
+
+The front-end pins reach the band over the macros on M5 and M7. The cascade
+pins take the same order and the same heights on the west and east edges, so
+abutted slices join with straight wires, and that order is the slice pin order
+delivered to chip integration. Routing uses M1 to M7 only.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has rails on M1 and M2 at the row pitch, M5 straps (0.12 um) and M6
+straps (0.288 um) every 5.4 um, and M7 straps (0.288 um) every 10.8 um, which
+are the block's supply pins that the chip's grid joins from above. The macros'
+M4 supply straps are joined from M5 straps every 2.7 um over each macro and
+from the M6 straps.
+
+The specification allows a static drop of 3% per rail, 18.9 mV at 0.63 V. The
+drop of the chip's grid above the pins adds to the slice's own, so the slice
+keeps half, 9.5 mV, from its M7 pins, and leaves the other half to chip
+integration. With the M7 pins taken as ideal and a local current density J,
+the drop is the sum of three segments, each ``J x pitch x R x (span / 2)^2 / 2``.
+
+=====================  ==============  =========  ==========  =================
+Segment                Collects from   R, ohm/um  Span, um    Drop per J
+=====================  ==============  =========  ==========  =================
+M6 between M7 straps   5.4 um          1.32       10.8        104 ohm um2
+M5 between M6 straps   5.4 um          3.86       5.4         76 ohm um2
+M1 and M2 rails        0.54 um         27.9       5.4         55 ohm um2
+=====================  ==============  =========  ==========  =================
+
+The total is 235 ohm um2, so 9.5 mV allows 40 uA/um2, or 25 uW/um2 at
+0.63 V. The macros draw far less per area (a bank 1.8 mW over 702 um2, which
+is 2.6 uW/um2, a table 2.6 mW over 1404 um2 and the register file 0.4 mW over
+281 um2). Cells at 100 mW spread over 13,000 um2 of placed band would draw
+7.7 uW/um2, a third of the allowance. These figures are estimates, and the
+sign-off analysis with the workload's activity decides.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``core_clk`` serves about 7,000 flops and 24 macro clock pins (the register
+file has two), and ``cfg_clk`` about 1,000 flops. Both clock pins enter at the
+south edge near the centre. Each macro clock pin is 25 fF at the north end of
+its macro, 40 to 84 um from the band. Hung on a register leaf it would see
+about 155 ps of transition against the 60 ps limit, and with an extra stage
+every SRAM input would need 3 to 4 hold buffers.
+
+The macros therefore get their own branch, tapped high in the tree, with one
+driver at the top of each channel beside the two clock pins of its pair and one
+for the register file. That branch is clocked 30 to 40 ps early on purpose.
+Every SRAM input comes from a nearby register with ample setup slack, and every
+SRAM output starts a read path that gains the time (see the timing budget),
+while the early capture cuts the hold buffers at the SRAM inputs to about one
+each. Clock nets have a 60 ps transition limit at every corner. The two trees
+are balanced against each other, because every path between ``cfg_clk`` and
+``core_clk`` is timed as synchronous.
+
+Scan
+----
+
+About 8,000 flops go into 16 chains of about 500 flops each. Fourteen chains
+hold ``core_clk`` flops and two hold ``cfg_clk`` flops, so no chain crosses a
+clock domain. At 100 MHz a chain loads in 5 us. The flops are replaced by scan
+flops after the floorplan and stitched by location after a first global
+placement, so the chains follow the placement. ``scan_en``, ``scan_in`` and
+``scan_out`` lie on the south edge, and ``scan_en`` gets a buffer tree. The
+reset synchronisers and the SRAMs are not on the chains. A shift simulation
+through every chain checks the stitching.
+
+Verification and sign-off
+-------------------------
+
+The reference model ``model/rxbf_model.py`` follows the interface
+specification at the level of samples and frames, and ``tests/test_model.py``
+checks it against values computed directly from the samples. The model writes
+the workload vectors in ``tests/cases/workload/`` (see the README there) with
+``model/gen_workload.py``. The self-checking testbench is written from the
+specification, and its workload run measures the throughput and gives the
+activity for power.
+
+There is one level, ``rxbf``, configured in ``signoff/rxbf.toml``, which
+includes the locked ``signoff/rxbf.limits.toml``. Its modes are ``func`` and
+``shift``. The workload run is named ``test=workload`` and prints the figures
+below, which sign-off records with the prefix ``bench_`` and holds to the
+goals of the limits.
+
+===================================  ==============================================================  ========
+Figure line                          Meaning                                                         Goal
+===================================  ==============================================================  ========
+``FIGURE sums_per_frame N``          partial sums leaving ``cas_out`` for each frame                 >= 24
+``FIGURE frame_cycles N``            shortest spacing of accepted frame starts in the workload       <= 21
+``FIGURE read_cycles N``             table-read cycles of one frame, seen at ``cas_out`` as the      <= 16
+                                     span of its eight line words plus GROUPS
+``FIGURE cascade_latency_cycles N``  cycles from a ``cas_in`` word to its ``cas_out`` word           <= 4
+===================================  ==============================================================  ========
+
+The project's own scripts measure what sign-off does not: utilization, the
+SLVT share (at most 25% of cells), clock skew and insertion delay, the scan
+shift through all 16 chains, the four-state check after reset, the two-slice
+abutment timing of the cascade, and after the ECO the hold-buffer area and the
+change counts. ``doc/design_review.rst`` lists the review findings with the
+test or run that covers each.
+
+ECO
+---
+
+The production stepping signs off with a hold uncertainty of 10 ps instead of
+5 ps and a data transition limit of 110 ps instead of 160 ps. The ECO is a
+timing-only change on the routed base database, and both databases are
+delivered, because engineering samples ship on the base rules.
+
+=========================================  =============================
+ECO rule                                   Limit
+=========================================  =============================
+Cells added                                at most 2,500
+Instances resized or moved                 at most 3% (about 1,440)
+Hold-buffer area                           at most 10% of cell area
+Frozen                                     macros, pins, power grid and
+                                           clock tree
+Function                                   equivalent to the frozen RTL
+Setup                                      closed as in the base
+=========================================  =============================
+
+The base is built so that the ECO has little left to do. Long transport nets
+are buffered for about 110 ps from the first placement, channel density is
+capped, and the early macro clock leaves the SRAM inputs with hold margin.
+Every routed base is also reported under the ECO's rules, and the predicted
+cells added, instances touched and hold-buffer area are compared with the
+limits before the base is frozen.
+
+The ECO script runs on the frozen base database, which ``make`` rebuilds from
+the unchanged RTL and scripts. It reads the base with the ECO's constraints,
+repairs the data transitions and then hold, placing buffers in the free rows
+next to the failing pins, routes the touched nets incrementally and reports
+timing at every corner. It then proves the netlist equivalent to the frozen
+RTL and counts the changes against the table above. Any RTL or test change
+would be a patch in ``eco/`` applied to a copy. The ECO has its own sign-off
+configuration with the same limits, a ``[frozen]`` table and its own targets.
