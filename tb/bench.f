@@ -1,0 +1,2 @@
+tb/rxbf_tb_pkg.sv
+tb/rxbf_tb.sv
