@@ -1,0 +1,21 @@
+# Team tools
+#
+# Synthesis is gatesyn, and placement and routing laypnr, which runs the OpenROAD-flow-scripts make flow.
+# The Makefile reaches them only through the variables below.
+
+SYNTH_TOOL = gatesyn
+LAYOUT_TOOL = /usr/local/bin/laypnr
+TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1)
+
+# Synthesis by the script in tools/, on the RTL that design.json lists
+SYNTHESIZE = SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_SDC=$(FUNC_SDC) $(SYNTH_TOOL) tools/synth.tcl
+
+# The stock layout flow, with laypnr as its OpenROAD and the synthesized netlist as its input
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+
+# A flow script run by itself on a saved database
+LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
