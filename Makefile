@@ -1,0 +1,151 @@
+# Shannon-RXBF slice
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+DESIGN_JSON ?= design.json
+BUILD ?= build/flow
+
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/rxbf.v
+LAYOUT_DIR = $(BUILD)/layout
+RESULTS = $(LAYOUT_DIR)/results/asap7/rxbf/base
+REPORTS = $(LAYOUT_DIR)/reports/asap7/rxbf/base
+RECORDS = $(BUILD)/records
+FUNC_SDC = constraints/rxbf_func.sdc
+MODES = func shift
+
+include tools/tools.mk
+
+# Settings that synthesis shares with the layout flow
+config_value = $(shell sed -n 's/^\(override \)\{0,1\}export $(1) *= *//p' flow/config.mk)
+SYNTH_VT := $(call config_value,ASAP7_USE_VT)
+DONT_USE := $(call config_value,DONT_USE_CELLS)
+
+# RTL from design.json
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
+RTL_FILES := $(call design_list,files)
+RTL_INCLUDES := $(call design_list,inc)
+
+SDC_FILES = $(wildcard constraints/*.sdc) flow/layout.sdc
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
+FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk $(SDC_FILES) flow/outline.tcl flow/scan_swap.tcl \
+	flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk $(SDC_FILES) flow/scan_stitch.tcl \
+	flow/channels_release.tcl flow/place_checks.tcl flow/timing_checks.tcl
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk $(SDC_FILES) flow/post_cts.tcl
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk
+
+.PHONY: all synth floorplan place cts route final signoff signoff-early picture checks \
+	test-floorplan-check clean FORCE
+
+all: place
+
+# Each stage keeps a record of the content of its input files (second argument), its settings (fourth), its
+# tool versions and its thread count. The record is rewritten only when these change, and the stage's
+# result depends on it, so a stage is redone when the content of its inputs changes and never for a date
+# alone. The third argument is built first.
+define stage_record
+$(RECORDS)/$(1).inputs: FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(sort $(2)) 2>&1; echo "$(4)"; echo "$(TOOL_VERSIONS) threads $(THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed, stage will run"; fi
+endef
+
+$(eval $(call stage_record,synth,$(SYNTH_INPUTS),,$(SYNTH_VT) $(DONT_USE)))
+$(eval $(call stage_record,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST)))
+$(eval $(call stage_record,place,$(PLACE_INPUTS),$(RESULTS)/2_floorplan.odb))
+$(eval $(call stage_record,cts,$(CTS_INPUTS),$(RESULTS)/3_place.odb))
+$(eval $(call stage_record,route,$(ROUTE_INPUTS),$(RESULTS)/4_cts.odb))
+$(eval $(call stage_record,final,$(FINAL_INPUTS),$(RESULTS)/5_route.odb))
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RECORDS)/synth.inputs
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth_results.txt
+	@awk '/_ASAP7_75t_/ {cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1} \
+		END {printf "synth: SLVT %d of %d cells (%.1f%%)\n", slvt, cells, 100 * slvt / cells}' $(SYNTH_DIR)/synth_cells.txt
+
+# Floorplan: outline, scan flops, macros, pins, taps and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RECORDS)/floorplan.inputs
+	$(LAYOUT) do-yosys do-1_synth do-floorplan
+
+# Placement: scan chains, timing-driven global placement, repair and legalization, then the checks
+place: $(RESULTS)/3_place.odb checks
+
+$(RESULTS)/3_place.odb: $(RECORDS)/place.inputs
+	$(LAYOUT) do-place
+
+checks: $(RESULTS)/3_place.odb
+	@for mode in $(MODES); do \
+		echo "checks: constraints of mode $$mode"; \
+		RESULTS_DIR=$(abspath $(RESULTS)) REPORTS_DIR=$(abspath $(REPORTS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		MODE_SDC=$(abspath constraints/rxbf_$$mode.sdc) MODE=$$mode \
+		$(LAYOUT_SCRIPT) flow/check_constraints.tcl > $(REPORTS)/constraints_$$mode.log 2>&1 \
+		|| { tail -20 $(REPORTS)/constraints_$$mode.log; exit 1; }; \
+		grep "^Constraint check" $(REPORTS)/constraints_$$mode.log; \
+	done
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
+
+# Clock tree, routing and the final database
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RECORDS)/cts.inputs
+	$(LAYOUT) do-cts
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RECORDS)/route.inputs
+	$(LAYOUT) do-route
+
+final: $(RESULTS)/6_final.odb
+
+# The final database, with the DEF and GDS where sign-off reads them
+$(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
+	$(LAYOUT) do-final
+	mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.def $(BUILD)/final/rxbf.def
+	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds
+
+# Sign-off
+signoff: final
+	signoff run signoff/rxbf.toml
+
+signoff-early: place
+	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
+
+# Picture of the placed design, drawn from its DEF
+picture: place
+	DEF=$(abspath $(RESULTS)/3_place.def) IMAGE=$(abspath $(REPORTS)/3_place.png) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -exit flow/picture.tcl
+
+# The floorplan check must fail on each bad floorplan, with the checks that its first lines expect
+test-floorplan-check:
+	@mkdir -p $(BUILD)/tests
+	@for case in tests/cases/floorplan_*.def; do \
+		echo "test: $$case must fail the floorplan check"; \
+		log=$(BUILD)/tests/$$(basename $$case).log; \
+		if python3 scripts/check_floorplan.py --def $$case --config flow/config.mk > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		for check in $$(sed -n 's/^# expect: //p' $$case | tr ',' '\n' | sed 's/^ *//; s/ /_/g'); do \
+			if grep -q "check_floorplan: $$(echo $$check | tr _ ' '): FAIL" $$log; then \
+				echo "test: $$case fails $$(echo $$check | tr _ ' ') as expected"; \
+			else \
+				echo "test: $$case does not fail $$(echo $$check | tr _ ' ')"; exit 1; \
+			fi; \
+		done; \
+	done; echo "test: every bad floorplan failed as expected"
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

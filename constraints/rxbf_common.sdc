@@ -1,0 +1,57 @@
+# Limits and port budgets shared by every mode
+#
+# The mode file names the clocks that the budgets count against in core_clock and cfg_clock, after its
+# clocks and case analysis.
+
+# Derate cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their delays take 10% more on top of the 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.85 $sram_cells
+set_timing_derate -late -cell_delay 1.15 $sram_cells
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Limit transitions
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival $core_clock]
+set cfg_outside [at_mean_arrival $cfg_clock]
+
+# Front end, north edge
+set front_end [get_ports {fe_valid fe_first fe_data[*]}]
+set_input_delay {*}$core_outside -max 380 $front_end
+set_input_delay {*}$core_outside -min 0 $front_end
+
+# Line sequencer, south edge
+set sequencer [get_ports {seq_start seq_depth[*]}]
+set_input_delay {*}$core_outside -max 425 $sequencer
+set_input_delay {*}$core_outside -min 0 $sequencer
+
+# AXI4-Lite, south edge
+set axi_in [get_ports {axi_awvalid axi_wvalid axi_bready axi_arvalid axi_rready axi_awaddr[*] axi_araddr[*] axi_wdata[*] axi_wstrb[*]}]
+set_input_delay {*}$cfg_outside -max 940 $axi_in
+set_input_delay {*}$cfg_outside -min 0 $axi_in
+
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid axi_bresp[*] axi_rresp[*] axi_rdata[*]}]
+set_output_delay {*}$cfg_outside -max 940 $axi_out
+set_output_delay {*}$cfg_outside -min 0 $axi_out
+
+# Cascade in, west edge
+set cascade_in [get_ports {cas_in_valid cas_in_line[*] cas_in_ref[*] cas_in_null_a[*] cas_in_null_b[*]}]
+set_input_delay {*}$core_outside -max 330 $cascade_in
+set_input_delay {*}$core_outside -min 0 $cascade_in
+
+# Cascade and envelope out, east edge
+set east_out [get_ports {cas_out_valid cas_out_line[*] cas_out_ref[*] cas_out_null_a[*] cas_out_null_b[*] env_valid env_line[*] env_data[*]}]
+set_output_delay {*}$core_outside -max 375 $east_out
+set_output_delay {*}$core_outside -min 0 $east_out

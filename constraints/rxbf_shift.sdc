@@ -1,0 +1,32 @@
+# Scan shift mode
+
+# One 100 MHz scan clock drives both clock ports in phase
+create_clock -name scan_clk -period 10000 [get_ports {core_clk cfg_clk}]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 5 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift: scan_en high, both resets inactive
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
+
+# Limits, and the interface delays counted against the scan clock
+set core_clock scan_clk
+set cfg_clock scan_clk
+source [file join [file dirname [info script]] rxbf_common.sdc]
+
+# While scan_en is high every scan flop takes its scan input, so nothing that enters at a functional
+# input is captured, and the neighbouring slices ignore what leaves at a functional output
+set_false_path -from [concat $front_end $sequencer $axi_in $cascade_in]
+set_false_path -to [concat $axi_out $east_out]
+
+# Scan ports
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]

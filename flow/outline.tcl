@@ -1,0 +1,34 @@
+# Outline
+
+set block [ord::get_db_block]
+
+# Sum the macro area of the netlist
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+
+# Find the row site
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# Size the core for the utilization target at the aspect ratio, on whole rows and sites
+set core_area [expr {($::env(CELL_AREA_UM2) + $macro_area) / $::env(CORE_UTILIZATION_TARGET)}]
+set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+
+set margin $::env(CORE_MARGIN_UM)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "Outline: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $macro_area $::env(CELL_AREA_UM2) $core_width $core_height $die_width $die_height]

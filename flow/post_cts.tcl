@@ -1,0 +1,10 @@
+# Timing repair after the clock tree
+
+# Read the constraints again with the tree built, so that port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/layout.sdc
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
