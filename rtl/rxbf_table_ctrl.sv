@@ -47,7 +47,8 @@ module rxbf_table_ctrl (
   // Serve it in a cycle free of frame reads
   // A frame accepted before the request, or with it, keeps the old entry, so the request holds until that frame
   // has issued its last weight read. A frame accepted later may see either entry and does not hold it.
-  assign serve = pending && !hold && !read_issue && !weight_issue;
+  // A request withdrawn by a register reset is dropped, so it never writes the reset entry.
+  assign serve = pending && tbl_req && !hold && !read_issue && !weight_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,7 +58,7 @@ module rxbf_table_ctrl (
       serve_out <= 1'b0;
       serve_select <= 1'b0;
     end else begin
-      pending <= entry || (pending && !serve);
+      pending <= tbl_req && (entry || (pending && !serve));
       hold <= entry ? frame_reading || frame_accept : hold && frame_reading && !frame_accept;
       serve_ram <= serve;
       serve_out <= serve_ram && !tbl_write;
@@ -76,7 +77,7 @@ module rxbf_table_ctrl (
     end else if (tbl_ack) begin
       tbl_ack <= tbl_req;
     end else begin
-      tbl_ack <= done;
+      tbl_ack <= done && tbl_req;
     end
   end
 
