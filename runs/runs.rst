@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The records beside
+this table give the paths, the diagnosis and the fix. WNS and TNS are setup
+figures at the SS corner in the func mode; hold is the worst hold slack at the
+FF corner once a clock tree exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilisation
+   * - `place_01 <place_01.rst>`_
+     - 9dcf637
+     - global and detailed placement
+     - -126.7
+     - -8051
+     - not timed
+     - 0.099 (placement density)
+     - not routed
+     - 9,574
+     - 50.8%
