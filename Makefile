@@ -145,6 +145,72 @@ test-floorplan-check:
 		done; \
 	done; echo "test: every bad floorplan failed as expected"
 
+# Four-state reset check and scan shift check, on the RTL and on a netlist written from the placed database
+CHECKS = build/checks
+PLACED_NETLIST = $(CHECKS)/rxbf_placed.v
+CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
+STITCH_RECORD = $(LAYOUT_DIR)/logs/asap7/rxbf/base/3_1_place_gp_skip_io.log
+SCAN_CHECK = python3 scripts/scan_check.py --netlist $(PLACED_NETLIST) --record $(STITCH_RECORD) \
+	--cells $(CELL_MODELS) --out $(CHECKS)/scan
+
+.PHONY: xcheck scan-check test-xcheck-fails test-scan-check-fails
+
+$(PLACED_NETLIST): $(RESULTS)/3_place.odb scripts/placed_netlist.tcl
+	@mkdir -p $(@D)
+	@echo "checks: writing the placed netlist"
+	@DATABASE=$(abspath $<) NETLIST=$(abspath $@) $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl \
+		> $(CHECKS)/placed_netlist.log 2>&1 || { tail -20 $(CHECKS)/placed_netlist.log; rm -f $@; exit 1; }
+
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@
+
+xcheck: $(PLACED_NETLIST)
+	scripts/xcheck.sh rtl
+	scripts/xcheck.sh netlist $(PLACED_NETLIST)
+
+scan-check: $(PLACED_NETLIST) $(CELL_MODELS)
+	$(SCAN_CHECK)
+
+# Each bad RTL patch must fail the reset check with the faults that its header expects
+test-xcheck-fails:
+	@mkdir -p $(CHECKS)/tests
+	@for case in tests/cases/xcheck_*.patch; do \
+		echo "test: $$case must fail the reset check"; \
+		log=$(CHECKS)/tests/$$(basename $$case).log; \
+		if scripts/xcheck.sh rtl --patch $$case > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^# expect: //p' $$case > $$log.expect; \
+		test -s $$log.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r fault; do \
+			if grep -q "^xcheck: $$fault" $$log; then \
+				echo "test: $$case fails with $$fault as expected"; \
+			else \
+				echo "test: $$case does not fail with $$fault (see $$log)"; exit 1; \
+			fi; \
+		done < $$log.expect; \
+	done; echo "test: every bad RTL patch failed as expected"
+
+# Each cut or swapped link must fail the shift simulation of the chains that its header expects
+test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/tests
+	@for case in tests/cases/scan_*.txt; do \
+		echo "test: $$case must fail the scan check"; \
+		log=$(CHECKS)/tests/$$(basename $$case).log; \
+		if $(SCAN_CHECK) --mutate $$case > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^# expect: //p' $$case > $$log.expect; \
+		test -s $$log.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r chain; do \
+			if grep -q "^scan: $$chain FAIL" $$log; then \
+				echo "test: $$case fails the shift through $$chain as expected"; \
+			else \
+				echo "test: $$case does not fail the shift through $$chain (see $$log)"; exit 1; \
+			fi; \
+		done < $$log.expect; \
+	done; echo "test: every bad netlist failed as expected"
+
 clean:
 	rm -rf $(BUILD)
 

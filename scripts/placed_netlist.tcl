@@ -1,0 +1,4 @@
+# Placed netlist
+
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)
