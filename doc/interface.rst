@@ -253,8 +253,11 @@ The slave is AXI4-Lite with 16-bit byte addresses and 32-bit data. It handles
 one write and one read at a time, which may overlap. It accepts a write's
 address and data together, when both are valid, and answers with a response.
 Address bits 1..0 are ignored. ``axi_wstrb`` selects the bytes written in
-read-write registers and in table staging words. Undecoded addresses read as
-0, ignore writes and answer OKAY.
+read-write registers and in table staging words, and a STATUS write clears
+only with ``axi_wstrb[0]`` set. A write to DROPS or TABLE_COMMIT acts whatever
+its strobes. Register bits that the table below does not name read as 0, and
+so do TABLE_COMMIT and undecoded addresses, which ignore writes and answer
+OKAY. ``axi_rdata`` is defined only while ``axi_rvalid`` is high.
 
 =========  ================  ======  ==========  ================================================
 Offset     Name              Access  Reset       Fields
@@ -290,7 +293,9 @@ uses the old one, and no frame ever sees part of an entry.
 
 A read of ``TABLE[t]`` word w returns that word of table t at entry
 ``TABLE_ADDR``, taken from the table in a cycle that is not a read cycle of
-any frame. It never returns the staging register.
+any frame. It never returns the staging register. While it waits, writes to
+``TABLE_ADDR`` and the staging words are held off, and other writes are
+accepted.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -323,8 +328,9 @@ synchronously. The clocks must run while a reset is asserted, and each reset
 must be held for at least 8 core cycles. In shift mode both resets are held
 inactive.
 
-A core reset alone clears the sample number, the frame in flight, the cascade
-and envelope pipelines, ``STATUS`` and ``DROPS``. Cascade and envelope words
+A core reset alone clears the sample number, the spacing timers of
+``fe_valid`` and ``seq_start``, the frame in flight, the cascade and envelope
+pipelines, ``STATUS`` and ``DROPS``. Cascade and envelope words
 in flight are lost, and ``cas_out_valid`` and ``env_valid`` are 0 while the
 reset lasts. Afterwards the slice adds nothing and drops every start until a
 sample with ``fe_first`` arrives. The tables, banks and history are memories
