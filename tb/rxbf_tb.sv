@@ -220,7 +220,9 @@ module rxbf_tb;
   logic cfg_port_seen = 1'b0;
 
   // Each reset acts two to three cycles of its own clock after the port moves,
-  // so the windows below leave a margin of one core cycle either way.
+  // so the windows below leave a margin of one core cycle either way. Cascade
+  // words sampled while the core reset is held are lost, so cas_out_valid stays
+  // low until four cycles after the held window.
   // 0 running, 1 held, 2 either
   function automatic int core_state(int c);
     if (c < core_assert_at) return 0;
@@ -400,6 +402,7 @@ module rxbf_tb;
   int env_deadline [64];
   int env_seen = 0;
   int env_values_checked = 0;
+  int env_values_clamped = 0;
 
   // figures measured at the ports
   int figure_sums = NEVER;
@@ -603,6 +606,11 @@ module rxbf_tb;
       return;
     end
 
+    if (!have_first || c - last_accept < MIN_SPACING) begin
+      drop_start(c);
+      return;
+    end
+
     settings_range(c, low, high);
     any_on = 1'b0;
     all_on = 1'b1;
@@ -622,10 +630,6 @@ module rxbf_tb;
       return;
     end
     if (first_capture_at == c) fail("bench: start in the cycle of the first sample");
-    if (!have_first || c - last_accept < MIN_SPACING) begin
-      drop_start(c);
-      return;
-    end
 
     if (last_accept > -NEVER) figure_spacing = min_of(figure_spacing, c - last_accept);
     last_accept = c;
@@ -816,10 +820,10 @@ module rxbf_tb;
     int index;
 
     seen_word = {cas_out_valid, cas_out_line, cas_out_ref, cas_out_null_a, cas_out_null_b};
-    if (c >= core_assert_at + 4 && c <= core_release_at + 1) begin
+    if (c >= core_assert_at + 4 && c <= core_release_at + 5) begin
       if (cas_out_valid !== 1'b0) fail($sformatf("cas_out_valid is %b during core reset", cas_out_valid));
     end else if (c >= core_assert_at && c < core_assert_at + 4) begin
-    end else if (c >= core_release_at + 2 && c <= core_release_at + 8) begin
+    end else if (c >= core_release_at + 6 && c <= core_release_at + 7) begin
     end else if (due_out_cycle[c & 63] == c) begin
       check_due(c, due_out_slot[c & 63]);
     end else if (c >= first_slice_quiet_from && c <= first_slice_quiet_to) begin
@@ -842,6 +846,7 @@ module rxbf_tb;
           fail($sformatf("env_line %0d, expected %0d", env_line, env_line_due[index]));
         end else if (env_checked_due[index]) begin
           env_values_checked++;
+          if (env_data_due[index] == 0 || env_data_due[index] == 65535) env_values_clamped++;
           if (env_data !== 16'(env_data_due[index]))
             fail($sformatf("line %0d env_data %0d, expected %0d", env_line, env_data, env_data_due[index]));
         end
@@ -917,6 +922,14 @@ module rxbf_tb;
       REG_ZONE: return 32'(settings_now.zone[index]);
       default: return 32'h0;
     endcase
+  endfunction
+
+  function automatic logic [31:0] cfg_write_value(logic [15:0] addr);
+    int index;
+    reg_kind_t kind;
+    kind = decode(addr, index);
+    if (kind == REG_TABLE) return staging[index / 4][index % 4];
+    return cfg_value(kind, index);
   endfunction
 
   function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobe);
@@ -1100,7 +1113,7 @@ module rxbf_tb;
         end
         if (axi_bready) write_open = 1'b0;
       end
-    end else if (write_open && write_answered) begin
+    end else if (write_open && write_answered && state == 0) begin
       fail("write response withdrawn before it was taken");
     end
 
@@ -1132,7 +1145,7 @@ module rxbf_tb;
           read_done(c, read_data_first, read_resp_first);
         end
       end
-    end else if (read_open && read_answered) begin
+    end else if (read_open && read_answered && state == 0) begin
       fail("read data withdrawn before it was taken");
     end
 
@@ -1153,6 +1166,7 @@ module rxbf_tb;
   localparam int WRITE_PLAIN = 0;
   localparam int WRITE_SPLIT = 1;
   localparam int WRITE_HELD = 2;
+  localparam int WRITE_LEFT = 3;
 
   bit write_busy = 1'b0;
   int write_served = 0;
@@ -1168,6 +1182,7 @@ module rxbf_tb;
   int read_served = 0;
   logic [15:0] read_request_addr;
   bit read_request_now = 1'b0;
+  bit read_request_left = 1'b0;
   logic [31:0] read_request_data;
   logic [1:0] read_request_resp;
 
@@ -1247,9 +1262,10 @@ module rxbf_tb;
     axi_wdata = $urandom;
     axi_wstrb = 4'($urandom);
 
-    // take the response, late when asked to
+    // take the response, late when asked to, or leave it waiting
+    if (write_mode == WRITE_LEFT) axi_bready = 1'b0;
     wait_write_response($sformatf("write to %h", write_request_addr[0]));
-    if (ready_delay > 0) begin
+    if (ready_delay > 0 && write_mode != WRITE_LEFT) begin
       repeat ($urandom_range(0, ready_delay)) sample_slot();
       drive_slot();
       axi_bready = 1'b1;
@@ -1267,7 +1283,7 @@ module rxbf_tb;
     if (!read_request_now) drive_slot();
     axi_arvalid = 1'b1;
     axi_araddr = read_request_addr;
-    axi_rready = ready_delay == 0;
+    axi_rready = ready_delay == 0 && !read_request_left;
 
     // wait for acceptance
     waited = 0;
@@ -1287,7 +1303,7 @@ module rxbf_tb;
       waited++;
     end
     if (waited >= PATIENCE) fail($sformatf("read of %h never answered", read_request_addr));
-    if (ready_delay > 0) begin
+    if (ready_delay > 0 && !read_request_left) begin
       repeat ($urandom_range(0, ready_delay)) sample_slot();
       drive_slot();
       axi_rready = 1'b1;
@@ -1323,11 +1339,12 @@ module rxbf_tb;
   endtask
 
   task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
-                          input bit now = 1'b0);
+                          input bit now = 1'b0, input bit left = 1'b0);
     int ticket;
     while (read_busy) @(negedge core_clk);
     read_request_addr = addr;
     read_request_now = now;
+    read_request_left = left;
     ticket = read_served;
     read_busy = 1'b1;
     wait (read_served != ticket);
@@ -1460,7 +1477,7 @@ module rxbf_tb;
     end
   endtask
 
-  // traffic: samples at the 21/22-cycle cadence, a start three cycles after each
+  // traffic of samples at the 21/22-cycle cadence, with a start three cycles after each
   bit traffic_on = 1'b0;
   bit frames_on = 1'b0;
   bit first_pending = 1'b0;
@@ -1472,6 +1489,8 @@ module rxbf_tb;
   int traffic_last_start = -NEVER;
   int shape = 0;
   int ramp_slope = 11;
+  int start_offset = 3;
+  bit start_walk = 1'b0;
   int lag_small = 4;
   int lag_big = 40;
   int lag_switch = 44;
@@ -1527,11 +1546,15 @@ module rxbf_tb;
     fe_plan[at] = {first, data};
     traffic_last_sample = at;
     if (frames_on) begin
-      if (traffic_number >= 0) begin
+      if (start_walk) start_offset = start_offset % 20 + 1;
+
+      // skip the start that the walk would put too close, its words would land on the last frame's
+      if (start_walk && at + start_offset - traffic_last_start < MIN_SPACING) begin
+      end else if (traffic_number >= 0) begin
         depth = depth_for(traffic_number);
-        if (depth >= 0) plan_start(at + 3, depth);
+        if (depth >= 0) plan_start(at + start_offset, depth);
       end else if (starts_unnumbered) begin
-        plan_start(at + 3, $urandom_range(0, 300));
+        plan_start(at + start_offset, $urandom_range(0, 300));
       end
     end
     traffic_next = at + (traffic_index % 5 == 4 ? 22 : 21);
@@ -1563,7 +1586,7 @@ module rxbf_tb;
     if (env_head != env_tail) fail("envelope samples still due after the traffic stopped");
   endtask
 
-  // power-up: both resets held, then released together
+  // hold both resets at power-up, then release them together
   task automatic start_up();
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1577,25 +1600,38 @@ module rxbf_tb;
   int standard_zones [16] = '{0, 40, 72, 104, 16383, 16383, 16383, 16383, 16383, 16383, 16383, 16383, 16383, 16383,
                               16383, 16383};
 
-  // zones 0 and 1 loaded before the traffic starts, 2 and 3 while frames use zone 0
+  // zones 0 to 3 loaded before the traffic starts, in window up to sample 175
   task automatic standard_setup(bit envelope);
     program_zones(standard_zones);
     load_zone(0, CLASS_SMALL);
-    load_zone(1, CLASS_BIG);
+    for (int z = 1; z < 4; z++) load_zone(z, CLASS_BIG);
     set_ctrl(1'b1, 1'b0, envelope);
     wait_cycles(12);
     first_pending = 1'b1;
     frames_on = 1'b1;
     traffic_on = 1'b1;
-    load_zone(2, CLASS_BIG);
-    load_zone(3, CLASS_BIG);
+  endtask
+
+  // one zone of small delays, in window for depths up to 246 at a lag of four samples
+  task automatic small_setup(bit envelope);
+    int zones [16];
+    for (int z = 0; z < ZONES; z++) zones[z] = z == 0 ? 0 : 16383;
+    program_zones(zones);
+    load_zone(0, CLASS_SMALL);
+    set_ctrl(1'b1, 1'b0, envelope);
+    wait_cycles(12);
+    lag_switch = 0;
+    lag_big = 4;
+    first_pending = 1'b1;
+    frames_on = 1'b1;
+    traffic_on = 1'b1;
   endtask
 
   task automatic wait_number(int number);
     while (traffic_number < number) @(negedge core_clk);
   endtask
 
-  // ---- runs ----
+  // runs
 
   task automatic run_registers();
     logic [31:0] data;
@@ -1604,6 +1640,11 @@ module rxbf_tb;
     logic [15:0] undecoded [10] = '{16'h0024, 16'h0028, 16'h003C, 16'h0080, 16'h00FC, 16'h0160, 16'h01FC, 16'h0400,
                                     16'h8000, 16'hFFFC};
     logic [15:0] rw_regs [5] = '{ADDR_CTRL, ADDR_ENV_SHIFT, ADDR_ENV_FRACTION, ADDR_HILBERT, ADDR_TABLE_ADDR};
+    logic [15:0] decoded [$];
+    logic [15:0] alias_addr;
+    int index;
+
+    for (int a = 0; a < 16'h160; a += 4) if (decode(16'(a), index) != REG_NONE) decoded.push_back(16'(a));
 
     // check every reset value
     note("reset values");
@@ -1699,6 +1740,25 @@ module rxbf_tb;
     reg_write(ADDR_TABLE_COMMIT, 32'h0);
     reg_read(table_word_addr(2, 1), data);
 
+    // every register with one address bit flipped, where that leaves the map,
+    // with new words staged so that a stray commit would show
+    note("aliases of the decoded addresses");
+    for (int t = 0; t < TABLES; t++) reg_write(table_word_addr(t, t % 4), $urandom);
+    foreach (decoded[k]) begin
+      for (int b = 2; b < 16; b++) begin
+        alias_addr = decoded[k] ^ 16'(1 << b);
+        if (decode(alias_addr, index) != REG_NONE) continue;
+        reg_write(alias_addr, $urandom);
+        reg_read(alias_addr, data);
+      end
+    end
+    foreach (rw_regs[k]) reg_read(rw_regs[k], data);
+    for (int z = 0; z < ZONES; z++) reg_read(ADDR_ZONE_START + 16'(4 * z), data);
+    for (int t = 0; t < TABLES; t++) begin
+      for (int w = 0; w < 4; w++) reg_read(table_word_addr(t, w), data);
+    end
+    expect_reg(ADDR_STATUS, 0, 32'h7);
+
     // a read and a write at once, to different and to the same register
     note("overlapping read and write");
     for (int k = 0; k < 8; k++) begin
@@ -1745,6 +1805,7 @@ module rxbf_tb;
     set_ctrl(1'b1, 1'b1, 1'b0);
     wait_cycles(12);
     lag_switch = 1000;
+    start_walk = 1'b1;
     first_pending = 1'b1;
     frames_on = 1'b1;
     traffic_on = 1'b1;
@@ -1872,7 +1933,8 @@ module rxbf_tb;
     frames_on = 1'b1;
     traffic_on = 1'b1;
     sweep_tables();
-    set_ctrl(1'b1, 1'b0, 1'b0);
+    reg_write(ADDR_ENV_SHIFT, 32'd3);
+    set_ctrl(1'b1, 1'b0, 1'b1);
     first_id = frame_count;
 
     note("ramp");
@@ -1903,6 +1965,7 @@ module rxbf_tb;
     int entry;
     int offset;
     int turned [16];
+    logic [15:0] follower;
     logic [1:0] resp;
     logic [31:0] data;
     for (int z = 0; z < ZONES; z++) zones[z] = z == 0 ? 0 : 16383;
@@ -1911,6 +1974,7 @@ module rxbf_tb;
     program_zones(zones);
     lag_switch = 0;
     lag_big = 80;
+    start_walk = 1'b1;
     first_pending = 1'b1;
     traffic_on = 1'b1;
     for (int line = 0; line < LINES; line++) begin
@@ -1965,29 +2029,71 @@ module rxbf_tb;
       offset = (k * 7) % 21;
       after_start(offset);
       if (k % 3 == 2) begin
-        write_request(WRITE_HELD, ADDR_TABLE_COMMIT, 32'h0, 4'hF, 1'b0, 1 + k % 4, table_word_addr(0, 0), staging[0][0], resp);
+        case (k % 4)
+          0: follower = table_word_addr(0, 0);
+          1: follower = ADDR_TABLE_ADDR;
+          2: follower = ADDR_TABLE_COMMIT;
+          default: follower = ADDR_ENV_FRACTION;
+        endcase
+        write_request(WRITE_HELD, ADDR_TABLE_COMMIT, 32'h0, 4'hF, 1'b0, 1 + k % 4, follower, cfg_write_value(follower),
+                      resp);
       end
       else reg_write(ADDR_TABLE_COMMIT, 32'h0);
       if (k % 4 == 1) begin
         for (int t = 0; t < TABLES; t++) reg_read(table_word_addr(t, lane / 4), data);
       end
     end
+    // commits to the entries read last, and table reads, at every offset into a frame
+    note("commits and table reads against the last read cycles");
+    for (int k = 0; k < 16; k++) begin
+      pair = 12 + k % 4;
+      entry = entry_of(pair / 2, pair % 2, 0);
+      lane = (3 * (pair / 2) + 5 * (pair % 2)) % 16;
+      for (int t = 0; t < TABLES; t++) begin
+        for (int w = 0; w < 4; w++) begin
+          for (int b = 0; b < 4; b++) begin
+            case (t)
+              0: lane_field[4 * w + b][7:0] = table_mem[0][entry][32 * w + 8 * b +: 8];
+              1: lane_field[4 * w + b][15:8] = table_mem[1][entry][32 * w + 8 * b +: 8];
+              2: lane_field[4 * w + b][23:16] = table_mem[2][entry][32 * w + 8 * b +: 8];
+              3: lane_weight[1][4 * w + b] = table_mem[3][entry][32 * w + 8 * b +: 8];
+              4: lane_weight[2][4 * w + b] = table_mem[4][entry][32 * w + 8 * b +: 8];
+              default: lane_weight[0][4 * w + b] = table_mem[5][entry][32 * w + 8 * b +: 8];
+            endcase
+          end
+        end
+      end
+      lane_weight[0][lane] = 8'(signed_weight(1'b1));
+      lane_weight[1][lane] = 8'(signed_weight(1'b1));
+      for (int t = 3; t < TABLES; t++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (staging[t][w] !== entry_word(t, w)) reg_write(table_word_addr(t, w), entry_word(t, w));
+        end
+      end
+      reg_write(ADDR_TABLE_ADDR, 32'(entry));
+      after_start(k);
+      reg_write(ADDR_TABLE_COMMIT, 32'h0);
+      after_start(15 - k);
+      reg_read(table_word_addr(3 + k % 3, k % 4), data);
+    end
+
     wait_number(traffic_number + 4);
     drain();
     note($sformatf("%0d frames met a commit in flight: %0d took the new entry, %0d the old one", frames_either, frames_new,
                    frames_old));
     expect_reg(ADDR_STATUS, 0, 32'h7);
-    expect_reg(ADDR_DROPS, 0, 32'hFFFF);
   endtask
 
   // register reset alone in mid-traffic
   task automatic run_cfg_reset();
-    logic [1:0] resp;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
     logic [31:0] data;
     int dropped_before;
     note("imaging with the envelope");
-    reg_write(ADDR_ENV_SHIFT, 32'd3);
-    standard_setup(1'b1);
+    reg_write(ADDR_ENV_SHIFT, 32'd6);
+    cas_mode = CAS_SMALL;
+    small_setup(1'b1);
     wait_number(30);
 
     // move every register away from its reset value, one write after each start
@@ -2005,7 +2111,12 @@ module rxbf_tb;
     set_ctrl(1'b1, 1'b1, 1'b1);
     wait_number(traffic_number + 3);
 
-    note("register reset during a frame");
+    // leave a write response and read data waiting, the reset must clear both
+    note("register reset during a frame, with responses waiting");
+    fork
+      write_request(WRITE_LEFT, ADDR_TABLE_ADDR, 32'hC3, 4'hF, 1'b0, 0, 16'h0, 32'h0, write_resp);
+      axi_read(ADDR_ID, data, read_resp, 1'b0, 1'b1);
+    join
     after_start(3);
     cfg_rst_n = 1'b0;
     dropped_before = starts_dropped;
@@ -2015,10 +2126,12 @@ module rxbf_tb;
     drive_slot();
     cfg_rst_n = 1'b1;
     fork
-      axi_read(ADDR_CTRL, data, resp, 1'b1);
-      axi_write(ADDR_ENV_SHIFT, 32'd5, 4'hF, resp, 1'b1);
+      axi_read(ADDR_CTRL, data, read_resp, 1'b1);
+      axi_write(ADDR_ENV_SHIFT, 32'd7, 4'hF, write_resp, 1'b1);
     join
-    if (data[2:0] !== 3'b000) fail("CTRL not reset by the register reset");
+    if (data[2:0] !== 3'b000 || read_resp !== 2'b00 || write_resp !== 2'b00)
+      fail($sformatf("first access after the register reset: CTRL %h response %b, write response %b", data, read_resp,
+                     write_resp));
 
     // registers back at their reset values, core state kept
     note("registers after the reset");
@@ -2027,7 +2140,7 @@ module rxbf_tb;
     expect_reg(ADDR_HILBERT, HILBERT_RESET, '1);
     expect_reg(ADDR_TABLE_ADDR, 0, 32'hFF);
     for (int z = 0; z < ZONES; z++) expect_reg(ADDR_ZONE_START + 16'(4 * z), 0, 32'h3FFF);
-    expect_reg(ADDR_ENV_SHIFT, 5, 32'hF);
+    expect_reg(ADDR_ENV_SHIFT, 7, 32'hF);
     expect_reg(ADDR_CTRL, 0, 32'h7);
     expect_reg(ADDR_STATUS, 0, 32'h7);
     wait_cycles(100);
@@ -2035,11 +2148,12 @@ module rxbf_tb;
     if (starts_dropped - dropped_before < 3 || data == 0) fail("starts during and after the register reset not dropped");
 
     note("imaging enabled again");
-    program_zones(standard_zones);
-    reg_write(ADDR_ENV_SHIFT, 32'd2);
+    reg_write(ADDR_ZONE_START + 16'h4, 32'd16383);
+    for (int z = 2; z < ZONES; z++) reg_write(ADDR_ZONE_START + 16'(4 * z), 32'd16383);
+    reg_write(ADDR_ENV_SHIFT, 32'd5);
     after_planned_start();
     set_ctrl(1'b1, 1'b0, 1'b1);
-    wait_number(traffic_number + 24);
+    wait_number(traffic_number + 70);
     drain();
     expect_reg(ADDR_STATUS, 0, 32'h7);
   endtask
@@ -2053,7 +2167,9 @@ module rxbf_tb;
     int accepted;
     logic [31:0] kept;
     note("imaging with the envelope");
-    standard_setup(1'b1);
+    reg_write(ADDR_ENV_SHIFT, 32'd6);
+    cas_mode = CAS_SMALL;
+    small_setup(1'b1);
     wait_number(20);
 
     // leave a spacing error and a drop behind
@@ -2084,7 +2200,7 @@ module rxbf_tb;
     join
     note($sformatf("commit answered %0d", write_resp));
 
-    // while held: other registers work, STATUS, DROPS, table reads and commits wait
+    // other registers work during the reset, while STATUS, DROPS, table reads and commits wait
     note("register access during core reset");
     expect_reg(ADDR_ID, ID_VALUE, '1);
     reg_write(ADDR_ZONE_START + 16'h4, 32'd40);
@@ -2094,7 +2210,7 @@ module rxbf_tb;
     expect_reg(ADDR_CTRL, 32'h5, 32'h7);
     fork
       axi_read(ADDR_STATUS, data, read_resp);
-      axi_write(ADDR_TABLE_COMMIT, 32'h0, 4'hF, write_resp);
+      axi_write(ADDR_DROPS, 32'h0, 4'hF, write_resp);
       begin
         wait_cycles(30);
         after_planned_start();
@@ -2103,6 +2219,11 @@ module rxbf_tb;
       end
     join
     if (data[2:0] !== 3'b000) fail("STATUS not cleared by the core reset");
+
+    // the entry holds what the commit's answer says
+    for (int t = 0; t < TABLES; t++) begin
+      for (int w = 0; w < 4; w++) reg_read(table_word_addr(t, w), data);
+    end
 
     // starts without fe_first are dropped, then fe_first restarts the frames
     note("starts before fe_first");
@@ -2113,7 +2234,6 @@ module rxbf_tb;
     first_pending = 1'b1;
     wait_number(24);
 
-    // a second reset with blocked accesses in the first cycle after release
     // a table read waiting for the frame's read cycles when the reset begins
     note("core reset behind a table read");
     after_start(1);
@@ -2127,9 +2247,44 @@ module rxbf_tb;
       end
     join
     note($sformatf("table read answered %0d", read_resp));
-    wait_cycles(16);
+
+    // DROPS and a STATUS write wait for the end of the reset
+    fork
+      axi_read(ADDR_DROPS, data, read_resp);
+      axi_write(ADDR_STATUS, 32'h7, 4'hF, write_resp);
+      begin
+        wait_cycles(24);
+        drive_slot();
+        core_rst_n = 1'b1;
+      end
+    join
+    if (data[15:0] !== 16'h0) fail($sformatf("DROPS %h after core reset", data));
+    first_pending = 1'b1;
+    wait_number(12);
+
+    // a table read and a commit wait likewise
+    note("table read and commit during core reset");
+    after_start(30);
+    core_rst_n = 1'b0;
+    traffic_number = -1;
+    wait_cycles(6);
+    fork
+      axi_read(table_word_addr(5, 3), data, read_resp);
+      axi_write(ADDR_TABLE_COMMIT, 32'h0, 4'hF, write_resp);
+      begin
+        wait_cycles(24);
+        drive_slot();
+        core_rst_n = 1'b1;
+      end
+    join
+    first_pending = 1'b1;
+    wait_number(12);
 
     note("accesses in the first cycle after a core reset");
+    after_start(30);
+    core_rst_n = 1'b0;
+    traffic_number = -1;
+    wait_cycles(16);
     drive_slot();
     core_rst_n = 1'b1;
     fork
@@ -2148,20 +2303,14 @@ module rxbf_tb;
 
   // envelope bit and settings changed while frames are in flight
   task automatic run_envelope_switch();
-    int zones [16];
-    for (int z = 0; z < ZONES; z++) zones[z] = z == 0 ? 0 : 16383;
-    note("envelope on");
-    program_zones(zones);
-    load_zone(0, CLASS_SMALL);
-    reg_write(ADDR_ENV_SHIFT, 32'd2);
-    set_ctrl(1'b1, 1'b0, 1'b1);
-    wait_cycles(12);
-    lag_switch = 0;
-    lag_big = 4;
+    // The lags differ by 32, so the depths stay consecutive modulo 16 across the switch.
+    note("envelope on, four zones");
+    reg_write(ADDR_ENV_SHIFT, 32'd6);
+    lag_small = 8;
+    lag_big = 40;
+    lag_switch = 48;
     cas_mode = CAS_SMALL;
-    first_pending = 1'b1;
-    frames_on = 1'b1;
-    traffic_on = 1'b1;
+    standard_setup(1'b1);
     wait_number(34);
 
     note("envelope off for a while");
@@ -2174,7 +2323,7 @@ module rxbf_tb;
 
     note("settings changed in flight");
     after_start(1);
-    reg_write(ADDR_ENV_SHIFT, 32'd0);
+    reg_write(ADDR_ENV_SHIFT, 32'd7);
     after_start(1);
     reg_write(ADDR_ENV_FRACTION, 32'hFF);
     after_start(1);
@@ -2183,18 +2332,34 @@ module rxbf_tb;
     after_start(1);
     reg_write(ADDR_ENV_FRACTION, 32'h00);
     after_start(1);
-    reg_write(ADDR_ENV_SHIFT, 32'd7);
+    reg_write(ADDR_ENV_SHIFT, 32'd5);
+    wait_number(traffic_number + 4);
+
+    // full-scale cascade sums saturate the history at both ends
     cas_mode = CAS_RANDOM;
-    wait_number(traffic_number + 6);
+    after_start(1);
+    reg_write(ADDR_ENV_SHIFT, 32'd0);
+    after_start(1);
+    reg_write(ADDR_ENV_FRACTION, 32'h80);
+    wait_number(traffic_number + 10);
     after_start(1);
     reg_write(ADDR_ENV_SHIFT, 32'd15);
     reg_write(ADDR_ENV_FRACTION, 32'h40);
     wait_number(traffic_number + 4);
 
+    // imaging off for a few starts, the frame in flight finishes
+    note("imaging off and on again");
+    after_start(1);
+    set_ctrl(1'b0, 1'b0, 1'b1);
+    wait_cycles(70);
+    after_planned_start();
+    set_ctrl(1'b1, 1'b0, 1'b1);
+    wait_number(traffic_number + 3);
+
     note("envelope toggled frame by frame");
     cas_mode = CAS_SMALL;
     after_start(1);
-    reg_write(ADDR_ENV_SHIFT, 32'd1);
+    reg_write(ADDR_ENV_SHIFT, 32'd8);
     for (int k = 0; k < 6; k++) begin
       after_start(1);
       set_ctrl(1'b1, 1'b0, k % 2 == 1);
@@ -2216,10 +2381,10 @@ module rxbf_tb;
 
     note("imaging");
     expect_all_checked = 1'b0;
-    standard_setup(1'b0);
+    small_setup(1'b0);
     wait_number(16);
 
-    // starts too close: dropped and counted, spacing counted from accepted starts only
+    // close starts are dropped and counted, and spacing counts from accepted starts only
     note("starts too close");
     after_start(1);
     seq_plan[last_accept + 3] = 14'd3;
@@ -2232,6 +2397,10 @@ module rxbf_tb;
     expect_reg(ADDR_STATUS, 0, 32'h7);
     reg_write(ADDR_DROPS, 32'h0);
     expect_reg(ADDR_DROPS, 0, 32'hFFFF);
+    after_start(1);
+    seq_plan[last_accept + 12] = 14'd5;
+    wait_cycles(40);
+    expect_reg(ADDR_DROPS, 1, 32'hFFFF);
 
     // missing and misaligned cascade words
     note("cascade words");
@@ -2270,7 +2439,8 @@ module rxbf_tb;
     expect_reg(ADDR_STATUS, 0, 32'h7);
 
     // Zone z puts lane z at 0 samples and lane z + 5 at 125, the others between,
-    // so each edge of the read window is met by one lane alone.
+    // so each edge of the read window is met by one lane alone. The second three
+    // starts come just before a sample, which then arrives during the reads.
     note("read window edges, lane by lane");
     wait_number(96);
     frames_on = 1'b0;
@@ -2289,12 +2459,12 @@ module rxbf_tb;
       reg_write(ADDR_ZONE_START + 16'(4 * zone), 32'h0);
       wait_cycles(10);
       wait_number(130);
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 6; k++) begin
         next_sample(at);
-        plan_start(at + 6, traffic_number + (k == 0 ? -127 : k == 1 ? -126 : -128));
-        wait_cycles(44);
-        expect_reg(ADDR_STATUS, k == 0 ? 0 : 32'(STATUS_WINDOW), 32'h7);
-        if (k > 0) reg_write(ADDR_STATUS, 32'(STATUS_WINDOW));
+        plan_start(at + (k < 3 ? 6 : 19), traffic_number + (k % 3 == 0 ? -127 : k % 3 == 1 ? -126 : -128));
+        wait_cycles(k < 3 ? 44 : 57);
+        expect_reg(ADDR_STATUS, k % 3 == 0 ? 0 : 32'(STATUS_WINDOW), 32'h7);
+        if (k % 3 > 0) reg_write(ADDR_STATUS, 32'(STATUS_WINDOW));
       end
     end
 
@@ -2316,8 +2486,15 @@ module rxbf_tb;
     flood_starts = 1'b0;
     wait_cycles(20);
     expect_reg(ADDR_DROPS, 32'hFFFF, 32'hFFFF);
+
+    // drops right after the clear's response are counted
     reg_write(ADDR_DROPS, 32'h0);
-    expect_reg(ADDR_DROPS, 0, 32'hFFFF);
+    wait_cycles(1);
+    flood_starts = 1'b1;
+    wait_cycles(8);
+    flood_starts = 1'b0;
+    wait_cycles(20);
+    expect_reg(ADDR_DROPS, 8, 32'hFFFF);
     drain();
   endtask
 
@@ -2349,6 +2526,7 @@ module rxbf_tb;
       fail("workload larger than the testbench holds");
       return;
     end
+    cycle_limit = cycle + 1000 + 16 * int'(counts[0]) + 22 * int'(counts[1]);
     $readmemh("tests/cases/workload/regs.hex", regs);
     $readmemh("tests/cases/workload/samples.hex", sample_words);
     $readmemh("tests/cases/workload/frames.hex", frame_words_in);
@@ -2385,7 +2563,6 @@ module rxbf_tb;
       at += j % 5 == 4 ? 22 : 21;
     end
     if (started != frames) fail($sformatf("frames.hex starts %0d frames, counts.hex says %0d", started, frames));
-    cycle_limit = last + 400;
     while (cycle < last + 40) @(negedge core_clk);
     wait_cycles(ENVELOPE_DEADLINE + 40);
 
@@ -2411,6 +2588,7 @@ module rxbf_tb;
   end
 
   initial begin
+    logic [31:0] data;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("saturate=%d", saturate_count));
     settings_now = settings_reset();
@@ -2443,10 +2621,13 @@ module rxbf_tb;
       default: fail("unknown test");
     endcase
 
+    // let the model judge STATUS and DROPS at the end of every run
+    reg_read(ADDR_STATUS, data);
+    reg_read(ADDR_DROPS, data);
     wait_cycles(8);
-    note($sformatf("%0d frames, %0d cascade words (%0d unchecked), %0d envelope samples (%0d values), %0d reads (%0d unchecked)",
-                   frames_checked, words_checked, words_unchecked, env_seen, env_values_checked, reads_checked,
-                   reads_unchecked));
+    note($sformatf("%0d frames, %0d cascade words (%0d unchecked), %0d envelope samples (%0d values, %0d clamped), %0d reads (%0d unchecked)",
+                   frames_checked, words_checked, words_unchecked, env_seen, env_values_checked, env_values_clamped,
+                   reads_checked, reads_unchecked));
     if (expect_all_checked && words_unchecked > 0) fail("bench: cascade words left unchecked in a run that reads in window only");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
