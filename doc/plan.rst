@@ -188,33 +188,47 @@ samples arrive 21 or 22 cycles apart and one frame fits each. A frame produces
 cycles per sample period for the writes above.
 
 The table below follows read cycle k through the pipeline. Each entry is the
-frame cycle at whose end the stage's register is loaded.
+frame cycle at whose end the stage's register is loaded, or, for an SRAM read,
+the edge at which the macro takes its address.
 
 =====  =====================================================  =============
 Stage  Work                                                   Frame cycle
 =====  =====================================================  =============
-F0     zone and step                                          1
-F0     table address of read cycle k                          2 + k
-T1     six table reads (218 ps), output register              3 + k
-T2     transport to the lanes                                 4 + k
-L1     delay arithmetic, bank address and phase select        5 + k
-L2     bank read (218 ps), phase select, sample register      6 + k
-L3     three multipliers, two stages                          8 + k
-R1     adder levels 1 and 2 within a group of four lanes      9 + k
-R2     level 3 for each half, transport to the centre         10 + k
-R3     level 4, group accumulation                            11 + k
+F0     zone, depth and settings                               1
+F1     step and sample window                                 2
+F2     frame values into the quads                            3
+F2     delay table address of read cycle k                    3 + k
+T0     delay table read (218 ps)                              4 + k
+T1     table output register beside the tables                5 + k
+T2     transport to the lanes                                 6 + k
+L1     slope products, start delay added to the depth         7 + k
+L1     read position, bank word and phase                     8 + k
+L1     transport to the bank, window check                    9 + k
+L2     bank read (218 ps)                                     10 + k
+L2     phase select, 14-bit sample register                   11 + k
+L3     sample and three times the sample                      12 + k
+L3     three radix-8 multipliers                              13 + k
+W      weight table address of read cycle k                   8 + k
+W      weight table read, output register, transport          9 to 11 + k
+W      weights recoded beside the multipliers                 12 + k
+R1     four products of each quad                             14 + k
+R2     two quads of each half                                 15 + k
+R2     transport to the centre as a sum and a carry word      16 + k
+R3     root add                                               17 + k
+R4     group accumulation, line sum                           18 + k
 C1     west register, ``cas_in`` sampled                      18 + 2L
 C2     transport to the centre                                19 + 2L
 C3     cascade add                                            20 + 2L
 C4     east register, on ``cas_out`` in the next cycle        21 + 2L
 =====  =====================================================  =============
 
-Line L is complete after read cycle 2L + 1, at frame cycle 12 + 2L. The
-cascade adder needs it at the end of cycle 19 + 2L, so there are seven cycles
-of margin. Registers that the designers add to close timing come out of that
-margin, and what remains is a short delay line in front of the adder. The due
-cycle 18 + 2L is therefore fixed by the margin, not by the pipeline as it
-stands.
+Line L is complete after read cycle 2L + 1, at the end of frame cycle 19 + 2L,
+and the cascade adder takes it in the next cycle. The line sum register holds
+zero outside that cycle, so the adder needs no select. The due cycle 18 + 2L is
+fixed by the interface, and the reads start at frame cycle 3 so that the last
+stage meets it. One cycle is still free: the reads could start at frame cycle
+2, because the lanes first use the frame values four cycles after the first
+table address.
 
 The sequencer starts slice n's frames 4n cycles after slice 0's. The word of
 line L leaves slice n - 1 in its frame cycle 22 + 2L, which is slice n's frame

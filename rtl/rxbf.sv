@@ -76,7 +76,8 @@ module rxbf #(
   logic                  cascade_error;
   logic                  spacing_error;
   logic                  start_dropped;
-  logic                  capture;
+  logic                  spaced;
+  logic                  seen_first;
   logic                  first_captured;
   logic [13:0]           number;
   logic                  write_enable;
@@ -97,8 +98,8 @@ module rxbf #(
   logic [14:0]           frame_high;
   logic                  sum_valid;
   logic [GROUP_BITS-1:0] sum_group;
-  logic                  line_due;
-  logic [2:0]            line;
+  logic                  line_due_early;
+  logic [2:0]            line_early;
   logic                  word_first_slice;
   logic                  word_envelope;
   logic [13:0]           word_depth;
@@ -117,15 +118,15 @@ module rxbf #(
   logic [383:0]          delay_word;
   logic [383:0]          weight_word;
   logic [QUADS-1:0]      quad_window_error;
-  logic [28:0]           line_ref;
-  logic [28:0]           line_null_a;
-  logic [28:0]           line_null_b;
-  logic [QUADS-1:0][25:0] quad_sum_a;
-  logic [QUADS-1:0][25:0] quad_sum_b;
-  logic [QUADS-1:0][25:0] quad_sum_r;
-  logic [LANES-1:0][23:0] product_a;
-  logic [LANES-1:0][23:0] product_b;
-  logic [LANES-1:0][23:0] product_r;
+  logic [26:0]           line_ref;
+  logic [26:0]           line_null_a;
+  logic [26:0]           line_null_b;
+  logic [QUADS-1:0][23:0] quad_sum_a;
+  logic [QUADS-1:0][23:0] quad_sum_b;
+  logic [QUADS-1:0][23:0] quad_sum_r;
+  logic [LANES-1:0][21:0] product_a;
+  logic [LANES-1:0][21:0] product_b;
+  logic [LANES-1:0][21:0] product_r;
   logic [LANES-1:0]      lane_window_error;
   logic [QUADS-1:0][13:0] quad_step;
   logic [QUADS-1:0][13:0] quad_depth;
@@ -133,6 +134,7 @@ module rxbf #(
   logic [QUADS-1:0][14:0] quad_high;
   logic [QUADS-1:0]      quad_read;
   logic [QUADS-1:0][GROUP_BITS-1:0] quad_group;
+  logic [QUADS-1:0]      quad_capture;
   logic [QUADS-1:0]      quad_write;
   logic [QUADS-1:0][7:0] quad_write_address;
 
@@ -215,7 +217,8 @@ module rxbf #(
     .fe_valid        (fe_valid),
     .fe_first        (fe_first),
     .bank_read_ahead (bank_read_ahead),
-    .capture         (capture),
+    .spaced          (spaced),
+    .seen_first      (seen_first),
     .first_captured  (first_captured),
     .number          (number),
     .spacing_error   (spacing_error),
@@ -258,8 +261,8 @@ module rxbf #(
     .frame_high       (frame_high),
     .sum_valid        (sum_valid),
     .sum_group        (sum_group),
-    .line_due         (line_due),
-    .line             (line),
+    .line_due_early   (line_due_early),
+    .line_early       (line_early),
     .word_first_slice (word_first_slice),
     .word_envelope    (word_envelope),
     .word_depth       (word_depth),
@@ -365,6 +368,10 @@ module rxbf #(
       .frame_high         (frame_high),
       .lane_read          (lane_read),
       .lane_group         (lane_group),
+      .fe_valid           (fe_valid),
+      .fe_first           (fe_first),
+      .spaced             (spaced),
+      .seen_first         (seen_first),
       .lane_write         (write_enable),
       .lane_write_address (write_address),
       .step               (quad_step[q]),
@@ -373,6 +380,7 @@ module rxbf #(
       .high               (quad_high[q]),
       .read               (quad_read[q]),
       .group              (quad_group[q]),
+      .capture            (quad_capture[q]),
       .write              (quad_write[q]),
       .write_address      (quad_write_address[q]),
       .lane_window_error  (lane_window_error[4*q +: 4]),
@@ -398,7 +406,7 @@ module rxbf #(
       .clk           (core_clk),
       .rst           (core_rst),
       .fe_data       (fe_data[24*i +: 24]),
-      .capture       (capture),
+      .capture       (quad_capture[i/4]),
       .write_enable  (quad_write[i/4]),
       .write_address (quad_write_address[i/4]),
       .step          (quad_step[i/4]),
@@ -476,8 +484,8 @@ module rxbf #(
     .cas_in_ref       (cas_in_ref),
     .cas_in_null_a    (cas_in_null_a),
     .cas_in_null_b    (cas_in_null_b),
-    .line_due         (line_due),
-    .line             (line),
+    .line_due_early   (line_due_early),
+    .line_early       (line_early),
     .line_ref         (line_ref),
     .line_null_a      (line_null_a),
     .line_null_b      (line_null_b),

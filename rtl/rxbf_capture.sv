@@ -6,7 +6,8 @@ module rxbf_capture (
   input  logic        fe_valid,
   input  logic        fe_first,
   input  logic        bank_read_ahead,
-  output logic        capture,
+  output logic        spaced,
+  output logic        seen_first,
   output logic        first_captured,
   output logic [13:0] number,
   output logic        spacing_error,
@@ -18,9 +19,8 @@ module rxbf_capture (
 
   logic       valid_port;
   logic       first_port;
+  logic       capture;
   logic [4:0] since_capture;
-  logic       spaced;
-  logic       seen_first;
   logic       pending;
   logic       next_group;
   logic       write_group;
@@ -41,19 +41,22 @@ module rxbf_capture (
   end
 
   // Decide the capture
-  assign spaced = since_capture == SPACING;
   assign capture = valid_port && spaced && (first_port || seen_first);
   assign spacing_error = valid_port && !spaced;
   assign first_captured = seen_first || (capture && first_port);
 
   // Count cycles since the last capture
+  // The spacing flag is a register of its own, because each quad decides its lanes' capture from it.
   always_ff @(posedge clk) begin
     if (rst) begin
       since_capture <= SPACING;
+      spaced <= 1'b1;
     end else if (capture) begin
       since_capture <= 5'd1;
+      spaced <= 1'b0;
     end else if (!spaced) begin
       since_capture <= since_capture + 5'd1;
+      spaced <= since_capture == SPACING - 5'd1;
     end
   end
 

@@ -9,11 +9,11 @@ module rxbf_cascade (
   input  logic [31:0] cas_in_ref,
   input  logic [31:0] cas_in_null_a,
   input  logic [31:0] cas_in_null_b,
-  input  logic        line_due,
-  input  logic [2:0]  line,
-  input  logic [28:0] line_ref,
-  input  logic [28:0] line_null_a,
-  input  logic [28:0] line_null_b,
+  input  logic        line_due_early,
+  input  logic [2:0]  line_early,
+  input  logic [26:0] line_ref,
+  input  logic [26:0] line_null_a,
+  input  logic [26:0] line_null_b,
   input  logic        word_first_slice,
   input  logic        word_envelope,
   output logic        cas_out_valid,
@@ -35,15 +35,11 @@ module rxbf_cascade (
   logic [31:0] centre_ref;
   logic [31:0] centre_null_a;
   logic [31:0] centre_null_b;
+  logic        due_ahead;
+  logic [2:0]  line_ahead;
+  logic        line_due;
+  logic [2:0]  line;
   logic        ignore_west;
-  logic        passed_valid;
-  logic [2:0]  passed_line;
-  logic [31:0] passed_ref;
-  logic [31:0] passed_null_a;
-  logic [31:0] passed_null_b;
-  logic [31:0] local_ref;
-  logic [31:0] local_null_a;
-  logic [31:0] local_null_b;
   logic        sum_valid;
   logic        sum_word;
   logic [2:0]  sum_line;
@@ -67,53 +63,59 @@ module rxbf_cascade (
     west_null_b <= cas_in_null_b;
   end
 
-  // Carry the word to the centre
+  // Follow the due cycles of the frame
   always_ff @(posedge clk) begin
     if (rst) begin
-      centre_valid <= 1'b0;
+      due_ahead <= 1'b0;
+      line_due <= 1'b0;
     end else begin
-      centre_valid <= west_valid;
+      due_ahead <= line_due_early;
+      line_due <= due_ahead;
     end
   end
 
   always_ff @(posedge clk) begin
-    centre_line <= west_line;
-    centre_ref <= west_ref;
-    centre_null_a <= west_null_a;
-    centre_null_b <= west_null_b;
+    line_ahead <= line_early;
+    line <= line_ahead;
   end
 
-  // Clear the west word in the first slice
-  // A due word follows the frame's own setting, any other word the current one.
-  assign ignore_west = line_due ? word_first_slice : first_slice;
-  assign passed_valid = centre_valid && !ignore_west;
-  assign passed_line = ignore_west ? 3'd0 : centre_line;
-  assign passed_ref = ignore_west ? 32'd0 : centre_ref;
-  assign passed_null_a = ignore_west ? 32'd0 : centre_null_a;
-  assign passed_null_b = ignore_west ? 32'd0 : centre_null_b;
+  // Carry the word to the centre, cleared in the first slice
+  // A word that meets a due cycle follows the frame's own setting, any other word the current one.
+  assign ignore_west = due_ahead ? word_first_slice : first_slice;
 
-  // Add the local line sums in a due cycle
-  assign local_ref = line_due ? 32'($signed(line_ref)) : 32'd0;
-  assign local_null_a = line_due ? 32'($signed(line_null_a)) : 32'd0;
-  assign local_null_b = line_due ? 32'($signed(line_null_b)) : 32'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      centre_valid <= 1'b0;
+    end else begin
+      centre_valid <= west_valid && !ignore_west;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    centre_line <= ignore_west ? 3'd0 : west_line;
+    centre_ref <= ignore_west ? 32'd0 : west_ref;
+    centre_null_a <= ignore_west ? 32'd0 : west_null_a;
+    centre_null_b <= ignore_west ? 32'd0 : west_null_b;
+  end
+
+  // Add the local line sums, which are zero outside due cycles
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
       sum_word <= 1'b0;
       cascade_error <= 1'b0;
     end else begin
-      sum_valid <= line_due || passed_valid;
+      sum_valid <= line_due || centre_valid;
       sum_word <= line_due && word_envelope;
       cascade_error <= line_due && !word_first_slice && (!centre_valid || centre_line != line);
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_line <= line_due ? line : passed_line;
-    sum_ref <= passed_ref + local_ref;
-    sum_null_a <= passed_null_a + local_null_a;
-    sum_null_b <= passed_null_b + local_null_b;
+    sum_line <= line_due ? line : centre_line;
+    sum_ref <= centre_ref + 32'($signed(line_ref));
+    sum_null_a <= centre_null_a + 32'($signed(line_null_a));
+    sum_null_b <= centre_null_b + 32'($signed(line_null_b));
   end
 
   // Register the east edge

@@ -34,8 +34,8 @@ module rxbf_frame #(
   output logic [14:0]  frame_high,
   output logic         sum_valid,
   output logic [$clog2(32/LANES)-1:0] sum_group,
-  output logic         line_due,
-  output logic [2:0]   line,
+  output logic         line_due_early,
+  output logic [2:0]   line_early,
   output logic         word_first_slice,
   output logic         word_envelope,
   output logic [13:0]  word_depth,
@@ -46,16 +46,16 @@ module rxbf_frame #(
 
   localparam int GROUPS = 32 / LANES;
   localparam int GROUP_BITS = $clog2(GROUPS);
-  localparam int STAGES = 13;
+  localparam int STAGES = 15;
 
   // Frame cycles of the controller
   localparam logic [4:0] CYCLE_ACCEPTED = 5'd2;
-  localparam logic [4:0] CYCLE_LOAD = 5'd5;
-  localparam logic [4:0] CYCLE_FIRST_READ = 5'd6;
-  localparam logic [4:0] CYCLE_WORDS = 5'd19;
-  localparam logic [4:0] CYCLE_LAST_READ = 5'd21;
+  localparam logic [4:0] CYCLE_LOAD = 5'd2;
+  localparam logic [4:0] CYCLE_FIRST_READ = 5'd3;
+  localparam logic [4:0] CYCLE_WORDS = 5'd18;
+  localparam logic [4:0] CYCLE_LAST_READ = 5'd18;
   localparam logic [4:0] CYCLE_SPACED = 5'd22;
-  localparam logic [4:0] CYCLE_LAST_WEIGHT = 5'd25;
+  localparam logic [4:0] CYCLE_LAST_WEIGHT = 5'd23;
   localparam logic [4:0] CYCLE_IDLE = 5'd26;
 
   logic        start_port;
@@ -78,7 +78,7 @@ module rxbf_frame #(
   logic [3:0]  read_step;
   logic [STAGES:1] tag_valid;
   logic [3:0]  tag_step [1:STAGES];
-  logic [3:0]  tag_zone [1:4];
+  logic [3:0]  tag_zone [1:5];
 
   // Register the start at the port
   always_ff @(posedge clk) begin
@@ -188,27 +188,27 @@ module rxbf_frame #(
     for (int s = 2; s <= STAGES; s++) begin
       tag_step[s] <= tag_step[s-1];
     end
-    for (int s = 2; s <= 4; s++) begin
+    for (int s = 2; s <= 5; s++) begin
       tag_zone[s] <= tag_zone[s-1];
     end
   end
 
-  // Issue the weight table reads four cycles later
-  assign weight_issue = tag_valid[4];
-  assign weight_entry = {tag_step[4], tag_zone[4]};
+  // Issue the weight table reads five cycles later
+  assign weight_issue = tag_valid[5];
+  assign weight_entry = {tag_step[5], tag_zone[5]};
 
   // Steer the bank reads and writes
-  assign bank_read_ahead = tag_valid[3];
+  assign bank_read_ahead = tag_valid[4];
   assign lane_read = tag_valid[4];
   assign lane_group = tag_step[4][GROUP_BITS-1:0];
 
   // Accumulate the groups of a line
-  assign sum_valid = tag_valid[12];
-  assign sum_group = tag_step[12][GROUP_BITS-1:0];
+  assign sum_valid = tag_valid[15];
+  assign sum_group = tag_step[15][GROUP_BITS-1:0];
 
-  // Mark the cascade cycles
-  assign line_due = tag_valid[13] && tag_step[13][GROUP_BITS-1:0] == GROUP_BITS'(GROUPS - 1);
-  assign line = 3'(tag_step[13] >> GROUP_BITS);
+  // Mark the cascade cycles two cycles ahead
+  assign line_due_early = tag_valid[14] && tag_step[14][GROUP_BITS-1:0] == GROUP_BITS'(GROUPS - 1);
+  assign line_early = 3'(tag_step[14] >> GROUP_BITS);
 
   // Hand the settings to the cascade and the envelope
   always_ff @(posedge clk) begin

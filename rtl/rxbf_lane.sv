@@ -23,10 +23,36 @@ module rxbf_lane (
   output logic [63:0] bank_wd,
   input  logic [63:0] bank_rd,
   output logic        window_error,
-  output logic [23:0] product_a,
-  output logic [23:0] product_b,
-  output logic [23:0] product_r
+  output logic [21:0] product_a,
+  output logic [21:0] product_b,
+  output logic [21:0] product_r
 );
+
+  // Recode a weight into three radix-8 digits, each a sign and a one-hot magnitude from 1 to 4
+  function automatic logic [14:0] recode(input logic [7:0] weight);
+    logic [9:0] bits;
+    int         digit;
+    bits = {weight[7], weight, 1'b0};
+    for (int j = 0; j < 3; j++) begin
+      digit = int'(bits[3*j]) + int'(bits[3*j+1]) + 2 * int'(bits[3*j+2]) - 4 * int'(bits[3*j+3]);
+      recode[5*j +: 5] = {digit < 0, digit == 4 || digit == -4, digit == 3 || digit == -3, digit == 2 || digit == -2,
+                          digit == 1 || digit == -1};
+    end
+  endfunction
+
+  // Multiply the sample by a recoded weight
+  // A negative row is added inverted, with its missing one at the row's lowest bit.
+  function automatic logic signed [21:0] weigh(input logic [14:0] digits, input logic signed [13:0] once,
+                                               input logic signed [15:0] thrice);
+    logic signed [15:0] row;
+    weigh = '0;
+    for (int j = 0; j < 3; j++) begin
+      row = ({16{digits[5*j]}} & 16'(once)) | ({16{digits[5*j+1]}} & (16'(once) <<< 1))
+            | ({16{digits[5*j+2]}} & thrice) | ({16{digits[5*j+3]}} & (16'(once) <<< 2));
+      row = digits[5*j+4] ? ~row : row;
+      weigh = weigh + (22'(row) <<< (3 * j)) + (22'(digits[5*j+4]) << (3 * j));
+    end
+  endfunction
 
   logic        [23:0] sample_port;
   logic        [23:0] sample_new;
@@ -41,21 +67,32 @@ module rxbf_lane (
   logic signed [12:0] word_2;
   logic signed [13:0] word_3;
   logic        [23:0] field;
-  logic signed [7:0]  coefficient_a;
-  logic signed [7:0]  coefficient_b;
-  logic signed [7:0]  coefficient_r;
+  logic        [7:0]  coefficient_a;
+  logic        [7:0]  coefficient_b;
+  logic        [7:0]  coefficient_r;
+  logic        [14:0] digits_a;
+  logic        [14:0] digits_b;
+  logic        [14:0] digits_r;
   logic signed [20:0] slope_low;
   logic signed [20:0] slope_high;
-  logic        [9:0]  start_delay;
-  logic signed [29:0] position;
+  logic        [16:0] base;
+  logic        [29:0] base_term;
+  logic        [29:0] slope_high_term;
+  logic        [29:0] slope_low_term;
+  logic        [22:0] position_low;
+  logic        [8:0]  position_high;
+  logic        [6:0]  read_word;
+  logic               read_group;
+  logic        [8:0]  index_high;
+  logic        [1:0]  index_carry;
   logic signed [15:0] sample_index;
   logic        [1:0]  phase;
+  logic        [1:0]  phase_bank;
   logic        [1:0]  phase_late;
   logic               reading;
-  logic signed [15:0] value;
-  logic signed [15:0] value_a;
-  logic signed [15:0] value_b;
-  logic signed [15:0] value_r;
+  logic signed [13:0] value;
+  logic signed [13:0] once;
+  logic signed [15:0] thrice;
 
   // Register the two channels at the port
   always_ff @(posedge clk) begin
@@ -96,39 +133,67 @@ module rxbf_lane (
     coefficient_r <= weight_r;
   end
 
-  // Multiply the slope by both halves of the step
+  // Recode the weights beside the multipliers
+  always_ff @(posedge clk) begin
+    digits_a <= recode(coefficient_a);
+    digits_b <= recode(coefficient_b);
+    digits_r <= recode(coefficient_r);
+  end
+
+  // Multiply the slope by both halves of the step, and add the start delay to the depth
   always_ff @(posedge clk) begin
     slope_low <= $signed(field[23:10]) * $signed({1'b0, step[6:0]});
     slope_high <= $signed(field[23:10]) * $signed({1'b0, step[13:7]});
-    start_delay <= field[9:0];
+    base <= {1'b0, depth, 2'b00} + 17'(field[9:0]);
   end
 
-  // Add depth, start delay and rounded slope
+  // Add the rounded slope
   // The sum is the read position in quarter samples times 4096, with the rounding half added, so bits 29..14
-  // hold the sample number and bits 13..12 the phase.
-  assign position = $signed({2'b00, depth, 14'd0}) + $signed({8'd0, start_delay, 12'd2048}) + (30'(slope_high) <<< 7)
-                    + 30'(slope_low);
+  // hold the sample number and bits 13..12 the phase. It is split at bit 21, because the bank address and the
+  // phase need only the low part. The high part and the low part's carry are joined in the next cycle, for the
+  // window check alone.
+  assign base_term = {1'b0, base, 12'd2048};
+  assign slope_high_term = 30'(slope_high) <<< 7;
+  assign slope_low_term = 30'(slope_low);
+  assign position_low = 23'(base_term[20:0]) + 23'(slope_high_term[20:0]) + 23'(slope_low_term[20:0]);
+  assign position_high = base_term[29:21] + slope_high_term[29:21] + slope_low_term[29:21];
 
-  // Register the bank inputs
+  // Register the read beside the arithmetic
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_ce <= 1'b0;
-      bank_we <= 1'b0;
       reading <= 1'b0;
     end else begin
-      bank_ce <= read || write_enable;
-      bank_we <= write_enable;
       reading <= read;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_addr <= read ? {group, position[20:14]} : write_address;
-    sample_index <= position[29:14];
-    phase <= position[13:12];
+    read_word <= position_low[20:14];
+    read_group <= group;
+    phase <= position_low[13:12];
+    index_high <= position_high;
+    index_carry <= position_low[22:21];
+  end
+
+  // Register the bank inputs beside the bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce <= 1'b0;
+      bank_we <= 1'b0;
+    end else begin
+      bank_ce <= reading || write_enable;
+      bank_we <= write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_addr <= reading ? {read_group, read_word} : write_address;
+    phase_bank <= phase;
   end
 
   // Check the read against the sample window
+  assign sample_index = {index_high + 9'(index_carry), read_word};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       window_error <= 1'b0;
@@ -139,23 +204,26 @@ module rxbf_lane (
 
   // Select the phase of the bank word
   always_ff @(posedge clk) begin
-    phase_late <= phase;
+    phase_late <= phase_bank;
   end
 
-  assign value = bank_rd[16*phase_late +: 16];
-
-  // Give each multiplier its own copy of the sample
+  // Take 14 bits of the phase
+  // Every phase that the interpolator writes fits 14 bits, sign-extended to 16.
   always_ff @(posedge clk) begin
-    value_a <= value;
-    value_b <= value;
-    value_r <= value;
+    value <= bank_rd[16*phase_late +: 14];
+  end
+
+  // Form the sample and three times the sample for all three multipliers
+  always_ff @(posedge clk) begin
+    once <= value;
+    thrice <= 16'(value) + (16'(value) <<< 1);
   end
 
   // Weight the sample
   always_ff @(posedge clk) begin
-    product_a <= value_a * coefficient_a;
-    product_b <= value_b * coefficient_b;
-    product_r <= value_r * coefficient_r;
+    product_a <= weigh(digits_a, once, thrice);
+    product_b <= weigh(digits_b, once, thrice);
+    product_r <= weigh(digits_r, once, thrice);
   end
 
 endmodule
