@@ -29,3 +29,13 @@ FF corner once a clock tree exists.
      - not routed
      - 9,574
      - 50.8%
+   * - `place_02 <place_02.rst>`_
+     - 5b4887d
+     - placement with repair
+     - -18.3
+     - -100
+     - not timed
+     - not routed
+     - not routed
+     - 7,657 (synthesis)
+     - 51.6%
