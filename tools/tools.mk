@@ -19,3 +19,9 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(a
 
 # A flow script run by itself on a saved database
 LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
+
+# Equivalence of the placed netlist and the RTL, by eqcheck on a reference that gatesyn writes. The script
+# synthesizes again with the inner stages kept, and takes the settings of SYNTHESIZE for that run.
+EQUIV_TOOL = eqcheck
+EQUIVALENCE = $(subst $(SYNTH_TOOL) tools/synth.tcl,,$(SYNTHESIZE)) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+	SYNTH_TOOL=$(SYNTH_TOOL) LAYOUT_TOOL=$(LAYOUT_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tools/equivalence.sh
