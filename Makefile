@@ -211,6 +211,56 @@ test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 		done < $$log.expect; \
 	done; echo "test: every bad netlist failed as expected"
 
+# Equivalence of the placed netlist and the RTL, run in folders of their own
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_TEST_DIR = $(BUILD)/equiv_changed_gate
+
+.PHONY: equiv test-equiv-fails ci
+
+equiv: $(RESULTS)/3_place.odb
+	@$(EQUIVALENCE) prepare $(RESULTS)/3_place.odb $(NETLIST) $(EQUIV_DIR)
+	@$(EQUIVALENCE) prove $(EQUIV_DIR)
+
+# The equivalence check must find the difference in a copy of the placed netlist with one gate changed
+test-equiv-fails: $(RESULTS)/3_place.odb
+	@echo "test: the placed netlist with one gate changed must fail the equivalence check"
+	@$(EQUIVALENCE) prepare $(RESULTS)/3_place.odb $(NETLIST) $(EQUIV_TEST_DIR)
+	@python3 tools/change_gate.py $(EQUIV_TEST_DIR)/in/rxbf.v
+	@$(EQUIVALENCE) expect-difference $(EQUIV_TEST_DIR)
+
+# Continuous integration on 8 threads. Every step runs and counts once, but the steps that need the placed
+# design fail at once when placement has failed. Each sign-off run holds a lock on its own output folder.
+CI_DIR = build/ci
+CI_MAKE = $(MAKE) --no-print-directory THREADS=8
+ci_signoff = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf.toml -j 8 --out $(CI_DIR)/$(1)
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/steps.txt
+	@passed=0; failed=0; placed=yes; \
+	step() { \
+		name=$$1; shift; start=$$(date +%s); \
+		echo "ci: $$name"; \
+		if "$$@"; then result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
+		printf "ci: %-28s %-7s %5d s\n" "$$name" $$result $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/steps.txt; \
+		[ $$result = passed ]; \
+	}; \
+	placed_step() { \
+		if [ $$placed = yes ]; then step "$$@"; return; fi; \
+		failed=$$((failed + 1)); \
+		printf "ci: %-28s %-7s %5s (no placed design)\n" "$$1" FAILED - | tee -a $(CI_DIR)/steps.txt; \
+	}; \
+	step "model tests" python3 -m pytest tests/; \
+	step "function sign-off" $(call ci_signoff,function) --only lock,design,bench,coverage,mutants; \
+	step "placement and its checks" $(CI_MAKE) place || placed=no; \
+	step "floorplan check test" $(CI_MAKE) test-floorplan-check; \
+	placed_step "equivalence" $(CI_MAKE) equiv; \
+	placed_step "equivalence test" $(CI_MAKE) test-equiv-fails; \
+	placed_step "early sign-off" $(call ci_signoff,early) --early $(RESULTS)/3_place.def; \
+	echo; cat $(CI_DIR)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 clean:
 	rm -rf $(BUILD)
 
