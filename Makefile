@@ -256,6 +256,10 @@ ci:
 	step "floorplan check test" $(CI_MAKE) test-floorplan-check; \
 	placed_step "equivalence" $(CI_MAKE) equiv; \
 	placed_step "equivalence test" $(CI_MAKE) test-equiv-fails; \
+	placed_step "reset check" $(CI_MAKE) xcheck; \
+	placed_step "reset check test" $(CI_MAKE) test-xcheck-fails; \
+	placed_step "scan shift check" $(CI_MAKE) scan-check; \
+	placed_step "scan shift check test" $(CI_MAKE) test-scan-check-fails; \
 	placed_step "early sign-off" $(call ci_signoff,early) --early $(RESULTS)/3_place.def; \
 	echo; cat $(CI_DIR)/steps.txt; \
 	echo "$$passed passed, $$failed failed"; \
