@@ -32,9 +32,10 @@ FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk $(SDC_FILES) flow/outline.tcl flow/
 	flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk $(SDC_FILES) flow/scan_stitch.tcl \
 	flow/channels_release.tcl flow/place_checks.tcl flow/timing_checks.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk $(SDC_FILES) flow/post_cts.tcl
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk
+CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk $(SDC_FILES) flow/macro_clock_detach.tcl flow/macro_clock.tcl \
+	flow/post_cts.tcl flow/stage_report.tcl flow/picture.tcl
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/stage_report.tcl flow/picture.tcl flow/eco_rules_report.tcl
 
 .PHONY: all synth floorplan place cts route final signoff signoff-early picture checks \
 	test-floorplan-check clean FORCE
@@ -55,7 +56,7 @@ endef
 $(eval $(call stage_record,synth,$(SYNTH_INPUTS),,$(SYNTH_VT) $(DONT_USE)))
 $(eval $(call stage_record,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST)))
 $(eval $(call stage_record,place,$(PLACE_INPUTS),$(RESULTS)/2_floorplan.odb))
-$(eval $(call stage_record,cts,$(CTS_INPUTS),$(RESULTS)/3_place.odb))
+$(eval $(call stage_record,cts,$(CTS_INPUTS),$(RESULTS)/3_place.odb,$(LAYOUT_CTS_OPTIONS)))
 $(eval $(call stage_record,route,$(ROUTE_INPUTS),$(RESULTS)/4_cts.odb))
 $(eval $(call stage_record,final,$(FINAL_INPUTS),$(RESULTS)/5_route.odb))
 
@@ -94,22 +95,51 @@ checks: $(RESULTS)/3_place.odb
 	done
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk
 
-# Clock tree, routing and the final database
+# Figures and a picture of a saved stage (first argument), with the markers of a router report (second)
+define stage_figures
+	@echo "$(1): figures and picture"
+	@$(LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_figures \
+		> $(REPORTS)/$(1)_figures.log 2>&1 || { tail -20 $(REPORTS)/$(1)_figures.log; exit 1; }
+	@grep "^Stage report" $(REPORTS)/$(1)_figures.log
+	@DEF=$(abspath $(RESULTS)/$(1).def) IMAGE=$(abspath $(REPORTS)/$(1).png) MARKERS=$(2) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -exit flow/picture.tcl > $(REPORTS)/$(1)_picture.log 2>&1 \
+		|| { tail -20 $(REPORTS)/$(1)_picture.log; exit 1; }
+	@echo "$(1): picture in $(REPORTS)/$(1).png"
+endef
+
+# Clock tree, with the SRAM clock branches, tree balance and timing repair in its hooks
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RECORDS)/cts.inputs
-	$(LAYOUT) do-cts
+	$(LAYOUT) do-cts CTS_TOOL_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
+	$(call stage_figures,4_cts)
 
+# Routing. Detailed routing starts only from a global route without overflow whose setup slack is no worse
+# than GLOBAL_ROUTE_SETUP_FLOOR_PS.
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RECORDS)/route.inputs
-	$(LAYOUT) do-route
+	rm -f $(REPORTS)/congestion*.rpt $(REPORTS)/5_route_drc*.rpt
+	$(LAYOUT) do-grt
+	$(call stage_figures,5_1_grt,$(abspath $(REPORTS)/congestion_post_recover_power.rpt))
+	@awk -v floor=$(call config_value,GLOBAL_ROUTE_SETUP_FLOOR_PS) ' \
+		$$1 == "overflow_edges" && $$2 > 0 { print "route: global route overflows, detailed routing not started"; failed = 1 } \
+		$$1 == "setup_wns_ps" && $$2 < floor { print "route: setup slack " $$2 " ps at global route is under " floor " ps, detailed routing not started"; failed = 1 } \
+		END { exit failed }' $(REPORTS)/5_1_grt_figures.txt
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_figures,5_route,$(abspath $(REPORTS)/5_route_drc.rpt))
 
+# The final database, with the DEF and GDS copied where sign-off reads them
 final: $(RESULTS)/6_final.odb
 
-# The final database, with the DEF and GDS where sign-off reads them
 $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
-	$(LAYOUT) do-final
+	$(LAYOUT) do-final do-gds
+	$(call stage_figures,6_final)
+	@echo "6_final: trial repair under the ECO's hold uncertainty and transition limit"
+	@$(LAYOUT) run RUN_SCRIPT=$(abspath flow/eco_rules_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_eco_rules \
+		> $(REPORTS)/6_final_eco_rules.log 2>&1 || { tail -20 $(REPORTS)/6_final_eco_rules.log; exit 1; }
+	@grep "^ECO rules" $(REPORTS)/6_final_eco_rules.log
 	mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.def $(BUILD)/final/rxbf.def
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds

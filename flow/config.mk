@@ -18,6 +18,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Slow and fast corners for every stage after synthesis. The SRAM views are typical only, so both corners
+# read the same ones.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # DFFHQx4 has no scan twin. The platform sets this list after the design does, so it is an override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -59,6 +65,26 @@ export SLEW_MARGIN = 31
 export SLVT_SHARE_MAX = 0.25
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
-# Clock tree
+# Clock tree: LVT buffers, and the SRAM clock pins on branches of their own that lead the registers. The
+# tree builder's own options, such as a bound on its skew, come from the tool layer in tools/.
+export PRE_CTS_TCL = $(FLOW_DIR)/macro_clock_detach.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -root_buf BUFx24_ASAP7_75t_L \
+                  $(CTS_TOOL_OPTIONS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# The SRAM branches must lead the registers by 30 to 40 ps at the slow corner. They are tuned on placement
+# estimates to the bottom of that window, because they gain about 6 ps on the registers once the wires are
+# extracted.
+export MACRO_CLOCK_LEAD_PS = 30
+
+# Repair margins. Routing took about 10 ps of setup slack from the global route estimate, and the hold
+# margin keeps 5 ps in hand at sign-off for the ECO's higher hold uncertainty.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Routing on M2 to M7 over the M1 pins. Detailed routing starts only from a global route without overflow
+# and with setup slack of at least this much.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export GLOBAL_ROUTE_SETUP_FLOOR_PS = -30

@@ -18,7 +18,14 @@ proc place_edge_pin {name layer edge position} {
         east { set location [list $::die_ux $position] }
         west { set location [list 0 $position] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width 0.192] \
+
+    # Run the pin shape along its layer, into the die
+    if {$edge in {north south}} {
+        set size [list $width 0.192]
+    } else {
+        set size [list 0.192 $width]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
         -force_to_die_boundary
 }
 

@@ -1,5 +1,8 @@
 # Timing repair after the clock tree
 
+# Balance the two trees and hang the SRAM clock pins on their own branch
+source $::env(FLOW_DIR)/macro_clock.tcl
+
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/layout.sdc
