@@ -6,10 +6,14 @@ patience = 4
 # cfg_clk is divided from core_clk with aligned edges
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# the build folder of the flow; a trial build is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/rxbf.v"
-def = "build/flow/final/rxbf.def"
-gds = "build/flow/final/rxbf.gds"
+synth = "$build/synth/rxbf.v"
+def = "$build/final/rxbf.def"
+gds = "$build/final/rxbf.gds"
 
 # modes
 [[mode]]
@@ -46,3 +50,21 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset port is synchronised in its own domain, assertion and release"
+
+# lockup latches where a scan chain passes between the two clocks
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches inserted by the stitching where a chain passes between cfg_clk and core_clk flops"
+
+# AXI4-Lite responses are OKAY (00) or SLVERR (10) only
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of each response is always 0"
+
+# word-aligned AXI4-Lite addresses
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "address bits 1..0 are ignored, since every register is a 32-bit word"
