@@ -25,3 +25,7 @@ LAYOUT_SCRIPT = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
 EQUIV_TOOL = eqcheck
 EQUIVALENCE = $(subst $(SYNTH_TOOL) tools/synth.tcl,,$(SYNTHESIZE)) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
 	SYNTH_TOOL=$(SYNTH_TOOL) LAYOUT_TOOL=$(LAYOUT_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tools/equivalence.sh
+
+# The tree builder's own options: no skew on purpose, so that repair keeps the tree as built, and leaves aimed
+# at 40 ps of transition
+LAYOUT_CTS_OPTIONS = -max_skew 0 -max_slew 40
