@@ -300,13 +300,36 @@ module rxbf_tb;
   int drops_cleared_at = -NEVER;
   int starts_dropped = 0;
 
-  function automatic void status_set(logic [2:0] bits, int settle);
+  // The cycle in which a clear acts is not given at the ports, so a STATUS bit whose last event falls
+  // within eight cycles of its last clear may read either way, and so may a drop near a DROPS clear.
+  int status_event_from [3] = '{-NEVER, -NEVER, -NEVER};
+  int status_event_to [3] = '{-NEVER, -NEVER, -NEVER};
+  int status_clear_at [3] = '{-NEVER, -NEVER, -NEVER};
+  int drops_maybe = 0;
+
+  function automatic void status_set(logic [2:0] bits, int c, int settle);
     status_expect |= bits;
     status_touch = max_of(status_touch, settle);
+    for (int b = 0; b < 3; b++) begin
+      if (!bits[b]) continue;
+      status_event_from[b] = c;
+      status_event_to[b] = settle;
+    end
+  endfunction
+
+  function automatic logic [2:0] status_open();
+    logic [2:0] open;
+    for (int b = 0; b < 3; b++)
+      open[b] = status_clear_at[b] >= status_event_from[b] - 8 && status_clear_at[b] <= status_event_to[b];
+    return open;
   endfunction
 
   function automatic void drop_start(int c);
     starts_dropped++;
+    if (c <= drops_cleared_at + 8) begin
+      drops_maybe++;
+      return;
+    end
     drops_log.push_back(c);
     while (drops_log.size() > 0 && drops_log[0] < c - 200) begin
       void'(drops_log.pop_front());
@@ -365,17 +388,25 @@ module rxbf_tb;
   int frame_id [SLOTS];
   int frame_t0 [SLOTS];
   int frame_depth [SLOTS];
-  settings_t frame_settings [SLOTS];
-  bit [1:0] frame_mask [SLOTS];
-  int frame_candidates [SLOTS];
-  int frames_either = 0;
-  int frames_old = 0;
-  int frames_new = 0;
-  bit [7:0] frame_known [SLOTS][2];
-  logic [31:0] frame_sum [SLOTS][2][LINES][3];
   int frame_words [SLOTS];
   int frame_first_word [SLOTS];
   int frame_last_word [SLOTS];
+
+  // A frame has up to four candidate outcomes, indexed 2 * settings + entry. Settings 1 is the value
+  // before a register write accepted in frame cycles -8 to 0, entry 1 the old entry of a commit in flight.
+  settings_t frame_settings [SLOTS];
+  settings_t frame_settings_old [SLOTS];
+  bit frame_settings_open [SLOTS];
+  bit frame_commit_open [SLOTS];
+  bit [3:0] frame_mask [SLOTS];
+  bit [7:0] frame_known [SLOTS][4];
+  logic [31:0] frame_sum [SLOTS][4][LINES][3];
+  int frames_either = 0;
+  int frames_old = 0;
+  int frames_new = 0;
+  int settings_either = 0;
+  int settings_old = 0;
+  int settings_new = 0;
 
   // cascade cycles due for accepted frames
   int due_in_cycle [64];
@@ -387,19 +418,26 @@ module rxbf_tb;
   // what each accepted frame showed, for the runs that look back
   int record_depth [RECORDS];
   int record_t0 [RECORDS];
+  int record_choice [RECORDS];
   logic [31:0] record_out [RECORDS][LINES][3];
   logic [31:0] record_in [RECORDS][LINES][3];
 
   // envelope history and the outputs still due
+  // An entry written by a frame whose settings are still open holds both values and the frame's id.
   longint history_value [LINES][16][3];
+  longint history_old [LINES][16][3];
+  int history_owner [LINES][16];
   bit history_written [LINES][16];
   bit history_known [LINES][16];
   int env_head = 0;
   int env_tail = 0;
   int env_line_due [64];
-  int env_data_due [64];
+  int env_slot_due [64];
   bit env_checked_due [64];
   int env_deadline [64];
+  longint env_taps [64][2][3][15];
+  int env_owner [64][15];
+  int env_values_open = 0;
   int env_seen = 0;
   int env_values_checked = 0;
   int env_values_clamped = 0;
@@ -459,13 +497,18 @@ module rxbf_tb;
     env_head = env_tail;
     status_expect = '0;
     status_touch = max_of(status_touch, c + 8);
+    for (int b = 0; b < 3; b++) status_event_from[b] = -NEVER;
     drops_log.delete();
     drops_settled = 0;
+    drops_maybe = 0;
     drops_cleared_at = c;
     have_first = 1'b0;
     last_accept = -NEVER;
     for (int line = 0; line < LINES; line++) begin
-      for (int k = 0; k < 16; k++) history_written[line][k] = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        history_written[line][k] = 1'b0;
+        history_owner[line][k] = -1;
+      end
     end
     if (write_open) write_core_reset = 1'b1;
     if (read_open) read_core_reset = 1'b1;
@@ -488,7 +531,7 @@ module rxbf_tb;
     end
     if (have_first && c - last_capture < MIN_SPACING) begin
       samples_dropped++;
-      status_set(STATUS_SPACING, c + 8);
+      status_set(STATUS_SPACING, c, c + 8);
       return;
     end
     if (!fe_first && !have_first) return;
@@ -517,75 +560,88 @@ module rxbf_tb;
     int position;
     int value;
     int sums [3];
+    int k;
     bit line_ok;
     bit window;
+    bit [1:0] windows;
     bit known;
     logic [127:0] words [TABLES];
     logic [23:0] field;
     settings_t s;
 
     depth = frame_depth[slot];
-    s = frame_settings[slot];
     newest = sample_number;
     low_bound = max_of(0, newest - 127);
-    zone = 0;
-    step = 0;
-    for (int z = ZONES - 1; z >= 0; z--) begin
-      if (int'(s.zone[z]) <= depth) begin
-        zone = z;
-        step = depth - int'(s.zone[z]);
-        break;
+    frame_mask[slot] = '0;
+    frame_commit_open[slot] = 1'b0;
+    windows = '0;
+
+    for (int choice = 0; choice < (frame_settings_open[slot] ? 2 : 1); choice++) begin
+      s = choice == 1 ? frame_settings_old[slot] : frame_settings[slot];
+      zone = 0;
+      step = 0;
+      for (int z = ZONES - 1; z >= 0; z--) begin
+        if (int'(s.zone[z]) <= depth) begin
+          zone = z;
+          step = depth - int'(s.zone[z]);
+          break;
+        end
       end
-    end
 
-    candidates = 1;
-    if (commit_accept <= c && commit_response >= c && (commit_entry & 15) == zone) candidates = 2;
-    frame_mask[slot] = candidates == 2 ? 2'b11 : 2'b01;
-    frame_candidates[slot] = candidates;
-    window = 1'b0;
+      candidates = 1;
+      if (commit_accept <= c && commit_response >= c && (commit_entry & 15) == zone) candidates = 2;
+      if (candidates == 2) frame_commit_open[slot] = 1'b1;
 
-    for (int k = 0; k < candidates; k++) begin
-      frame_known[slot][k] = '0;
-      for (int line = 0; line < LINES; line++) begin
-        line_ok = 1'b1;
-        sums[0] = 0;
-        sums[1] = 0;
-        sums[2] = 0;
-        for (int group = 0; group < GROUPS; group++) begin
-          entry = entry_of(line, group, zone);
-          if (k == 1 && entry == commit_entry) begin
-            words = commit_old;
-            known = commit_old_known;
-          end else begin
-            for (int t = 0; t < TABLES; t++) words[t] = table_mem[t][entry];
-            known = table_known[entry];
-          end
-          if (!known) begin
-            line_ok = 1'b0;
-            continue;
-          end
-          for (int lane = 0; lane < lane_count; lane++) begin
-            field = {words[2][8 * lane +: 8], words[1][8 * lane +: 8], words[0][8 * lane +: 8]};
-            delay = lane_delay(field, step);
-            coarse = delay >>> 2;
-            phase = delay & 3;
-            position = depth + coarse;
-            if (position < low_bound || position > newest - 2) begin
-              window = 1'b1;
+      for (int old_entry = 0; old_entry < candidates; old_entry++) begin
+        k = 2 * choice + old_entry;
+        frame_mask[slot][k] = 1'b1;
+        frame_known[slot][k] = '0;
+        for (int line = 0; line < LINES; line++) begin
+          line_ok = 1'b1;
+          sums[0] = 0;
+          sums[1] = 0;
+          sums[2] = 0;
+          for (int group = 0; group < GROUPS; group++) begin
+            entry = entry_of(line, group, zone);
+            if (old_entry == 1 && entry == commit_entry) begin
+              words = commit_old;
+              known = commit_old_known;
+            end else begin
+              for (int t = 0; t < TABLES; t++) words[t] = table_mem[t][entry];
+              known = table_known[entry];
+            end
+            if (!known) begin
               line_ok = 1'b0;
               continue;
             end
-            value = interpolate(samples[2 * lane + group][position], samples[2 * lane + group][position + 1], phase);
-            sums[0] += value * int'($signed(words[5][8 * lane +: 8]));
-            sums[1] += value * int'($signed(words[3][8 * lane +: 8]));
-            sums[2] += value * int'($signed(words[4][8 * lane +: 8]));
+            for (int lane = 0; lane < lane_count; lane++) begin
+              field = {words[2][8 * lane +: 8], words[1][8 * lane +: 8], words[0][8 * lane +: 8]};
+              delay = lane_delay(field, step);
+              coarse = delay >>> 2;
+              phase = delay & 3;
+              position = depth + coarse;
+              if (position < low_bound || position > newest - 2) begin
+                windows[choice] = 1'b1;
+                line_ok = 1'b0;
+                continue;
+              end
+              value = interpolate(samples[2 * lane + group][position], samples[2 * lane + group][position + 1], phase);
+              sums[0] += value * int'($signed(words[5][8 * lane +: 8]));
+              sums[1] += value * int'($signed(words[3][8 * lane +: 8]));
+              sums[2] += value * int'($signed(words[4][8 * lane +: 8]));
+            end
           end
+          frame_known[slot][k][line] = line_ok;
+          for (int kind = 0; kind < 3; kind++) frame_sum[slot][k][line][kind] = 32'(sums[kind]);
         end
-        frame_known[slot][k][line] = line_ok;
-        for (int kind = 0; kind < 3; kind++) frame_sum[slot][k][line][kind] = 32'(sums[kind]);
       end
     end
-    if (window) status_set(STATUS_WINDOW, c + 40);
+
+    // STATUS.window cannot be judged when only one of the settings reads out of window
+    if (frame_settings_open[slot] && windows[0] != windows[1])
+      fail($sformatf("bench: frame at %0d reads out of window with one of its settings only", c));
+    window = |windows;
+    if (window) status_set(STATUS_WINDOW, c, c + 40);
   endfunction
 
   // frame start
@@ -595,8 +651,8 @@ module rxbf_tb;
     int high;
     bit any_on;
     bit all_on;
-    bit same;
     settings_t s;
+    settings_t s_old;
     int slot;
 
     state = core_state(c);
@@ -614,22 +670,22 @@ module rxbf_tb;
     settings_range(c, low, high);
     any_on = 1'b0;
     all_on = 1'b1;
-    same = 1'b1;
     for (int k = low; k <= high; k++) begin
       s = settings_pick(k);
       any_on |= s.ctrl[0];
       all_on &= s.ctrl[0];
-      if (s != settings_pick(low)) same = 1'b0;
     end
     if (!any_on) begin
       drop_start(c);
       return;
     end
-    if (!all_on || !same) begin
-      fail($sformatf("bench: start at cycle %0d too close to a register change", c));
+    if (!all_on || high > low + 1) begin
+      fail($sformatf("bench: start at cycle %0d too close to a change of imaging_enable, or to two changes", c));
       return;
     end
-    if (first_capture_at == c) fail("bench: start in the cycle of the first sample");
+    s = settings_pick(high);
+    s_old = settings_pick(low);
+    if (s.ctrl[2] != s_old.ctrl[2]) fail($sformatf("bench: start at cycle %0d too close to a change of envelope_enable", c));
 
     if (last_accept > -NEVER) figure_spacing = min_of(figure_spacing, c - last_accept);
     last_accept = c;
@@ -638,6 +694,10 @@ module rxbf_tb;
     frame_t0[slot] = c;
     frame_depth[slot] = depth;
     frame_settings[slot] = s;
+    frame_settings_old[slot] = s_old;
+    frame_settings_open[slot] = s != s_old;
+    record_choice[frame_count % RECORDS] = s != s_old ? -1 : 0;
+    if (s != s_old) settings_either++;
     frame_words[slot] = 0;
     frame_first_word[slot] = -1;
     frame_last_word[slot] = -1;
@@ -661,8 +721,12 @@ module rxbf_tb;
     if (due_in_cycle[c & 63] != c) return;
     slot = due_in_slot[c & 63];
     line = (c - frame_t0[slot] - 18) / 2;
-    if (frame_settings[slot].ctrl[1]) return;
-    if (cas_in_valid !== 1'b1 || cas_in_line !== 3'(line)) status_set(STATUS_CASCADE, c + 8);
+    if (frame_settings[slot].ctrl[1] && frame_settings_old[slot].ctrl[1]) return;
+    if (cas_in_valid !== 1'b1 || cas_in_line !== 3'(line)) begin
+      if (frame_settings[slot].ctrl[1] || frame_settings_old[slot].ctrl[1])
+        fail($sformatf("bench: cascade word spoiled in a frame at %0d whose first_slice is open", frame_t0[slot]));
+      status_set(STATUS_CASCADE, c, c + 8);
+    end
   endfunction
 
   // model step at each rising edge of core_clk
@@ -687,50 +751,99 @@ module rxbf_tb;
     model_cascade_in(cycle);
   end
 
-  // envelope of one line once its own history entry is written
+  // settle the settings of a frame once its outcomes allow only one of them
+  function automatic void settle(int slot);
+    int choice;
+    int id;
+    id = frame_id[slot];
+    if (record_choice[id % RECORDS] >= 0) return;
+    if (|frame_mask[slot][1:0] && |frame_mask[slot][3:2]) return;
+    choice = |frame_mask[slot][3:2] ? 1 : 0;
+    record_choice[id % RECORDS] = choice;
+    if (choice == 1) settings_old++;
+    else settings_new++;
+    for (int line = 0; line < LINES; line++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        if (history_owner[line][entry] != id) continue;
+        if (choice == 1) history_value[line][entry] = history_old[line][entry];
+        history_owner[line][entry] = -1;
+      end
+    end
+  endfunction
+
+  // keep the taps of one line once its own history entry is written, the value is formed when it appears
   function automatic void envelope_push(int slot, int line);
     int depth;
     int entry;
     bit checked;
-    longint taps [3][15];
-    longint magnitudes [3];
-    settings_t s;
-    s = frame_settings[slot];
     depth = frame_depth[slot];
     checked = 1'b1;
     for (int j = 0; j < 15; j++) begin
       entry = (depth - 14 + j) & 15;
       if (!history_written[line][entry] || !history_known[line][entry]) checked = 1'b0;
-      for (int kind = 0; kind < 3; kind++) taps[kind][j] = history_value[line][entry][kind];
+      env_owner[env_tail & 63][j] = history_owner[line][entry];
+      for (int kind = 0; kind < 3; kind++) begin
+        env_taps[env_tail & 63][0][kind][j] = history_value[line][entry][kind];
+        env_taps[env_tail & 63][1][kind][j] = history_old[line][entry][kind];
+      end
     end
-    for (int kind = 0; kind < 3; kind++) magnitudes[kind] = hilbert_magnitude(taps[kind], s.hilbert);
     env_line_due[env_tail & 63] = line;
-    env_data_due[env_tail & 63] = envelope_value(magnitudes[0], magnitudes[1], magnitudes[2], int'(s.fraction));
+    env_slot_due[env_tail & 63] = slot;
     env_checked_due[env_tail & 63] = checked;
     env_deadline[env_tail & 63] = frame_t0[slot] + ENVELOPE_DEADLINE;
     env_tail++;
+  endfunction
+
+  // envelope value of a queued line under one choice of its frame's settings, -1 while a tap is undecided
+  function automatic int envelope_expected(int index, int choice);
+    int slot;
+    int id;
+    int owner;
+    int pick;
+    longint taps [3][15];
+    longint magnitudes [3];
+    settings_t s;
+    slot = env_slot_due[index];
+    id = frame_id[slot];
+    s = choice == 1 ? frame_settings_old[slot] : frame_settings[slot];
+    for (int j = 0; j < 15; j++) begin
+      owner = env_owner[index][j];
+      pick = 0;
+      if (owner == id) pick = choice;
+      else if (owner >= 0) pick = record_choice[owner % RECORDS];
+      if (pick < 0) return -1;
+      for (int kind = 0; kind < 3; kind++) taps[kind][j] = env_taps[index][pick][kind][j];
+    end
+    for (int kind = 0; kind < 3; kind++) magnitudes[kind] = hilbert_magnitude(taps[kind], s.hilbert);
+    return envelope_value(magnitudes[0], magnitudes[1], magnitudes[2], int'(s.fraction));
   endfunction
 
   // cascade word of an accepted frame
   function automatic void check_due(int c, int slot);
     int line;
     int record;
+    int first;
+    int entry;
     logic [99:0] presented;
     logic [31:0] seen [3];
-    logic [31:0] given [3];
+    logic [31:0] given [4][3];
     logic [31:0] want [3];
-    bit [1:0] still;
+    bit [3:0] still;
     bit compared;
     settings_t s;
+    settings_t s_old;
     logic [99:0] expected_word;
 
     s = frame_settings[slot];
+    s_old = frame_settings_old[slot];
     line = (c - frame_t0[slot] - 22) / 2;
     record = frame_id[slot] % RECORDS;
-    presented = s.ctrl[1] ? 100'd0 : cas_in_seen[(c - 4) & 7];
-    given[0] = presented[95:64];
-    given[1] = presented[63:32];
-    given[2] = presented[31:0];
+    for (int k = 0; k < 4; k++) begin
+      presented = (k >= 2 ? s_old.ctrl[1] : s.ctrl[1]) ? 100'd0 : cas_in_seen[(c - 4) & 7];
+      given[k][0] = presented[95:64];
+      given[k][1] = presented[63:32];
+      given[k][2] = presented[31:0];
+    end
     seen[0] = cas_out_ref;
     seen[1] = cas_out_null_a;
     seen[2] = cas_out_null_b;
@@ -744,32 +857,43 @@ module rxbf_tb;
       if (line == LINES - 1) frame_last_word[slot] = c;
     end
 
+    // keep the outcomes that this word allows, a frame never mixes them
     still = '0;
     compared = 1'b0;
-    for (int k = 0; k < 2; k++) begin
+    first = -1;
+    for (int k = 0; k < 4; k++) begin
       if (!frame_mask[slot][k]) continue;
+      if (first < 0) first = k;
       if (!frame_known[slot][k][line]) begin
         still[k] = 1'b1;
         continue;
       end
       compared = 1'b1;
-      for (int kind = 0; kind < 3; kind++) want[kind] = given[kind] + frame_sum[slot][k][line][kind];
+      for (int kind = 0; kind < 3; kind++) want[kind] = given[k][kind] + frame_sum[slot][k][line][kind];
       if (seen[0] === want[0] && seen[1] === want[1] && seen[2] === want[2]) still[k] = 1'b1;
     end
     if (compared && still == '0) begin
-      for (int kind = 0; kind < 3; kind++) want[kind] = given[kind] + frame_sum[slot][0][line][kind];
-      fail($sformatf("frame at %0d depth %0d line %0d: sums %h %h %h, expected %h %h %h%s",
+      for (int kind = 0; kind < 3; kind++) want[kind] = given[first][kind] + frame_sum[slot][first][line][kind];
+      fail($sformatf("frame at %0d depth %0d line %0d: sums %h %h %h, expected %h %h %h%s%s",
                      frame_t0[slot], frame_depth[slot], line, seen[0], seen[1], seen[2],
-                     want[0], want[1], want[2], frame_mask[slot] == 2'b11 ? " (or the old entry)" : ""));
+                     want[0], want[1], want[2], frame_commit_open[slot] ? " (or the old entry)" : "",
+                     frame_settings_open[slot] ? " (or the old settings)" : ""));
     end else begin
       frame_mask[slot] = still;
       if (compared) words_checked++;
       else words_unchecked++;
+      settle(slot);
     end
 
+    for (int k = 0; k < 4; k++) begin
+      if (frame_mask[slot][k]) begin
+        first = k;
+        break;
+      end
+    end
     for (int kind = 0; kind < 3; kind++) begin
       record_out[record][line][kind] = seen[kind];
-      record_in[record][line][kind] = given[kind];
+      record_in[record][line][kind] = given[first][kind];
     end
 
     // compare with the workload vectors
@@ -792,24 +916,62 @@ module rxbf_tb;
 
     // history and envelope
     if (s.ctrl[2]) begin
-      history_value[line][frame_depth[slot] & 15][0] = to_history(seen[0], int'(s.shift));
-      history_value[line][frame_depth[slot] & 15][1] = to_history(seen[1], int'(s.shift));
-      history_value[line][frame_depth[slot] & 15][2] = to_history(seen[2], int'(s.shift));
-      history_written[line][frame_depth[slot] & 15] = 1'b1;
-      history_known[line][frame_depth[slot] & 15] = !$isunknown({seen[0], seen[1], seen[2]});
+      entry = frame_depth[slot] & 15;
+      for (int kind = 0; kind < 3; kind++) begin
+        history_value[line][entry][kind] = to_history(seen[kind], int'(s.shift));
+        history_old[line][entry][kind] = to_history(seen[kind], int'(s_old.shift));
+      end
+      history_owner[line][entry] = -1;
+      if (record_choice[record] == 1) history_value[line][entry] = history_old[line][entry];
+      else if (record_choice[record] < 0 && s.shift != s_old.shift) history_owner[line][entry] = frame_id[slot];
+      history_written[line][entry] = 1'b1;
+      history_known[line][entry] = !$isunknown({seen[0], seen[1], seen[2]});
       if (((frame_depth[slot] + line) & 3) == 0) envelope_push(slot, line);
     end
 
     if (line == LINES - 1) begin
       frames_checked++;
-      if (frame_candidates[slot] == 2) begin
+      if (frame_commit_open[slot]) begin
         frames_either++;
-        if (frame_mask[slot] == 2'b10) frames_old++;
-        if (frame_mask[slot] == 2'b01) frames_new++;
+        if (!frame_mask[slot][0] && !frame_mask[slot][2]) frames_old++;
+        if (!frame_mask[slot][1] && !frame_mask[slot][3]) frames_new++;
       end
       figure_sums = min_of(figure_sums, 3 * frame_words[slot]);
       if (frame_first_word[slot] >= 0 && frame_last_word[slot] >= 0)
         figure_span = max_of(figure_span, frame_last_word[slot] - frame_first_word[slot] + GROUPS);
+    end
+  endfunction
+
+  // compare an envelope sample with each choice of settings that its frame still allows
+  function automatic void check_envelope(int index);
+    int slot;
+    int first;
+    int expected [2];
+    bit [1:0] allowed;
+    bit [1:0] matched;
+    slot = env_slot_due[index];
+    allowed = {|frame_mask[slot][3:2], |frame_mask[slot][1:0]};
+    first = allowed[0] ? 0 : 1;
+    matched = '0;
+    for (int choice = 0; choice < 2; choice++) begin
+      expected[choice] = -1;
+      if (!allowed[choice]) continue;
+      expected[choice] = envelope_expected(index, choice);
+      if (env_data === 16'(expected[choice])) matched[choice] = 1'b1;
+    end
+    if (expected[first] < 0) begin
+      env_values_open++;
+      return;
+    end
+    env_values_checked++;
+    if (expected[first] == 0 || expected[first] == 65535) env_values_clamped++;
+    if (matched == '0) begin
+      fail($sformatf("line %0d env_data %0d, expected %0d%s", env_line, env_data, expected[first],
+                     allowed == 2'b11 ? $sformatf(" or with the old settings %0d", expected[1]) : ""));
+    end else if (allowed == 2'b11 && matched != 2'b11) begin
+      if (!matched[0]) frame_mask[slot][1:0] = '0;
+      if (!matched[1]) frame_mask[slot][3:2] = '0;
+      settle(slot);
     end
   endfunction
 
@@ -845,10 +1007,7 @@ module rxbf_tb;
         if (env_line !== 3'(env_line_due[index])) begin
           fail($sformatf("env_line %0d, expected %0d", env_line, env_line_due[index]));
         end else if (env_checked_due[index]) begin
-          env_values_checked++;
-          if (env_data_due[index] == 0 || env_data_due[index] == 65535) env_values_clamped++;
-          if (env_data !== 16'(env_data_due[index]))
-            fail($sformatf("line %0d env_data %0d, expected %0d", env_line, env_data, env_data_due[index]));
+          check_envelope(index);
         end
         if (workload_mode) begin
           if (workload_env_index >= workload_env_count) begin
@@ -964,10 +1123,15 @@ module rxbf_tb;
       REG_ZONE: s.zone[index] = value[13:0];
       REG_TABLE_ADDR: table_addr_now = value[7:0];
       REG_STATUS: begin
-        if (strobe[0]) status_expect &= ~data[2:0];
+        if (strobe[0]) begin
+          status_expect &= ~data[2:0];
+          for (int b = 0; b < 3; b++) if (data[b]) status_clear_at[b] = c;
+        end
         status_touch = max_of(status_touch, c + 8);
       end
       REG_DROPS: begin
+        drops_maybe = 0;
+        foreach (drops_log[k]) if (drops_log[k] >= c - 8) drops_maybe++;
         drops_log.delete();
         drops_settled = 0;
         drops_cleared_at = c;
@@ -1015,6 +1179,7 @@ module rxbf_tb;
 
   function automatic void read_done(int c, logic [31:0] data, logic [1:0] resp);
     logic [31:0] mask;
+    logic [2:0] open;
     int low;
     int high;
     mask = field_mask(read_kind);
@@ -1036,14 +1201,17 @@ module rxbf_tb;
       REG_STATUS: begin
         if (status_touch < read_accept - 2 && !read_core_reset) begin
           reads_checked++;
-          if ((data & mask) !== 32'(status_expect)) fail($sformatf("STATUS %h, expected %h", data & mask, status_expect));
+          open = status_open();
+          if ((data[2:0] & ~open) !== (status_expect & ~open))
+            fail($sformatf("STATUS %h, expected %h%s", data & mask, status_expect,
+                           open != 0 ? $sformatf(" in the bits outside %h", open) : ""));
         end else reads_unchecked++;
       end
       REG_DROPS: begin
         if (drops_cleared_at < read_accept - 16 && !read_core_reset) begin
           low = drops_settled;
           foreach (drops_log[k]) if (drops_log[k] < read_accept - 8) low++;
-          high = drops_total();
+          high = min_of(drops_total() + drops_maybe, 65535);
           low = min_of(low, 65535);
           reads_checked++;
           if (int'(data & mask) < low || int'(data & mask) > high)
@@ -1098,7 +1266,8 @@ module rxbf_tb;
     // write response
     if (axi_bvalid === 1'b1) begin
       if (!write_open) begin
-        fail("write response with no write open");
+        // Judge nothing before the power-up reset has acted, since the netlist starts in any state
+        if (!(state == 2 && c < 8)) fail("write response with no write open");
       end else begin
         if (!write_answered) begin
           write_answered = 1'b1;
@@ -1131,7 +1300,7 @@ module rxbf_tb;
     // read data
     if (axi_rvalid === 1'b1) begin
       if (!read_open) begin
-        fail("read data with no read open");
+        if (!(state == 2 && c < 8)) fail("read data with no read open");
       end else begin
         if (!read_answered) begin
           read_answered = 1'b1;
@@ -1206,10 +1375,11 @@ module rxbf_tb;
     if (waited >= PATIENCE) fail($sformatf("%s never accepted", what));
   endtask
 
+  // A register reset drops a write that is still waiting for its response.
   task automatic wait_write_response(string what);
     int waited;
     waited = 0;
-    while (axi_bvalid !== 1'b1 && waited < PATIENCE) begin
+    while (axi_bvalid !== 1'b1 && waited < PATIENCE && cfg_rst_n === 1'b1) begin
       sample_slot();
       waited++;
     end
@@ -1372,6 +1542,26 @@ module rxbf_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  // A write presented three cycles ahead on a cfg_clk rising edge is accepted at the cfg_clk edge that
+  // ends the target cycle. A target in the wrong phase of cfg_clk moves one cycle earlier.
+  function automatic int cfg_edge_at(int target);
+    int phase;
+    phase = cfg_clk === 1'b0 ? cycle % 2 : (cycle + 1) % 2;
+    return target % 2 == phase ? target : target - 1;
+  endfunction
+
+  task automatic write_at(input logic [15:0] addr, input logic [31:0] data, input int target, output int accepted);
+    logic [1:0] resp;
+    int seen;
+    target = cfg_edge_at(target);
+    if (cycle > target - 3) fail($sformatf("bench: write to %h aimed at cycle %0d, now %0d", addr, target, cycle));
+    while (cycle < target - 3) @(negedge core_clk);
+    seen = writes_seen;
+    axi_write(addr, data, 4'hF, resp, 1'b1);
+    accepted = writes_seen != seen ? write_accept : -NEVER;
+    if (accepted != target) note($sformatf("write to %h aimed at cycle %0d, accepted at %0d", addr, target, accepted));
+  endtask
+
   // wait until the model has accepted a new start, then some cycles more
   task automatic after_start(int offset);
     int seen;
@@ -1468,10 +1658,12 @@ module rxbf_tb;
     reg_write(ADDR_TABLE_COMMIT, $urandom);
   endtask
 
-  task automatic load_zone(int zone, int kind);
+  // With word_zero every lane starts below one sample, so a frame at depth 0 reads word 0 of every bank.
+  task automatic load_zone(int zone, int kind, bit word_zero = 1'b0);
     for (int line = 0; line < LINES; line++) begin
       for (int group = 0; group < GROUPS; group++) begin
         random_entry(kind);
+        if (word_zero) for (int lane = 0; lane < lane_count; lane++) lane_field[lane][9:0] = 10'($urandom_range(0, 3));
         load_entry(entry_of(line, group, zone));
       end
     end
@@ -1613,11 +1805,11 @@ module rxbf_tb;
   endtask
 
   // one zone of small delays, in window for depths up to 246 at a lag of four samples
-  task automatic small_setup(bit envelope);
+  task automatic small_setup(bit envelope, bit word_zero = 1'b0);
     int zones [16];
     for (int z = 0; z < ZONES; z++) zones[z] = z == 0 ? 0 : 16383;
     program_zones(zones);
-    load_zone(0, CLASS_SMALL);
+    load_zone(0, CLASS_SMALL, word_zero);
     set_ctrl(1'b1, 1'b0, envelope);
     wait_cycles(12);
     lag_switch = 0;
@@ -1684,6 +1876,8 @@ module rxbf_tb;
       reg_read(ADDR_CTRL, data);
       reg_write(ADDR_ENV_FRACTION, $urandom, 4'(1 << b));
       reg_read(ADDR_ENV_FRACTION, data);
+      reg_write(ADDR_TABLE_ADDR, $urandom, 4'(1 << b));
+      reg_read(ADDR_TABLE_ADDR, data);
     end
     reg_write(ADDR_ENV_SHIFT, 32'hF, 4'h0);
     reg_read(ADDR_ENV_SHIFT, data);
@@ -1959,6 +2153,7 @@ module rxbf_tb;
 
   // commits to entries in use, with the start delay crossing 255 and 256
   task automatic run_table_rewrite();
+    int accepted;
     int zones [16];
     int lane;
     int pair;
@@ -2074,7 +2269,16 @@ module rxbf_tb;
       after_start(k);
       reg_write(ADDR_TABLE_COMMIT, 32'h0);
       after_start(15 - k);
-      reg_read(table_word_addr(3 + k % 3, k % 4), data);
+
+      // a TABLE_ADDR write behind the waiting read must not move it to the other group's entry
+      accepted = reads_accepted;
+      fork
+        reg_read(table_word_addr(3 + k % 3, k % 4), data);
+        begin
+          while (reads_accepted == accepted) @(negedge core_clk);
+          reg_write(ADDR_TABLE_ADDR, 32'(entry ^ 16));
+        end
+      join
     end
 
     wait_number(traffic_number + 4);
@@ -2154,8 +2358,81 @@ module rxbf_tb;
     after_planned_start();
     set_ctrl(1'b1, 1'b0, 1'b1);
     wait_number(traffic_number + 70);
+
+    // The master keeps both ready signals low after this reset, so a response that the reset left
+    // behind would show on the bus.
+    note("register reset with responses waiting and no ready after it");
+    fork
+      write_request(WRITE_LEFT, ADDR_ENV_FRACTION, 32'h41, 4'hF, 1'b0, 0, 16'h0, 32'h0, write_resp);
+      axi_read(ADDR_HILBERT, data, read_resp, 1'b0, 1'b1);
+    join
+    wait_cycles(4);
+    cfg_rst_n = 1'b0;
+    wait_cycles(16);
+    drive_slot();
+    cfg_rst_n = 1'b1;
+    wait_cycles(40);
+    commit_against_reset();
     drain();
     expect_reg(ADDR_STATUS, 0, 32'h7);
+  endtask
+
+  // A commit held off by a frame's reads, with the register reset asserted in a different frame cycle
+  // each time. The reset returns TABLE_ADDR to 0, but the commit may only write the entry that it was
+  // accepted for, or nothing.
+  task automatic commit_against_reset();
+    int zones [16];
+    int k;
+    int entry;
+    int start;
+    logic [1:0] resp;
+    logic [31:0] data;
+
+    // Zone 15 serves every depth once all zone starts are 0, as they are after each reset.
+    note("commits cut off by a register reset");
+    frames_on = 1'b0;
+    wait_cycles(ENVELOPE_DEADLINE);
+    for (int z = 0; z < ZONES; z++) zones[z] = 0;
+    program_zones(zones);
+    load_zone(15, CLASS_FIXED);
+    lag_big = 80;
+    frames_on = 1'b1;
+    entry = entry_of(3, 1, 7);
+    for (int trial = 0; trial < 22; trial++) begin
+      k = trial / 2;
+      after_planned_start();
+      set_ctrl(1'b1, 1'b0, 1'b0);
+      random_entry(CLASS_SMALL);
+      for (int t = 0; t < TABLES; t++) begin
+        for (int w = 0; w < 4; w++) reg_write(table_word_addr(t, w), entry_word(t, w));
+      end
+      reg_write(ADDR_TABLE_ADDR, 32'(entry));
+
+      // take frames in both phases of cfg_clk
+      do after_start(0); while ((cfg_edge_at(last_accept) == last_accept) != trial % 2);
+      start = last_accept;
+
+      // plan no start near the reset, where imaging_enable changes
+      frames_on = 1'b0;
+      fork
+        axi_write(ADDR_TABLE_COMMIT, 32'h0, 4'hF, resp);
+        begin
+          while (cycle < start + 12 + k) @(negedge core_clk);
+          cfg_rst_n = 1'b0;
+          wait_cycles(12);
+          drive_slot();
+          cfg_rst_n = 1'b1;
+        end
+      join
+      wait_cycles(12);
+      frames_on = 1'b1;
+
+      // entry 0 sits at the reset TABLE_ADDR
+      for (int t = 0; t < TABLES; t++) reg_read(table_word_addr(t, k % 4), data);
+    end
+    after_planned_start();
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    wait_number(traffic_number + 8);
   endtask
 
   // core reset alone in mid-traffic
@@ -2166,10 +2443,13 @@ module rxbf_tb;
     int at;
     int accepted;
     logic [31:0] kept;
-    note("imaging with the envelope");
+
+    // Every lane reads word 0 in the frame at depth 0 after each fe_first, so a lane that missed
+    // the first sample after a core reset shows in that frame's sums.
+    note("imaging with the envelope, word 0 read after every fe_first");
     reg_write(ADDR_ENV_SHIFT, 32'd6);
     cas_mode = CAS_SMALL;
-    small_setup(1'b1);
+    small_setup(1'b1, 1'b1);
     wait_number(20);
 
     // leave a spacing error and a drop behind
@@ -2365,13 +2645,218 @@ module rxbf_tb;
       set_ctrl(1'b1, 1'b0, k % 2 == 1);
     end
     wait_number(traffic_number + 20);
+
+    // restart the sample numbers, so that the zones stay in window for the sections below
+    note("fe_first again");
+    first_pending = 1'b1;
+    wait_number(12);
+    settings_sweep();
+    saturated_taps();
     drain();
     expect_reg(ADDR_STATUS, 0, 32'h7);
   endtask
 
+  // One register write accepted in each of frame cycles -9 to 1 of a frame, and restored after it.
+  // From -8 to 0 the frame may take either value, but all its words and envelope samples must agree.
+  task automatic settings_sweep();
+    localparam int KINDS = 5;
+    int at;
+    int start;
+    int depth;
+    int zone;
+    int accepted;
+    int kind;
+    int choice;
+    int total;
+    int frames [$];
+    int offsets [$];
+    int took [32][3];
+    logic [15:0] addr;
+    logic [31:0] value;
+    logic [31:0] restore;
+
+    note("register writes in frame cycles -9 to 1");
+    after_start(1);
+    reg_write(ADDR_ENV_FRACTION, 32'h20);
+    after_start(1);
+    reg_write(ADDR_HILBERT, HILBERT_RESET);
+    for (int k = 0; k < 11 * KINDS; k++) begin
+      kind = k % KINDS;
+      next_sample(at);
+      start = traffic_next + start_offset;
+      depth = depth_for(traffic_number + 1);
+
+      // pick a value that changes what the frame shows
+      case (kind)
+        0: begin
+          zone = 0;
+          for (int z = 0; z < ZONES; z++) if (int'(settings_now.zone[z]) <= depth) zone = z;
+          addr = ADDR_ZONE_START + 16'(4 * zone);
+          restore = 32'(settings_now.zone[zone]);
+          value = depth > int'(restore) || restore == 0 ? restore + 1 : restore - 1;
+        end
+        1: begin
+          addr = ADDR_CTRL;
+          restore = 32'(settings_now.ctrl);
+          value = restore ^ 32'(CTRL_FIRST_SLICE);
+        end
+        2: begin
+          addr = ADDR_ENV_SHIFT;
+          restore = 32'(settings_now.shift);
+          value = restore ^ 32'h1;
+        end
+        3: begin
+          addr = ADDR_ENV_FRACTION;
+          restore = 32'(settings_now.fraction);
+          value = restore ^ 32'h18;
+        end
+        default: begin
+          addr = ADDR_HILBERT;
+          restore = settings_now.hilbert;
+          value = 32'h9C_E0_40_B7;
+        end
+      endcase
+
+      // write, find the frame, and put the register back before the next frame's cycle -8
+      write_at(addr, value, start - 9 + k / KINDS, accepted);
+      while (last_accept < start && cycle <= start + 1) @(negedge core_clk);
+      if (last_accept != start || accepted < start - 16 || accepted > start + 15)
+        fail($sformatf("bench: write at %0d for the start at %0d", accepted, start));
+      frames.push_back(frame_count - 1);
+      offsets.push_back(accepted - start);
+      reg_write(addr, restore);
+    end
+    wait_cycles(ENVELOPE_DEADLINE + 20);
+
+    // count the outcomes by the cycle of the write
+    for (int k = 0; k < 32; k++) for (int c = 0; c < 3; c++) took[k][c] = 0;
+    foreach (frames[k]) begin
+      choice = record_choice[frames[k] % RECORDS];
+      if (choice < 0) choice = 2;
+      took[offsets[k] + 16][choice] += 1;
+    end
+    for (int offset = -8; offset <= 0; offset++) begin
+      total = took[offset + 16][0] + took[offset + 16][1] + took[offset + 16][2];
+      if (total == 0) fail($sformatf("bench: no write accepted in frame cycle %0d", offset));
+      else note($sformatf("write in frame cycle %0d: %0d frames, %0d took the new value, %0d the old, %0d either",
+                          offset, total, took[offset + 16][0], took[offset + 16][1], took[offset + 16][2]));
+    end
+  endtask
+
+  // Null A, null B and the reference take one pattern of taps: the centre at -2^20 and its neighbours at
+  // the ends of the 21-bit range, so that both sizes of every magnitude reach 2^20. The fraction of 127
+  // keeps the result near 19,000, where a lost bit of either size moves it.
+  task automatic saturated_taps();
+    int slot;
+    logic [31:0] value;
+    logic [31:0] sums [3];
+    note("magnitudes with both sizes at 2^20");
+    after_start(1);
+    reg_write(ADDR_ENV_SHIFT, 32'd0);
+    after_start(1);
+    reg_write(ADDR_ENV_FRACTION, 32'd127);
+    after_start(1);
+    reg_write(ADDR_HILBERT, 32'h0000_007F);
+    for (int k = 0; k < 24; k++) begin
+      after_start(1);
+      slot = (frame_count - 1) % SLOTS;
+      if (frame_mask[slot] != 4'b0001) fail("bench: saturated taps need a frame with one outcome");
+      for (int line = 0; line < LINES; line++) begin
+        case ((frame_depth[slot] + line) % 4)
+          0: value = 32'h7FFF_FFFF;
+          3: value = 32'h0;
+          default: value = 32'h8000_0000;
+        endcase
+        for (int kind = 0; kind < 3; kind++) sums[kind] = value - frame_sum[slot][0][line][kind];
+        cas_plan[frame_t0[slot] + 18 + 2 * line] = {1'b1, 3'(line), sums[0], sums[1], sums[2]};
+      end
+    end
+    wait_number(traffic_number + 2);
+  endtask
+
   // error detection and status
+  int edge_offsets [3] = '{6, 19, 0};
   int saturate_count = 65600;
+  int wrap_samples = 16384;
   int close_gaps [5] = '{1, 7, 10, 19, 20};
+
+  // A STATUS event or a dropped start placed cycle by cycle around the clear. The ports do not show the
+  // cycle in which the clear acts, so each sweep must turn from cleared to kept once and never back,
+  // within the eight cycles that the model allows a clear on either side.
+  task automatic clear_sweep();
+    string names [3] = '{"sample_spacing", "cascade", "DROPS"};
+    int at;
+    int due;
+    int target;
+    int accepted;
+    int offset;
+    int turn;
+    int earliest;
+    int outcome [32];
+    logic [31:0] data;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("%s event against its clear", names[kind]));
+      for (int k = 0; k < 32; k++) outcome[k] = -1;
+      earliest = NEVER;
+      for (int step = -8; step <= 8; step++) begin
+        next_sample(at);
+
+        // place the event and aim the clear at it
+        case (kind)
+          0: begin
+            target = cfg_edge_at(at + 10);
+            offset = step;
+            fe_plan[target + offset] = {1'b0, 384'($urandom)};
+            write_at(ADDR_STATUS, 32'(STATUS_SPACING), target, accepted);
+          end
+          1: begin
+            due = at + start_offset + 18 + 6;
+            cas_plan[due][99] = 1'b0;
+            target = cfg_edge_at(due - step);
+            offset = due - target;
+            write_at(ADDR_STATUS, 32'(STATUS_CASCADE), target, accepted);
+          end
+          default: begin
+            target = cfg_edge_at(at + 14);
+            offset = step;
+            seq_plan[target + offset] = 14'd5;
+            write_at(ADDR_DROPS, 32'h0, target, accepted);
+          end
+        endcase
+        if (accepted != target) fail($sformatf("bench: clear aimed at cycle %0d accepted at %0d", target, accepted));
+
+        // read the outcome once the model judges it, then clear for the next step
+        wait_cycles(40);
+        reg_read(kind == 2 ? ADDR_DROPS : ADDR_STATUS, data);
+        outcome[offset + 16] = kind == 0 ? int'(data[2]) : kind == 1 ? int'(data[1]) : int'(data[15:0]);
+        earliest = min_of(earliest, offset);
+        if (kind == 2) reg_write(ADDR_DROPS, 32'h0);
+        else reg_write(ADDR_STATUS, 32'h7);
+        wait_cycles(30);
+      end
+
+      // check one turn from cleared to kept
+      turn = NEVER;
+      for (int k = -9; k <= 9; k++) begin
+        if (outcome[k + 16] < 0) continue;
+        if (outcome[k + 16] > 1) fail($sformatf("%s: %0d after one event %0d cycles from the clear", names[kind],
+                                                outcome[k + 16], k));
+        if (outcome[k + 16] != 0 && turn == NEVER) turn = k;
+        if (outcome[k + 16] == 0 && turn != NEVER)
+          fail($sformatf("%s: event %0d cycles from the clear lost, one at %0d kept", names[kind], k, turn));
+      end
+      if (turn == NEVER || turn == earliest)
+        fail($sformatf("%s: no turn from cleared to kept within 8 cycles of the clear", names[kind]));
+      else note($sformatf("%s: events from %0d cycles after the accepted clear on are kept", names[kind], turn));
+    end
+
+    // restart the numbers, the sweep has taken the depths past what zone 0 keeps in window
+    traffic_number = -1;
+    first_pending = 1'b1;
+    wait_number(6);
+    reg_write(ADDR_STATUS, 32'h7);
+  endtask
 
   task automatic run_errors();
     int zones [16];
@@ -2382,6 +2867,16 @@ module rxbf_tb;
     note("imaging");
     expect_all_checked = 1'b0;
     small_setup(1'b0);
+
+    // A sample captured in frame cycle 0 counts for the start, so the first fe_first admits a start in
+    // its own cycle. The newest sample is then number 0 and every read is out of window.
+    note("start in the cycle of the first fe_first");
+    next_sample(at);
+    plan_start(at, 0);
+    wait_cycles(60);
+    expect_reg(ADDR_DROPS, 0, 32'hFFFF);
+    expect_reg(ADDR_STATUS, 32'(STATUS_WINDOW), 32'h7);
+    reg_write(ADDR_STATUS, 32'(STATUS_WINDOW));
     wait_number(16);
 
     // close starts are dropped and counted, and spacing counts from accepted starts only
@@ -2423,6 +2918,8 @@ module rxbf_tb;
     fe_plan[at + 20] = {1'b0, 384'(0)};
     wait_cycles(60);
     expect_reg(ADDR_STATUS, 32'(STATUS_CASCADE | STATUS_SPACING), 32'h7);
+    reg_write(ADDR_STATUS, 32'h7, 4'hE);
+    expect_reg(ADDR_STATUS, 32'(STATUS_CASCADE | STATUS_SPACING), 32'h7);
     reg_write(ADDR_STATUS, 32'(STATUS_CASCADE));
     expect_reg(ADDR_STATUS, 32'(STATUS_SPACING), 32'h7);
     reg_write(ADDR_STATUS, 32'(STATUS_SPACING));
@@ -2438,9 +2935,12 @@ module rxbf_tb;
     end
     expect_reg(ADDR_STATUS, 0, 32'h7);
 
+    clear_sweep();
+
     // Zone z puts lane z at 0 samples and lane z + 5 at 125, the others between,
     // so each edge of the read window is met by one lane alone. The second three
-    // starts come just before a sample, which then arrives during the reads.
+    // starts come just before a sample, which then arrives during the reads, and
+    // the last three in the cycle of a sample, which counts for the window.
     note("read window edges, lane by lane");
     wait_number(96);
     frames_on = 1'b0;
@@ -2459,10 +2959,10 @@ module rxbf_tb;
       reg_write(ADDR_ZONE_START + 16'(4 * zone), 32'h0);
       wait_cycles(10);
       wait_number(130);
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 9; k++) begin
         next_sample(at);
-        plan_start(at + (k < 3 ? 6 : 19), traffic_number + (k % 3 == 0 ? -127 : k % 3 == 1 ? -126 : -128));
-        wait_cycles(k < 3 ? 44 : 57);
+        plan_start(at + edge_offsets[k / 3], traffic_number + (k % 3 == 0 ? -127 : k % 3 == 1 ? -126 : -128));
+        wait_cycles(38 + edge_offsets[k / 3]);
         expect_reg(ADDR_STATUS, k % 3 == 0 ? 0 : 32'(STATUS_WINDOW), 32'h7);
         if (k % 3 > 0) reg_write(ADDR_STATUS, 32'(STATUS_WINDOW));
       end
@@ -2476,9 +2976,9 @@ module rxbf_tb;
     reg_write(ADDR_STATUS, 32'h7);
     expect_reg(ADDR_STATUS, 0, 32'h7);
 
-    // DROPS saturates
+    // DROPS saturates, while the samples run on towards the wrap of their numbers
     note("DROPS saturation");
-    traffic_on = 1'b0;
+    frames_on = 1'b0;
     set_ctrl(1'b0, 1'b0, 1'b0);
     wait_cycles(12);
     flood_starts = 1'b1;
@@ -2495,7 +2995,40 @@ module rxbf_tb;
     flood_starts = 1'b0;
     wait_cycles(20);
     expect_reg(ADDR_DROPS, 8, 32'hFFFF);
+    if (wrap_samples > 0) sample_wrap();
     drain();
+  endtask
+
+  // Frames before the wrap read up to sample 16381. After it the depths still count from the old
+  // numbers and read out of window, until the new numbers reach the lag.
+  task automatic sample_wrap();
+    int zones [16];
+    note("sample numbers up to the wrap");
+    for (int z = 0; z < ZONES; z++) zones[z] = z == 0 ? 0 : 16383;
+    program_zones(zones);
+    load_zone(0, CLASS_FIXED);
+    lag_switch = 0;
+    lag_big = 80;
+    reg_write(ADDR_STATUS, 32'h7);
+    quiet_idle = 1'b1;
+    wait_number(traffic_number + (16384 - 40 - sample_number) % 16384);
+    quiet_idle = 1'b0;
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    frames_on = 1'b1;
+    wait_number(traffic_number + 30);
+    expect_reg(ADDR_STATUS, 0, 32'h7);
+
+    note($sformatf("wrap after sample %0d", sample_number));
+    wait_number(traffic_number + 40);
+    wait_cycles(60);
+    expect_reg(ADDR_STATUS, 32'(STATUS_WINDOW), 32'h7);
+
+    note($sformatf("frames in window again from sample %0d", sample_number));
+    wait_number(traffic_number + 60);
+    reg_write(ADDR_STATUS, 32'h7);
+    wait_number(traffic_number + 20);
+    wait_cycles(60);
+    expect_reg(ADDR_STATUS, 0, 32'h7);
   endtask
 
   // workload vectors from the model
@@ -2591,6 +3124,7 @@ module rxbf_tb;
     logic [31:0] data;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("saturate=%d", saturate_count));
+    void'($value$plusargs("wrap=%d", wrap_samples));
     settings_now = settings_reset();
     settings_base = settings_reset();
     for (int k = 0; k < 64; k++) begin
@@ -2613,7 +3147,7 @@ module rxbf_tb;
       "core_reset": run_core_reset();
       "envelope_switch": run_envelope_switch();
       "errors": begin
-        cycle_limit = 60000 + saturate_count;
+        cycle_limit = 60000 + saturate_count + 22 * wrap_samples;
         run_errors();
       end
       "registers": run_registers();
@@ -2625,9 +3159,12 @@ module rxbf_tb;
     reg_read(ADDR_STATUS, data);
     reg_read(ADDR_DROPS, data);
     wait_cycles(8);
-    note($sformatf("%0d frames, %0d cascade words (%0d unchecked), %0d envelope samples (%0d values, %0d clamped), %0d reads (%0d unchecked)",
+    note($sformatf("%0d frames, %0d cascade words (%0d unchecked), %0d envelope samples (%0d values, %0d clamped, %0d open), %0d reads (%0d unchecked)",
                    frames_checked, words_checked, words_unchecked, env_seen, env_values_checked, env_values_clamped,
-                   reads_checked, reads_unchecked));
+                   env_values_open, reads_checked, reads_unchecked));
+    if (settings_either > 0)
+      note($sformatf("%0d frames met a register write in frame cycles -8 to 0: %0d took the new value, %0d the old",
+                     settings_either, settings_new, settings_old));
     if (expect_all_checked && words_unchecked > 0) fail("bench: cascade words left unchecked in a run that reads in window only");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
