@@ -92,8 +92,9 @@ it. Testbench runs are named by their plusargs.
      - Long transport nets are buffered for about 110 ps from the first
        placement, channel density is capped at 40%, and every routed base is
        reported under the ECO's rules before it is frozen.
-     - The ECO-rule report of the first routed base in ``runs/``, with the
-       predicted cells added, instances touched and hold-buffer area.
+     - The ECO-rule report of the routed base in ``runs/route_02.rst``: 55
+       cells added, 0.23% of instances touched and hold buffers at 5.00% of
+       cell area, against 2,500, 3% and 10%.
    * - R9
      - medium
      - A macro clock pin (25 fF) hung on a register leaf 40 to 84 um away sees
@@ -102,8 +103,11 @@ it. Testbench runs are named by their plusargs.
        before the ECO.
      - The macros get their own clock branch, tapped high in the tree, with a
        driver at the top of each channel, and are clocked 30 to 40 ps early.
-     - The record of the first clock-tree run in ``runs/``, with the transition at
-       every macro clock pin and the hold-buffer count and area.
+     - ``runs/route_02.rst``: 23 to 26 ps at the RAM clock pins and 47 ps at the
+       register file, leads of 32.7 to 40.4 ps at SS, and 3,862 hold buffers at
+       SRAM inputs (2.8 a pin on the table write data, so the estimate of one a
+       pin does not hold there). The register file leads by 21.7 ps only,
+       because its clock comes from the envelope's gate.
    * - C1
      - high
      - A reset asserted asynchronously reaches running logic in the other domain.

@@ -39,3 +39,23 @@ FF corner once a clock tree exists.
      - not routed
      - 7,657 (synthesis)
      - 51.6%
+   * - `route_01 <route_01.rst>`_
+     - 5b4887d, flow before ca9d30b
+     - routed, GDS, whole sign-off
+     - +6.9 (flow), +27.7 (sign-off)
+     - 0
+     - +8.1 (flow), +7.3 (sign-off)
+     - 0
+     - 0
+     - 10,848
+     - 52.5%
+   * - `route_02 <route_02.rst>`_
+     - 5b4887d, flow ca9d30b
+     - routed, GDS, sign-off timing groups
+     - +41.5 (flow), +48.3 (sign-off)
+     - 0
+     - +4.8 (flow), +8.2 (sign-off)
+     - 0
+     - 0
+     - 10,872
+     - 52.6%
