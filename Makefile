@@ -145,8 +145,10 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds
 
 # Sign-off
+# Sign-off: the whole run of the sign-off command, then the project's own checks on the final netlist
 signoff: final
-	signoff run signoff/rxbf.toml
+	signoff run signoff/rxbf.toml -D build=$(BUILD)
+	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
 
 signoff-early: place
 	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
@@ -177,7 +179,8 @@ test-floorplan-check:
 
 # Four-state reset check and scan shift check, on the RTL and on a netlist written from the placed database
 CHECKS = build/checks
-PLACED_NETLIST = $(CHECKS)/rxbf_placed.v
+CHECK_STAGE ?= 3_place
+PLACED_NETLIST = $(CHECKS)/rxbf_$(CHECK_STAGE).v
 CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
 STITCH_RECORD = $(LAYOUT_DIR)/logs/asap7/rxbf/base/3_1_place_gp_skip_io.log
 SCAN_CHECK = python3 scripts/scan_check.py --netlist $(PLACED_NETLIST) --record $(STITCH_RECORD) \
@@ -185,7 +188,7 @@ SCAN_CHECK = python3 scripts/scan_check.py --netlist $(PLACED_NETLIST) --record 
 
 .PHONY: xcheck scan-check test-xcheck-fails test-scan-check-fails
 
-$(PLACED_NETLIST): $(RESULTS)/3_place.odb scripts/placed_netlist.tcl
+$(PLACED_NETLIST): $(RESULTS)/$(CHECK_STAGE).odb scripts/placed_netlist.tcl
 	@mkdir -p $(@D)
 	@echo "checks: writing the placed netlist"
 	@DATABASE=$(abspath $<) NETLIST=$(abspath $@) $(LAYOUT_SCRIPT) scripts/placed_netlist.tcl \
@@ -240,6 +243,41 @@ test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 			fi; \
 		done < $$log.expect; \
 	done; echo "test: every bad netlist failed as expected"
+
+# Cascade timing across two abutted slices, flat, at the slow and fast corners, from the routed layout in
+# ABUTMENT_BUILD. Sign-off parasitics are read from ABUTMENT_PARASITICS where it holds SS.spef and FF.spef.
+ABUTMENT_BUILD ?= build/flow
+ABUTMENT_PARASITICS ?=
+ABUTMENT_OUT = $(ABUTMENT_BUILD)/abutment
+ABUTMENT_CHECK = ABUTMENT_RESULTS=$(abspath $(ABUTMENT_BUILD))/layout/results/asap7/rxbf/base \
+	ABUTMENT_PARASITICS=$(if $(ABUTMENT_PARASITICS),$(abspath $(ABUTMENT_PARASITICS))) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 sta -no_splash -no_init -exit scripts/cascade_abutment.tcl
+
+.PHONY: abutment-check test-abutment-fails
+
+abutment-check:
+	@ABUTMENT_OUT=$(abspath $(ABUTMENT_OUT)) $(ABUTMENT_CHECK)
+
+# Each bad join must fail the abutment check in the checks that its header expects
+test-abutment-fails:
+	@mkdir -p $(ABUTMENT_OUT)/tests
+	@for case in tests/cases/abutment_*.tcl; do \
+		echo "test: $$case must fail the abutment check"; \
+		name=$$(basename $$case .tcl); log=$(ABUTMENT_OUT)/tests/$$name.log; \
+		if ABUTMENT_CASE=$(abspath $$case) ABUTMENT_OUT=$(abspath $(ABUTMENT_OUT))/tests/$$name \
+			$(ABUTMENT_CHECK) > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^# expect: //p' $$case | tr ',' '\n' | sed 's/^ *//' > $$log.expect; \
+		test -s $$log.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r check; do \
+			if grep -q "^cascade_abutment: $$check .*: FAIL$$" $$log; then \
+				echo "test: $$case fails $$check as expected"; \
+			else \
+				echo "test: $$case does not fail $$check (see $$log)"; exit 1; \
+			fi; \
+		done < $$log.expect; \
+	done; echo "test: every bad join failed as expected"
 
 # Equivalence of the placed netlist and the RTL, run in folders of their own
 EQUIV_DIR = $(BUILD)/equiv
