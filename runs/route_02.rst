@@ -113,6 +113,15 @@ History of the settings
 * The first routed pass missed setup by 1.7 ps, so repair keeps a 10 ps setup
   margin.
 
+The project's own checks on the final netlist
+----------------------------------------------
+
+``make xcheck scan-check CHECK_STAGE=6_final`` on this layout passed: no
+control output is unknown after reset, with the envelope off and on, and all
+16 chains shift a 512-bit pattern through after 707 or 708 cycles, three of
+them inverted. Rebuilding the layout from synthesis at 4 threads instead of 8
+took 9 minutes and gave the same DEF, apart from its header line.
+
 Not checked
 -----------
 
