@@ -47,11 +47,19 @@ set_output_delay {*}$cfg_outside -max 940 $axi_out
 set_output_delay {*}$cfg_outside -min 0 $axi_out
 
 # Cascade in, west edge
+# The west neighbour is another slice, whose cas_out leaves its own 375 ps output budget to this side, so
+# the path from these pins to their registers is held to 375 ps: 943 - 28 - 375 = 540 ps of input delay,
+# tighter than the 330 ps budget.
 set cascade_in [get_ports {cas_in_valid cas_in_line[*] cas_in_ref[*] cas_in_null_a[*] cas_in_null_b[*]}]
-set_input_delay {*}$core_outside -max 330 $cascade_in
+set_input_delay {*}$core_outside -max 540 $cascade_in
 set_input_delay {*}$core_outside -min 0 $cascade_in
 
 # Cascade and envelope out, east edge
 set east_out [get_ports {cas_out_valid cas_out_line[*] cas_out_ref[*] cas_out_null_a[*] cas_out_null_b[*] env_valid env_line[*] env_data[*]}]
 set_output_delay {*}$core_outside -max 375 $east_out
 set_output_delay {*}$core_outside -min 0 $east_out
+
+# The east neighbour takes cas_out with its own 330 ps input budget, so clock to cas_out is held to 330 ps:
+# 943 - 28 - 330 = 585 ps of output delay, tighter than the 375 ps budget.
+set cascade_out [get_ports {cas_out_valid cas_out_line[*] cas_out_ref[*] cas_out_null_a[*] cas_out_null_b[*]}]
+set_output_delay {*}$core_outside -max 585 $cascade_out

@@ -59,3 +59,13 @@ FF corner once a clock tree exists.
      - 0
      - 10,872
      - 52.6%
+   * - `route_03 <route_03.rst>`_
+     - cascade budgets on top of the route_02 commit
+     - routed, GDS, two-slice check
+     - +26.5 (flow)
+     - 0
+     - +7.8 (flow)
+     - 0
+     - 0
+     - 10,838
+     - 52.5%
