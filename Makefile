@@ -149,6 +149,7 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 signoff: final
 	signoff run signoff/rxbf.toml -D build=$(BUILD)
 	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD)
 
 signoff-early: place
 	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
