@@ -21,9 +21,11 @@ target, and the whole sign-off run has open items, listed in
 `signoff/pending`. The ECO and the hand-off views are not done yet.
 
 The layout figures come from run `route_02` (RTL of commit 5b4887d, flow of
-commit ca9d30b with the tree options of the following commit), the whole
-sign-off run from `route_01` (the same RTL, a 2 ps different SRAM clock lead),
-and the testbench figures from the sign-off bench check on the current commit.
+commit ca9d30b with the tree options of the following commit) and its sign-off
+runs, the cascade figures from `route_03` (commit aa4a192, which holds the
+cascade ports to the neighbour's budgets and is the layout that the current
+commit builds), and the testbench figures from the sign-off bench check on the
+current commit. Sign-off has not yet run on `route_03`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,6 +38,7 @@ and the testbench figures from the sign-off bench check on the current commit.
 | ECO cells added and instances touched | 2,500 and 3% | 55 and 0.23% predicted | route_02 |
 | SLVT share | at most 25% of cells | 5.5% after placement | place_02 |
 | Cascade in to out | at most 4 cycles | 4 | testbench, test=workload |
+| Cascade between abutted slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 221.8 ps and 282.2 ps at SS; joins +460.0 ps setup, +88.3 ps hold at FF | route_03 |
 | Partial sums per frame | at least 24 | 24 | testbench, test=workload |
 | Frame spacing | at most 21 cycles | 21 | testbench, test=workload |
 | Read cycles per frame | at most 16 | 16 | testbench, test=workload |
@@ -58,10 +61,11 @@ What is open (details in `signoff/pending` and `runs/`):
   routed slice holds 10,872 um2. For 46% at 4.5:1 the core must grow to
   about 549 x 122 um.
 - Items of the whole sign-off run that are listed in `signoff/pending`.
-- The history register file's clock leads the registers by 21.7 ps, under
-  the planned 30 ps, because it comes from the envelope's clock gate.
-- The synthesis at `LANES = 8` (review finding R3), the two-slice cascade
-  timing script, the ECO and the hand-off views.
+- The SRAM clock branch: the history register file leads the registers by
+  only 9.9 to 21.7 ps, because its clock comes from the envelope's clock gate,
+  and the table write data take 2.8 hold buffers a pin.
+- Sign-off on `route_03`, the synthesis at `LANES = 8` (review finding R3),
+  the ECO and the hand-off views.
 
 ## Layout of the repository
 
@@ -96,6 +100,7 @@ sign-off, synthesis and placement with their checks, the equivalence proof of
 the placed netlist against the RTL, the four-state reset check, the scan shift
 check through all 16 chains, each check's failure test, and the early
 sign-off run on the placed design. It takes about 20 minutes on 8 threads.
+`make abutment-check` times two abutted slices of a routed build.
 
 `make synth`, `make place`, `make cts`, `make route` and `make final` build the
 stages one by one under `build/` (a stage is redone only when the content of
