@@ -122,10 +122,22 @@ control output is unknown after reset, with the envelope off and on, and all
 them inverted. Rebuilding the layout from synthesis at 4 threads instead of 8
 took 9 minutes and gave the same DEF, apart from its header line.
 
+Whole sign-off run
+------------------
+
+After the timing groups, the whole sign-off ran on this layout with
+``--record``, which wrote ``runs/signoff.csv``. It took 42 minutes on 8 jobs::
+
+   SIGNOFF PASS rxbf: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+Its main figures: setup +48.3 ps, hold +8.2 ps, 133.7 mW, 0.71% static IR
+drop, utilisation 53.0% (sign-off's count, taps included), 38,810 DRC markers
+all in the 13 rules that stock blocks break too, mutants 28 of 30 and 20 of 20
+in control logic, 18 of 18 gate-level runs.
+
 Not checked
 -----------
 
-Sign-off's DRC, LVS, routing, power, IR drop and the function checks were not
-run on this layout; route_01's whole run covers them on the layout before it.
 Figures that touch the SRAMs are estimates, because their timing views are
 typical only. The outline gives 52.6% utilisation against the 46% target.

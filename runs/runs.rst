@@ -51,7 +51,7 @@ FF corner once a clock tree exists.
      - 52.5%
    * - `route_02 <route_02.rst>`_
      - 5b4887d, flow ca9d30b
-     - routed, GDS, sign-off timing groups
+     - routed, GDS, whole sign-off: PASS
      - +41.5 (flow), +48.3 (sign-off)
      - 0
      - +4.8 (flow), +8.2 (sign-off)

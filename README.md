@@ -14,11 +14,12 @@ tables and one history register file.
 
 ## Status
 
-The slice is **not signed off**. RTL, testbench, constraints and the flow to
-GDS are in place, and the layout is routed with setup and hold met at every
-corner. The outline is still the planned one, so utilisation is over its
-target, and the whole sign-off run has open items, listed in
-`signoff/pending`. The ECO and the hand-off views are not done yet.
+The slice is **not signed off**. The whole sign-off run on the routed layout
+of `route_02` gave SIGNOFF PASS, but the project's own targets are not all met:
+the outline is still the planned one, so utilisation is over its target, and
+the open items stand in `signoff/pending`. The current commit builds
+`route_03`, which adds tighter cascade constraints and has not been through
+sign-off yet. The ECO and the hand-off views are not done yet.
 
 The layout figures come from run `route_02` (RTL of commit 5b4887d, flow of
 commit ca9d30b with the tree options of the following commit) and its sign-off
@@ -44,7 +45,7 @@ current commit. Sign-off has not yet run on `route_03`.
 | Read cycles per frame | at most 16 | 16 | testbench, test=workload |
 | Outline | 4.5:1, utilisation 46% | 515.6 x 116.4 um, **52.6%** | route_02 |
 | Routing layers | M1 to M7 | M2 to M7 signal routing, M7 supply pins | route_02 |
-| Static IR drop | 3% per rail | passes sign-off (estimate: SRAM power from the specification) | route_01 |
+| Static IR drop | 3% per rail | 0.71% in sign-off (estimate: SRAM power from the specification) | route_02 |
 | Cells | about 48,000 | 53,451 after synthesis (16 lanes) | place_02 |
 
 What is closed:
@@ -52,8 +53,10 @@ What is closed:
 - The function: the nine testbench runs pass on the RTL, with 100% line and
   branch coverage and 28 of 30 mutants caught (20 of 20 in control logic).
 - Equivalence of the placed netlist with the RTL, in CI.
-- Setup, hold, clocks, electrical rules, crossings, LVS, routing, power grid
-  and IR drop in the whole sign-off run of `route_01`.
+- The whole sign-off run on `route_02`: SIGNOFF PASS, 28 checks passed, with
+  setup, hold, clocks, electrical rules, crossings, equivalence, gate-level
+  simulation, DRC, LVS, routing, power grid and IR drop (0.71%).
+- The two-slice cascade timing on `route_03`.
 
 What is open (details in `signoff/pending` and `runs/`):
 
