@@ -133,7 +133,10 @@ Envelope and null subtraction
 The envelope unit works only in the slice whose envelope bit is set, and its
 clock is gated off in the others. The gate is held open while the core domain
 is in reset, so the unit's synchronous resets act, and it closes only after the
-unit has drained. ``env_valid`` is also qualified by the envelope bit in an
+unit has drained. The history register file takes the free clock: its own read
+and write enables already gate its accesses, and behind the gate its clock pins
+could not join the SRAMs' early branch (route_03 measured a lead of 9.9 ps
+there against 30 to 40 ps). ``env_valid`` is also qualified by the envelope bit in an
 ungated register. Each ``cas_out`` word is shifted, saturated to 21 bits and
 written to the history. Two lines compute in each frame. For each of the three
 sums a 15-tap Hilbert filter with four odd taps forms Q about the centre sample

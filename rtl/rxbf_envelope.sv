@@ -106,8 +106,11 @@ module rxbf_envelope (
     write_data <= {scale(word_null_b, word_shift), scale(word_null_a, word_shift), scale(word_ref, word_shift)};
   end
 
+  // Clock the history from the free clock
+  // The register file's own enables gate its accesses, so the envelope's clock gate adds nothing there, and
+  // the free clock lets the register file sit on the SRAMs' early clock branch like every other macro.
   rxbf_history u_history (
-    .clk           (gated_clk),
+    .clk           (core_clk),
     .read_enable   (read_active),
     .read_address  (read_address),
     .read_data     (read_data),
