@@ -245,6 +245,22 @@ test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 		done < $$log.expect; \
 	done; echo "test: every bad netlist failed as expected"
 
+# Table write data steadiness, which the constraints' hold exception on the tables' write data rests on: every
+# testbench run on the RTL with a checker bound in, and a mutant table controller that must fail it
+.PHONY: stage-hold-check test-stage-hold-fails
+
+stage-hold-check:
+	scripts/stage_hold.sh
+
+test-stage-hold-fails:
+	@echo "test: a table controller that keeps its write enable raised must fail the stage-hold check"
+	@if scripts/stage_hold.sh --mutant table_rewrite > build/stage_hold_mutant.log 2>&1; then \
+		echo "test: the mutant passed, which it must not"; exit 1; \
+	fi
+	@grep -q "^FAIL table_rewrite: [0-9]* of [0-9]* table writes saw a staging change$$" build/stage_hold_mutant.log \
+		|| { echo "test: the mutant failed for another reason (see build/stage_hold_mutant.log)"; exit 1; }
+	@echo "test: the mutant failed the stage-hold check as expected"
+
 # Cascade timing across two abutted slices, flat, at the slow and fast corners, from the routed layout in
 # ABUTMENT_BUILD. Sign-off parasitics are read from ABUTMENT_PARASITICS where it holds SS.spef and FF.spef.
 ABUTMENT_BUILD ?= build/flow
@@ -321,6 +337,8 @@ ci:
 	}; \
 	step "model tests" python3 -m pytest tests/; \
 	step "function sign-off" $(call ci_signoff,function) --only lock,design,bench,coverage,mutants; \
+	step "stage-hold check" $(CI_MAKE) stage-hold-check; \
+	step "stage-hold check test" $(CI_MAKE) test-stage-hold-fails; \
 	step "placement and its checks" $(CI_MAKE) place || placed=no; \
 	step "floorplan check test" $(CI_MAKE) test-floorplan-check; \
 	placed_step "equivalence" $(CI_MAKE) equiv; \

@@ -30,3 +30,10 @@ set_input_delay {*}$scan_outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
+
+# Table write data
+# While scan_en is high every scan flop takes its scan input, so no table output is captured during the
+# shift and what a table stores then is never seen; the configuration writes the tables again after test.
+# The hold check from the staging register to the table write data therefore guards nothing here, as in
+# functional mode. Setup stays timed.
+set_false_path -hold -to [get_pins {u_table_*.u_ram/wd_in[*]}]
