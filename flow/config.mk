@@ -31,8 +31,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export SDC_FILE = $(FLOW_DIR)/layout.sdc
 
 # Floorplan: the outline holds this standard-cell area, after scan, clock tree and repair, beside the
-# macros at the utilization target
-export CELL_AREA_UM2 = 7000
+# macros at the utilization target. The area is the routed one measured at RTL freeze (runs/route_02.rst,
+# 10,872 um2); the plan's first estimate was 7,000 um2.
+export CELL_AREA_UM2 = 10870
 export CORE_UTILIZATION_TARGET = 0.46
 export CORE_ASPECT = 4.5
 export CORE_MARGIN_UM = 1.08

@@ -37,7 +37,6 @@ cat tb/bench.f >> $list
 
 passed=0
 failed=0
-skipped=0
 
 # Judge a log by its last line of its own, after the simulator's closing lines
 judge() {
@@ -79,8 +78,8 @@ for sim in $simulators; do
             dir=build/bench/fourstate
             hook=tools/fourstate_sim.sh
             if [ ! -x $hook ]; then
-                echo "run_bench: $hook not found, four-state runs skipped"
-                skipped=$((skipped + $(echo $runs | wc -w)))
+                echo "run_bench: $hook not found, so the four-state runs cannot run"
+                failed=$((failed + $(echo $runs | wc -w)))
                 continue
             fi
             mkdir -p $dir
@@ -96,5 +95,5 @@ for sim in $simulators; do
     esac
 done
 
-echo "bench: $passed passed, $failed failed, $skipped skipped"
+echo "bench: $passed passed, $failed failed"
 [ $failed -eq 0 ]
