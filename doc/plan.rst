@@ -323,19 +323,20 @@ Floorplan
 Outline
 ~~~~~~~
 
-Standard cells are estimated at about 7,000 um2 after scan, clock tree and
-repair (48,000 cells), and the macros take 19,944 um2. At 46% utilization of
-the core by cells and macros, the core needs
+The outline is fixed at RTL freeze from the measured cell area. The routed
+slice of ``route_02`` held 10,872 um2 of standard cells after scan, clock tree
+and repair (the first estimate was 7,000 um2), and the macros take 19,944 um2.
+At 46% utilization of the core by cells and macros, the core needs
 
 .. code-block:: text
 
-   (7,000 + 19,944) / 0.46 = 58,574 um2
-   width  = sqrt(58,574 x 4.5) = 513.4 um
-   height = 513.4 / 4.5        = 114.1 um
+   (10,870 + 19,944) / 0.46 = 66,987 um2
+   width  = sqrt(66,987 x 4.5) = 549.0 um, on whole sites 549.07 um
+   height = 549.07 / 4.5        = 122.0 um, on whole rows  122.04 um
 
-so the core is about 513 x 114 um, with the long edges north and south, and
-the die adds a margin of 1.08 um (four rows) on every side. The outline is
-fixed from the measured cell area at RTL freeze.
+so the core is 549.07 x 122.04 um, with the long edges north and south, and
+the die adds a margin of 1.08 um (four rows) on every side: 551.23 x 124.20 um.
+``flow/outline.tcl`` computes it from ``CELL_AREA_UM2`` in ``flow/config.mk``.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +371,7 @@ The row length is then
 
    22 x 16.72 + 8 x 10 + 3 x 12 = 367.8 + 116 = 483.8 um
 
-which leaves 14.8 um at each end of the 513 um core. That is at least the
+which leaves 32.6 um at each end of the 549 um core. That is at least the
 14 um needed for the rows beside a macro to get taps. The floorplan script
 measures the row against the core width and fails if it does not fit. The
 stock tap insertion leaves the short rows inside a channel untapped, so the
@@ -462,7 +463,10 @@ for the register file. That branch is clocked 30 to 40 ps early on purpose.
 Every SRAM input comes from a nearby register with ample setup slack, and every
 SRAM output starts a read path that gains the time (see the timing budget),
 while the early capture cuts the hold buffers at the SRAM inputs to about one
-each. Clock nets have a 60 ps transition limit at every corner. The two trees
+each. The tables' write data need none: they come straight from the staging
+register, which stands still for at least a core cycle around every table
+write, so the constraints drop their hold check, and ``make stage-hold-check``
+asserts that steadiness in every testbench run. Clock nets have a 60 ps transition limit at every corner. The two trees
 are balanced against each other, because every path between ``cfg_clk`` and
 ``core_clk`` is timed as synchronous.
 

@@ -76,9 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # The SRAM branches must lead the registers by 30 to 40 ps at the slow corner. They are tuned on placement
-# estimates to the bottom of that window, because they gain about 6 ps on the registers once the wires are
-# extracted.
-export MACRO_CLOCK_LEAD_PS = 30
+# estimates below that window, because they gained 5 to 13 ps on the registers once routed and extracted
+# (route_04: aimed at 30, routed 34.8 to 43.0; route_05: aimed at 26, routed 31.0 to 40.2).
+export MACRO_CLOCK_LEAD_PS = 26
 
 # Repair margins. Routing took about 10 ps of setup slack from the global route estimate, and the hold
 # margin keeps 5 ps in hand at sign-off for the ECO's higher hold uncertainty.
