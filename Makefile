@@ -245,6 +245,16 @@ test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 		done < $$log.expect; \
 	done; echo "test: every bad netlist failed as expected"
 
+# Hold buffers ahead of each SRAM input group, on a saved stage (HOLD_STAGE) of the build
+HOLD_STAGE ?= 6_final
+
+.PHONY: sram-hold-report
+
+sram-hold-report:
+	@DATABASE=$(abspath $(RESULTS)/$(HOLD_STAGE).odb) $(LAYOUT_SCRIPT) scripts/sram_hold_buffers.tcl 2>&1 \
+		| grep "^SRAM hold" | tee $(REPORTS)/$(HOLD_STAGE)_sram_hold.txt
+	@grep -q "^SRAM hold: all " $(REPORTS)/$(HOLD_STAGE)_sram_hold.txt
+
 # Table write data steadiness, which the constraints' hold exception on the tables' write data rests on: every
 # testbench run on the RTL with a checker bound in, and a mutant table controller that must fail it
 .PHONY: stage-hold-check test-stage-hold-fails
