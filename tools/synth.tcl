@@ -27,7 +27,14 @@ set includes {}
 foreach folder $::env(SYNTH_INCLUDES) {
     lappend includes -include $folder
 }
-read_rtl -top rxbf {*}$includes {*}$::env(SYNTH_RTL)
+# Set top-level parameters, such as LANES=8, where SYNTH_PARAMETERS gives them
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top rxbf {*}$includes {*}$parameters {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -9,7 +9,8 @@ TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -
 
 # Synthesis by the script in tools/, on the RTL that design.json lists
 SYNTHESIZE = SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+	SYNTH_RTL="$(RTL_FILES)" \
 	SYNTH_SDC=$(FUNC_SDC) $(SYNTH_TOOL) tools/synth.tcl
 
 # The stock layout flow, with laypnr as its OpenROAD and the synthesized netlist as its input
