@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
+SYNTH_PARAMETERS ?=
 
 SYNTH_DIR = $(BUILD)/synth
 NETLIST = $(SYNTH_DIR)/rxbf.v
@@ -53,7 +54,7 @@ $(RECORDS)/$(1).inputs: FORCE $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed, stage will run"; fi
 endef
 
-$(eval $(call stage_record,synth,$(SYNTH_INPUTS),,$(SYNTH_VT) $(DONT_USE)))
+$(eval $(call stage_record,synth,$(SYNTH_INPUTS),,$(SYNTH_VT) $(DONT_USE) $(SYNTH_PARAMETERS)))
 $(eval $(call stage_record,floorplan,$(FLOORPLAN_INPUTS),$(NETLIST)))
 $(eval $(call stage_record,place,$(PLACE_INPUTS),$(RESULTS)/2_floorplan.odb))
 $(eval $(call stage_record,cts,$(CTS_INPUTS),$(RESULTS)/3_place.odb,$(LAYOUT_CTS_OPTIONS)))
@@ -260,6 +261,49 @@ test-stage-hold-fails:
 	@grep -q "^FAIL table_rewrite: [0-9]* of [0-9]* table writes saw a staging change$$" build/stage_hold_mutant.log \
 		|| { echo "test: the mutant failed for another reason (see build/stage_hold_mutant.log)"; exit 1; }
 	@echo "test: the mutant failed the stage-hold check as expected"
+
+# The slice at LANES = 8 against the model's 8-lane workload, as RTL and as synthesized, and the bad cases that
+# must fail that check: a changed expected word, which must fail alone, and each RTL patch with the faults that
+# its header expects
+LANES8_BUILD = build/lanes8
+LANES8_TESTS = build/lanes8_check/tests
+LANES8_CHANGED_WORD = 150
+
+.PHONY: lanes8-check test-lanes8-fails
+
+lanes8-check:
+	scripts/lanes8_check.sh
+	$(MAKE) --no-print-directory BUILD=$(LANES8_BUILD) SYNTH_PARAMETERS=LANES=8 synth
+	scripts/lanes8_check.sh --netlist $(LANES8_BUILD)/synth/rxbf.v
+
+test-lanes8-fails:
+	@mkdir -p $(LANES8_TESTS)
+	@echo "test: expected cascade word $(LANES8_CHANGED_WORD) changed must fail the 8-lane check"
+	@log=$(LANES8_TESTS)/changed_word.log; \
+	if scripts/lanes8_check.sh --change-expected $(LANES8_CHANGED_WORD) > $$log 2>&1; then \
+		echo "test: the changed word passed, which it must not"; exit 1; \
+	fi; \
+	if grep -q "^lanes8: ERROR cascade word $(LANES8_CHANGED_WORD) " $$log && grep -q "^lanes8: 1 errors$$" $$log; then \
+		echo "test: the changed word failed the 8-lane check alone, as expected"; \
+	else \
+		echo "test: the changed word did not fail the check alone (see $$log)"; exit 1; \
+	fi
+	@for case in tests/cases/lanes8_*.patch; do \
+		echo "test: $$case must fail the 8-lane check"; \
+		log=$(LANES8_TESTS)/$$(basename $$case).log; \
+		if scripts/lanes8_check.sh --patch $$case > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^# expect: //p' $$case > $$log.expect; \
+		test -s $$log.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r fault; do \
+			if grep -q "^lanes8: ERROR $$fault" $$log; then \
+				echo "test: $$case fails with $$fault as expected"; \
+			else \
+				echo "test: $$case does not fail with $$fault (see $$log)"; exit 1; \
+			fi; \
+		done < $$log.expect; \
+	done; echo "test: every bad case failed the 8-lane check as expected"
 
 # Cascade timing across two abutted slices, flat, at the slow and fast corners, from the routed layout in
 # ABUTMENT_BUILD. Sign-off parasitics are read from ABUTMENT_PARASITICS where it holds SS.spef and FF.spef.

@@ -9,6 +9,7 @@
   "rtl/rxbf_regs.sv",
   "rtl/rxbf_status.sv",
   "rtl/rxbf_bank.sv",
+  "rtl/rxbf_pair_bank.sv",
   "rtl/rxbf_table.sv",
   "rtl/rxbf_capture.sv",
   "rtl/rxbf_frame.sv",

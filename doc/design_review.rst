@@ -43,8 +43,13 @@ it. Testbench runs are named by their plusargs.
        words of a 256-word macro and writes rise to four per sample.
      - At 8 lanes each bank is a fakeram_256x128 holding two channels' phases per
        word, so two writes per sample remain.
-     - The first cell-count synthesis at ``LANES = 8``, and the model's 8-lane
-       check in ``tests/test_model.py``.
+     - ``make lanes8-check``, which synthesizes at ``LANES = 8`` (36,223 cells
+       and 8,733 registers, against 53,215 and 11,328 at 16 lanes) and runs the
+       model's 8-lane workload on the RTL and on that netlist, comparing every
+       cascade and envelope word and checking 16 read cycles a frame. It is seen
+       to fail on a changed expected word and on a lane whose slope is ignored
+       (``make test-lanes8-fails``). ``tests/test_model.py`` checks the model's
+       8-lane sums.
    * - R4
      - high
      - The envelope's clock gate is closed while its enable resets to 0, so its

@@ -57,12 +57,16 @@ The sizes follow from the data flow.
   and eight slices make 32 bits, the width of the cascade.
 
 The macros take 16 x 702.2 + 6 x 1404.5 + 280.9 = 19,944 um2. At 8 lanes each
-bank becomes a fakeram_256x128 whose word holds the four phases of two
-channels at address {channel pair, sample mod 128}, so the bank still holds 128
-sample times and a sample still needs two writes per bank. Every SRAM sits
-behind a wrapper module with its own behavioural model, because the kit has
-no usable model for the register file and its RAM models OR the write data.
-The macros' Liberty files are typical only. Figures that rest on them are
+bank becomes a fakeram_256x128 (wrapper ``rxbf_pair_bank``) whose word holds
+the four phases of two channels at address {channel pair, sample mod 128}, with
+the lower channel of the pair in bits 63..0. The lane interpolates both
+channels of a pair for each write, so the bank still holds 128 sample times, a
+sample still needs two writes per bank, and the macro area is unchanged. A
+frame then has four lines of four groups, the west word of line L is due in
+frame cycle 20 + 4L, and the envelope unit computes one line per frame. Every
+SRAM sits behind a wrapper module with its own behavioural model, because the
+kit has no usable model for the register file and its RAM models OR the write
+data. The macros' Liberty files are typical only. Figures that rest on them are
 estimates, and sign-off derates those instances by a further 10%.
 
 Data flow

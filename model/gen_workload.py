@@ -110,27 +110,30 @@ def focal_law(first_element, offset):
     return law
 
 
-def build_tables(law):
+def build_tables(law, lanes=rxbf.LANES):
+    # A slice of fewer lanes beamforms the scene's first lanes / 2 lines
     tables = rxbf.TableImage()
-    groups = rxbf.CHANNELS // rxbf.LANES
+    groups = rxbf.CHANNELS // lanes
     for (line, zone, channel), (start, slope, null_a, null_b, reference) in law.items():
+        if line >= lanes // 2:
+            continue
         group, lane = channel % groups, channel // groups
-        entry = rxbf.table_entry(line, group, zone)
+        entry = rxbf.table_entry(line, group, zone, groups)
         tables.set_lane(entry, lane, round(start), round(slope * 4096), null_a, null_b, reference)
     return tables
 
 
-def used_entries():
-    groups = rxbf.CHANNELS // rxbf.LANES
-    return [rxbf.table_entry(line, group, zone)
+def used_entries(lanes=rxbf.LANES):
+    groups = rxbf.CHANNELS // lanes
+    return [rxbf.table_entry(line, group, zone, groups)
             for zone in range(len(FOCAL_DEPTHS))
-            for line in range(8)
+            for line in range(lanes // 2)
             for group in range(groups)]
 
 
-def register_writes(tables, first_slice, envelope):
+def register_writes(tables, first_slice, envelope, lanes=rxbf.LANES):
     writes = [(rxbf.REG_ZONE_START + 4 * zone, start) for zone, start in enumerate(ZONE_STARTS)]
-    for entry in used_entries():
+    for entry in used_entries(lanes):
         writes += tables.register_writes(entry)
     writes.append((rxbf.REG_ENV_SHIFT, ENV_SHIFT))
     writes.append((rxbf.REG_ENV_FRACTION, ENV_FRACTION))
@@ -188,38 +191,38 @@ def sample_cycles():
     return cycles
 
 
-def depth_lag(tables):
+def depth_lag(tables, lanes=rxbf.LANES):
     # Lag the frame depth behind the newest sample so every read of both slices is in window
     largest = 0
-    for entry in used_entries():
+    for entry in used_entries(lanes):
         zone = entry % rxbf.ZONES
         steps = range(0, ZONE_STARTS[zone + 1] - ZONE_STARTS[zone])
-        for lane in range(rxbf.LANES):
+        for lane in range(lanes):
             start, slope = tables.delay(entry, lane)
             for step in (steps[0], steps[-1]):
                 largest = max(largest, rxbf.lane_delay(start, slope, step)[1])
     return largest + 3
 
 
-def generate(folder=OUTPUT):
+def generate(folder=OUTPUT, lanes=rxbf.LANES):
     random_source = random.Random(SEED)
     offset = row_offset()
     slice_law = focal_law(SLICE_FIRST_ELEMENT, offset)
     west_law = focal_law(WEST_FIRST_ELEMENT, offset)
-    slice_tables = build_tables(slice_law)
-    west_tables = build_tables(west_law)
+    slice_tables = build_tables(slice_law, lanes)
+    west_tables = build_tables(west_law, lanes)
     scatterers = SCATTERERS + speckle(random_source)
     slice_samples = echoes(slice_law, scatterers, random_source)
     west_samples = echoes(west_law, scatterers, random_source)
 
     # Load both slices through their registers
-    slice_writes = register_writes(slice_tables, first_slice=False, envelope=True)
-    dut = rxbf.Slice()
-    west = rxbf.Slice()
+    slice_writes = register_writes(slice_tables, first_slice=False, envelope=True, lanes=lanes)
+    dut = rxbf.Slice(lanes)
+    west = rxbf.Slice(lanes)
     rxbf.load(dut, slice_writes)
-    rxbf.load(west, register_writes(west_tables, first_slice=True, envelope=False))
+    rxbf.load(west, register_writes(west_tables, first_slice=True, envelope=False, lanes=lanes))
 
-    lag = max(depth_lag(slice_tables), depth_lag(west_tables))
+    lag = max(depth_lag(slice_tables, lanes), depth_lag(west_tables, lanes))
     cycles = sample_cycles()
     frames, cascade_in, cascade_out, envelope = [], [], [], []
     for j in range(SAMPLES):
@@ -280,8 +283,10 @@ def generate(folder=OUTPUT):
 def main():
     parser = argparse.ArgumentParser(description="Write the workload vectors of the slice testbench.")
     parser.add_argument("--output", type=Path, default=OUTPUT, help="folder for the .hex files")
+    parser.add_argument("--lanes", type=int, choices=(8, 16), default=rxbf.LANES,
+                        help="lanes of both slices, which beamform lanes / 2 lines")
     arguments = parser.parse_args()
-    generate(arguments.output)
+    generate(arguments.output, arguments.lanes)
     return 0
 
 

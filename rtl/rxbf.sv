@@ -50,6 +50,8 @@ module rxbf #(
   localparam int GROUPS = 32 / LANES;
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int QUADS = LANES / 4;
+  localparam int CHANNEL_LANES = GROUPS == 2 ? LANES : 0;
+  localparam int PAIR_LANES = GROUPS == 4 ? LANES : 0;
 
   logic                  core_rst;
   logic                  cfg_rst;
@@ -395,7 +397,7 @@ module rxbf #(
   end
 
   // Lanes and banks
-  for (genvar i = 0; i < LANES; i++) begin : g_lane
+  for (genvar i = 0; i < CHANNEL_LANES; i++) begin : g_lane
     logic        bank_ce;
     logic        bank_we;
     logic [7:0]  bank_addr;
@@ -431,6 +433,55 @@ module rxbf #(
     );
 
     rxbf_bank u_bank (
+      .clk  (core_clk),
+      .ce   (bank_ce),
+      .we   (bank_we),
+      .addr (bank_addr),
+      .wd   (bank_wd),
+      .rd   (bank_rd)
+    );
+  end
+
+  // Lanes and banks of channel pairs
+  // At 8 lanes a lane serves four channels, and each bank word holds the phases of one pair of them.
+  for (genvar i = 0; i < PAIR_LANES; i++) begin : g_pair_lane
+    logic         bank_ce;
+    logic         bank_we;
+    logic [7:0]   bank_addr;
+    logic [127:0] bank_wd;
+    logic [127:0] bank_rd;
+
+    rxbf_lane #(
+      .GROUPS (GROUPS)
+    ) u_lane (
+      .clk           (core_clk),
+      .rst           (core_rst),
+      .fe_data       (fe_data[48*i +: 48]),
+      .capture       (quad_capture[i/4]),
+      .write_enable  (quad_write[i/4]),
+      .write_address (quad_write_address[i/4]),
+      .step          (quad_step[i/4]),
+      .depth         (quad_depth[i/4]),
+      .low           (quad_low[i/4]),
+      .high          (quad_high[i/4]),
+      .read          (quad_read[i/4]),
+      .group         (quad_group[i/4]),
+      .delay_field   ({delay_word[256 + 8*i +: 8], delay_word[128 + 8*i +: 8], delay_word[8*i +: 8]}),
+      .weight_a      (weight_word[8*i +: 8]),
+      .weight_b      (weight_word[128 + 8*i +: 8]),
+      .weight_r      (weight_word[256 + 8*i +: 8]),
+      .bank_ce       (bank_ce),
+      .bank_we       (bank_we),
+      .bank_addr     (bank_addr),
+      .bank_wd       (bank_wd),
+      .bank_rd       (bank_rd),
+      .window_error  (lane_window_error[i]),
+      .product_a     (product_a[i]),
+      .product_b     (product_b[i]),
+      .product_r     (product_r[i])
+    );
+
+    rxbf_pair_bank u_bank (
       .clk  (core_clk),
       .ce   (bank_ce),
       .we   (bank_we),
@@ -501,7 +552,9 @@ module rxbf #(
   );
 
   // Envelope
-  rxbf_envelope u_envelope (
+  rxbf_envelope #(
+    .LINES (LANES / 2)
+  ) u_envelope (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
     .scan_en       (scan_en),

@@ -1,6 +1,8 @@
 // Envelope and null subtraction
 
-module rxbf_envelope (
+module rxbf_envelope #(
+  parameter int LINES = 8
+) (
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        scan_en,
@@ -120,7 +122,14 @@ module rxbf_envelope (
   );
 
   // Keep the frame settings from the word of line 0
-  assign frame_start = word_valid && word_line == 3'd0;
+  // With four lines only one line computes, and its word can be the frame's last, so that line's word starts the
+  // frame instead and its own tap is still read after it is written. The reads then end by the next frame's
+  // first history write, which goes to line 0 and never to the line being read.
+  if (LINES == 8) begin : g_line_pair
+    assign frame_start = word_valid && word_line == 3'd0;
+  end else begin : g_single_line
+    assign frame_start = word_valid && word_line == {1'b0, 2'd0 - word_depth[1:0]};
+  end
 
   always_ff @(posedge gated_clk) begin
     if (frame_start) begin
@@ -202,7 +211,7 @@ module rxbf_envelope (
         address_upper <= 1'b0;
         address_tap <= '0;
       end else if (address_active && address_tap == LAST_TAP) begin
-        address_active <= !address_upper;
+        address_active <= !address_upper && LINES == 8;
         address_upper <= 1'b1;
         address_tap <= '0;
       end else if (address_active) begin

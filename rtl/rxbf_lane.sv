@@ -1,31 +1,34 @@
 // Beamforming lane
 
-module rxbf_lane (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic [23:0] fe_data,
-  input  logic        capture,
-  input  logic        write_enable,
-  input  logic [7:0]  write_address,
-  input  logic [13:0] step,
-  input  logic [13:0] depth,
-  input  logic [13:0] low,
-  input  logic [14:0] high,
-  input  logic        read,
-  input  logic        group,
-  input  logic [23:0] delay_field,
-  input  logic [7:0]  weight_a,
-  input  logic [7:0]  weight_b,
-  input  logic [7:0]  weight_r,
-  output logic        bank_ce,
-  output logic        bank_we,
-  output logic [7:0]  bank_addr,
-  output logic [63:0] bank_wd,
-  input  logic [63:0] bank_rd,
-  output logic        window_error,
-  output logic [21:0] product_a,
-  output logic [21:0] product_b,
-  output logic [21:0] product_r
+module rxbf_lane #(
+  parameter int GROUPS = 2,
+  parameter int GROUP_BITS = $clog2(GROUPS)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [12*GROUPS-1:0]  fe_data,
+  input  logic                  capture,
+  input  logic                  write_enable,
+  input  logic [7:0]            write_address,
+  input  logic [13:0]           step,
+  input  logic [13:0]           depth,
+  input  logic [13:0]           low,
+  input  logic [14:0]           high,
+  input  logic                  read,
+  input  logic [GROUP_BITS-1:0] group,
+  input  logic [23:0]           delay_field,
+  input  logic [7:0]            weight_a,
+  input  logic [7:0]            weight_b,
+  input  logic [7:0]            weight_r,
+  output logic                  bank_ce,
+  output logic                  bank_we,
+  output logic [7:0]            bank_addr,
+  output logic [32*GROUPS-1:0]  bank_wd,
+  input  logic [32*GROUPS-1:0]  bank_rd,
+  output logic                  window_error,
+  output logic [21:0]           product_a,
+  output logic [21:0]           product_b,
+  output logic [21:0]           product_r
 );
 
   // Recode a weight into three radix-8 digits, each a sign and a one-hot magnitude from 1 to 4
@@ -54,9 +57,9 @@ module rxbf_lane (
     end
   endfunction
 
-  logic        [23:0] sample_port;
-  logic        [23:0] sample_new;
-  logic        [23:0] sample_old;
+  logic        [12*GROUPS-1:0] sample_port;
+  logic        [12*GROUPS-1:0] sample_new;
+  logic        [12*GROUPS-1:0] sample_old;
   logic signed [11:0] earlier;
   logic signed [11:0] later;
   logic signed [12:0] pair;
@@ -94,7 +97,7 @@ module rxbf_lane (
   logic signed [13:0] once;
   logic signed [15:0] thrice;
 
-  // Register the two channels at the port
+  // Register the lane's channels at the port
   always_ff @(posedge clk) begin
     sample_port <= fe_data;
   end
@@ -107,23 +110,55 @@ module rxbf_lane (
     end
   end
 
-  // Interpolate the channel being written
-  assign earlier = write_address[7] ? sample_old[23:12] : sample_old[11:0];
-  assign later = write_address[7] ? sample_new[23:12] : sample_new[11:0];
-  assign pair = 13'(earlier) + 13'(later);
-  assign phase_1 = (14'(earlier) <<< 1) + 14'(pair);
-  assign phase_3 = 14'(pair) + (14'(later) <<< 1);
+  if (GROUPS == 2) begin : g_channel_write
+    // Interpolate the channel being written
+    assign earlier = write_address[7] ? sample_old[23:12] : sample_old[11:0];
+    assign later = write_address[7] ? sample_new[23:12] : sample_new[11:0];
+    assign pair = 13'(earlier) + 13'(later);
+    assign phase_1 = (14'(earlier) <<< 1) + 14'(pair);
+    assign phase_3 = 14'(pair) + (14'(later) <<< 1);
 
-  // Register the phases without their constant low bits
-  // Phases 0 and 2 are four times the earlier sample and twice the pair sum, so only those are stored.
-  always_ff @(posedge clk) begin
-    word_0 <= earlier;
-    word_1 <= phase_1;
-    word_2 <= pair;
-    word_3 <= phase_3;
+    // Register the phases without their constant low bits
+    // Phases 0 and 2 are four times the earlier sample and twice the pair sum, so only those are stored.
+    always_ff @(posedge clk) begin
+      word_0 <= earlier;
+      word_1 <= phase_1;
+      word_2 <= pair;
+      word_3 <= phase_3;
+    end
+
+    assign bank_wd = {16'(word_3), 16'(word_2) <<< 1, 16'(word_1), 16'(word_0) <<< 2};
+  end else begin : g_pair_write
+    // Interpolate both channels of the pair being written
+    // Write address bit 7 picks the pair, and its lower channel fills bits 63..0 of the bank word.
+    for (genvar c = 0; c < 2; c++) begin : g_channel
+      logic signed [11:0] channel_earlier;
+      logic signed [11:0] channel_later;
+      logic signed [12:0] channel_sum;
+      logic signed [13:0] channel_phase_1;
+      logic signed [13:0] channel_phase_3;
+      logic signed [11:0] channel_word_0;
+      logic signed [13:0] channel_word_1;
+      logic signed [12:0] channel_word_2;
+      logic signed [13:0] channel_word_3;
+
+      assign channel_earlier = write_address[7] ? sample_old[24 + 12*c +: 12] : sample_old[12*c +: 12];
+      assign channel_later = write_address[7] ? sample_new[24 + 12*c +: 12] : sample_new[12*c +: 12];
+      assign channel_sum = 13'(channel_earlier) + 13'(channel_later);
+      assign channel_phase_1 = (14'(channel_earlier) <<< 1) + 14'(channel_sum);
+      assign channel_phase_3 = 14'(channel_sum) + (14'(channel_later) <<< 1);
+
+      always_ff @(posedge clk) begin
+        channel_word_0 <= channel_earlier;
+        channel_word_1 <= channel_phase_1;
+        channel_word_2 <= channel_sum;
+        channel_word_3 <= channel_phase_3;
+      end
+
+      assign bank_wd[64*c +: 64] = {16'(channel_word_3), 16'(channel_word_2) <<< 1, 16'(channel_word_1),
+                                    16'(channel_word_0) <<< 2};
+    end
   end
-
-  assign bank_wd = {16'(word_3), 16'(word_2) <<< 1, 16'(word_1), 16'(word_0) <<< 2};
 
   // Register the table bytes
   always_ff @(posedge clk) begin
@@ -169,7 +204,7 @@ module rxbf_lane (
 
   always_ff @(posedge clk) begin
     read_word <= position_low[20:14];
-    read_group <= group;
+    read_group <= group[GROUP_BITS-1];
     phase <= position_low[13:12];
     index_high <= position_high;
     index_carry <= position_low[22:21];
@@ -209,8 +244,25 @@ module rxbf_lane (
 
   // Take 14 bits of the phase
   // Every phase that the interpolator writes fits 14 bits, sign-extended to 16.
-  always_ff @(posedge clk) begin
-    value <= bank_rd[16*phase_late +: 14];
+  if (GROUPS == 2) begin : g_channel_read
+    always_ff @(posedge clk) begin
+      value <= bank_rd[16*phase_late +: 14];
+    end
+  end else begin : g_pair_read
+    logic read_half;
+    logic half_bank;
+    logic half_late;
+
+    // Follow the channel within the pair, as the phase
+    always_ff @(posedge clk) begin
+      read_half <= group[0];
+      half_bank <= read_half;
+      half_late <= half_bank;
+    end
+
+    always_ff @(posedge clk) begin
+      value <= bank_rd[64*half_late + 16*phase_late +: 14];
+    end
   end
 
   // Form the sample and three times the sample for all three multipliers
