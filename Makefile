@@ -393,6 +393,8 @@ ci:
 	step "function sign-off" $(call ci_signoff,function) --only lock,design,bench,coverage,mutants; \
 	step "stage-hold check" $(CI_MAKE) stage-hold-check; \
 	step "stage-hold check test" $(CI_MAKE) test-stage-hold-fails; \
+	step "8-lane check" $(CI_MAKE) lanes8-check; \
+	step "8-lane check test" $(CI_MAKE) test-lanes8-fails; \
 	step "placement and its checks" $(CI_MAKE) place || placed=no; \
 	step "floorplan check test" $(CI_MAKE) test-floorplan-check; \
 	placed_step "equivalence" $(CI_MAKE) equiv; \
