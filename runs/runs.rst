@@ -69,3 +69,36 @@ FF corner once a clock tree exists.
      - 0
      - 10,838
      - 52.5%
+   * - `route_04 <route_04.rst>`_
+     - f4c7d3b to 92930ea
+     - routed, GDS, own checks
+     - +18.4 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0
+     - 10,525
+     - 45.5%
+   * - `route_05 <route_05.rst>`_
+     - 3d991ef
+     - routed, GDS, whole sign-off: PASS
+     - +49.6 (flow), +68.3 (sign-off)
+     - 0
+     - +8.7 (flow), +10.4 (sign-off)
+     - 0
+     - 0
+     - 10,613
+     - 46.0% (sign-off)
+
+RTL freeze
+----------
+
+RTL freeze is declared with the commit that adds this section, and its RTL
+builds the layout of route_05. route_05 was built from the RTL of commit
+3d991ef; the 8-lane code merged after it (review finding R3) is not elaborated
+at 16 lanes, and the 16-lane synthesized netlist stayed byte-identical. The outline is fixed from the measured
+cell area: core 549.07 x 122.04 um, die 551.23 x 124.20 um (46% at 4.5:1).
+
+From here on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. The ECO leaves the frozen RTL and scripts
+as they are and works on the routed database of route_05.

@@ -14,61 +14,67 @@ tables and one history register file.
 
 ## Status
 
-The slice is **not signed off**. The whole sign-off run on the routed layout
-of `route_02` gave SIGNOFF PASS, but the project's own targets are not all met:
-the outline is still the planned one, so utilisation is over its target, and
-the open items stand in `signoff/pending`. The current commit builds
-`route_03`, which adds tighter cascade constraints and has not been through
-sign-off yet. The ECO and the hand-off views are not done yet.
+The RTL is **frozen** (see `runs/runs.rst`), and the routed slice of run
+`route_05` passes the whole sign-off: `signoff run signoff/rxbf.toml` gave
+**SIGNOFF PASS** (28 checks passed, none failed) in both modes, `func` and
+`shift`. The project's own checks pass on the same layout. The slice is not
+yet handed off: the production-stepping ECO and the hand-off views are open,
+and one SRAM clock pin leads by 0.2 ps more than the plan's window. The open
+items stand in `signoff/pending`.
 
-The layout figures come from run `route_02` (RTL of commit 5b4887d, flow of
-commit ca9d30b with the tree options of the following commit) and its sign-off
-runs, the cascade figures from `route_03` (commit aa4a192, which holds the
-cascade ports to the neighbour's budgets and is the layout that the current
-commit builds), and the testbench figures from the sign-off bench check on the
-current commit. Sign-off has not yet run on `route_03`.
+The layout figures come from run `route_05`, built from the RTL, constraints
+and flow of commit 3d991ef; the current commit rebuilds the same layout (its
+16-lane synthesized netlist is byte-identical). The sign-off figures come from
+the whole sign-off run on that layout, the testbench figures from its bench
+check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.943 ns | slack >= 0 | +48.3 ps (sign-off) | route_02 |
-| Hold, base | slack >= 0 with 5 ps uncertainty | +8.2 ps at FF (sign-off) | route_02 |
-| Hold, after the ECO | 10 ps uncertainty | -0.2 ps before the ECO, +5.0 ps after a trial repair | route_02 |
-| Max transition, data | 160 ps base, 110 ps after the ECO | 133 ps worst; 21 nets over 110 ps before the ECO | route_02 |
-| Max transition, clock | 60 ps | 47 ps worst clock pin (29 ps at TT) | route_02 |
-| Hold buffers after the ECO | at most 10% of cell area | 5.08% now, 5.00% predicted | route_02 |
-| ECO cells added and instances touched | 2,500 and 3% | 55 and 0.23% predicted | route_02 |
-| SLVT share | at most 25% of cells | 5.5% after placement | place_02 |
+| Setup at SS, 0.943 ns | slack >= 0 | +68.3 ps (sign-off) | route_05 |
+| Hold, base | slack >= 0 with 5 ps uncertainty | +10.4 ps at FF (sign-off) | route_05 |
+| Hold, after the ECO | 10 ps uncertainty | +3.7 ps before the ECO, +6.0 ps after a trial repair | route_05 |
+| Max transition, data | 160 ps base, 110 ps after the ECO | 134 ps worst; 29 nets over 110 ps before the ECO | route_05 |
+| Max transition, clock | 60 ps | 41 ps worst clock pin in the flow (28 ps at TT in sign-off) | route_05 |
+| Hold buffers after the ECO | at most 10% of cell area | 3.26% now, 3.20% predicted | route_05 |
+| ECO cells added and instances touched | 2,500 and 3% | 36 and 0.12% predicted | route_05 |
+| SLVT share | at most 25% of cells | 6.2% after placement | route_04 |
 | Cascade in to out | at most 4 cycles | 4 | testbench, test=workload |
-| Cascade between abutted slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 221.8 ps and 282.2 ps at SS; joins +460.0 ps setup, +88.3 ps hold at FF | route_03 |
+| Cascade between abutted slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 215.0 ps and 248.7 ps at SS; joins +496.1 ps setup, +94.6 ps hold at FF | route_05 |
 | Partial sums per frame | at least 24 | 24 | testbench, test=workload |
 | Frame spacing | at most 21 cycles | 21 | testbench, test=workload |
 | Read cycles per frame | at most 16 | 16 | testbench, test=workload |
-| Outline | 4.5:1, utilisation 46% | 515.6 x 116.4 um, **52.6%** | route_02 |
-| Routing layers | M1 to M7 | M2 to M7 signal routing, M7 supply pins | route_02 |
-| Static IR drop | 3% per rail | 0.71% in sign-off (estimate: SRAM power from the specification) | route_02 |
-| Cells | about 48,000 | 53,451 after synthesis (16 lanes) | place_02 |
+| Outline | 4.5:1, utilisation 46% | core 549.07 x 122.04 um, die 551.23 x 124.20 um, 46.0% | route_05 |
+| Routing layers | M1 to M7 | M2 to M7 signal routing, M7 supply pins | route_05 |
+| Static IR drop | 3% per rail | 0.77% in sign-off (estimate: SRAM power from the specification) | route_05 |
+| Cells | about 48,000 | 53,192 after synthesis (16 lanes); 36,208 at 8 lanes | route_05, make lanes8-check |
 
 What is closed:
 
 - The function: the nine testbench runs pass on the RTL, with 100% line and
-  branch coverage and 28 of 30 mutants caught (20 of 20 in control logic).
+  branch coverage and 28 of 30 mutants caught (20 of 20 in control logic),
+  and 18 of 18 gate-level runs pass. The slice also builds at `LANES = 8`,
+  and the model's 8-lane workload passes on that RTL and netlist.
 - Equivalence of the placed netlist with the RTL, in CI.
-- The whole sign-off run on `route_02`: SIGNOFF PASS, 28 checks passed, with
-  setup, hold, clocks, electrical rules, crossings, equivalence, gate-level
-  simulation, DRC, LVS, routing, power grid and IR drop (0.71%).
-- The two-slice cascade timing on `route_03`.
+- The whole sign-off run on `route_05`: SIGNOFF PASS, with setup, hold,
+  clocks, electrical rules, crossings, equivalence, DRC, LVS, routing, power
+  grid and IR drop.
+- The own checks on `route_05`: four-state reset check, scan shift through
+  all 16 chains, two-slice cascade timing, utilisation and SLVT share, and
+  the base reported under the ECO's rules.
+- RTL freeze, with the outline fixed from the measured cell area.
 
 What is open (details in `signoff/pending` and `runs/`):
 
-- The outline. It was sized from the planned 7,000 um2 of cells, and the
-  routed slice holds 10,872 um2. For 46% at 4.5:1 the core must grow to
-  about 549 x 122 um.
-- Items of the whole sign-off run that are listed in `signoff/pending`.
-- The SRAM clock branch: the history register file leads the registers by
-  only 9.9 to 21.7 ps, because its clock comes from the envelope's clock gate,
-  and the table write data take 2.8 hold buffers a pin.
-- Sign-off on `route_03`, the synthesis at `LANES = 8` (review finding R3),
-  the ECO and the hand-off views.
+- The production-stepping ECO and its own sign-off configuration.
+- The hand-off views: abstract LEF, Liberty, slice pin order, SPEF and SDC
+  make targets.
+- The SRAM clock lead: 31.0 to 40.2 ps at SS against 30 to 40 ps; the history
+  register file's two clock pins are 0.1 and 0.2 ps over.
+
+One timing exception rests on a testbench assertion rather than a proof: the
+constraints drop the hold check on the tables' write data, because the staging
+register stands still around every table write, and `make stage-hold-check`
+asserts that in every testbench run.
 
 ## Layout of the repository
 
@@ -99,11 +105,13 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the testbench with coverage and mutants through
-sign-off, synthesis and placement with their checks, the equivalence proof of
-the placed netlist against the RTL, the four-state reset check, the scan shift
-check through all 16 chains, each check's failure test, and the early
-sign-off run on the placed design. It takes about 20 minutes on 8 threads.
-`make abutment-check` times two abutted slices of a routed build.
+sign-off, the stage-hold check of the table write data, the 8-lane check,
+synthesis and placement with their checks, the equivalence proof of the placed
+netlist against the RTL, the four-state reset check, the scan shift check
+through all 16 chains, each check's failure test, and the early sign-off run
+on the placed design. It takes about 25 minutes on 8 threads.
+`make abutment-check` times two abutted slices of a routed build, and
+`make sram-hold-report` counts the hold buffers at each SRAM input group.
 
 `make synth`, `make place`, `make cts`, `make route` and `make final` build the
 stages one by one under `build/` (a stage is redone only when the content of
