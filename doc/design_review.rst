@@ -97,9 +97,10 @@ it. Testbench runs are named by their plusargs.
      - Long transport nets are buffered for about 110 ps from the first
        placement, channel density is capped at 40%, and every routed base is
        reported under the ECO's rules before it is frozen.
-     - The ECO-rule report of the routed base in ``runs/route_02.rst``: 55
-       cells added, 0.23% of instances touched and hold buffers at 5.00% of
-       cell area, against 2,500, 3% and 10%.
+     - The ECO-rule report of each routed base, by ``make final``. For the
+       frozen base, ``runs/route_05.rst``: 36 cells added, 0.12% of instances
+       touched and hold buffers at 3.20% of cell area predicted, against 2,500,
+       3% and 10% (route_02: 55, 0.23% and 5.00%).
    * - R9
      - medium
      - A macro clock pin (25 fF) hung on a register leaf 40 to 84 um away sees
@@ -108,11 +109,14 @@ it. Testbench runs are named by their plusargs.
        before the ECO.
      - The macros get their own clock branch, tapped high in the tree, with a
        driver at the top of each channel, and are clocked 30 to 40 ps early.
-     - ``runs/route_02.rst``: 23 to 26 ps at the RAM clock pins and 47 ps at the
-       register file, leads of 32.7 to 40.4 ps at SS, and 3,862 hold buffers at
-       SRAM inputs (2.8 a pin on the table write data, so the estimate of one a
-       pin does not hold there). The register file leads by 21.7 ps only,
-       because its clock comes from the envelope's gate.
+     - ``runs/route_05.rst`` (the frozen base): 23.6 to 25.6 ps at all 24 SRAM
+       clock pins, leads of 31.0 to 40.2 ps at SS, and 1,699 hold buffers at
+       the 2,156 SRAM inputs, 0.79 a pin (``make sram-hold-report``). On the
+       way there, ``runs/route_02.rst`` found 2.8 hold buffers a pin on the
+       table write data and a lead of only 21.7 ps at the register file behind
+       the envelope's gate; the register file now takes the free clock and the
+       table write data have no hold check, asserted by
+       ``make stage-hold-check``.
    * - C1
      - high
      - A reset asserted asynchronously reaches running logic in the other domain.
