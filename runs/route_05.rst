@@ -102,6 +102,16 @@ Function                        100% lines and branches, mutants 28 of 30
 Exceptions                      14, each with its reason, 3,354 endpoints
 ==============================  ==============================================
 
+A second whole run, without ``--record``, on the layout that commit 80ee8a1
+rebuilt from synthesis in ``build/flow`` (the same DEF as the first, header
+aside), with that commit's RTL, 8-lane code included, took 47 minutes on 10
+jobs::
+
+   SIGNOFF PASS rxbf: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Its record check compared 19 figures with ``runs/signoff.csv``, all within 2%.
+
 Own checks
 ----------
 

@@ -23,10 +23,11 @@ and one SRAM clock pin leads by 0.2 ps more than the plan's window. The open
 items stand in `signoff/pending`.
 
 The layout figures come from run `route_05`, built from the RTL, constraints
-and flow of commit 3d991ef; the current commit rebuilds the same layout (its
-16-lane synthesized netlist is byte-identical). The sign-off figures come from
-the whole sign-off run on that layout, the testbench figures from its bench
-check.
+and flow of commit 3d991ef. Commit 80ee8a1 rebuilt the same layout from
+synthesis (same DEF; its 16-lane netlist is byte-identical), and a second
+whole sign-off run on that rebuild and that commit's RTL also gave SIGNOFF PASS
+(29 checks, the record check included). The sign-off figures come from these
+runs, the testbench figures from their bench check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
