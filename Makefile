@@ -1,6 +1,6 @@
 # Shannon-RXBF slice
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
