@@ -246,6 +246,43 @@ test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 		done < $$log.expect; \
 	done; echo "test: every bad netlist failed as expected"
 
+# Hand-off views of the routed slice (HANDOFF_STAGE of the build): GDS and DEF, abstract LEF, netlist,
+# parasitics, the pin order, the constraints of each mode, and Liberty models at the slow and fast corners,
+# each group written in a session of its own
+HANDOFF_STAGE ?= 6_final
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_VIEWS = rxbf.gds rxbf.def rxbf.lef rxbf.v rxbf.spef rxbf_pins.txt rxbf_func.sdc rxbf_shift.sdc \
+	rxbf_slow.lib rxbf_fast.lib
+HANDOFF = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DATABASE=$(abspath $(RESULTS)/$(HANDOFF_STAGE).odb) \
+	SPEF=$(abspath $(RESULTS)/$(HANDOFF_STAGE).spef) OUT=$(abspath $(HANDOFF_DIR))
+
+.PHONY: handoff
+
+handoff: final
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "handoff: layout views"
+	@$(HANDOFF) VIEW=layout $(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/layout.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/logs/layout.log; exit 1; }
+	@for mode in $(MODES); do \
+		echo "handoff: constraints of mode $$mode"; \
+		$(HANDOFF) VIEW=sdc MODE=$$mode MODE_SDC=$(abspath constraints)/rxbf_$$mode.sdc \
+			$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	@for corner in SS FF; do \
+		echo "handoff: timing model at $$corner"; \
+		$(HANDOFF) VIEW=timing CORNER=$$corner MODE_SDC=$(abspath $(FUNC_SDC)) \
+			$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/timing_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/logs/timing_$$corner.log; exit 1; }; \
+	done
+	@cp $(RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_DIR)/rxbf.gds
+	@cp $(RESULTS)/$(HANDOFF_STAGE).def $(HANDOFF_DIR)/rxbf.def
+	@for view in $(HANDOFF_VIEWS); do \
+		test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
 # Hold buffers ahead of each SRAM input group, on a saved stage (HOLD_STAGE) of the build
 HOLD_STAGE ?= 6_final
 

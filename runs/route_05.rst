@@ -126,6 +126,19 @@ Own checks
 * ``make stage-hold-check``: 584 table writes in the nine testbench runs, the
   staging register steady around each.
 
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of this layout in 40 seconds, each group in a
+session of its own: GDS and DEF, an abstract LEF (774 pins), the netlist, the
+parasitics, the pin order (772 signal ports: 386 north, 120 east, 166 south,
+100 west), the resolved constraints of both modes, and Liberty models at SS and
+FF from the func constraints with the port drivers left out. The timer warns
+that the models leave out path exceptions with ``-to`` or ``-through`` (the
+hold exception on the table write data among them), so they may be tighter
+than the layout; the SRAM arcs inside them rest on typical-only views. One set
+of extraction rules serves both corners.
+
 Not checked
 -----------
 

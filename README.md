@@ -18,7 +18,7 @@ The RTL is **frozen** (see `runs/runs.rst`), and the routed slice of run
 `route_05` passes the whole sign-off: `signoff run signoff/rxbf.toml` gave
 **SIGNOFF PASS** (28 checks passed, none failed) in both modes, `func` and
 `shift`. The project's own checks pass on the same layout. The slice is not
-yet handed off: the production-stepping ECO and the hand-off views are open,
+yet handed off: the production-stepping ECO is open,
 and one SRAM clock pin leads by 0.2 ps more than the plan's window. The open
 items stand in `signoff/pending`.
 
@@ -63,12 +63,15 @@ What is closed:
   all 16 chains, two-slice cascade timing, utilisation and SLVT share, and
   the base reported under the ECO's rules.
 - RTL freeze, with the outline fixed from the measured cell area.
+- The hand-off views of the routed base: `make handoff` writes GDS, DEF,
+  abstract LEF, netlist, SPEF, the pin order, the constraints of both modes
+  and Liberty models at SS and FF under `build/flow/handoff/`.
 
 What is open (details in `signoff/pending` and `runs/`):
 
 - The production-stepping ECO and its own sign-off configuration.
-- The hand-off views: abstract LEF, Liberty, slice pin order, SPEF and SDC
-  make targets.
+- The hand-off views of the ECO database (`make handoff` writes those of the
+  base).
 - The SRAM clock lead: 31.0 to 40.2 ps at SS against 30 to 40 ps; the history
   register file's two clock pins are 0.1 and 0.2 ps over.
 
