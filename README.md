@@ -127,4 +127,5 @@ layout.
 - `doc/plan.rst`: the specification of the slice with its floorplan and clocking.
 - `doc/interface.rst`: ports, registers and their behaviour.
 - `doc/design_review.rst`: the review of the plan and the test or run that covers each finding.
+- `doc/integration.rst`: what chip integration needs: views, placement of the slices, clocks, resets, per-slice settings and scan.
 - `runs/runs.rst`: the runs and what each decided.
