@@ -151,6 +151,7 @@ signoff: final
 	signoff run signoff/rxbf.toml -D build=$(BUILD)
 	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD)
+	$(MAKE) --no-print-directory signoff-eco
 
 signoff-early: place
 	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
@@ -412,3 +413,124 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Production-stepping ECO on the routed base, in a layout work folder of its own under $(ECO_DIR). The base
+# database stays as it is. The ECO database, DEF, GDS and netlist are copied to $(ECO_DIR)/rxbf.*.
+# ECO_THREADS sets the ECO's own thread count, which its record holds, and leaves THREADS, and so the
+# records of the base stages, as they are.
+ECO_THREADS ?= $(THREADS)
+ECO_DIR = $(BUILD)/eco
+ECO_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO_DIR)/layout) NUM_CORES=$(ECO_THREADS)
+ECO_RESULTS = $(ECO_DIR)/layout/results/asap7/rxbf/base
+ECO_REPORTS = $(ECO_DIR)/layout/reports/asap7/rxbf/base
+ECO_INPUTS = $(RESULTS)/6_final.odb flow/config.mk flow/eco.tcl flow/eco_layout.sdc $(SDC_FILES) \
+	flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
+
+.PHONY: eco
+
+$(eval $(call stage_record,eco,$(ECO_INPUTS),$(RESULTS)/6_final.odb,eco threads $(ECO_THREADS)))
+
+eco: $(ECO_DIR)/rxbf.odb
+
+$(ECO_DIR)/rxbf.odb: $(RECORDS)/eco.inputs
+	rm -rf $(ECO_DIR)/layout $(ECO_DIR)/rxbf.*
+	@mkdir -p $(ECO_DIR)
+	@echo "eco: repair, legalization and routing on $(RESULTS)/6_final.odb"
+	@$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_BASE=$(abspath $(RESULTS)/6_final.odb) ECO_SDC=$(abspath flow/eco_layout.sdc) \
+		> $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@grep "^eco: " $(ECO_DIR)/eco.log
+	@echo "eco: final report and GDS"
+	@$(ECO_LAYOUT) do-6_report do-gds > $(ECO_DIR)/final.log 2>&1 || { tail -30 $(ECO_DIR)/final.log; exit 1; }
+	@echo "eco: figures and picture"
+	@$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_figures \
+		> $(ECO_REPORTS)/6_final_figures.log 2>&1 || { tail -20 $(ECO_REPORTS)/6_final_figures.log; exit 1; }
+	@grep "^Stage report" $(ECO_REPORTS)/6_final_figures.log
+	@DEF=$(abspath $(ECO_RESULTS)/6_final.def) IMAGE=$(abspath $(ECO_REPORTS)/6_final.png) \
+		MARKERS=$(abspath $(ECO_REPORTS)/5_route_drc.rpt) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(ECO_REPORTS)/6_final_picture.log 2>&1 \
+		|| { tail -20 $(ECO_REPORTS)/6_final_picture.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/rxbf.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/rxbf.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/rxbf.v
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+# ECO check: the base and ECO layouts compared, with the change counts and the hold buffer area held to the
+# specification's ECO limits, and the frozen macros, pins, supply shapes and clock tree held unchanged
+ECO_CHECK_DIR = $(ECO_DIR)/check
+ECO_DUMP = $(ECO_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_layout_dump.tcl) CLOCK_SDC=$(abspath $(FUNC_SDC))
+ECO_COMPARE = python3 scripts/eco_check.py --base $(ECO_CHECK_DIR)/base.txt \
+	--figures $(ECO_REPORTS)/6_final_figures.txt
+
+.PHONY: eco-check test-eco-check-fails
+
+$(ECO_CHECK_DIR)/base.txt: $(RESULTS)/6_final.odb scripts/eco_layout_dump.tcl
+	@mkdir -p $(@D)
+	@$(ECO_DUMP) RUN_LOG_NAME_STEM=eco_dump_base DATABASE=$(abspath $<) DUMP=$(abspath $@).new \
+		> $(ECO_CHECK_DIR)/base.log 2>&1 || { tail -20 $(ECO_CHECK_DIR)/base.log; exit 1; }
+	@mv $@.new $@
+
+$(ECO_CHECK_DIR)/eco.txt: $(ECO_DIR)/rxbf.odb scripts/eco_layout_dump.tcl
+	@mkdir -p $(@D)
+	@$(ECO_DUMP) RUN_LOG_NAME_STEM=eco_dump_eco DATABASE=$(abspath $<) DUMP=$(abspath $@).new \
+		> $(ECO_CHECK_DIR)/eco.log 2>&1 || { tail -20 $(ECO_CHECK_DIR)/eco.log; exit 1; }
+	@mv $@.new $@
+
+eco-check: $(ECO_CHECK_DIR)/base.txt $(ECO_CHECK_DIR)/eco.txt
+	$(ECO_COMPARE) --eco $(ECO_CHECK_DIR)/eco.txt
+
+# Equivalence of the ECO netlist and the RTL, proved as for the placed netlist
+ECO_EQUIV_DIR = $(ECO_DIR)/equiv
+
+.PHONY: eco-equiv
+
+eco-equiv: $(ECO_DIR)/rxbf.odb
+	@$(EQUIVALENCE) prepare $(ECO_DIR)/rxbf.odb $(NETLIST) $(ECO_EQUIV_DIR)
+	@$(EQUIVALENCE) prove $(ECO_EQUIV_DIR)
+
+# Sign-off of the ECO layout: the whole run on its own configuration, then the ECO check
+.PHONY: signoff-eco
+
+signoff-eco: eco
+	signoff run signoff/rxbf_eco.toml -D build=$(BUILD)
+	$(MAKE) --no-print-directory eco-check
+
+# Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
+# names for it (a clock buffer resized, and 3.1% of the instances moved by one site), and a listing cut short
+# must fail as a check that cannot run
+ECO_BAD_CASES = clock_buffer_resized cells_moved
+
+test-eco-check-fails: $(ECO_CHECK_DIR)/base.txt $(ECO_CHECK_DIR)/eco.txt
+	@mkdir -p $(ECO_CHECK_DIR)/tests
+	@for case in $(ECO_BAD_CASES); do \
+		echo "test: ECO layout with $$case must fail the ECO check"; \
+		out=$(abspath $(ECO_CHECK_DIR))/tests/$$case; \
+		$(ECO_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_bad_layout.tcl) RUN_LOG_NAME_STEM=eco_bad_$$case \
+			DATABASE=$(abspath $(ECO_DIR)/rxbf.odb) BAD_CASE=$$case BAD_DATABASE=$$out.odb > $$out.make.log 2>&1 \
+			|| { tail -20 $$out.make.log; exit 1; }; \
+		grep "^eco_bad: " $$out.make.log; \
+		$(ECO_DUMP) RUN_LOG_NAME_STEM=eco_dump_$$case DATABASE=$$out.odb DUMP=$$out.txt > $$out.dump.log 2>&1 \
+			|| { tail -20 $$out.dump.log; exit 1; }; \
+		if $(ECO_COMPARE) --eco $$out.txt > $$out.log 2>&1; then \
+			echo "test: $$case passed the ECO check, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^eco_bad: expect: //p' $$out.make.log > $$out.expect; \
+		test -s $$out.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r fault; do \
+			if grep -qF "eco_check: FAIL $$fault" $$out.log; then \
+				echo "test: $$case fails with $$fault as expected"; \
+			else \
+				echo "test: $$case does not fail with $$fault (see $$out.log)"; exit 1; \
+			fi; \
+		done < $$out.expect; \
+		rm -f $$out.odb; \
+	done
+	@echo "test: an ECO listing cut short must fail the ECO check"
+	@head -n -1 $(ECO_CHECK_DIR)/eco.txt > $(ECO_CHECK_DIR)/tests/cut.txt
+	@if $(ECO_COMPARE) --eco $(ECO_CHECK_DIR)/tests/cut.txt > $(ECO_CHECK_DIR)/tests/cut.log 2>&1; then \
+		echo "test: the cut listing passed the ECO check, which it must not"; exit 1; \
+	fi
+	@grep -q "^eco_check: FAIL cannot run: .* ends before its last line" $(ECO_CHECK_DIR)/tests/cut.log \
+		|| { echo "test: the cut listing failed for another reason (see $(ECO_CHECK_DIR)/tests/cut.log)"; exit 1; }
+	@echo "test: the cut listing failed as it cannot run"
+	@echo "test: every bad ECO layout failed as expected"

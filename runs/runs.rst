@@ -89,6 +89,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,613
      - 46.0% (sign-off)
+   * - `eco_01 <eco_01.rst>`_
+     - route_05 database, ECO scripts after 2301d9a
+     - ECO routed, GDS, whole sign-off of rxbf_eco
+     - +50.8 (flow), +69.4 (sign-off)
+     - 0
+     - +6.0 (flow), +6.4 (sign-off), both with 10 ps uncertainty
+     - 0
+     - 0
+     - 10,638
+     - 46.0% (sign-off)
 
 RTL freeze
 ----------
