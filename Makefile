@@ -254,8 +254,9 @@ HANDOFF_STAGE ?= 6_final
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_VIEWS = rxbf.gds rxbf.def rxbf.lef rxbf.v rxbf.spef rxbf_pins.txt rxbf_func.sdc rxbf_shift.sdc \
 	rxbf_slow.lib rxbf_fast.lib
-HANDOFF = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DATABASE=$(abspath $(RESULTS)/$(HANDOFF_STAGE).odb) \
-	SPEF=$(abspath $(RESULTS)/$(HANDOFF_STAGE).spef) OUT=$(abspath $(HANDOFF_DIR))
+HANDOFF_RESULTS = $(RESULTS)
+HANDOFF = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DATABASE=$(abspath $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb) \
+	SPEF=$(abspath $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).spef) OUT=$(abspath $(HANDOFF_DIR))
 
 .PHONY: handoff
 
@@ -277,8 +278,8 @@ handoff: final
 			$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/timing_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_DIR)/logs/timing_$$corner.log; exit 1; }; \
 	done
-	@cp $(RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_DIR)/rxbf.gds
-	@cp $(RESULTS)/$(HANDOFF_STAGE).def $(HANDOFF_DIR)/rxbf.def
+	@cp $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).gds $(HANDOFF_DIR)/rxbf.gds
+	@cp $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).def $(HANDOFF_DIR)/rxbf.def
 	@for view in $(HANDOFF_VIEWS); do \
 		test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
@@ -571,3 +572,9 @@ test-eco-check-fails: $(ECO_CHECK_DIR)/base.txt $(ECO_CHECK_DIR)/eco.txt
 		|| { echo "test: the cut listing failed for another reason (see $(ECO_CHECK_DIR)/tests/cut.log)"; exit 1; }
 	@echo "test: the cut listing failed as it cannot run"
 	@echo "test: every bad ECO layout failed as expected"
+
+# Hand-off views of the ECO database, beside it
+.PHONY: handoff-eco
+
+handoff-eco: eco
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_DIR)/handoff

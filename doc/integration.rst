@@ -34,10 +34,10 @@ views and are estimates. The models hold the slice's own clock insertion
 (283.1 ps mean at SS, 172.1 ps at FF in route_05's sign-off); a top that
 balances its tree to them must judge hold on flat timing too.
 
-Two databases are delivered once the ECO is done: the base, which closes on
+Two databases are delivered: the base, which closes on
 the base rules and serves the engineering samples, and the ECO database for
-the production stepping. ``make handoff HANDOFF_STAGE=...`` writes the views
-of either.
+the production stepping. ``make handoff-eco`` writes the same views of the ECO
+database under ``build/flow/eco/handoff/``.
 
 Placing the slices
 ------------------

@@ -169,3 +169,12 @@ The SRAM clock lead, already 0.2 ps over the 30 to 40 ps window in the base, is
 0.4 ps over at the register file after the ECO (``sram_clock_lead`` in
 ``signoff/pending``). Figures that touch the SRAMs are estimates, because
 their timing views are typical only.
+
+Reproduction
+------------
+
+After the merge of the ECO scripts, ``make eco`` in a second build folder,
+from the same base, gave the same ECO DEF (header aside) in 87 seconds, and
+``make eco-check``, ``make test-eco-check-fails`` and ``make handoff-eco`` ran
+on it (the check passed, each bad case failed as expected, and the ten
+hand-off views were written).

@@ -90,7 +90,7 @@ FF corner once a clock tree exists.
      - 10,613
      - 46.0% (sign-off)
    * - `eco_01 <eco_01.rst>`_
-     - route_05 database, ECO scripts after 2301d9a
+     - 99de714, on the route_05 database
      - ECO routed, GDS, whole sign-off of rxbf_eco
      - +50.8 (flow), +69.4 (sign-off)
      - 0
@@ -106,8 +106,9 @@ RTL freeze
 RTL freeze is declared with the commit that adds this section, and its RTL
 builds the layout of route_05. route_05 was built from the RTL of commit
 3d991ef; the 8-lane code merged after it (review finding R3) is not elaborated
-at 16 lanes, and the 16-lane synthesized netlist stayed byte-identical. The outline is fixed from the measured
-cell area: core 549.07 x 122.04 um, die 551.23 x 124.20 um (46% at 4.5:1).
+at 16 lanes, and the 16-lane synthesized netlist stayed byte-identical. The
+outline is fixed from the measured cell area: core 549.07 x 122.04 um, die
+551.23 x 124.20 um (46% at 4.5:1).
 
 From here on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The ECO leaves the frozen RTL and scripts

@@ -17,10 +17,21 @@ tables and one history register file.
 The RTL is **frozen** (see `runs/runs.rst`), and the routed slice of run
 `route_05` passes the whole sign-off: `signoff run signoff/rxbf.toml` gave
 **SIGNOFF PASS** (28 checks passed, none failed) in both modes, `func` and
-`shift`. The project's own checks pass on the same layout. The slice is not
-yet handed off: the production-stepping ECO is open,
-and one SRAM clock pin leads by 0.2 ps more than the plan's window. The open
-items stand in `signoff/pending`.
+`shift`. The project's own checks pass on the same layout.
+
+The production-stepping ECO is a script on the routed base: `make eco` reads
+the base's `6_final.odb`, which it leaves as it is, repairs transitions and
+hold under the stepping's rules (10 ps hold uncertainty, 110 ps data
+transition), routes the touched nets and writes the ECO database, DEF, GDS and
+netlist to `build/flow/eco/`. Its own configuration, `signoff/rxbf_eco.toml`,
+gave **SIGNOFF PASS** (run `eco_01`, 29 checks), with 286 cells added, 199
+resized and none moved. Both databases are delivered: the base for the
+engineering samples, the ECO for the production stepping.
+
+Two items stay open in `signoff/pending`: the history register file's clock
+pins lead by 0.2 ps (0.4 ps after the ECO) more than the plan's 30 to 40 ps
+window, and the ECO configuration cannot hold the 110 ps transition limit
+itself, so the ECO constraints and `make eco-check` hold it.
 
 The layout figures come from run `route_05`, built from the RTL, constraints
 and flow of commit 3d991ef. Commit 80ee8a1 rebuilt the same layout from
@@ -33,11 +44,11 @@ runs, the testbench figures from their bench check.
 |---|---|---|---|
 | Setup at SS, 0.943 ns | slack >= 0 | +68.3 ps (sign-off) | route_05 |
 | Hold, base | slack >= 0 with 5 ps uncertainty | +10.4 ps at FF (sign-off) | route_05 |
-| Hold, after the ECO | 10 ps uncertainty | +3.7 ps before the ECO, +6.0 ps after a trial repair | route_05 |
-| Max transition, data | 160 ps base, 110 ps after the ECO | 134 ps worst; 29 nets over 110 ps before the ECO | route_05 |
+| Hold, after the ECO | 10 ps uncertainty | +6.4 ps at FF (sign-off of the ECO) | eco_01 |
+| Max transition, data | 160 ps base, 110 ps after the ECO | 134 ps base; 103.3 ps after the ECO | route_05, eco_01 |
 | Max transition, clock | 60 ps | 41 ps worst clock pin in the flow (28 ps at TT in sign-off) | route_05 |
-| Hold buffers after the ECO | at most 10% of cell area | 3.26% now, 3.20% predicted | route_05 |
-| ECO cells added and instances touched | 2,500 and 3% | 36 and 0.12% predicted | route_05 |
+| Hold buffers after the ECO | at most 10% of cell area | 3.46% (3.26% in the base) | eco_01 |
+| ECO cells added and instances touched | 2,500 and 3% | 286 added, 199 resized, 0 moved (0.24%) | eco_01 |
 | SLVT share | at most 25% of cells | 6.2% after placement | route_04 |
 | Cascade in to out | at most 4 cycles | 4 | testbench, test=workload |
 | Cascade between abutted slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 215.0 ps and 248.7 ps at SS; joins +496.1 ps setup, +94.6 ps hold at FF | route_05 |
@@ -62,18 +73,23 @@ What is closed:
 - The own checks on `route_05`: four-state reset check, scan shift through
   all 16 chains, two-slice cascade timing, utilisation and SLVT share, and
   the base reported under the ECO's rules.
+- The production-stepping ECO (`eco_01`): SIGNOFF PASS on its own
+  configuration, `make eco-check` (limits, frozen macros, pins, supply shapes
+  and clock tree) and the equivalence proof of the ECO netlist.
 - RTL freeze, with the outline fixed from the measured cell area.
-- The hand-off views of the routed base: `make handoff` writes GDS, DEF,
+- The hand-off views: `make handoff` and `make handoff-eco` write GDS, DEF,
   abstract LEF, netlist, SPEF, the pin order, the constraints of both modes
-  and Liberty models at SS and FF under `build/flow/handoff/`.
+  and Liberty models at SS and FF for the base and the ECO database.
 
 What is open (details in `signoff/pending` and `runs/`):
 
-- The production-stepping ECO and its own sign-off configuration.
-- The hand-off views of the ECO database (`make handoff` writes those of the
-  base).
-- The SRAM clock lead: 31.0 to 40.2 ps at SS against 30 to 40 ps; the history
-  register file's two clock pins are 0.1 and 0.2 ps over.
+- The SRAM clock lead: 31.0 to 40.2 ps at SS in the base (31.2 to 40.4 ps
+  after the ECO) against 30 to 40 ps; only the history register file's two
+  clock pins are over.
+- The 110 ps transition limit of the ECO is held by its constraints and by
+  `make eco-check`, not by the ECO's sign-off configuration, which cannot set
+  a second transition limit beside the locked one.
+- The ECO targets are not in CI, since they need the routed base.
 
 One timing exception rests on a testbench assertion rather than a proof: the
 constraints drop the hold check on the tables' write data, because the staging
@@ -116,6 +132,10 @@ through all 16 chains, each check's failure test, and the early sign-off run
 on the placed design. It takes about 25 minutes on 8 threads.
 `make abutment-check` times two abutted slices of a routed build, and
 `make sram-hold-report` counts the hold buffers at each SRAM input group.
+`make eco` builds the ECO database from the routed base, `make eco-check` and
+`make test-eco-check-fails` check it, `make eco-equiv` proves it equivalent to
+the RTL, `make signoff-eco` runs its sign-off, and `make handoff` and
+`make handoff-eco` write the hand-off views of the base and of the ECO.
 
 `make synth`, `make place`, `make cts`, `make route` and `make final` build the
 stages one by one under `build/` (a stage is redone only when the content of
