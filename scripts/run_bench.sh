@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 all_runs="workload fraction_sweep table_rewrite cfg_reset core_reset envelope_switch errors registers first_slice"
 period_ns=0.943
-simulators=verilator
+simulators=fourstate
 runs=""
 
 while [ $# -gt 0 ]; do

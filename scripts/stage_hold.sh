@@ -39,10 +39,10 @@ grep -q "models/" rtl/files.f || ls models/*.v >> $list
 cat tb/bench.f >> $list
 echo tests/stage_hold/rxbf_stage_hold.sv >> $list
 
-if ! verilator --binary --timing -j "$(nproc)" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-        --top-module rxbf_tb -Mdir $dir/obj -f $list -o rxbf_tb > $dir/build.log 2>&1; then
-    tail -20 $dir/build.log
-    echo "stage_hold: build failed"
+# The team's simulator runs through its hook in tools/
+hook=tools/fourstate_sim.sh
+if [ ! -x $hook ]; then
+    echo "stage_hold: $hook not found, so the check cannot run"
     exit 1
 fi
 
@@ -50,7 +50,7 @@ failed=0
 writes=0
 for name in $runs; do
     log=$dir/$name.log
-    $dir/obj/rxbf_tb +test=$name +period_ns=0.943 > $log 2>&1 || true
+    $hook $list rxbf_tb +test=$name +period_ns=0.943 > $log 2>&1 || true
     summary=$(grep "^STAGE HOLD:" $log || true)
     if [ -z "$summary" ]; then
         echo "FAIL $name: no stage-hold summary ($log)"
