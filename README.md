@@ -38,7 +38,9 @@ and flow of commit 3d991ef. Commit 80ee8a1 rebuilt the same layout from
 synthesis (same DEF; its 16-lane netlist is byte-identical), and a second
 whole sign-off run on that rebuild and that commit's RTL also gave SIGNOFF PASS
 (29 checks, the record check included). The sign-off figures come from these
-runs, the testbench figures from their bench check.
+runs, the testbench figures from their bench check. The ECO figures come from
+run `eco_01`, made by the ECO scripts of commit 99de714 on the `route_05`
+database; the current commit rebuilds the same ECO DEF.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -105,7 +107,7 @@ asserts that in every testbench run.
 | `tb/` | self-checking testbench, written from the specification |
 | `model/` | bit-exact reference model in Python and the workload generator |
 | `tests/` | model tests, the reset and scan checks, and test inputs (`tests/cases/`) |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/eco/` the ECO's |
 | `flow/` | layout settings and hook scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
