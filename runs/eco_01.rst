@@ -115,7 +115,14 @@ Sign-off
 configuration, with the locked limits, the ECO constraints as its modes, the
 base's synthesized netlist and a [frozen] table that starts from the base DEF
 and keeps ports, pins, pin order, outline, clock tree and logic. Its clock
-entries raise the least hold uncertainty to 10 ps. The first whole run, on 8
+entries were meant to raise the least hold uncertainty to 10 ps, but they did
+not: for each key the first matching entry binds, and the locked limits, then
+setting ``uncertainty_ns = [0.005, 0.028]``, came first through the include.
+Sign-off therefore held this run's constraints to a least hold uncertainty of
+5 ps; the ECO constraints themselves set 10 ps (and 25 ps between the clocks),
+so the slack figures below are at 10 ps all the same. The locked limits have
+since left the uncertainties to each configuration, and eco_02 is judged with
+10 ps as the least. The first whole run, on 8
 threads, passed every check but the record, because ``runs/signoff.csv`` had
 no rows for ``rxbf_eco`` yet::
 
@@ -163,7 +170,9 @@ The configuration cannot tighten ``[timing] max_slew_ns`` to 0.110 ns, since
 the locked limits set 0.160 ns and an included value cannot be changed. The
 110 ps limit therefore rests on the ECO constraints, which the electrical
 check reads, and on ``make eco-check``, which fails on any transition miss
-in the flow. The row ``eco_max_slew`` in ``signoff/pending`` says so.
+in the flow. The row ``eco_max_slew`` in ``signoff/pending`` said so; the
+locked limits now leave ``max_slew_ns`` to each configuration, the ECO's sets
+0.110 ns, and the row is gone.
 
 The SRAM clock lead, already 0.2 ps over the 30 to 40 ps window in the base, is
 0.4 ps over at the register file after the ECO (``sram_clock_lead`` in

@@ -19,29 +19,22 @@ macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeram_256x128 = 2.6
 macro_mw.fakeregfile_128x64 = 0.4
 
-# data nets; clock nets are held to 60 ps in the SDC
-[timing]
-max_slew_ns = 0.160
-
-# functional clocks
+# functional clocks; the uncertainties differ between the base and its ECO, so each configuration sets its own
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
 period_ns = 0.943
-uncertainty_ns = [0.005, 0.028]
 
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["func"]
 period_ns = 1.886
-uncertainty_ns = [0.005, 0.028]
 
 # scan shift, both clock ports at 100 MHz
 [[timing.clock]]
 name = "*"
 modes = ["shift"]
 period_ns = 10.0
-uncertainty_ns = [0.005, 0.028]
 
 # drivers and loads at every port
 [[timing.port]]
@@ -86,6 +79,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# outline fixed at RTL freeze: 46% utilization at 4.5:1, die 551.23 x 124.20 um
+[[goal]]
+figure = "die_area_um2"
+min = 67780
+max = 68463
 
 # throughput and cascade latency, from the workload run
 [[goal]]

@@ -24,6 +24,26 @@ sdc = ["constraints/rxbf_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxbf_shift.sdc"]
 
+# the base's targets: data transition and least clock uncertainties (hold, setup); the locked limits set the
+# periods
+[timing]
+max_slew_ns = 0.160
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+uncertainty_ns = [0.005, 0.028]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+uncertainty_ns = [0.005, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+uncertainty_ns = [0.005, 0.028]
+
 # own behavioural models of the SRAMs
 [[macro]]
 name = "fakeram_256x64"

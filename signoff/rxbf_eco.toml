@@ -25,23 +25,24 @@ sdc = ["constraints/eco/rxbf_func.sdc"]
 name = "shift"
 sdc = ["constraints/eco/rxbf_shift.sdc"]
 
-# the ECO's own targets
+# the production stepping's targets: data transition and least clock uncertainties (hold, setup); the
+# locked limits set the periods
+[timing]
+max_slew_ns = 0.110
+
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.943
 uncertainty_ns = [0.010, 0.028]
 
 [[timing.clock]]
 name = "cfg_clk"
 modes = ["func"]
-period_ns = 1.886
 uncertainty_ns = [0.010, 0.028]
 
 [[timing.clock]]
 name = "*"
 modes = ["shift"]
-period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
 
 # the routed base, with what the architecture freezes

@@ -28,10 +28,11 @@ gave **SIGNOFF PASS** (run `eco_01`, 29 checks), with 286 cells added, 199
 resized and none moved. Both databases are delivered: the base for the
 engineering samples, the ECO for the production stepping.
 
-Two items stay open in `signoff/pending`: the history register file's clock
+One item stays open in `signoff/pending`: the history register file's clock
 pins lead by 0.2 ps (0.4 ps after the ECO) more than the plan's 30 to 40 ps
-window, and the ECO configuration cannot hold the 110 ps transition limit
-itself, so the ECO constraints and `make eco-check` hold it.
+window. The ECO configuration now sets the stepping's 110 ps transition limit
+and 10 ps hold uncertainty itself, since the locked limits leave both to each
+configuration.
 
 The layout figures come from run `route_05`, built from the RTL, constraints
 and flow of commit 3d991ef. Commit 80ee8a1 rebuilt the same layout from
@@ -88,9 +89,6 @@ What is open (details in `signoff/pending` and `runs/`):
 - The SRAM clock lead: 31.0 to 40.2 ps at SS in the base (31.2 to 40.4 ps
   after the ECO) against 30 to 40 ps; only the history register file's two
   clock pins are over.
-- The 110 ps transition limit of the ECO is held by its constraints and by
-  `make eco-check`, not by the ECO's sign-off configuration, which cannot set
-  a second transition limit beside the locked one.
 - The ECO targets are not in CI, since they need the routed base.
 
 One timing exception rests on a testbench assertion rather than a proof: the
