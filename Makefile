@@ -353,6 +353,16 @@ test-lanes8-fails:
 			fi; \
 		done < $$log.expect; \
 	done; echo "test: every bad case failed the 8-lane check as expected"
+	@echo "test: synthesis at LANES = 12 must stop with an error"
+	@log=$(LANES8_TESTS)/lanes12.log; \
+	if $(MAKE) --no-print-directory BUILD=build/lanes12 SYNTH_PARAMETERS=LANES=12 synth > $$log 2>&1; then \
+		echo "test: synthesis at LANES = 12 passed, which it must not"; exit 1; \
+	fi; \
+	if grep -q "LANES = 12 is not supported; use 8 or 16" $$log; then \
+		echo "test: synthesis at LANES = 12 stopped with the lane count error, as expected"; \
+	else \
+		echo "test: synthesis at LANES = 12 failed for another reason (see $$log)"; exit 1; \
+	fi
 
 # Cascade timing across two abutted slices, flat, at the slow and fast corners, from the routed layout in
 # ABUTMENT_BUILD. Sign-off parasitics are read from ABUTMENT_PARASITICS where it holds SS.spef and FF.spef.

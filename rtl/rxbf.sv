@@ -53,6 +53,11 @@ module rxbf #(
   localparam int CHANNEL_LANES = GROUPS == 2 ? LANES : 0;
   localparam int PAIR_LANES = GROUPS == 4 ? LANES : 0;
 
+  // Stop on a lane count that builds no lanes
+  if (LANES != 8 && LANES != 16) begin : g_lanes_unsupported
+    $error("rxbf: LANES = %0d is not supported; use 8 or 16", LANES);
+  end
+
   logic                  core_rst;
   logic                  cfg_rst;
   logic                  imaging_enable;

@@ -113,3 +113,12 @@ outline is fixed from the measured cell area: core 549.07 x 122.04 um, die
 From here on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The ECO leaves the frozen RTL and scripts
 as they are and works on the routed database of route_05.
+
+Changes after freeze:
+
+* ``rtl/rxbf.sv`` stops elaboration with an error for a ``LANES`` value other
+  than 8 or 16, which before built a slice with no lanes. The 16-lane
+  synthesized netlist is byte-identical after the change (``cmp`` against the
+  route_05 netlist), and synthesis at ``LANES = 12`` stops with
+  ``rxbf: LANES = 12 is not supported; use 8 or 16``, which
+  ``make test-lanes8-fails`` now requires.
