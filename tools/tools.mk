@@ -30,3 +30,16 @@ EQUIVALENCE = $(subst $(SYNTH_TOOL) tools/synth.tcl,,$(SYNTHESIZE)) FLOW_HOME=$(
 # The tree builder's own options: no skew on purpose, so that repair keeps the tree as built, and leaves aimed
 # at 40 ps of transition
 LAYOUT_CTS_OPTIONS = -max_skew 0 -max_slew 40
+
+# Crowding of a saved stage ahead of global routing, by laypnr's check_routability on a copy: the share of
+# what detailed routing fills with ease that the tightest place asks for, and the share of the die over 100%
+define crowding_figures
+	@$(LAYOUT) run RUN_SCRIPT=$(abspath tools/routability.tcl) REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=$(1)_crowding \
+		> $(REPORTS)/$(1)_crowding.log 2>&1 || { tail -20 $(REPORTS)/$(1)_crowding.log; exit 1; }
+	@sed -n 's/.*GRT-9041.*The tightest area, (\([0-9.]*\), \([0-9.]*\)) (\([0-9.]*\), \([0-9.]*\)) um, asks for \([0-9.]*\)% .*; \([0-9.]*\)% of the die asks for over 100%.*/crowding_tightest_pct \5\ncrowding_tightest_at_um \1 \2 \3 \4\ncrowding_over_full_pct \6/p' \
+		$(REPORTS)/$(1)_crowding.log > $(REPORTS)/$(1)_crowding.txt
+	@test $$(wc -l < $(REPORTS)/$(1)_crowding.txt) -eq 3 \
+		|| { echo "$(1): no crowding figure in $(REPORTS)/$(1)_crowding.log"; exit 1; }
+	@sed 's/^/Stage report: /' $(REPORTS)/$(1)_crowding.txt
+	@cat $(REPORTS)/$(1)_crowding.txt >> $(REPORTS)/$(1)_figures.txt
+endef
