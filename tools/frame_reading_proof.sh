@@ -1,0 +1,138 @@
+#!/usr/bin/env bash
+# Frame-reading mutant proof
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+usage() {
+    echo "usage: tools/frame_reading_proof.sh prove|expect-difference BIT FOLDER"
+    exit 2
+}
+[ $# -eq 3 ] || usage
+action=$1
+bit=$2
+folder=$3
+case "$action" in
+    prove|expect-difference) ;;
+    *) usage ;;
+esac
+[[ "$bit" =~ ^[0-4]$ ]] || usage
+
+: "${SYNTH_TOOL:=gatesyn}" "${EQUIV_TOOL:=eqcheck}" "${THREADS:=4}" "${EQUIV_BUDGET_S:=600}"
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+top=rxbf_frame_tables
+wrapper=tests/frame_reading/rxbf_frame_tables.sv
+
+say() {
+    echo "frame_reading_proof: $*"
+}
+
+# Invert one bit of the last weight cycle in a copy of the frame controller
+rm -rf "$folder"
+mkdir -p "$folder/rtl" "$folder/in"
+folder=$(realpath "$folder")
+frozen=$(sed -n "s/^ *localparam logic \[4:0\] CYCLE_LAST_WEIGHT = 5'd\([0-9]*\);$/\1/p" rtl/rxbf_frame.sv)
+if [ -z "$frozen" ]; then
+    say "CYCLE_LAST_WEIGHT not found in rtl/rxbf_frame.sv, so the proof cannot run"
+    exit 1
+fi
+changed=$((frozen ^ (1 << bit)))
+sed "s/CYCLE_LAST_WEIGHT = 5'd$frozen;/CYCLE_LAST_WEIGHT = 5'd$changed;/" rtl/rxbf_frame.sv > "$folder/rtl/rxbf_frame.sv"
+if cmp -s rtl/rxbf_frame.sv "$folder/rtl/rxbf_frame.sv"; then
+    say "the change did not apply"
+    exit 1
+fi
+say "CYCLE_LAST_WEIGHT $frozen becomes $changed (bit $bit inverted)"
+
+# Read the SS corner RVT cells
+lib_args=()
+libs=()
+for group in SEQ INVBUF SIMPLE AO OA; do
+    libs+=("$(realpath "$kit"/asap7sc7p5t_${group}_RVT_SS_nldm_2*.lib*)")
+    lib_args+=(--lib "${libs[-1]}")
+done
+
+# Write the references of the frozen and the changed pair, and a netlist of the changed pair
+reference() {
+    local name=$1
+    shift
+    say "reference of the $name RTL"
+    "$SYNTH_TOOL" ref --top $top "${lib_args[@]}" --threads "$THREADS" --findings "$folder/in/$name.findings" \
+        -o "$folder/in/$name.v" "$@" > "$folder/$name.log" 2>&1 \
+        || { tail -20 "$folder/$name.log"; say "the $name reference was not written"; exit 1; }
+    if grep -q '^stop' "$folder/in/$name.findings"; then
+        grep '^stop' "$folder/in/$name.findings"
+        say "the $name reference was refused"
+        exit 1
+    fi
+}
+reference frozen rtl/rxbf_frame.sv rtl/rxbf_table_ctrl.sv "$wrapper"
+reference changed "$folder/rtl/rxbf_frame.sv" rtl/rxbf_table_ctrl.sv "$wrapper"
+
+say "netlist of the changed RTL"
+"$SYNTH_TOOL" --top $top "${lib_args[@]}" --threads "$THREADS" --same-polarity -o "$folder/in/netlist.v" \
+    "$folder/rtl/rxbf_frame.sv" rtl/rxbf_table_ctrl.sv "$wrapper" > "$folder/synth.log" 2>&1 \
+    || { tail -20 "$folder/synth.log"; say "synthesis failed"; exit 1; }
+
+# Compare from a reset of one core cycle, with every register free, so that the changed controller's own
+# state may differ from the frozen one wherever no output shows it
+quoted=$(printf "'%s', " "${libs[@]}")
+proof() {
+    local golden=$1
+    local golden_x=free
+    if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$folder/in/$golden.findings"; then
+        golden_x=dont_care
+    fi
+    cat > "$folder/$golden.yaml" <<EOF
+input_paths:
+  - ['in/$golden.v', 'in/$golden.v.boxes']
+  - ['in/netlist.v', 'in/$golden.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+mode: reset
+reset: {rst: 1}
+reset_cycles: 1
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+budget_wall_s: $EQUIV_BUDGET_S
+threads: $THREADS
+report_json: '$golden.json'
+log_file: '$golden.eqcheck.log'
+EOF
+    # The checker refuses a path through a symbolic link, so it runs in the real folder
+    local status=0
+    (cd "$folder" && "$EQUIV_TOOL" --config "$golden.yaml") > "$folder/$golden.out" 2>&1 || status=$?
+    grep -h "Verdict:" "$folder/$golden.out" | sed 's/^.*Verdict: /frame_reading_proof: verdict: /'
+    grep -h -m 3 "Found difference for PO" "$folder/$golden.out" | sed 's/^.*Found difference for /frame_reading_proof: difference at /' || true
+    return $status
+}
+
+# Tie the netlist to the changed RTL first, so that a difference below is the change and not synthesis
+say "netlist against the changed RTL"
+status=0
+proof changed || status=$?
+if [ $status -ne 0 ]; then
+    say "FAIL: the netlist is not proved equal to the changed RTL (exit $status, see $folder/changed.out)"
+    exit 1
+fi
+
+say "netlist against the frozen RTL"
+status=0
+proof frozen || status=$?
+case "$action:$status" in
+    prove:0)
+        say "PASS: bit $bit of CYCLE_LAST_WEIGHT changes no output of $top" ;;
+    prove:1)
+        say "FAIL: bit $bit of CYCLE_LAST_WEIGHT changes an output of $top (see $folder/frozen.out)"
+        exit 1 ;;
+    expect-difference:1)
+        say "PASS: the checker finds the difference that bit $bit of CYCLE_LAST_WEIGHT makes" ;;
+    expect-difference:0)
+        say "FAIL: bit $bit of CYCLE_LAST_WEIGHT was proved to change nothing, which it must not"
+        exit 1 ;;
+    *)
+        say "FAIL: no answer (exit $status, see $folder/frozen.out)"
+        exit 1 ;;
+esac
