@@ -31,11 +31,12 @@ SDC_FILES = $(wildcard constraints/*.sdc) flow/layout.sdc
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
 FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk $(SDC_FILES) flow/outline.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk $(SDC_FILES) flow/scan_stitch.tcl \
-	flow/channels_release.tcl flow/place_checks.tcl flow/timing_checks.tcl
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk $(SDC_FILES) flow/global_place_post.tcl \
+	flow/scan_stitch.tcl flow/channels_release.tcl flow/place_checks.tcl flow/timing_checks.tcl
 CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk $(SDC_FILES) flow/macro_clock_detach.tcl flow/macro_clock.tcl \
-	flow/post_cts.tcl flow/stage_report.tcl flow/picture.tcl
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
+	flow/post_cts.tcl flow/stage_report.tcl flow/picture.tcl tools/routability.tcl flow/global_route_layers.tcl
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/global_route_layers.tcl flow/sram_lead_trim.tcl \
+	flow/stage_report.tcl flow/picture.tcl
 FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/stage_report.tcl flow/picture.tcl flow/eco_rules_report.tcl
 
 .PHONY: all synth floorplan place cts route final signoff signoff-early picture checks \
@@ -115,6 +116,7 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(RECORDS)/cts.inputs
 	$(LAYOUT) do-cts CTS_TOOL_OPTIONS="$(LAYOUT_CTS_OPTIONS)"
 	$(call stage_figures,4_cts)
+	$(call crowding_figures,4_cts)
 
 # Routing. Detailed routing starts only from a global route without overflow whose setup slack is no worse
 # than GLOBAL_ROUTE_SETUP_FLOOR_PS.

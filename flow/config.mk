@@ -48,6 +48,9 @@ export BANK_CHANNEL_UM = 10
 export TABLE_CHANNEL_UM = 12
 export MACRO_HALO_UM = 1.0
 export CHANNEL_DENSITY = 0.4
+export TABLE_MOUTH_DEPTH_UM = 10
+export TABLE_MOUTH_MARGIN_UM = 3
+export TABLE_MOUTH_DENSITY = 0.3
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 
@@ -57,10 +60,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export SCAN_CHAINS = 16
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/channels_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PLACE_DENSITY = 0.35
 export SLEW_MARGIN = 31
 export SLVT_SHARE_MAX = 0.25
@@ -79,6 +81,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # estimates below that window, because they gained 5 to 13 ps on the registers once routed and extracted
 # (route_04: aimed at 30, routed 34.8 to 43.0; route_05: aimed at 26, routed 31.0 to 40.2).
 export MACRO_CLOCK_LEAD_PS = 26
+
+# On the routed layout the branch's buffers are set to the threshold voltage that brings each SRAM clock pin
+# nearest the middle of the window, with the extracted wires (sram_lead_trim.tcl)
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/sram_lead_trim.tcl
+export MACRO_CLOCK_TRIM_AIM_PS = 35
 
 # Repair margins. Routing took about 10 ps of setup slack from the global route estimate, and the hold
 # margin keeps 5 ps in hand at sign-off for the ECO's higher hold uncertainty.

@@ -201,6 +201,95 @@ dict for {index branch} $branches {
         $index [$net getName] [llength $macro_pins] $count $lead_slow $lead_fast]
 }
 
+# Trim the history register file against the row
+# The register file is the one SRAM in the logic band, and the branch's tree reaches it a level higher than
+# the row, from a buffer at the end of a long wire, so it led the row by 4 to 5 ps once routed (route_05). Its
+# pins get two buffers of their own beside them, hung on the level of the branch and sized that keep both
+# the register file and the row nearest the set lead at the slow corner. Two give the trim on the routed
+# layout steps fine enough for the window (sram_lead_trim.tcl).
+proc group_leads {first_pins second_pins} {
+    estimate_parasitics -placement
+    set leads {}
+    foreach pins [list $first_pins $second_pins] {
+        set sum 0.0
+        foreach pin $pins {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        lappend leads [expr {$sum / [llength $pins]}]
+    }
+    set sum 0.0
+    foreach pin $::core_pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set register [expr {$sum / [llength $::core_pins]}]
+    lmap arrival $leads {expr {$register - $arrival}}
+}
+
+set history_pins {}
+set row_pins {}
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name
+    set pin [sta::find_pin $inst_name/$pin_name]
+    if {[[[$block findInst $inst_name] getMaster] getName] eq "fakeregfile_128x64"} {
+        lappend history_pins $pin
+    } else {
+        lappend row_pins $pin
+    }
+}
+set history_iterms [lmap pin $history_pins {sta::sta_to_db_pin $pin}]
+set leaf_net [[lindex $history_iterms 0] getNet]
+lassign [location_um [lindex $history_iterms 0]] x y
+set history_driver [add_buffer macro_clock_history_driver BUFx4_ASAP7_75t_L $leaf_net $history_iterms \
+    [list [expr {$x - 2.0}] $y]]
+set history_input [add_buffer macro_clock_history_input BUFx4_ASAP7_75t_L $leaf_net \
+    [list [$history_driver findITerm A]] [list [expr {$x - 3.0}] $y]]
+
+# Gather the tree's nets from the driver up to the branch tap
+set net $leaf_net
+set sources [list $net]
+while {true} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match macro_clock_tap_* [[$driver getInst] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend sources $net
+}
+set best_miss ""
+foreach source $sources {
+    [$history_input findITerm A] disconnect
+    [$history_input findITerm A] connect $source
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+        BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+        $history_driver swapMaster [$db findMaster $size]
+        lassign [group_leads $history_pins $row_pins] history_lead row_lead
+        set miss [expr {max(abs($history_lead - $lead), abs($row_lead - $lead))}]
+        if {$best_miss eq "" || $miss < $best_miss} {
+            set best_miss $miss
+            set best [list $source $size]
+        }
+    }
+}
+[$history_input findITerm A] disconnect
+[$history_input findITerm A] connect [lindex $best 0]
+$history_driver swapMaster [$db findMaster [lindex $best 1]]
+
+# Remove the branch buffers left without a load
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach name $::clock_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match clkbuf_*macro_clock_tap_* $name]} continue
+        if {[llength [net_loads [[$inst findITerm Y] getNet]]] == 0} {
+            remove_buffer $inst
+            set removed 1
+        }
+    }
+}
+lassign [branch_lead $history_pins] history_slow history_fast
+lassign [branch_lead $row_pins] row_slow row_fast
+puts [format "Macro clock: history driver %s, %s on %s, %.1f ps early slow, %.1f ps fast; row %.1f ps slow, %.1f ps fast" \
+    [$history_driver getName] [lindex $best 1] [[lindex $best 0] getName] $history_slow $history_fast $row_slow $row_fast]
+
 # Balance the two trees
 # Every path between cfg_clk and core_clk is timed as synchronous. The earlier tree gets buffers right after
 # its port, as many as keep the larger of the slow and fast corner gaps smallest.

@@ -95,3 +95,17 @@ foreach channel $channels {
     $blockage setSoft
     $blockage setMaxDensity [expr {100.0 * $::env(CHANNEL_DENSITY)}]
 }
+
+# Cap the density under the mouths of the table channels as well. Every wire to a table pin turns up into its
+# channel there, and the tightest gcell of route_05 (114% of what detailed routing fills with ease) lay at
+# the foot of the D2/A channel, where the cells stood at half the area against a quarter in the logic band.
+foreach channel $channels {
+    lassign $channel lx ly ux uy
+    if {$ly > $core_uy / 2} continue
+    set mouth [odb::dbBlockage_create $block \
+        [ord::microns_to_dbu [expr {$lx - $::env(TABLE_MOUTH_MARGIN_UM)}]] \
+        [ord::microns_to_dbu [expr {$ly - $::env(TABLE_MOUTH_DEPTH_UM)}]] \
+        [ord::microns_to_dbu [expr {$ux + $::env(TABLE_MOUTH_MARGIN_UM)}]] [ord::microns_to_dbu $ly]]
+    $mouth setSoft
+    $mouth setMaxDensity [expr {100.0 * $::env(TABLE_MOUTH_DENSITY)}]
+}

@@ -3,11 +3,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Place the cells once, since the stage skips its own placement when every pin is placed
-global_placement -density [place_density_with_lb_addon] \
-    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
-
 # Follow a clock net back through buffers and clock gates to its port
 proc clock_port {net} {
     while {[llength [$net getBTerms]] == 0} {
@@ -97,17 +92,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous $flop
     }
 
-    # Drive scan_out from the chain's last flop, in place of the constant that the RTL ties it to
+    # Drive scan_out from the chain's last flop, in place of the constant that the RTL ties it to. Placement
+    # takes the port buffers out and puts back none on a constant output, so the tie cell may drive the port.
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
     set driver ""
-    foreach iterm [[$port getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $net
+    if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        [[$driver getInst] findITerm A] disconnect
+        [[$driver getInst] findITerm A] connect $net
+    } elseif {$driver ne "" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+        $driver disconnect
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        set box [$port getBBox]
+        $buffer setLocation [$box xMin] [expr {[$box yMin] + 2000}]
+        $buffer setPlacementStatus PLACED
     } else {
-        error "Scan stitch: scan_out\[$chain\] is not driven by a buffer"
+        error "Scan stitch: scan_out\[$chain\] is driven by neither a buffer nor a tie cell"
     }
     puts "Scan stitch: chain $chain holds [llength $order] flops"
 }

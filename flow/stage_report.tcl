@@ -144,6 +144,89 @@ report_clock_skew > $::env(REPORTS_DIR)/${stage}_skew.rpt
 report_clock_skew -hold >> $::env(REPORTS_DIR)/${stage}_skew.rpt
 report_clock_latency >> $::env(REPORTS_DIR)/${stage}_skew.rpt
 
+# Scan chains: pin-to-pin length, and the buffers and hold buffers on the links
+# A link runs from a flop's QN (or a lockup latch's Q, or scan_in) through buffers and inverters to the next SI (or
+# latch D, or scan_out). The functional loads on QN are left aside.
+proc scan_link {net} {
+    set frontier [list [list $net {}]]
+    for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net cells
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return [list port $bterm $cells]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" && [string match SDF* $master]} {
+                    return [list flop $inst $cells]
+                } elseif {$pin eq "D" && [string match DLL* $master]} {
+                    return [list latch $inst $cells]
+                } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next [list $output [concat $cells [list $inst]]]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return {}
+}
+
+proc centre_um {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+set chain_length 0.0
+set longest_link 0.0
+set scan_buffers 0
+set scan_hold_buffers 0
+set traced_flops 0
+set traced_chains 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set from [centre_um $bterm]
+    for {set step 0} {$step < 20000} {incr step} {
+        set link [scan_link $net]
+        if {$link eq ""} break
+        lassign $link kind object cells
+        set to [centre_um $object]
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set chain_length [expr {$chain_length + $length}]
+        set longest_link [expr {max($longest_link, $length)}]
+        incr scan_buffers [llength $cells]
+        foreach cell $cells {
+            if {[string match hold* [$cell getName]]} { incr scan_hold_buffers }
+        }
+        if {$kind eq "port"} {
+            incr traced_chains
+            break
+        }
+        if {$kind eq "flop"} {
+            incr traced_flops
+            set net [[$object findITerm QN] getNet]
+        } else {
+            set net [[$object findITerm Q] getNet]
+        }
+        set from $to
+    }
+}
+figure scan_chains_traced $traced_chains
+figure scan_flops_traced $traced_flops
+figure scan_chain_length_um [format %.0f $chain_length]
+figure scan_longest_link_um [format %.1f $longest_link]
+figure scan_link_buffers $scan_buffers
+figure scan_link_hold_buffers $scan_hold_buffers
+
 # Global route overflow, from the congestion report of the stage's last global route
 if {[string match 5_* $stage] || [string match 6_* $stage]} {
     set overflow 0
