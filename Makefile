@@ -154,6 +154,7 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD)
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory -k final-check final-check-eco
 
 signoff-early: place
 	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
@@ -577,6 +578,57 @@ test-eco-check-fails: $(ECO_CHECK_DIR)/base.txt $(ECO_CHECK_DIR)/eco.txt
 	done
 	@echo "test: an ECO listing cut short must fail the ECO check"
 	@head -n -1 $(ECO_CHECK_DIR)/eco.txt > $(ECO_CHECK_DIR)/tests/cut.txt
+# Final check of a base and an ECO database against the targets that sign-off does not measure: utilisation,
+# SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock
+# lead. A layout session writes the figures on the flow's own extraction, and scripts/final_check.py judges them.
+# FINAL_DATABASE and FINAL_ECO_DATABASE may name kept copies, since the checks read them only.
+FINAL_DATABASE ?= $(RESULTS)/6_final.odb
+FINAL_ECO_DATABASE ?= $(ECO_DIR)/rxbf.odb
+FINAL_CHECK_DIR ?= $(BUILD)/final_check
+FINAL_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(FINAL_CHECK_DIR))/layout
+FINAL_CHECK = python3 scripts/final_check.py
+
+.PHONY: final-check final-check-eco test-final-check-fails
+
+# Figures of one database (first argument) in a folder of its own (second), then the check
+define final_check
+	@test -s $(1) || { echo "final_check: FAIL cannot run: no database at $(1)"; exit 1; }
+	@mkdir -p $(FINAL_CHECK_DIR)/$(2)
+	@rm -f $(FINAL_CHECK_DIR)/$(2)/figures.txt
+	@echo "final_check: figures of $(1)"
+	@$(FINAL_LAYOUT) run RUN_SCRIPT=$(abspath scripts/final_figures.tcl) RUN_LOG_NAME_STEM=final_figures_$(2) \
+		DATABASE=$(abspath $(1)) CLOCK_SDC=$(abspath $(FUNC_SDC)) OUT=$(abspath $(FINAL_CHECK_DIR)/$(2)) \
+		> $(FINAL_CHECK_DIR)/$(2)/figures.log 2>&1 \
+		|| { tail -20 $(FINAL_CHECK_DIR)/$(2)/figures.log; echo "final_check: FAIL cannot run: the layout session stopped"; exit 1; }
+	$(FINAL_CHECK) $(FINAL_CHECK_DIR)/$(2)/figures.txt
+endef
+
+final-check:
+	$(call final_check,$(FINAL_DATABASE),base)
+
+final-check-eco:
+	$(call final_check,$(FINAL_ECO_DATABASE),eco)
+
+# Each bad figures file must fail the final check in exactly the checks that its header expects
+test-final-check-fails:
+	@mkdir -p $(FINAL_CHECK_DIR)/tests
+	@for case in tests/cases/final_figures_*.txt; do \
+		echo "test: $$case must fail the final check"; \
+		log=$(FINAL_CHECK_DIR)/tests/$$(basename $$case .txt).log; \
+		if $(FINAL_CHECK) $$case > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		expected=$$(sed -n 's/^# expect: //p' $$case | tr ',' '\n' | sed 's/^ *//' | sort -u); \
+		test -n "$$expected" || { echo "test: $$case expects nothing"; exit 1; }; \
+		failed=$$(sed -n 's/^final_check: FAIL \(cannot run\):.*/\1/p; s/^final_check: FAIL \([a-z_]*\) .*/\1/p' $$log | sort -u); \
+		if [ "$$failed" = "$$expected" ]; then \
+			echo "test: $$case fails $$(echo "$$expected" | paste -sd /) as expected"; \
+		else \
+			echo "test: $$case fails $$(echo "$$failed" | paste -sd /), not $$(echo "$$expected" | paste -sd /) (see $$log)"; \
+			exit 1; \
+		fi; \
+	done; echo "test: every bad figures file failed as expected"
+
 	@if $(ECO_COMPARE) --eco $(ECO_CHECK_DIR)/tests/cut.txt > $(ECO_CHECK_DIR)/tests/cut.log 2>&1; then \
 		echo "test: the cut listing passed the ECO check, which it must not"; exit 1; \
 	fi
