@@ -37,7 +37,8 @@ CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk $(SDC_FILES) flow/macro_clock
 	flow/post_cts.tcl flow/stage_report.tcl flow/picture.tcl tools/routability.tcl flow/global_route_layers.tcl
 ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/global_route_layers.tcl flow/sram_lead_trim.tcl \
 	flow/stage_report.tcl flow/picture.tcl
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/stage_report.tcl flow/picture.tcl flow/eco_rules_report.tcl
+FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/stage_report.tcl flow/picture.tcl flow/eco_rules_report.tcl \
+	flow/layout.sdc
 
 .PHONY: all synth floorplan place cts route final signoff signoff-early picture checks \
 	test-floorplan-check clean FORCE

@@ -27,14 +27,12 @@ proc timing_figures {when} {
     figure ${when}_capacitance_violations [sta::max_capacitance_violation_count]
 }
 
-# Read the routed base and the ECO constraints
+# Read the routed base
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_BASE)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set figures [open $reports/eco_figures.txt w]
@@ -46,6 +44,14 @@ write_spef $out/6_0_base.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out/6_0_base.spef
 }
+
+# Read the ECO constraints with the tree built
+# The constraints are read only after the extraction, as sign-off reads them. The port budgets take as their
+# reference the register nearest the mean clock arrival at the moment they are read, and before read_spef the
+# timer sees no wires. Read first, they counted the front-end inputs from a register 7 ps early at FF, and
+# the base's hold slack came out 5 ps low.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 timing_figures before
 report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $reports/eco_hold_before.rpt
@@ -193,7 +199,7 @@ foreach net [dict keys $clock_nets] {
     }
 }
 puts "eco: [llength $held] clock nets held in detailed routing"
-detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $out/maze.log \
+detailed_route -output_drc $reports/5_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 foreach net $held {
     $net clearSpecial

@@ -1,8 +1,11 @@
 # Routed base under the production stepping's rules
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb $stage.sdc
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/${stage}_eco_rules.txt w]
 
@@ -12,13 +15,19 @@ proc figure {name value} {
 }
 
 # Extract once for each corner
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/${stage}_eco.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_eco.spef
 }
+
+# Read the layout constraints with the tree built
+# The stage's own SDC is not read, because write_sdc fixed its port budgets to the reference registers
+# chosen after the clock tree on placement estimates. Read after the extraction, as in sign-off and the ECO,
+# the budgets count from the register nearest the routed mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 # Apply the production rules
 # Hold uncertainty rises by 5 ps, within each clock and between the two, and data nets are held to 110 ps.
