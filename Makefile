@@ -315,6 +315,37 @@ test-stage-hold-fails:
 		|| { echo "test: the mutant failed for another reason (see build/stage_hold_mutant.log)"; exit 1; }
 	@echo "test: the mutant failed the stage-hold check as expected"
 
+# Envelope clock gate closed while the envelope is idle: every testbench run on the RTL with a checker bound in,
+# and each patched RTL that must fail every run with the fault that its header expects
+GATE_CHECK_DIR ?= build/gate_check
+
+.PHONY: gate-check test-gate-check-fails
+
+gate-check:
+	scripts/gate_check.sh --out $(GATE_CHECK_DIR)/rtl
+
+test-gate-check-fails:
+	@mkdir -p $(GATE_CHECK_DIR)
+	@for case in tests/cases/envelope_gate_*.patch; do \
+		echo "test: $$case must fail the gate check"; \
+		out=$(GATE_CHECK_DIR)/$$(basename $$case .patch); \
+		log=$$out.log; \
+		if scripts/gate_check.sh --patch $$case --out $$out > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		runs=$$(grep -c "^gate_check: running " $$log); \
+		sed -n 's/^# expect: //p' $$case > $$log.expect; \
+		test -s $$log.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r fault; do \
+			hits=$$(grep -c "^FAIL [a-z0-9_]*: $$fault" $$log); \
+			if [ $$runs -gt 0 ] && [ $$hits -eq $$runs ]; then \
+				echo "test: $$case fails all $$runs runs with $$fault as expected"; \
+			else \
+				echo "test: $$case fails $$hits of $$runs runs with $$fault (see $$log)"; exit 1; \
+			fi; \
+		done < $$log.expect; \
+	done; echo "test: every bad case failed the gate check as expected"
+
 # The slice at LANES = 8 against the model's 8-lane workload, as RTL and as synthesized, and the bad cases that
 # must fail that check: a changed expected word, which must fail alone, and each RTL patch with the faults that
 # its header expects
@@ -637,6 +668,21 @@ test-final-check-fails:
 		|| { echo "test: the cut listing failed for another reason (see $(ECO_CHECK_DIR)/tests/cut.log)"; exit 1; }
 	@echo "test: the cut listing failed as it cannot run"
 	@echo "test: every bad ECO layout failed as expected"
+
+# Proof that the frame controller's surviving mutant, bit 1 of CYCLE_LAST_WEIGHT inverted, changes no output of
+# the frame controller and table ports together, and its failure test on bit 3, which keeps every table request
+# waiting while the slice is idle and must be found
+FRAME_READING_DIR ?= build/frame_reading
+FRAME_READING_THREADS ?= 4
+
+.PHONY: frame-reading-proof test-frame-reading-proof-fails
+
+frame-reading-proof:
+	@THREADS=$(FRAME_READING_THREADS) tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/bit1
+
+test-frame-reading-proof-fails:
+	@echo "test: CYCLE_LAST_WEIGHT with bit 3 inverted must fail the frame-reading proof"
+	@THREADS=$(FRAME_READING_THREADS) tools/frame_reading_proof.sh expect-difference 3 $(FRAME_READING_DIR)/bit3
 
 # Hand-off views of the ECO database, beside it
 .PHONY: handoff-eco
