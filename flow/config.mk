@@ -81,11 +81,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # estimates below that window, because they gained 5 to 13 ps on the registers once routed and extracted
 # (route_04: aimed at 30, routed 34.8 to 43.0; route_05: aimed at 26, routed 31.0 to 40.2).
 export MACRO_CLOCK_LEAD_PS = 26
+export MACRO_CLOCK_TRIAL_SLEW_PS = 45
 
 # On the routed layout the branch's buffers are set to the threshold voltage that brings each SRAM clock pin
 # nearest the middle of the window, with the extracted wires (sram_lead_trim.tcl)
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/sram_lead_trim.tcl
 export MACRO_CLOCK_TRIM_AIM_PS = 35
+export MACRO_CLOCK_TRIM_SLEW_PS = 55
 
 # Repair margins. Routing took about 10 ps of setup slack from the global route estimate, and the hold
 # margin keeps 5 ps in hand at sign-off for the ECO's higher hold uncertainty.

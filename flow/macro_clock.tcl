@@ -203,12 +203,12 @@ dict for {index branch} $branches {
 
 # Trim the history register file against the row
 # The register file is the one SRAM in the logic band, and the branch's tree reaches it a level higher than
-# the row, from a buffer at the end of a long wire, so it led the row by 4 to 5 ps once routed (route_05). Its
-# pins get two buffers of their own beside them, hung on the level of the branch and sized that keep both
-# the register file and the row nearest the set lead at the slow corner. Two give the trim on the routed
-# layout steps fine enough for the window (sram_lead_trim.tcl).
+# the row, from a buffer at the end of a long wire, so it led the row by 4 to 5 ps once routed (route_05). It
+# gets two buffers of its own: one beside the tree buffer that feeds it, which drives the long wire, and one
+# beside its pins. The level they hang on and their sizes keep the register file and the row nearest the set
+# lead at the slow corner, with every transition on the way under the trial limit. The second buffer also
+# gives the trim on the routed layout steps fine enough for the window (sram_lead_trim.tcl).
 proc group_leads {first_pins second_pins} {
-    estimate_parasitics -placement
     set leads {}
     foreach pins [list $first_pins $second_pins] {
         set sum 0.0
@@ -223,6 +223,17 @@ proc group_leads {first_pins second_pins} {
     }
     set register [expr {$sum / [llength $::core_pins]}]
     lmap arrival $leads {expr {$register - $arrival}}
+}
+
+proc worst_slew {nets} {
+    set worst 0.0
+    foreach net $nets {
+        foreach iterm [net_loads $net] {
+            set pin [sta_pin $iterm]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
 }
 
 set history_pins {}
@@ -241,8 +252,10 @@ set leaf_net [[lindex $history_iterms 0] getNet]
 lassign [location_um [lindex $history_iterms 0]] x y
 set history_driver [add_buffer macro_clock_history_driver BUFx4_ASAP7_75t_L $leaf_net $history_iterms \
     [list [expr {$x - 2.0}] $y]]
-set history_input [add_buffer macro_clock_history_input BUFx4_ASAP7_75t_L $leaf_net \
+set history_input [add_buffer macro_clock_history_input BUFx6f_ASAP7_75t_L $leaf_net \
     [list [$history_driver findITerm A]] [list [expr {$x - 3.0}] $y]]
+set history_wire [[$history_input findITerm Y] getNet]
+set history_net [[$history_driver findITerm Y] getNet]
 
 # Gather the tree's nets from the driver up to the branch tap
 set net $leaf_net
@@ -253,24 +266,40 @@ while {true} {
     set net [[[$driver getInst] findITerm A] getNet]
     lappend sources $net
 }
-set best_miss ""
+set slew_limit $::env(MACRO_CLOCK_TRIAL_SLEW_PS)
+set best ""
 foreach source $sources {
     [$history_input findITerm A] disconnect
     [$history_input findITerm A] connect $source
-    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-        BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
-        $history_driver swapMaster [$db findMaster $size]
-        lassign [group_leads $history_pins $row_pins] history_lead row_lead
-        set miss [expr {max(abs($history_lead - $lead), abs($row_lead - $lead))}]
-        if {$best_miss eq "" || $miss < $best_miss} {
-            set best_miss $miss
-            set best [list $source $size]
+    lassign [location_um [net_driver $source]] source_x source_y
+    $history_input setLocation [ord::microns_to_dbu $source_x] [ord::microns_to_dbu [expr {$source_y - 1.0}]]
+    foreach input_size {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+        $history_input swapMaster [$db findMaster $input_size]
+        foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+            BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
+            $history_driver swapMaster [$db findMaster $size]
+            estimate_parasitics -placement
+            lassign [group_leads $history_pins $row_pins] history_lead row_lead
+            set miss [expr {max(abs($history_lead - $lead), abs($row_lead - $lead))}]
+            set slew [worst_slew [list $source $history_wire $history_net]]
+            set trial [list [expr {$slew > $slew_limit}] $miss $source $input_size $size $slew]
+            if {$best eq "" || [lindex $trial 0] < [lindex $best 0] ||
+                ([lindex $trial 0] == [lindex $best 0] && $miss < [lindex $best 1])} {
+                set best $trial
+            }
         }
     }
 }
+lassign $best over best_miss source input_size size slew
 [$history_input findITerm A] disconnect
-[$history_input findITerm A] connect [lindex $best 0]
-$history_driver swapMaster [$db findMaster [lindex $best 1]]
+[$history_input findITerm A] connect $source
+lassign [location_um [net_driver $source]] source_x source_y
+$history_input setLocation [ord::microns_to_dbu $source_x] [ord::microns_to_dbu [expr {$source_y - 1.0}]]
+$history_input swapMaster [$db findMaster $input_size]
+$history_driver swapMaster [$db findMaster $size]
+if {$over} {
+    puts [format "Macro clock: history branch transition %.1f ps over the trial limit of %s ps" $slew $slew_limit]
+}
 
 # Remove the branch buffers left without a load
 set removed 1
@@ -287,8 +316,8 @@ while {$removed} {
 }
 lassign [branch_lead $history_pins] history_slow history_fast
 lassign [branch_lead $row_pins] row_slow row_fast
-puts [format "Macro clock: history driver %s, %s on %s, %.1f ps early slow, %.1f ps fast; row %.1f ps slow, %.1f ps fast" \
-    [$history_driver getName] [lindex $best 1] [[lindex $best 0] getName] $history_slow $history_fast $row_slow $row_fast]
+puts [format "Macro clock: history buffers %s and %s on %s, %.1f ps transition, %.1f ps early slow, %.1f ps fast; row %.1f ps slow, %.1f ps fast" \
+    $input_size $size [$source getName] $slew $history_slow $history_fast $row_slow $row_fast]
 
 # Balance the two trees
 # Every path between cfg_clk and core_clk is timed as synchronous. The earlier tree gets buffers right after

@@ -67,17 +67,31 @@ proc pin_leads {pins} {
     lmap pin $pins {expr {$::register_mean - [get_property $pin arrival_max_rise]}}
 }
 
-# Squared miss from the aim, with pins more than 4 ps off weighed a hundred times more
+# Squared miss from the aim, with pins more than 4 ps off weighed a hundred times more, and any transition in
+# the branch over the trim's limit weighed far more still
 proc squared_miss {pins} {
     set total 0.0
     foreach lead [pin_leads $pins] {
         set miss [expr {abs($lead - $::aim)}]
         set total [expr {$total + $miss ** 2 + 100.0 * max(0.0, $miss - 4.0) ** 2}]
     }
+    foreach pin $::branch_loads {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set total [expr {$total + 1.0e4 * max(0.0, $slew - $::slew_limit)}]
+    }
     return $total
 }
 
 set all_pins [lsort -unique [concat {*}[lmap entry $::branch {lindex $entry 2}]]]
+set ::slew_limit $::env(MACRO_CLOCK_TRIM_SLEW_PS)
+set ::branch_loads {}
+foreach entry $::branch {
+    foreach iterm [[[[lindex $entry 0] findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend ::branch_loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
 set before [pin_leads $all_pins]
 puts [format "SRAM lead trim: %d buffers over %d pins, leads %.1f to %.1f ps before, aim %.1f ps" \
     [llength $::branch] [llength $all_pins] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $::aim]
@@ -169,6 +183,10 @@ set after [pin_leads $all_pins]
 foreach pin $all_pins lead $after {
     puts [format "SRAM lead trim: %s %.1f ps" [get_full_name $pin] $lead]
 }
-puts [format "SRAM lead trim: %d swaps, leads %.1f to %.1f ps after" $swapped \
-    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+set worst_slew 0.0
+foreach pin $::branch_loads {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+puts [format "SRAM lead trim: %d swaps, leads %.1f to %.1f ps after, worst transition in the branch %.1f ps" \
+    $swapped [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $worst_slew]
 file delete $spef
