@@ -77,11 +77,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Measure the worst clock transition of each corner at every register and SRAM clock pin. The pin
-# properties give the worst over all corners, so each corner's slews are read from its own report.
+# Measure the worst clock transition of each corner at every register and SRAM clock pin and at every input
+# on a clock net, the tree's own buffers included. The pin properties give the worst over all corners, so
+# each corner's slews are read from its own report.
 set clock_pins [get_pins [all_registers -clock_pins]]
 foreach pin $sram_pins {
     if {$pin ni $clock_pins} {
+        lappend clock_pins $pin
+    }
+}
+proc sta_pin_of {iterm} {
+    sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+set listed [dict create]
+foreach pin $clock_pins {
+    dict set listed [get_full_name $pin] 1
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta_pin_of $iterm]
+        set name [get_full_name $pin]
+        if {[dict exists $listed $name]} continue
+        dict set listed $name 1
         lappend clock_pins $pin
     }
 }
