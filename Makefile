@@ -189,7 +189,7 @@ CHECKS = build/checks
 CHECK_STAGE ?= 3_place
 PLACED_NETLIST = $(CHECKS)/rxbf_$(CHECK_STAGE).v
 CELL_MODELS = $(CHECKS)/cells/asap7_cells.v
-STITCH_RECORD = $(LAYOUT_DIR)/logs/asap7/rxbf/base/3_1_place_gp_skip_io.log
+STITCH_RECORD = $(LAYOUT_DIR)/logs/asap7/rxbf/base/3_3_place_gp.log
 SCAN_CHECK = python3 scripts/scan_check.py --netlist $(PLACED_NETLIST) --record $(STITCH_RECORD) \
 	--cells $(CELL_MODELS) --out $(CHECKS)/scan
 
