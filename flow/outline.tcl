@@ -24,9 +24,11 @@ set core_area [expr {($::env(CELL_AREA_UM2) + $macro_area) / $::env(CORE_UTILIZA
 set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
 
+# Keep the die to the outline fixed at RTL freeze, which is given to 10 nm (551.23 x 124.20 um). The core on
+# whole sites is 549.072 um wide, so the east margin comes out 2 nm short of the others.
 set margin $::env(CORE_MARGIN_UM)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {floor(($core_width + 2 * $margin) * 100.0 + 1e-6) / 100.0}]
+set die_height [expr {floor(($core_height + 2 * $margin) * 100.0 + 1e-6) / 100.0}]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
