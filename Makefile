@@ -451,46 +451,46 @@ test-equiv-fails: $(RESULTS)/3_place.odb
 	@python3 tools/change_gate.py $(EQUIV_TEST_DIR)/in/rxbf.v
 	@$(EQUIVALENCE) expect-difference $(EQUIV_TEST_DIR)
 
-# Continuous integration on 8 threads. Every step runs and counts once, but the steps that need the placed
-# design fail at once when placement has failed. Each sign-off run holds a lock on its own output folder.
+# Continuous integration in two lanes side by side, within the machine's 15 cores. One lane has 8 threads for
+# placement, the steps that need its design and then the function sign-off. The other has 7, for the short
+# checks and then the early sign-off, whose single-threaded timing audits set the length of the run. A step
+# starts when the step that it names has ended, or at once for -, and the steps that need the placed design
+# fail at once when placement has failed. Steps that write one build folder share a lane. Each sign-off run
+# holds a lock on its own output folder. Placement stays on 8 threads, because the stage records hold the
+# thread count and any other count would redo synthesis and placement.
 CI_DIR = build/ci
 CI_MAKE = $(MAKE) --no-print-directory THREADS=8
-ci_signoff = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf.toml -j 8 --out $(CI_DIR)/$(1)
+CI_SHORT_MAKE = $(MAKE) --no-print-directory THREADS=4 SIM_THREADS=4
+ci_signoff = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf.toml -j $(2) --out $(CI_DIR)/$(1)
+
+# A step is stopped after 40 minutes, twice the equivalence proof's own budget, to avoid a hang holding CI
+CI_STEP_LIMIT_S = 2400
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/steps.txt
-	@passed=0; failed=0; placed=yes; \
-	step() { \
-		name=$$1; shift; start=$$(date +%s); \
-		echo "ci: $$name"; \
-		if "$$@"; then result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
-		printf "ci: %-28s %-7s %5d s\n" "$$name" $$result $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/steps.txt; \
-		[ $$result = passed ]; \
-	}; \
-	placed_step() { \
-		if [ $$placed = yes ]; then step "$$@"; return; fi; \
-		failed=$$((failed + 1)); \
-		printf "ci: %-28s %-7s %5s (no placed design)\n" "$$1" FAILED - | tee -a $(CI_DIR)/steps.txt; \
-	}; \
-	step "model tests" python3 -m pytest tests/; \
-	step "function sign-off" $(call ci_signoff,function) --only lock,design,bench,coverage,mutants; \
-	step "stage-hold check" $(CI_MAKE) stage-hold-check; \
-	step "stage-hold check test" $(CI_MAKE) test-stage-hold-fails; \
-	step "8-lane check" $(CI_MAKE) lanes8-check; \
-	step "8-lane check test" $(CI_MAKE) test-lanes8-fails; \
-	step "placement and its checks" $(CI_MAKE) place || placed=no; \
-	step "floorplan check test" $(CI_MAKE) test-floorplan-check; \
-	placed_step "equivalence" $(CI_MAKE) equiv; \
-	placed_step "equivalence test" $(CI_MAKE) test-equiv-fails; \
-	placed_step "reset check" $(CI_MAKE) xcheck; \
-	placed_step "reset check test" $(CI_MAKE) test-xcheck-fails; \
-	placed_step "scan shift check" $(CI_MAKE) scan-check; \
-	placed_step "scan shift check test" $(CI_MAKE) test-scan-check-fails; \
-	placed_step "early sign-off" $(call ci_signoff,early) --early $(RESULTS)/3_place.def; \
-	echo; cat $(CI_DIR)/steps.txt; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@ci_dir=$(CI_DIR); ci_step_limit=$(CI_STEP_LIMIT_S); . scripts/ci_steps.sh; \
+	placement_step "placement and its checks" - $(CI_MAKE) place; \
+	placed_step "equivalence" "placement and its checks" $(CI_MAKE) equiv; \
+	placed_step "equivalence test" "equivalence" $(CI_MAKE) test-equiv-fails; \
+	placed_step "reset check" "equivalence test" $(CI_MAKE) xcheck; \
+	placed_step "reset check test" "reset check" $(CI_MAKE) test-xcheck-fails; \
+	placed_step "scan shift check" "reset check test" $(CI_MAKE) scan-check; \
+	placed_step "scan shift check test" "scan shift check" $(CI_MAKE) test-scan-check-fails; \
+	step "function sign-off" "scan shift check test" \
+		$(call ci_signoff,function,8) --only lock,design,bench,coverage,mutants; \
+	step "model tests" - python3 -m pytest tests/; \
+	step "stage-hold check" "model tests" $(CI_SHORT_MAKE) stage-hold-check; \
+	step "stage-hold check test" "stage-hold check" $(CI_SHORT_MAKE) test-stage-hold-fails; \
+	step "8-lane check" "stage-hold check test" $(CI_SHORT_MAKE) lanes8-check; \
+	step "8-lane check test" "8-lane check" $(CI_SHORT_MAKE) test-lanes8-fails; \
+	step "floorplan check test" "8-lane check test" $(CI_SHORT_MAKE) test-floorplan-check; \
+	step "clock-gate check" "floorplan check test" $(CI_SHORT_MAKE) gate-check; \
+	step "clock-gate check test" "clock-gate check" $(CI_SHORT_MAKE) test-gate-check-fails; \
+	step "frame-reading proof" "clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof; \
+	step "frame-reading proof test" "frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-fails; \
+	step "final check test" "frame-reading proof test" $(CI_SHORT_MAKE) test-final-check-fails; \
+	placed_step "early sign-off" "final check test" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
+	finish
 
 clean:
 	rm -rf $(BUILD)
@@ -610,6 +610,14 @@ test-eco-check-fails: $(ECO_CHECK_DIR)/base.txt $(ECO_CHECK_DIR)/eco.txt
 	done
 	@echo "test: an ECO listing cut short must fail the ECO check"
 	@head -n -1 $(ECO_CHECK_DIR)/eco.txt > $(ECO_CHECK_DIR)/tests/cut.txt
+	@if $(ECO_COMPARE) --eco $(ECO_CHECK_DIR)/tests/cut.txt > $(ECO_CHECK_DIR)/tests/cut.log 2>&1; then \
+		echo "test: the cut listing passed the ECO check, which it must not"; exit 1; \
+	fi
+	@grep -q "^eco_check: FAIL cannot run: .* ends before its last line" $(ECO_CHECK_DIR)/tests/cut.log \
+		|| { echo "test: the cut listing failed for another reason (see $(ECO_CHECK_DIR)/tests/cut.log)"; exit 1; }
+	@echo "test: the cut listing failed as it cannot run"
+	@echo "test: every bad ECO layout failed as expected"
+
 # Final check of a base and an ECO database against the targets that sign-off does not measure: utilisation,
 # SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock
 # lead. A layout session writes the figures on the flow's own extraction, and scripts/final_check.py judges them.
@@ -661,13 +669,11 @@ test-final-check-fails:
 		fi; \
 	done; echo "test: every bad figures file failed as expected"
 
-	@if $(ECO_COMPARE) --eco $(ECO_CHECK_DIR)/tests/cut.txt > $(ECO_CHECK_DIR)/tests/cut.log 2>&1; then \
-		echo "test: the cut listing passed the ECO check, which it must not"; exit 1; \
-	fi
-	@grep -q "^eco_check: FAIL cannot run: .* ends before its last line" $(ECO_CHECK_DIR)/tests/cut.log \
-		|| { echo "test: the cut listing failed for another reason (see $(ECO_CHECK_DIR)/tests/cut.log)"; exit 1; }
-	@echo "test: the cut listing failed as it cannot run"
-	@echo "test: every bad ECO layout failed as expected"
+# Hand-off views of the ECO database, beside it
+.PHONY: handoff-eco
+
+handoff-eco: eco
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_DIR)/handoff
 
 # Proof that the frame controller's surviving mutant, bit 1 of CYCLE_LAST_WEIGHT inverted, changes no output of
 # the frame controller and table ports together, and its failure test on bit 3, which keeps every table request
@@ -683,9 +689,3 @@ frame-reading-proof:
 test-frame-reading-proof-fails:
 	@echo "test: CYCLE_LAST_WEIGHT with bit 3 inverted must fail the frame-reading proof"
 	@THREADS=$(FRAME_READING_THREADS) tools/frame_reading_proof.sh expect-difference 3 $(FRAME_READING_DIR)/bit3
-
-# Hand-off views of the ECO database, beside it
-.PHONY: handoff-eco
-
-handoff-eco: eco
-	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_DIR)/handoff
