@@ -58,8 +58,10 @@ it. Testbench runs are named by their plusargs.
      - The gate is open while the core domain is in reset and closes only after
        the unit drains. ``env_valid`` is qualified by the enable in an ungated
        register.
-     - The four-state simulation after reset with the envelope off and on, and
-       +test=envelope_switch.
+     - The four-state simulation after reset with the envelope off and on,
+       +test=envelope_switch, and ``make gate-check``, which requires the
+       gated clock to tick while the core reset is held and never while the
+       envelope is off and idle (``runs/mutants_01.rst``).
    * - R5
      - high
      - A register reset alone during imaging returns the zone starts to 0 while
@@ -98,9 +100,10 @@ it. Testbench runs are named by their plusargs.
        placement, channel density is capped at 40%, and every routed base is
        reported under the ECO's rules before it is frozen.
      - The ECO-rule report of each routed base, by ``make final``. For the
-       frozen base, ``runs/route_05.rst``: 36 cells added, 0.12% of instances
-       touched and hold buffers at 3.20% of cell area predicted, against 2,500,
-       3% and 10% (route_02: 55, 0.23% and 5.00%).
+       base of ``runs/route_06.rst``: 81 cells added, 0.39% of instances
+       touched and hold buffers at 2.84% of cell area predicted, against 2,500,
+       3% and 10% (route_02: 55, 0.23% and 5.00%). Its ECO, eco_02, added 372
+       cells and resized 260 (0.31%), with hold buffers at 3.15%.
    * - R9
      - medium
      - A macro clock pin (25 fF) hung on a register leaf 40 to 84 um away sees
@@ -109,9 +112,12 @@ it. Testbench runs are named by their plusargs.
        before the ECO.
      - The macros get their own clock branch, tapped high in the tree, with a
        driver at the top of each channel, and are clocked 30 to 40 ps early.
-     - ``runs/route_05.rst`` (the frozen base): 23.6 to 25.6 ps at all 24 SRAM
-       clock pins, leads of 31.0 to 40.2 ps at SS, and 1,699 hold buffers at
-       the 2,156 SRAM inputs, 0.79 a pin (``make sram-hold-report``). On the
+     - ``runs/route_06.rst``: at most 40.6 ps of transition at the 24 SRAM
+       clock pins, leads of 32.1 to 38.9 ps at SS after the branch's buffers
+       are trimmed on the routed layout (``make final-check`` holds every pin
+       to 30 to 40 ps), and 1,504 hold buffers at the 2,156 SRAM inputs, 0.70
+       a pin (``make sram-hold-report``). route_05 had 31.0 to 40.2 ps and
+       0.79 a pin. On the
        way there, ``runs/route_02.rst`` found 2.8 hold buffers a pin on the
        table write data and a lead of only 21.7 ps at the register file behind
        the envelope's gate; the register file now takes the free clock and the

@@ -31,7 +31,8 @@ The timing models leave out path exceptions given with ``-to`` or
 ``-through`` (among them the hold exception on the table write data), so they
 can be tighter than the slice. Arcs through the SRAMs rest on typical-only
 views and are estimates. The models hold the slice's own clock insertion
-(283.1 ps mean at SS, 172.1 ps at FF in route_05's sign-off); a top that
+(270.3 ps mean at the ``core_clk`` port registers at SS, 164.4 ps at FF, in
+route_06's sign-off); a top that
 balances its tree to them must judge hold on flat timing too.
 
 Two databases are delivered: the base, which closes on
@@ -45,13 +46,13 @@ Placing the slices
 * Slices abut east to west in one row. ``cas_out_*`` on the east edge stands
   at the same heights and in the same order as ``cas_in_*`` on the west edge
   (``rxbf_pins.txt``), so neighbours join with straight wires on M4 and M6.
-* ``make abutment-check`` times two abutted slices flat. In route_05 the
-  joins have +496.1 ps of setup and +157.8 ps of hold at SS and +94.6 ps of
-  hold at FF, and 451.3 ps of the period is left for skew between the slices'
+* ``make abutment-check`` times two abutted slices flat. In route_06 the
+  joins have +463.8 ps of setup and +117.8 ps of hold at SS and +52.2 ps of
+  hold at FF, and 426.5 ps of the period is left for skew between the slices'
   clock ports at SS. The wire between the slices is not in that check.
 * Supply pins are the M7 straps, 0.288 um every 10.8 um. The chip's grid joins
   them from M8 and above. The slice keeps half of the 3% static drop for
-  itself (0.77% at the workload's power in route_05), and leaves the other
+  itself (0.72% at the workload's power in route_06), and leaves the other
   half to the chip's grid.
 * Routing inside the slice uses M1 to M7; nothing of the chip may cross it
   below M8.
@@ -90,5 +91,5 @@ Each slice has 16 chains of 707 or 708 flops between ``scan_in[i]`` and
 ``scan_out[i]``, with a lockup latch wherever a chain passes between the two
 clocks. In the ``shift`` mode both clock ports take the 100 MHz scan clock in
 phase, ``scan_en`` is high and both resets are held inactive. Chains 0, 4, 8
-and 12 invert the data from ``scan_in`` to ``scan_out`` (route_05,
+and 12 invert the data from ``scan_in`` to ``scan_out`` (route_06,
 ``make scan-check``), since the scan flop has only an inverted output.

@@ -464,6 +464,12 @@ every SRAM input would need 3 to 4 hold buffers.
 The macros therefore get their own branch, tapped high in the tree, with one
 driver at the top of each channel beside the two clock pins of its pair and one
 for the register file. That branch is clocked 30 to 40 ps early on purpose.
+It is tuned on placement estimates when the tree is built, but routing moves
+single pins by up to 13 ps against the registers, so after detailed routing
+each buffer of the branch is set to LVT, RVT or SLVT from the extracted wires,
+which brings every pin near 35 ps without moving a wire. The register file,
+the one macro in the logic band, has two buffers of its own, which give that
+trim fine enough steps.
 Every SRAM input comes from a nearby register with ample setup slack, and every
 SRAM output starts a read path that gains the time (see the timing budget),
 while the early capture cuts the hold buffers at the SRAM inputs to about one
@@ -477,14 +483,16 @@ are balanced against each other, because every path between ``cfg_clk`` and
 Scan
 ----
 
-About 8,000 flops go into 16 chains of about 500 flops each. Fourteen chains
-hold ``core_clk`` flops and two hold ``cfg_clk`` flops, so no chain crosses a
-clock domain. At 100 MHz a chain loads in 5 us. The flops are replaced by scan
-flops after the floorplan and stitched by location after a first global
-placement, so the chains follow the placement. ``scan_en``, ``scan_in`` and
-``scan_out`` lie on the south edge, and ``scan_en`` gets a buffer tree. The
-reset synchronisers and the SRAMs are not on the chains. A shift simulation
-through every chain checks the stitching.
+The 11,324 flops outside the reset synchronisers go into 16 chains of 707 or
+708 flops, one for each vertical stripe of the die. Within a chain the flops of
+one clock come first, and a lockup latch sits where the chain passes from one
+clock to the other. At 100 MHz a chain loads in about 7 us. The flops are
+replaced by scan flops after the floorplan and stitched by location after the
+final global placement, so the chains follow the placement that legalization
+and repair start from. ``scan_en``, ``scan_in`` and ``scan_out`` lie on the
+south edge, and ``scan_en`` gets a buffer tree. The reset synchronisers and the
+SRAMs are not on the chains. A shift simulation through every chain checks the
+stitching.
 
 Verification and sign-off
 -------------------------
