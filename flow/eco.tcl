@@ -108,9 +108,11 @@ source $::env(FLOW_DIR)/global_route_layers.tcl
 global_route -start_incremental
 
 # Repair transitions, then hold
-# Transitions are repaired to 5% under the limit and hold to 2 ps over it, for the new wires that detailed
-# routing has yet to draw. Cells stay where they are, so that only new and resized cells are placed.
-repair_design -slew_margin 5 -verbose
+# Transitions are repaired to 15% under the limit and hold to 2 ps over it, for the new wires that detailed
+# routing has yet to draw. Sign-off read one inverter's net on the first eco_02 at 112.7 ps where this session
+# read 100.8 ps (12% more), so 5% left it over the 110 ps limit. Cells stay where they are, so that only new
+# and resized cells are placed.
+repair_design -slew_margin 15 -verbose
 repair_timing -hold -hold_margin 2 -skip_cell_moves -verbose
 timing_figures repaired
 if {[sta::worst_slack_cmd max] < 0} {
