@@ -102,8 +102,8 @@ it. Testbench runs are named by their plusargs.
      - The ECO-rule report of each routed base, by ``make final``. For the
        base of ``runs/route_06.rst``: 81 cells added, 0.39% of instances
        touched and hold buffers at 2.84% of cell area predicted, against 2,500,
-       3% and 10% (route_02: 55, 0.23% and 5.00%). Its ECO, eco_02, added 372
-       cells and resized 260 (0.31%), with hold buffers at 3.15%.
+       3% and 10% (route_02: 55, 0.23% and 5.00%). Its ECO, eco_02, added 627
+       cells and resized 551 (0.67%), with hold buffers at 3.15%.
    * - R9
      - medium
      - A macro clock pin (25 fF) hung on a register leaf 40 to 84 um away sees

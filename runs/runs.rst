@@ -99,6 +99,29 @@ FF corner once a clock tree exists.
      - 0
      - 10,638
      - 46.0% (sign-off)
+   * - `route_06 <route_06.rst>`_
+     - 0bac7ee
+     - routed, GDS, whole sign-off: PASS, SRAM lead trimmed
+     - +19.8 (flow), +33.3 (sign-off)
+     - 0
+     - +2.1 (flow, a scan input), +8.5 (sign-off)
+     - 0
+     - 0
+     - 10,468
+     - 45.8% (final check)
+   * - `eco_02 <eco_02.rst>`_
+     - f895d75, on the route_06 database
+     - ECO routed, GDS, whole sign-off of rxbf_eco: PASS
+     - +21.3 (flow), +34.7 (sign-off)
+     - 0
+     - +6.8 (flow), +6.4 (sign-off), both with 10 ps uncertainty
+     - 0
+     - 0
+     - 10,520
+     - 45.9% (final check)
+
+The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
+names the two survivors of the mutation check and how each is answered.
 
 RTL freeze
 ----------

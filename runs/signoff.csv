@@ -20,16 +20,16 @@ rxbf_eco,bench_cascade_latency_cycles,4
 rxbf_eco,bench_frame_cycles,21
 rxbf_eco,bench_read_cycles,16
 rxbf_eco,bench_sums_per_frame,24
-rxbf_eco,cell_area_um2,10637.8
+rxbf_eco,cell_area_um2,10519.5
 rxbf_eco,core_area_um2,67008.7
-rxbf_eco,die_area_um2,68463
+rxbf_eco,die_area_um2,68462.8
 rxbf_eco,excepted_endpoints,3354
 rxbf_eco,exceptions,14
-rxbf_eco,hold_slack_ns,0.006365
+rxbf_eco,hold_slack_ns,0.006429
 rxbf_eco,max_delays_ns,2.829
 rxbf_eco,period_ns,0.943
-rxbf_eco,power_mw,138.828
-rxbf_eco,setup_slack_ns,0.069394
+rxbf_eco,power_mw,138.734
+rxbf_eco,setup_slack_ns,0.034665
 rxbf_eco,synth_cells,53192
-rxbf_eco,timed_endpoints,48875
-rxbf_eco,wire_length_um,686527
+rxbf_eco,timed_endpoints,48869
+rxbf_eco,wire_length_um,697245
