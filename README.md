@@ -73,7 +73,9 @@ What is closed:
   corner, skew and insertion delay at the port registers, hold buffer area
   and the SRAM clock lead of every pin), four-state reset check, scan shift
   through all 16 chains, two-slice cascade timing, `make eco-check` and the
-  equivalence proof of the ECO netlist.
+  equivalence proof of the ECO netlist. Sign-off judges clock transition at
+  the clock pins at TT only, so the final check holds every input on a clock
+  net, the tree's own buffers included, to 60 ps at SS and FF.
 - The SRAM clock lead: every pin inside 30 to 40 ps, by a trim of the SRAM
   branch's buffers on the routed layout (`runs/route_06.rst`).
 - RTL freeze, with the outline fixed from the measured cell area.
