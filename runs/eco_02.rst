@@ -183,6 +183,12 @@ Power is 138.7 mW (estimate: SRAM power from the specification), the static
 IR drop 0.72% on VDD, and the DRC deck left 45,580 markers in the 12 rules
 that stock blocks break too, with no violation.
 
+Reproduction
+------------
+
+``make final eco`` at commit 7f66df1, in an empty build folder on 8 threads,
+gave the same base DEF and the same ECO DEF, byte for byte.
+
 Not checked
 -----------
 

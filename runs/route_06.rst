@@ -216,6 +216,13 @@ Own checks
   left for skew between the slices' clock ports.
 * ``make stage-hold-check`` and ``make gate-check`` pass on the RTL.
 
+Reproduction
+------------
+
+``make final eco`` at commit 7f66df1, in an empty build folder on 8 threads,
+gave the same base DEF and the same ECO DEF, byte for byte, in about
+15 minutes.
+
 Not checked
 -----------
 
