@@ -149,9 +149,12 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds
 
 # Sign-off
-# Sign-off: the whole run of the sign-off command, then the project's own checks on the final netlist
-signoff: final
-	signoff run signoff/rxbf.toml -D build=$(BUILD)
+# Sign-off: the whole run of the sign-off command, then the project's own checks on the final netlist.
+# SIGNOFF_FLAGS passes options to both whole runs: SIGNOFF_FLAGS=--release makes them release runs.
+SIGNOFF_FLAGS ?=
+
+signoff: final handoff
+	signoff run signoff/rxbf.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD)
 	$(MAKE) --no-print-directory signoff-eco
@@ -259,8 +262,11 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_VIEWS = rxbf.gds rxbf.def rxbf.lef rxbf.v rxbf.spef rxbf_pins.txt rxbf_func.sdc rxbf_shift.sdc \
 	rxbf_slow.lib rxbf_fast.lib
 HANDOFF_RESULTS = $(RESULTS)
+HANDOFF_DATABASE = base
+HANDOFF_SDC_DIR = constraints
 HANDOFF = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DATABASE=$(abspath $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb) \
-	SPEF=$(abspath $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).spef) OUT=$(abspath $(HANDOFF_DIR))
+	SPEF=$(abspath $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).spef) OUT=$(abspath $(HANDOFF_DIR)) \
+	DATABASE_NAME=$(HANDOFF_DATABASE) CONSTRAINTS_DIR=$(abspath constraints)
 
 .PHONY: handoff
 
@@ -272,13 +278,13 @@ handoff: final
 		|| { tail -20 $(HANDOFF_DIR)/logs/layout.log; exit 1; }
 	@for mode in $(MODES); do \
 		echo "handoff: constraints of mode $$mode"; \
-		$(HANDOFF) VIEW=sdc MODE=$$mode MODE_SDC=$(abspath constraints)/rxbf_$$mode.sdc \
+		$(HANDOFF) VIEW=sdc MODE=$$mode MODE_SDC=$(abspath $(HANDOFF_SDC_DIR))/rxbf_$$mode.sdc \
 			$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(HANDOFF_DIR)/logs/sdc_$$mode.log; exit 1; }; \
 	done
 	@for corner in SS FF; do \
 		echo "handoff: timing model at $$corner"; \
-		$(HANDOFF) VIEW=timing CORNER=$$corner MODE_SDC=$(abspath $(FUNC_SDC)) \
+		$(HANDOFF) VIEW=timing CORNER=$$corner MODE_SDC=$(abspath $(HANDOFF_SDC_DIR))/rxbf_func.sdc \
 			$(LAYOUT_SCRIPT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/timing_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_DIR)/logs/timing_$$corner.log; exit 1; }; \
 	done
@@ -574,8 +580,8 @@ eco-equiv: $(ECO_DIR)/rxbf.odb
 # Sign-off of the ECO layout: the whole run on its own configuration, then the ECO check
 .PHONY: signoff-eco
 
-signoff-eco: eco
-	signoff run signoff/rxbf_eco.toml -D build=$(BUILD)
+signoff-eco: eco handoff-eco
+	signoff run signoff/rxbf_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-check
 
 # Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
@@ -673,7 +679,22 @@ test-final-check-fails:
 .PHONY: handoff-eco
 
 handoff-eco: eco
-	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_DIR)/handoff
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_DIR)/handoff \
+		HANDOFF_DATABASE=eco HANDOFF_SDC_DIR=constraints/eco
+
+# The committed abstract and pin order of each database (handoff/base, handoff/eco) are these views of the
+# release; sign-off's rebuilt check compares them with each rebuild. This copies the built ones over them.
+HANDOFF_COMMITTED = rxbf.lef rxbf_pins.txt
+
+.PHONY: handoff-commit
+
+handoff-commit: handoff handoff-eco
+	@mkdir -p handoff/base handoff/eco
+	@for view in $(HANDOFF_COMMITTED); do \
+		cp $(HANDOFF_DIR)/$$view handoff/base/$$view; \
+		cp $(ECO_DIR)/handoff/$$view handoff/eco/$$view; \
+	done
+	@git status --short handoff
 
 # Proof that the frame controller's surviving mutant, bit 1 of CYCLE_LAST_WEIGHT inverted, changes no output of
 # the frame controller and table ports together, and its failure test on bit 3, which keeps every table request

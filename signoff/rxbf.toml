@@ -88,3 +88,13 @@ reason = "the slave answers only OKAY or SLVERR, so bit 0 of each response is al
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "address bits 1..0 are ignored, since every register is a 32-bit word"
+
+# The release's abstract and slice pin order, committed under handoff/base (make handoff-commit), equal the
+# views that make handoff writes from this database
+[[rebuilt]]
+committed = "handoff/base/rxbf.lef"
+built = "$build/handoff/rxbf.lef"
+
+[[rebuilt]]
+committed = "handoff/base/rxbf_pins.txt"
+built = "$build/handoff/rxbf_pins.txt"
