@@ -577,12 +577,14 @@ eco-equiv: $(ECO_DIR)/rxbf.odb
 	@$(EQUIVALENCE) prepare $(ECO_DIR)/rxbf.odb $(NETLIST) $(ECO_EQUIV_DIR)
 	@$(EQUIVALENCE) prove $(ECO_EQUIV_DIR)
 
-# Sign-off of the ECO layout: the whole run on its own configuration, then the ECO check
+# Sign-off of the ECO layout: the whole run on its own configuration, then the ECO check and the equivalence
+# proof of the ECO netlist against the RTL
 .PHONY: signoff-eco
 
 signoff-eco: eco handoff-eco
 	signoff run signoff/rxbf_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-check
+	$(MAKE) --no-print-directory eco-equiv
 
 # Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
 # names for it (a clock buffer resized, and 3.1% of the instances moved by one site), and a listing cut short
