@@ -3,19 +3,19 @@ rxbf,bench_cascade_latency_cycles,4
 rxbf,bench_frame_cycles,21
 rxbf,bench_read_cycles,16
 rxbf,bench_sums_per_frame,24
-rxbf,cell_area_um2,10613.2
+rxbf,cell_area_um2,10468.4
 rxbf,core_area_um2,67008.7
-rxbf,die_area_um2,68463
+rxbf,die_area_um2,68462.8
 rxbf,excepted_endpoints,3354
 rxbf,exceptions,14
-rxbf,hold_slack_ns,0.010428
+rxbf,hold_slack_ns,0.008489
 rxbf,max_delays_ns,2.829
 rxbf,period_ns,0.943
-rxbf,power_mw,138.82
-rxbf,setup_slack_ns,0.068267
+rxbf,power_mw,138.713
+rxbf,setup_slack_ns,0.033339
 rxbf,synth_cells,53192
-rxbf,timed_endpoints,48875
-rxbf,wire_length_um,686275
+rxbf,timed_endpoints,48869
+rxbf,wire_length_um,696645
 rxbf_eco,bench_cascade_latency_cycles,4
 rxbf_eco,bench_frame_cycles,21
 rxbf_eco,bench_read_cycles,16
