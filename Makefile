@@ -156,7 +156,7 @@ SIGNOFF_FLAGS ?=
 signoff: final handoff
 	signoff run signoff/rxbf.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD)
+	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD) ABUTMENT_PARASITICS=build/signoff/rxbf/parasitics
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory -k final-check final-check-eco
 
@@ -406,7 +406,8 @@ test-lanes8-fails:
 	fi
 
 # Cascade timing across two abutted slices, flat, at the slow and fast corners, from the routed layout in
-# ABUTMENT_BUILD. Sign-off parasitics are read from ABUTMENT_PARASITICS where it holds SS.spef and FF.spef.
+# ABUTMENT_BUILD (the base's build folder, or the ECO's). With ABUTMENT_PARASITICS set, sign-off's parasitics
+# are read from its SS.spef and FF.spef, and a missing one fails the check.
 ABUTMENT_BUILD ?= build/flow
 ABUTMENT_PARASITICS ?=
 ABUTMENT_OUT = $(ABUTMENT_BUILD)/abutment
@@ -585,6 +586,8 @@ signoff-eco: eco handoff-eco
 	signoff run signoff/rxbf_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO_DIR) \
+		ABUTMENT_PARASITICS=build/signoff/rxbf_eco/parasitics
 
 # Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
 # names for it (a clock buffer resized, and 3.1% of the instances moved by one site), and a listing cut short

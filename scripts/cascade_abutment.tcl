@@ -51,7 +51,7 @@ if {[info exists ::env(ABUTMENT_SESSION)]} {
         set netlist $results/6_final.v
         set spef $results/6_final.spef
         set corner_tag [dict get {slow SS fast FF} $corner]
-        if {$parasitics ne "" && [file exists $parasitics/$corner_tag.spef]} {
+        if {$parasitics ne ""} {
             set spef $parasitics/$corner_tag.spef
         }
         foreach file [list $netlist $spef] {
