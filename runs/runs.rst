@@ -119,6 +119,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,520
      - 45.9% (final check)
+   * - `release_1_0 <release_1_0.rst>`_
+     - 3fb3540, clean clone
+     - base and ECO rebuilt, both whole sign-off runs with --release: PASS
+     - +33.3 base, +34.7 ECO (sign-off)
+     - 0
+     - +8.5 base, +6.4 ECO (sign-off)
+     - 0
+     - 0
+     - 10,468 base, 10,520 ECO
+     - 45.8% base, 45.9% ECO (final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.
