@@ -715,3 +715,19 @@ frame-reading-proof:
 test-frame-reading-proof-fails:
 	@echo "test: CYCLE_LAST_WEIGHT with bit 3 inverted must fail the frame-reading proof"
 	@THREADS=$(FRAME_READING_THREADS) tools/frame_reading_proof.sh expect-difference 3 $(FRAME_READING_DIR)/bit3
+
+# Release 1.1 on the production stepping (ECO 2): the frozen RTL, bench and model copied to ECO2_SOURCE with the
+# patches in eco/ applied, and that copy synthesized in a build folder of its own as the reference of the
+# gate-level patch and of its equivalence proof
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SOURCE = $(ECO2_DIR)/source
+ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO2_NETLIST = $(ECO2_DIR)/synth/rxbf.v
+
+.PHONY: eco2-source eco2-synth
+
+eco2-source:
+	python3 scripts/eco_source.py --out $(ECO2_SOURCE) $(ECO2_PATCHES)
+
+eco2-synth: eco2-source
+	@$(MAKE) --no-print-directory BUILD=$(ECO2_DIR) DESIGN_JSON=$(ECO2_SOURCE)/design.json synth

@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+# Patched design copy
+
+import argparse
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+COPIED = ["rtl", "tb", "model", "tests/cases/workload"]
+
+
+def say(text):
+    print(f"eco_source: {text}", flush=True)
+
+
+def moved(path, out):
+    # Point a path of the frozen design at its copy, where the copy holds it
+    for folder in COPIED:
+        if path == folder or path.startswith(folder + "/"):
+            return str(out / path)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("patches", nargs="+")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+
+    # Copy the frozen sources and design description
+    for folder in COPIED:
+        shutil.copytree(folder, out / folder, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+    shutil.copy(args.design, out / "design.json")
+
+    # Apply each patch, which must apply exactly
+    for patch in args.patches:
+        say(f"applying {patch}")
+        with open(patch) as stream:
+            result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F0", "-d", str(out)],
+                                    stdin=stream, capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            print(result.stderr, end="", file=sys.stderr)
+            say(f"FAIL {patch} does not apply exactly to the frozen design")
+            return 1
+
+    # Write the design description of the copy
+    design = json.loads((out / "design.json").read_text())
+    design["files"] = [moved(path, out) for path in design["files"]]
+    design["inc"] = [moved(path, out) for path in design.get("inc") or []]
+    bench = design["bench"]
+    bench["files"] = [moved(path, out) for path in bench["files"]]
+    bench["inc"] = [moved(path, out) for path in bench.get("inc") or []]
+    bench["data"] = [moved(path, out) for path in bench.get("data") or []]
+    design["model"] = moved(design["model"], out)
+    (out / "design.json").write_text(json.dumps(design, indent=1) + "\n")
+    say(f"{len(design['files'])} RTL files and {len(bench['files'])} bench files in {out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,96 @@
+# Shannon-RXBF slice sign-off, release 1.1 on the production stepping (ECO 2)
+include = "signoff/rxbf.limits.toml"
+design = "$build/eco2/source/design.json"
+patience = 4
+
+# cfg_clk is divided from core_clk with aligned edges
+related_clocks = [["core_clk", "cfg_clk"]]
+
+# the build folder of the flow; ECO 2's patched design copy, synthesis and layout lie in its eco2 folder
+[vars]
+build = "build/flow"
+
+# ECO 2 changes the function, so the synthesized netlist of the patched RTL is the reference
+[files]
+synth = "$build/eco2/synth/rxbf.v"
+def = "$build/eco2/rxbf.def"
+gds = "$build/eco2/rxbf.gds"
+
+# modes, under the production stepping's hold uncertainty and transition limit
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/rxbf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco/rxbf_shift.sdc"]
+
+# the production stepping's targets: data transition and least clock uncertainties (hold, setup); the
+# locked limits set the periods
+[timing]
+max_slew_ns = 0.110
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+uncertainty_ns = [0.010, 0.028]
+
+# the routed ECO 1 layout, with what the stepping freezes
+[frozen]
+start = "$build/eco/rxbf.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# own behavioural models of the SRAMs
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# scan chains are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan; the RTL declares the ports with scan_out tied low"
+
+# reset ports enter their synchronisers only
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset port is synchronised in its own domain, assertion and release"
+
+# lockup latches where a scan chain passes between the two clocks
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches inserted by the stitching where a chain passes between cfg_clk and core_clk flops"
+
+# AXI4-Lite responses are OKAY (00) or SLVERR (10) only
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of each response is always 0"
+
+# word-aligned AXI4-Lite addresses
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "address bits 1..0 are ignored, since every register is a 32-bit word"
