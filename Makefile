@@ -268,6 +268,10 @@ HANDOFF = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DATABASE=$(abspath $(HANDOFF
 	SPEF=$(abspath $(HANDOFF_RESULTS)/$(HANDOFF_STAGE).spef) OUT=$(abspath $(HANDOFF_DIR)) \
 	DATABASE_NAME=$(HANDOFF_DATABASE) CONSTRAINTS_DIR=$(abspath constraints)
 
+# HANDOFF_THREADS sets the sessions' own thread count. It leaves THREADS, and so the stage records, as they are.
+HANDOFF_THREADS ?= $(THREADS)
+handoff: private THREADS := $(HANDOFF_THREADS)
+
 .PHONY: handoff
 
 handoff: final

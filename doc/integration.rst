@@ -38,9 +38,11 @@ rxbf_pins.txt       slice pin order: edge, position, port and layer
 rxbf_func.sdc,      the constraints of each mode as the timer reads them
 rxbf_shift.sdc      (the ECO's carry its hold uncertainty and transition
                     limit)
-rxbf_slow.lib,      timing models at SS and FF in the func mode (libraries
-rxbf_fast.lib       ``rxbf_slow`` and ``rxbf_fast``, cell ``rxbf``), written
-                    without port drivers, so the top's own drivers apply
+rxbf_slow.lib,      timing models at SS and FF in the func mode (cell
+rxbf_fast.lib       ``rxbf``), written without port drivers, so the top's
+                    own drivers apply. Each library is named after its
+                    database and corner (``rxbf_base_slow``,
+                    ``rxbf_eco_fast``), so a top can load both databases.
 ==================  ==========================================================
 
 The abstract and the pin order of the release are committed:
@@ -49,7 +51,7 @@ The abstract and the pin order of the release are committed:
 sign-off configurations list them under ``[[rebuilt]]``, and the release run
 found each equal to the view that it rebuilt. ``make handoff-commit`` copies
 newly built views over them. The two databases' abstracts and pin orders
-differ only in the line that names the database. GDS, DEF, netlists, SPEF,
+are the same, since their headers name no database. GDS, DEF, netlists, SPEF,
 constraints and models are build outputs.
 
 Each model is written in a session that loads one corner only, since with

@@ -6,11 +6,13 @@
 #   VIEW=sdc     the constraints of MODE as the timer reads them, with every helper resolved
 #   VIEW=timing  the Liberty model of the func mode at CORNER (SS or FF)
 # Inputs: PLATFORM_DIR, DATABASE, SPEF, OUT, VIEW, CORNER, MODE_SDC, CONSTRAINTS_DIR (the folder that holds
-# every constraint file that MODE_SDC sources), DATABASE_NAME (base or eco).
+# every constraint file that MODE_SDC sources), DATABASE_NAME (base, eco or eco2).
 #
 # The abstract, the pin order and the models open with a header that names their generator. The abstract and
 # the pin order of the release are committed under handoff/ (make handoff-commit), and sign-off compares them
-# with each rebuild.
+# with each rebuild. Their header does not name the database, so that the views of databases that share
+# pins, such as ECO 1 and ECO 2, can be compared with one committed copy. Each model's library is named
+# after its database and corner (rxbf_eco2_slow), so that a top can load the models of several databases.
 
 set platform $::env(PLATFORM_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
@@ -35,7 +37,8 @@ foreach sram {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 }
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
-set database_name [string map {eco ECO} $::env(DATABASE_NAME)]
+set database $::env(DATABASE_NAME)
+set database_name [dict get {base base eco ECO eco2 {ECO 2}} $database]
 
 # Copies FILE to itself with HEADER (a list of lines, each already in the file's comment syntax) in place of a
 # comment line that opens it, so that the view names the project's generator
@@ -51,7 +54,7 @@ proc put_header {file header} {
     puts -nonewline $stream [join [concat $header $lines] "\n"]
     close $stream
 }
-set generator "make handoff (flow/handoff.tcl) from the routed $database_name database; do not edit"
+set generator "make handoff (flow/handoff.tcl) from the routed database; do not edit"
 
 switch $::env(VIEW) {
     layout {
@@ -150,7 +153,7 @@ switch $::env(VIEW) {
         read_sdc $copy[string range $mode_sdc [string length $root] end]
         read_spef $::env(SPEF)
         set name [expr {$corner eq "SS" ? "slow" : "fast"}]
-        write_timing_model -library_name rxbf_$name -cell_name rxbf $out/rxbf_$name.lib
+        write_timing_model -library_name rxbf_${database}_$name -cell_name rxbf $out/rxbf_$name.lib
 
         # The models' notes: the SRAM views are typical only
         set note "Timing model of the $database_name slice rxbf at $corner in the func mode, from\
