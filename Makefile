@@ -735,3 +735,11 @@ eco2-source:
 
 eco2-synth: eco2-source
 	@$(MAKE) --no-print-directory BUILD=$(ECO2_DIR) DESIGN_JSON=$(ECO2_SOURCE)/design.json synth
+
+# Hand-off views of the ECO 2 database, beside it, on the ECO constraints. The abstract and the pin order must
+# equal ECO 1's, since ECO 2 keeps the pins.
+.PHONY: handoff-eco2
+
+handoff-eco2: $(ECO2_DIR)/rxbf.odb
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO2_DIR)/layout/results/asap7/rxbf/base \
+		HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_DATABASE=eco2 HANDOFF_SDC_DIR=constraints/eco

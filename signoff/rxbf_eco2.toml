@@ -94,3 +94,13 @@ reason = "the slave answers only OKAY or SLVERR, so bit 0 of each response is al
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "address bits 1..0 are ignored, since every register is a 32-bit word"
+
+# ECO 2 keeps the pins, so its abstract and slice pin order, which make handoff-eco2 writes, must equal the
+# release's ECO views committed under handoff/eco
+[[rebuilt]]
+committed = "handoff/eco/rxbf.lef"
+built = "$build/eco2/handoff/rxbf.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/rxbf_pins.txt"
+built = "$build/eco2/handoff/rxbf_pins.txt"
