@@ -633,6 +633,92 @@ test-eco-check-fails: $(ECO_CHECK_DIR)/base.txt $(ECO_CHECK_DIR)/eco.txt
 	@echo "test: the cut listing failed as it cannot run"
 	@echo "test: every bad ECO layout failed as expected"
 
+# ECO 2 check: the ECO 2 layout against ECO 1 under the stepping's change limits. The clock tree is held but for
+# the sinks of new and removed registers and new leaf buffers that drive new registers only, and every kept
+# register and SRAM clock pin must stay within 5 ps of its ECO 1 arrival at SS, each layout timed on its own
+# extraction. The check reads the databases and builds neither, so ECO2_DATABASE, ECO2_REFERENCE and
+# ECO2_FIGURES may name kept copies or a stand-in.
+ECO2_DATABASE ?= $(ECO2_DIR)/rxbf.odb
+ECO2_REFERENCE ?= $(ECO_DIR)/rxbf.odb
+ECO2_FIGURES ?= $(ECO2_DIR)/layout/reports/asap7/rxbf/base/6_final_figures.txt
+ECO2_CHECK_DIR ?= $(ECO2_DIR)/check
+ECO2_CHECK_THREADS ?= 4
+ECO2_CHECK_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO2_CHECK_DIR))/layout NUM_CORES=$(ECO2_CHECK_THREADS)
+ECO2_DUMP = $(ECO2_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_layout_dump.tcl) \
+	CLOCK_SDC=$(abspath $(FUNC_SDC)) ARRIVALS=1
+ECO2_COMPARE = python3 scripts/eco_check.py --base $(ECO2_CHECK_DIR)/reference.txt --reference-name "ECO 1" \
+	--figures $(ECO2_FIGURES) --functional --max-added 2500 --max-touched-pct 3 --max-hold-area-pct 10 \
+	--max-arrival-shift-ps 5
+
+.PHONY: eco2-check test-eco2-check-fails
+
+# List one database (first argument) in a file (second), unless that file lists it already and is newer than
+# both the database and the listing script
+define eco2_listing
+	@test -s $(1) || { echo "eco_check: FAIL cannot run: no database at $(1)"; exit 1; }
+	@mkdir -p $(ECO2_CHECK_DIR)
+	@if [ $(2) -nt $(1) ] && [ $(2) -nt scripts/eco_layout_dump.tcl ] \
+			&& [ "$$(head -1 $(2))" = "$$(printf 'database\t%s' $(abspath $(1)))" ]; then \
+		echo "eco_check: $(2) lists $(1) already"; \
+	else \
+		echo "eco_check: listing $(1) with its clock arrivals"; \
+		$(ECO2_DUMP) RUN_LOG_NAME_STEM=eco_dump_$(basename $(notdir $(2))) DATABASE=$(abspath $(1)) \
+			DUMP=$(abspath $(2)).new > $(basename $(2)).log 2>&1 \
+			|| { tail -20 $(basename $(2)).log; echo "eco_check: FAIL cannot run: the listing session stopped"; exit 1; }; \
+		mv $(2).new $(2); \
+	fi
+endef
+
+eco2-check:
+	$(call eco2_listing,$(ECO2_REFERENCE),$(ECO2_CHECK_DIR)/reference.txt)
+	$(call eco2_listing,$(ECO2_DATABASE),$(ECO2_CHECK_DIR)/eco2.txt)
+	$(ECO2_COMPARE) --eco $(ECO2_CHECK_DIR)/eco2.txt
+
+# Each bad copy of the ECO 2 database must fail the ECO 2 check with the faults that scripts/eco_bad_layout.tcl
+# names for it (an ECO 1 clock leaf buffer moved to a legal place nearby, a kept core_clk register hung from the
+# earliest leaf net on the latest, and 3.1% of the instances moved by swapping the places of hold buffer pairs),
+# and a listing cut short must fail as a check that cannot run. Only cells that the ECO 1 listing holds are
+# changed, and the touched nets are routed again, because the extraction keeps no parasitics while a net is open.
+ECO2_BAD_CASES = clock_buffer_moved register_leaf_moved cells_swapped
+
+test-eco2-check-fails:
+	$(call eco2_listing,$(ECO2_REFERENCE),$(ECO2_CHECK_DIR)/reference.txt)
+	$(call eco2_listing,$(ECO2_DATABASE),$(ECO2_CHECK_DIR)/eco2.txt)
+	@mkdir -p $(ECO2_CHECK_DIR)/tests
+	@for case in $(ECO2_BAD_CASES); do \
+		echo "test: ECO 2 layout with $$case must fail the ECO 2 check"; \
+		out=$(abspath $(ECO2_CHECK_DIR))/tests/$$case; \
+		$(ECO2_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_bad_layout.tcl) RUN_LOG_NAME_STEM=eco_bad_$$case \
+			DATABASE=$(abspath $(ECO2_DATABASE)) REFERENCE_LISTING=$(abspath $(ECO2_CHECK_DIR))/reference.txt \
+			CLOCK_SDC=$(abspath $(FUNC_SDC)) BAD_CASE=$$case BAD_DATABASE=$$out.odb > $$out.make.log 2>&1 \
+			|| { tail -20 $$out.make.log; exit 1; }; \
+		grep "^eco_bad: " $$out.make.log; \
+		$(ECO2_DUMP) RUN_LOG_NAME_STEM=eco_dump_$$case DATABASE=$$out.odb DUMP=$$out.txt > $$out.dump.log 2>&1 \
+			|| { tail -20 $$out.dump.log; exit 1; }; \
+		if $(ECO2_COMPARE) --eco $$out.txt > $$out.log 2>&1; then \
+			echo "test: $$case passed the ECO 2 check, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^eco_bad: expect: //p' $$out.make.log > $$out.expect; \
+		test -s $$out.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r fault; do \
+			if grep -qF "eco_check: FAIL $$fault" $$out.log; then \
+				echo "test: $$case fails with $$fault as expected"; \
+			else \
+				echo "test: $$case does not fail with $$fault (see $$out.log)"; exit 1; \
+			fi; \
+		done < $$out.expect; \
+		rm -f $$out.odb; \
+	done
+	@echo "test: an ECO 2 listing cut short must fail the ECO 2 check"
+	@head -n -1 $(ECO2_CHECK_DIR)/eco2.txt > $(ECO2_CHECK_DIR)/tests/cut.txt
+	@if $(ECO2_COMPARE) --eco $(ECO2_CHECK_DIR)/tests/cut.txt > $(ECO2_CHECK_DIR)/tests/cut.log 2>&1; then \
+		echo "test: the cut listing passed the ECO 2 check, which it must not"; exit 1; \
+	fi
+	@grep -q "^eco_check: FAIL cannot run: .* ends before its last line" $(ECO2_CHECK_DIR)/tests/cut.log \
+		|| { echo "test: the cut listing failed for another reason (see $(ECO2_CHECK_DIR)/tests/cut.log)"; exit 1; }
+	@echo "test: the cut listing failed as it cannot run"
+	@echo "test: every bad ECO 2 layout failed as expected"
+
 # Final check of a base and an ECO database against the targets that sign-off does not measure: utilisation,
 # SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock
 # lead. A layout session writes the figures on the flow's own extraction, and scripts/final_check.py judges them.

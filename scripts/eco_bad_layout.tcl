@@ -4,11 +4,69 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set case $::env(BAD_CASE)
 
+# Read the reference listing, when given, so that only cells of the reference are changed
+set reference {}
+set reference_clock {}
+set reference_sinks {}
+if {[info exists ::env(REFERENCE_LISTING)]} {
+    set listing [open $::env(REFERENCE_LISTING)]
+    while {[gets $listing line] >= 0} {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            inst {
+                if {[lindex $fields 7] ne "macro"} {
+                    dict set reference [lindex $fields 1] 1
+                }
+            }
+            clock {
+                dict set reference_clock [lindex $fields 1] [lindex $fields 2]
+            }
+            sink {
+                dict set reference_sinks [lindex $fields 1] [lindex $fields 2]
+            }
+        }
+    }
+    close $listing
+    puts "eco_bad: reference holds [dict size $reference] cells and [dict size $reference_clock] clock tree cells"
+}
+
+proc in_reference {name} {
+    expr {![dict size $::reference] || [dict exists $::reference $name]}
+}
+
+# Route the nets of the given instances and nets again, so that the copy extracts without open nets
+proc reroute {insts nets} {
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 0
+    puts "eco_bad: [llength [lsort -unique $nets]] nets routed again"
+}
+
+# Open the routes for edits when a case asks for it
+if {$case in {clock_buffer_moved register_leaf_moved cells_swapped}} {
+    source $::env(FASTROUTE_TCL)
+    source $::env(FLOW_DIR)/global_route_layers.tcl
+    global_route -start_incremental
+}
+
 # Resize one clock tree buffer
 if {$case eq "clock_buffer_resized"} {
     set inst NULL
     foreach candidate [$block getInsts] {
-        if {[string match clkbuf_* [$candidate getName]] && [[$candidate getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+        if {[string match clkbuf_* [$candidate getName]] && [[$candidate getMaster] getName] eq "BUFx4_ASAP7_75t_L"
+                && [in_reference [$candidate getName]]} {
             set inst $candidate
             break
         }
@@ -20,6 +78,98 @@ if {$case eq "clock_buffer_resized"} {
     $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
     puts "eco_bad: [$inst getName] resized from BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_L"
     puts "eco_bad: expect: clock tree cells changed 1 of"
+
+# Move one clock tree leaf buffer to a legal place nearby
+} elseif {$case eq "clock_buffer_moved"} {
+    set inst NULL
+    foreach candidate [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$candidate getName]] && [in_reference [$candidate getName]]} {
+            set inst $candidate
+            break
+        }
+    }
+    if {$inst eq "NULL"} {
+        error "eco_bad: no clock leaf buffer"
+    }
+    # Offer it ten sites away and legalize it there with every other cell locked
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set before [$inst getLocation]
+    remove_fillers
+    set statuses {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        dict set statuses $other [$other getPlacementStatus]
+        $other setPlacementStatus LOCKED
+    }
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[lindex $before 0] + 10 * $site}] [lindex $before 1]
+    detailed_placement
+    dict for {other status} $statuses {
+        $other setPlacementStatus $status
+    }
+    if {[$inst getLocation] eq $before} {
+        error "eco_bad: [$inst getName] was legalized back to its place"
+    }
+    reroute [list $inst] {}
+    filler_placement $::env(FILL_CELLS)
+    puts "eco_bad: [$inst getName] moved from $before to [$inst getLocation]"
+    puts "eco_bad: expect: clock tree cells changed 1 of"
+
+# Hang a kept core_clk register from the earliest leaf net on the latest
+} elseif {$case eq "register_leaf_moved"} {
+    if {![dict size $reference_clock]} {
+        error "eco_bad: $case needs REFERENCE_LISTING"
+    }
+    foreach library $::env(SLOW_LIB_FILES) {
+        read_liberty $library
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_SDC)
+
+    # Time the output of every reference clock cell whose net reaches reference core_clk registers
+    set core_pins {}
+    foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set core_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    }
+    set leaves {}
+    dict for {name net_name} $reference_clock {
+        set inst [$block findInst $name]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} continue
+        set register NULL
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $reference_sinks $pin] && [dict get $reference_sinks $pin] eq "register"
+                    && [dict exists $core_pins $pin]} {
+                set register $iterm
+                break
+            }
+        }
+        if {$register eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} {
+                set arrival [get_property [sta::find_pin $name/[[$iterm getMTerm] getName]] arrival_max_rise]
+                lappend leaves [list $arrival $net $register]
+            }
+        }
+    }
+    if {[llength $leaves] < 2} {
+        error "eco_bad: fewer than two leaf nets with registers"
+    }
+    set leaves [lsort -real -index 0 $leaves]
+    lassign [lindex $leaves 0] early_arrival early_net register
+    lassign [lindex $leaves end] late_arrival late_net
+
+    # Move the register and route both nets again
+    $register disconnect
+    $register connect $late_net
+    reroute {} [list $early_net $late_net]
+    puts "eco_bad: [[$register getInst] getName] moved from [$early_net getName] to [$late_net getName],\
+        driven at [format %.1f $early_arrival] and [format %.1f $late_arrival] ps without parasitics"
+    puts "eco_bad: expect: clock nets with sinks changed beyond new and removed registers"
+    puts "eco_bad: expect: clock arrival shift"
 
 # Move 3.1% of the instances by one site
 } elseif {$case eq "cells_moved"} {
@@ -43,6 +193,47 @@ if {$case eq "clock_buffer_resized"} {
         $inst setLocation [expr {$x + $site}] $y
     }
     puts "eco_bad: $count hold buffers of $instances instances moved by one site"
+    puts "eco_bad: expect: instances resized or moved"
+
+# Move 3.1% of the reference's instances by swapping the places of neighbouring hold buffers of one master,
+# which keeps the placement legal
+} elseif {$case eq "cells_swapped"} {
+    set instances 0
+    set buffers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        incr instances
+        if {[string match hold* [$inst getName]] && [in_reference [$inst getName]]} {
+            lassign [$inst getLocation] x y
+            lappend buffers [list [$master getName] $y $x $inst]
+        }
+    }
+    set instances [expr {max($instances, [dict size $reference])}]
+    set count [expr {int(ceil(0.031 * $instances))}]
+    set swapped {}
+    set previous {}
+    foreach entry [lsort -index 2 -integer [lsort -index 1 -integer [lsort -index 0 $buffers]]] {
+        if {[llength $swapped] >= $count} break
+        if {$previous ne "" && [lindex $previous 0] eq [lindex $entry 0]} {
+            set first [lindex $previous 3]
+            set second [lindex $entry 3]
+            set place [list [$first getLocation] [$first getOrient]]
+            $first setOrient [$second getOrient]
+            $first setLocation {*}[$second getLocation]
+            $second setOrient [lindex $place 1]
+            $second setLocation {*}[lindex $place 0]
+            lappend swapped $first $second
+            set previous {}
+        } else {
+            set previous $entry
+        }
+    }
+    if {[llength $swapped] < $count} {
+        error "eco_bad: only [llength $swapped] hold buffers swapped, $count needed"
+    }
+    reroute $swapped {}
+    puts "eco_bad: [llength $swapped] hold buffers of $instances instances swapped in pairs"
     puts "eco_bad: expect: instances resized or moved"
 
 } else {
