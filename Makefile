@@ -234,7 +234,8 @@ test-xcheck-fails:
 		done < $$log.expect; \
 	done; echo "test: every bad RTL patch failed as expected"
 
-# Each cut or swapped link must fail the shift simulation of the chains that its header expects
+# Each cut or swapped link must fail the shift simulation of the chains that its header expects, and each bad
+# stitching record the checks that its header expects
 test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/tests
 	@for case in tests/cases/scan_*.txt; do \
@@ -253,6 +254,22 @@ test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 			fi; \
 		done < $$log.expect; \
 	done; echo "test: every bad netlist failed as expected"
+	@for case in tests/cases/scan_record_*.log; do \
+		echo "test: $$case must fail the scan check"; \
+		log=$(CHECKS)/tests/$$(basename $$case).log; \
+		if $(SCAN_CHECK) --record $$case --out $(CHECKS)/scan/$$(basename $$case .log) > $$log 2>&1; then \
+			echo "test: $$case passed, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^# expect: //p' $$case > $$log.expect; \
+		test -s $$log.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r check; do \
+			if grep -q "^scan_check: $$check FAIL" $$log; then \
+				echo "test: $$case fails the $$check check as expected"; \
+			else \
+				echo "test: $$case does not fail the $$check check (see $$log)"; exit 1; \
+			fi; \
+		done < $$log.expect; \
+	done; echo "test: every bad stitching record failed as expected"
 
 # Hand-off views of the routed slice (HANDOFF_STAGE of the build): GDS and DEF, abstract LEF, netlist,
 # parasitics, the pin order, the constraints of each mode, and Liberty models at the slow and fast corners,
@@ -642,8 +659,8 @@ ECO2_DATABASE ?= $(ECO2_DIR)/rxbf.odb
 ECO2_REFERENCE ?= $(ECO_DIR)/rxbf.odb
 ECO2_FIGURES ?= $(ECO2_DIR)/layout/reports/asap7/rxbf/base/6_final_figures.txt
 ECO2_CHECK_DIR ?= $(ECO2_DIR)/check
-ECO2_CHECK_THREADS ?= 4
-ECO2_CHECK_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO2_CHECK_DIR))/layout NUM_CORES=$(ECO2_CHECK_THREADS)
+ECO_CHECK_THREADS ?= 4
+ECO2_CHECK_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO2_CHECK_DIR))/layout NUM_CORES=$(ECO_CHECK_THREADS)
 ECO2_DUMP = $(ECO2_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_layout_dump.tcl) \
 	CLOCK_SDC=$(abspath $(FUNC_SDC)) ARRIVALS=1
 ECO2_COMPARE = python3 scripts/eco_check.py --base $(ECO2_CHECK_DIR)/reference.txt --reference-name "ECO 1" \
@@ -718,6 +735,34 @@ test-eco2-check-fails:
 		|| { echo "test: the cut listing failed for another reason (see $(ECO2_CHECK_DIR)/tests/cut.log)"; exit 1; }
 	@echo "test: the cut listing failed as it cannot run"
 	@echo "test: every bad ECO 2 layout failed as expected"
+
+# Scan shift check of each ECO database, on a netlist written from it into a folder of its own. ECO 1 keeps the
+# base's chains, so it is checked against the base's stitching record, and ECO 2 against the record of its own
+# stitching. The netlist session takes ECO_CHECK_THREADS, so that THREADS and the stage records stay as they are.
+ECO_SCAN_DIR ?= $(ECO_DIR)/scan
+ECO2_SCAN_RECORD ?= $(ECO2_DIR)/scan_record.log
+ECO2_SCAN_DIR ?= $(ECO2_DIR)/scan
+
+.PHONY: scan-check-eco scan-check-eco2
+
+# Write the netlist of one database (first argument) into a folder (third) and check it with a record (second)
+define scan_check_database
+	@test -s $(1) || { echo "scan_check: FAIL cannot run: no database at $(1)"; exit 1; }
+	@mkdir -p $(3)
+	@rm -f $(3)/rxbf.v
+	@echo "scan_check: writing the netlist of $(1)"
+	@$(LAYOUT) WORK_HOME=$(abspath $(3))/layout NUM_CORES=$(ECO_CHECK_THREADS) run \
+		RUN_SCRIPT=$(abspath scripts/placed_netlist.tcl) RUN_LOG_NAME_STEM=placed_netlist \
+		DATABASE=$(abspath $(1)) NETLIST=$(abspath $(3))/rxbf.v > $(3)/placed_netlist.log 2>&1 \
+		|| { tail -20 $(3)/placed_netlist.log; echo "scan_check: FAIL cannot run: the netlist session stopped"; exit 1; }
+	python3 scripts/scan_check.py --netlist $(3)/rxbf.v --record $(2) --cells $(CELL_MODELS) --out $(3)
+endef
+
+scan-check-eco: $(CELL_MODELS)
+	$(call scan_check_database,$(ECO_DIR)/rxbf.odb,$(STITCH_RECORD),$(ECO_SCAN_DIR))
+
+scan-check-eco2: $(CELL_MODELS)
+	$(call scan_check_database,$(ECO2_DATABASE),$(ECO2_SCAN_RECORD),$(ECO2_SCAN_DIR))
 
 # Final check of a base and an ECO database against the targets that sign-off does not measure: utilisation,
 # SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock

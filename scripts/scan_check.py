@@ -280,6 +280,17 @@ def main():
             raise CheckError(f"record has {len(lengths)} chains, {args.config} asks for {match.group(1)}")
         print(f"scan_check: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {lockups} lockup latches")
 
+        # Hold every chain to the mean length plus one flop, so that one shift length loads them all
+        mean = sum(lengths) / len(lengths)
+        longest = max(range(len(lengths)), key=lambda chain: (lengths[chain], -chain))
+        balance = (f"longest chain {longest} holds {lengths[longest]} flops, the mean is {mean:.2f}, "
+                   f"at most {mean + 1:.2f}")
+        if lengths[longest] > mean + 1:
+            faults.append(f"balance: {balance}")
+            print(f"scan_check: balance FAIL {balance}")
+        else:
+            print(f"scan_check: balance PASS {balance}")
+
         # Trace the chains in the netlist
         print(f"scan_check: reading {args.netlist}")
         netlist = Netlist(args.netlist.read_text())
@@ -294,6 +305,8 @@ def main():
 
         inverts = []
         traced_lockups = 0
+        traced_flops = 0
+        table = []
         with open(out / "chain_order.txt", "w") as order_file:
             for chain, length in enumerate(lengths):
                 try:
@@ -304,6 +317,8 @@ def main():
                     inverts.append(length % 2)
                     continue
                 traced_lockups += latches
+                traced_flops += len(flops)
+                table.append((chain, len(flops), latches, inverters, (len(flops) + inverters) % 2))
                 order_file.write(f"chain {chain}: {' '.join(flops)}\n")
                 print(f"scan_check: chain {chain} traced: {len(flops)} flops, {latches} lockup latches, "
                       f"{inverters} inverters, record {length}")
@@ -312,6 +327,18 @@ def main():
                 inverts.append((length + inverters) % 2)
         if not faults and traced_lockups != lockups:
             faults.append(f"trace: {traced_lockups} lockup latches, record {lockups}")
+
+        # Every scan flop of the netlist must sit on a chain
+        scan_flops = sum(1 for master, pins in netlist.instances.values() if master.startswith("SDF"))
+        print(f"scan_check: {scan_flops} scan flops in the netlist, {traced_flops} on the traced chains")
+        if not faults and scan_flops != traced_flops:
+            faults.append(f"trace: {scan_flops - traced_flops} scan flops on no chain")
+
+        # Print the chains for the record
+        print("scan_check: chain  flops  lockup latches  inverters  scan_out")
+        for chain, flops, latches, inverters, inverted in table:
+            print(f"scan_check: {chain:5d}  {flops:5d}  {latches:14d}  {inverters:9d}  "
+                  f"{'inverted' if inverted else 'not inverted'}")
 
         # Shift through every chain
         package = out / "scan_chains_pkg.sv"
