@@ -54,8 +54,26 @@ proc reroute {insts nets} {
     puts "eco_bad: [llength [lsort -unique $nets]] nets routed again"
 }
 
+# Legalize the given instances with every other cell locked, fillers removed
+proc legalize {insts} {
+    remove_fillers
+    set statuses {}
+    foreach other [$::block getInsts] {
+        if {$other in $insts} continue
+        dict set statuses $other [$other getPlacementStatus]
+        $other setPlacementStatus LOCKED
+    }
+    foreach inst $insts {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    dict for {other status} $statuses {
+        $other setPlacementStatus $status
+    }
+}
+
 # Open the routes for edits when a case asks for it
-if {$case in {clock_buffer_moved register_leaf_moved cells_swapped}} {
+if {$case in {clock_buffer_moved register_leaf_moved cells_swapped plain_register_added}} {
     source $::env(FASTROUTE_TCL)
     source $::env(FLOW_DIR)/global_route_layers.tcl
     global_route -start_incremental
@@ -94,20 +112,9 @@ if {$case eq "clock_buffer_resized"} {
     # Offer it ten sites away and legalize it there with every other cell locked
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
     set before [$inst getLocation]
-    remove_fillers
-    set statuses {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst} continue
-        dict set statuses $other [$other getPlacementStatus]
-        $other setPlacementStatus LOCKED
-    }
     $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
     $inst setLocation [expr {[lindex $before 0] + 10 * $site}] [lindex $before 1]
-    detailed_placement
-    dict for {other status} $statuses {
-        $other setPlacementStatus $status
-    }
+    legalize [list $inst]
     if {[$inst getLocation] eq $before} {
         error "eco_bad: [$inst getName] was legalized back to its place"
     }
@@ -170,6 +177,30 @@ if {$case eq "clock_buffer_resized"} {
         driven at [format %.1f $early_arrival] and [format %.1f $late_arrival] ps without parasitics"
     puts "eco_bad: expect: clock nets with sinks changed beyond new and removed registers"
     puts "eco_bad: expect: clock arrival shift"
+
+# Add a flop without scan beside a leaf buffer, clocked by it, with its output fed back to its data input
+} elseif {$case eq "plain_register_added"} {
+    set driver NULL
+    foreach candidate [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$candidate getName]] && [in_reference [$candidate getName]]} {
+            set driver $candidate
+            break
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "eco_bad: no clock leaf buffer"
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] eco_bad_plain_flop]
+    set net [odb::dbNet_create $block eco_bad_plain_flop_q]
+    [$inst findITerm CLK] connect [[$driver findITerm Y] getNet]
+    [$inst findITerm QN] connect $net
+    [$inst findITerm D] connect $net
+    $inst setLocation {*}[$driver getLocation]
+    legalize [list $inst]
+    reroute [list $inst] {}
+    filler_placement $::env(FILL_CELLS)
+    puts "eco_bad: [$inst getName] added on [[[$driver findITerm Y] getNet] getName]"
+    puts "eco_bad: expect: new registers without scan 1 of"
 
 # Move 3.1% of the instances by one site
 } elseif {$case eq "cells_moved"} {

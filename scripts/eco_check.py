@@ -7,6 +7,7 @@ import sys
 from collections import Counter
 
 BUFFER_MASTER = re.compile(r"^(BUF|HB\dx|CKINV|INV)")
+SCAN_MASTER = re.compile(r"^SDF")
 
 
 def read_listing(path):
@@ -150,6 +151,11 @@ def main():
     if arguments.functional:
         print(f"eco_check: registers added {len(new_registers)}, removed {len(removed_registers)}, "
               f"{len(base_registers)} in the {reference}, {len(eco_registers)} in the ECO")
+        # Scan lockup latches may come with the new stitching
+        plain = {name for name in new_registers if not SCAN_MASTER.match(eco["inst"][name]["master"])
+                 and not name.startswith("scan_lockup")}
+        verdict.check(not plain, f"new registers without scan {len(plain)} of {len(new_registers)}"
+                      + (f" ({examples(plain)})" if plain else ""))
     else:
         verdict.check(not removed, f"cells removed {len(removed)}, none allowed"
                       + (f" ({examples(removed)})" if removed else ""))
