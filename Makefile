@@ -694,9 +694,9 @@ eco2-check:
 # Each bad copy of the ECO 2 database must fail the ECO 2 check with the faults that scripts/eco_bad_layout.tcl
 # names for it (an ECO 1 clock leaf buffer moved to a legal place nearby, a kept core_clk register hung from the
 # earliest leaf net on the latest, a new flop without scan, and 3.1% of the instances moved by swapping the
-# places of hold buffer pairs),
-# and a listing cut short must fail as a check that cannot run. Only cells that the ECO 1 listing holds are
-# changed, and the touched nets are routed again, because the extraction keeps no parasitics while a net is open.
+# places of hold buffer pairs), and a listing cut short must fail as a check that cannot run. Only cells that
+# the ECO 1 listing holds are changed, and the touched nets are routed again, because the extraction keeps no
+# parasitics while a net is open.
 ECO2_BAD_CASES = clock_buffer_moved register_leaf_moved plain_register_added cells_swapped
 
 test-eco2-check-fails:
