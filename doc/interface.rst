@@ -236,8 +236,16 @@ the reference and the two nulls,
 
 .. code-block:: text
 
-   E = M_ref - ((ENV_FRACTION * (M_a + M_b)) >> 8)
+   E = M_ref - ((F_a * M_a + F_b * M_b) >> 8)
    env_data = min(max(E, 0), 65535)
+
+where the fractions are unsigned, in units of 1/256. F_a is
+``ENV_FRACTION.fraction``. F_b is ``ENV_FRACTION.fraction_b`` when
+``ENV_FRACTION.separate`` is 1, and ``ENV_FRACTION.fraction`` when it is 0.
+With F_b equal to F_a the result is release 1.0's
+``M_ref - ((ENV_FRACTION * (M_a + M_b)) >> 8)`` for every input. Only release
+1.1 of the production stepping has ``fraction_b`` and ``separate`` (see
+`Databases and releases`_), so in every other database F_b is always F_a.
 
 Each result appears on ``env_valid``, ``env_line`` and ``env_data`` for one
 cycle, in frame order, and no later than frame cycle 96. ``env_valid`` is 0 in
@@ -267,7 +275,7 @@ Offset     Name              Access  Reset       Fields
 0x008      STATUS            RW1C    0           0 window, 1 cascade, 2 sample_spacing
 0x00C      DROPS             RO/WC   0           15..0 dropped starts, saturating; a write clears it
 0x010      ENV_SHIFT         RW      0           3..0 right shift before the history
-0x014      ENV_FRACTION      RW      0x80        7..0 fraction of the null magnitudes, unsigned /256
+0x014      ENV_FRACTION      RW      0x80        7..0 fraction, 15..8 fraction_b, 16 separate
 0x018      HILBERT           RW      0x0C101B51  7..0 c1, 15..8 c3, 23..16 c5, 31..24 c7
 0x01C      TABLE_ADDR        RW      0           7..0 table entry e = {L, g, z}
 0x020      TABLE_COMMIT      WO      --          any write stores the staged entry at TABLE_ADDR
@@ -300,23 +308,23 @@ accepted.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-=========================================  ==============================================================
-Requests                                   Outcome
-=========================================  ==============================================================
-frame bank read and sample write, one bank the read goes first; the write waits for a free cycle and is
-                                           done before the next sample arrives
-frame table reads and a commit             the commit waits for a cycle outside every frame's read cycles
-frame table reads and a table read         the table read waits likewise
-commit and table read, same entry          the read returns the old or the new entry, order free; a read
-                                           accepted after the commit's response returns the new one
-two writes, or two reads                   taken one at a time, in bus order
-write and read of one register             order free; each sees the register before or after the write
-history write and read, one entry          never in one cycle; the frame's own word is written first
-seq_start within 20 cycles of a start      dropped and counted
-fe_valid within 20 cycles of a sample      dropped, ``STATUS.sample_spacing`` set
-STATUS set and cleared in one cycle        the set wins
-DROPS count and clear in one cycle         the clear wins
-=========================================  ==============================================================
+==========================================  ==============================================================
+Requests                                    Outcome
+==========================================  ==============================================================
+frame bank read and sample write, one bank  the read goes first; the write waits for a free cycle and is
+                                            done before the next sample arrives
+frame table reads and a commit              the commit waits for a cycle outside every frame's read cycles
+frame table reads and a table read          the table read waits likewise
+commit and table read, same entry           the read returns the old or the new entry, order free; a read
+                                            accepted after the commit's response returns the new one
+two writes, or two reads                    taken one at a time, in bus order
+write and read of one register              order free; each sees the register before or after the write
+history write and read, one entry           never in one cycle; the frame's own word is written first
+seq_start within 20 cycles of a start       dropped and counted
+fe_valid within 20 cycles of a sample       dropped, ``STATUS.sample_spacing`` set
+STATUS set and cleared in one cycle         the set wins
+DROPS count and clear in one cycle          the clear wins
+==========================================  ==============================================================
 
 Resets
 ------
@@ -355,3 +363,31 @@ No port accepts a transfer while the logic behind it is in reset:
 
 An access presented in the first cycle after a reset port is released is
 accepted once the reset has ended inside the slice, and is served normally.
+
+Databases and releases
+----------------------
+
+The slice is delivered as two databases, one for the engineering samples and
+one for the production stepping. The production stepping's database is ECO 1
+in release 1.0 and ECO 2 from release 1.1. Their functions differ only in
+``ENV_FRACTION``:
+
+===========================  =======  =============================================
+Database                     Release  ``ENV_FRACTION``
+===========================  =======  =============================================
+engineering samples (base)   1.0      bits 7..0, F_b is ``fraction``
+production stepping (ECO 1)  1.0      bits 7..0, F_b is ``fraction``
+production stepping (ECO 2)  1.1      bits 16..0, F_b as ``separate`` selects
+===========================  =======  =============================================
+
+In release 1.0, bits 31..8 of ``ENV_FRACTION`` are not named, so they read as
+0 and ignore writes. In release 1.1 the three fields lie in the one register,
+so a single write changes them together, and a frame takes either all the old
+fields or all the new ones. The reset value is 0x00000080 in both releases, so
+``separate`` is 0 after a register reset.
+
+Software written for release 1.0 runs unchanged on release 1.1 only if it
+writes zero to every register bit that release 1.0 does not name. Software
+that writes ones to bits 16..8 of ``ENV_FRACTION`` can set ``separate`` and so
+change the envelope, and you must change it to write zeros there before it
+runs on the production stepping.
