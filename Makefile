@@ -882,3 +882,59 @@ eco2-synth: eco2-source
 handoff-eco2: $(ECO2_DIR)/rxbf.odb
 	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO2_DIR)/layout/results/asap7/rxbf/base \
 		HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_DATABASE=eco2 HANDOFF_SDC_DIR=constraints/eco
+# ECO 2 on the routed ECO 1 database, in a layout work folder of its own under $(ECO2_DIR). The patch is derived
+# from the patched synthesis and the ECO 1 netlist; the patch stage applies it, places the new cells, hangs the
+# new flops on the clock and the scan chains, and routes; the repair stage then runs the production-stepping
+# repair of flow/eco.tcl on that routed database. The ECO 2 database, DEF, GDS and netlist are copied to
+# $(ECO2_DIR)/rxbf.*, and its scan record to $(ECO2_DIR)/scan_record.log.
+ECO2_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO2_DIR)/layout) NUM_CORES=$(ECO_THREADS)
+ECO2_RESULTS = $(ECO2_DIR)/layout/results/asap7/rxbf/base
+ECO2_REPORTS = $(ECO2_DIR)/layout/reports/asap7/rxbf/base
+ECO2_PATCH = $(ECO2_DIR)/patch.txt
+ECO2_INPUTS = $(ECO_DIR)/rxbf.odb $(ECO2_PATCH) flow/config.mk flow/eco2.tcl flow/eco.tcl flow/eco_layout.sdc \
+	$(SDC_FILES) flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
+
+.PHONY: eco2 eco2-patch
+
+eco2-patch: $(ECO2_PATCH)
+
+$(ECO2_PATCH): eco2-synth $(ECO_DIR)/rxbf.odb scripts/eco2_patch.py
+	@python3 scripts/eco2_patch.py --patched $(ECO2_NETLIST) --eco $(ECO_DIR)/rxbf.v \
+		--kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $@.new > $(ECO2_DIR)/patch.log 2>&1 \
+		|| { tail -20 $(ECO2_DIR)/patch.log; exit 1; }
+	@grep -v "eco2_patch: changed " $(ECO2_DIR)/patch.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call stage_record,eco2,$(ECO2_INPUTS),$(ECO2_PATCH),eco2 threads $(ECO_THREADS)))
+
+eco2: $(ECO2_DIR)/rxbf.odb
+
+$(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
+	rm -rf $(ECO2_DIR)/layout $(ECO2_DIR)/rxbf.* $(ECO2_DIR)/scan_record.log
+	@mkdir -p $(ECO2_DIR)
+	@echo "eco2: patch, placement, clock, scan and routing on $(ECO_DIR)/rxbf.odb"
+	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2.tcl) RUN_LOG_NAME_STEM=6_0_eco2_patch \
+		ECO2_BASE=$(abspath $(ECO_DIR)/rxbf.odb) ECO2_PATCH=$(abspath $(ECO2_PATCH)) \
+		ECO2_SCAN_RECORD=$(abspath $(ECO2_DIR)/scan_record.log) ECO2_SDC=$(abspath flow/eco_layout.sdc) \
+		> $(ECO2_DIR)/patch_stage.log 2>&1 \
+		|| { tail -30 $(ECO2_DIR)/patch_stage.log; exit 1; }
+	@grep "^eco2: " $(ECO2_DIR)/patch_stage.log
+	@echo "eco2: repair, legalization and routing on the patched database"
+	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco2_repair \
+		ECO_BASE=$(abspath $(ECO2_RESULTS)/6_0_patch.odb) ECO_SDC=$(abspath flow/eco_layout.sdc) \
+		> $(ECO2_DIR)/repair_stage.log 2>&1 || { tail -30 $(ECO2_DIR)/repair_stage.log; exit 1; }
+	@grep "^eco: " $(ECO2_DIR)/repair_stage.log
+	@echo "eco2: final report and GDS"
+	@$(ECO2_LAYOUT) do-6_report do-gds > $(ECO2_DIR)/final.log 2>&1 || { tail -30 $(ECO2_DIR)/final.log; exit 1; }
+	@echo "eco2: figures and picture"
+	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_figures \
+		> $(ECO2_REPORTS)/6_final_figures.log 2>&1 || { tail -20 $(ECO2_REPORTS)/6_final_figures.log; exit 1; }
+	@grep "^Stage report" $(ECO2_REPORTS)/6_final_figures.log
+	@DEF=$(abspath $(ECO2_RESULTS)/6_final.def) IMAGE=$(abspath $(ECO2_REPORTS)/6_final.png) \
+		MARKERS=$(abspath $(ECO2_REPORTS)/5_route_drc.rpt) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(ECO2_REPORTS)/6_final_picture.log 2>&1 \
+		|| { tail -20 $(ECO2_REPORTS)/6_final_picture.log; exit 1; }
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_DIR)/rxbf.def
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_DIR)/rxbf.gds
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_DIR)/rxbf.v
+	cp $(ECO2_RESULTS)/6_final.odb $@
