@@ -481,7 +481,8 @@ test-equiv-fails: $(RESULTS)/3_place.odb
 
 # Continuous integration in two lanes side by side, within the machine's 15 cores. One lane has 8 threads for
 # placement, the steps that need its design and then the function sign-off. The other has 7, for the short
-# checks and then the early sign-off, whose single-threaded timing audits set the length of the run. A step
+# checks, the function sign-off of release 1.1's patched copy (design and testbench only) and then the early
+# sign-off, whose single-threaded timing audits set the length of the run. A step
 # starts when the step that it names has ended, or at once for -, and the steps that need the placed design
 # fail at once when placement has failed. Steps that write one build folder share a lane. Each sign-off run
 # holds a lock on its own output folder. Placement stays on 8 threads, because the stage records hold the
@@ -490,6 +491,7 @@ CI_DIR = build/ci
 CI_MAKE = $(MAKE) --no-print-directory THREADS=8
 CI_SHORT_MAKE = $(MAKE) --no-print-directory THREADS=4 SIM_THREADS=4
 ci_signoff = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf.toml -j $(2) --out $(CI_DIR)/$(1)
+ci_signoff_eco2 = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_eco2.toml -j $(2) --out $(CI_DIR)/$(1)
 
 # A step is stopped after 40 minutes, twice the equivalence proof's own budget, to avoid a hang holding CI
 CI_STEP_LIMIT_S = 2400
@@ -517,7 +519,9 @@ ci:
 	step "frame-reading proof" "clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof; \
 	step "frame-reading proof test" "frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-fails; \
 	step "final check test" "frame-reading proof test" $(CI_SHORT_MAKE) test-final-check-fails; \
-	placed_step "early sign-off" "final check test" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
+	step "ECO 2 function sign-off" "final check test" \
+		sh -c '$(CI_SHORT_MAKE) eco2-source && $(call ci_signoff_eco2,eco2_function,4) --only lock,design,bench'; \
+	placed_step "early sign-off" "ECO 2 function sign-off" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
 	finish
 
 clean:
