@@ -163,3 +163,55 @@ it. Testbench runs are named by their plusargs.
      - Each frame keeps the settings sampled at its start until its last output.
        Clearing ``CTRL.imaging_enable`` drops later starts only.
      - +test=envelope_switch.
+
+Release 1.1
+-----------
+
+The plan's section on release 1.1, which weights the two null magnitudes
+apart on the production stepping (ECO 2), was reviewed in the same way by a
+reviewer who had no part in it. The formula, its widths and its identity with
+release 1.0 at ``separate`` = 0 held. The faults below changed the plan, and
+their fixes are part of ``doc/interface.rst``. The runs are those of the
+patched testbench (``eco/bench.patch``), which ``make eco2-source`` applies
+and CI runs under ``signoff/rxbf_eco2.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - The first draft put the mode in CTRL bit 3 and fraction B in a new
+       register at 0x024, and said that release 1.0 software runs unchanged.
+       Software that writes ones to unnamed bits breaks that claim. With
+       ENV_FRACTION at 0x40 and CTRL written as 0xFFFFFFFD, the mode turns on,
+       fraction B stays at 0x80, and magnitudes of 1000 give 250 instead of 500.
+       The release 1.0 testbench itself writes random data to CTRL and 0x024.
+     - ``fraction_b`` (bits 15..8) and ``separate`` (bit 16) join ENV_FRACTION,
+       whose reset value stays 0x80. The interface specification limits the
+       claim to software that writes zero to the bits release 1.0 does not name.
+     - +test=null_fractions: every register read whole after reset,
+       ENV_FRACTION's bytes and unnamed bits, CTRL written with ones in its
+       unnamed bits and 0x024 with ones, levels of 1000 giving 250 with
+       0x18040 and then 500 after release 1.0's writes with 0x40, and every
+       fraction with ``separate`` 0 checked against release 1.0's formula.
+       +test=registers with its undecoded-address test unchanged, and
+       +test=workload on release 1.0's vectors. ``tests/test_model_eco2.py``
+       checks the model likewise.
+   * - E2
+     - medium
+     - With the mode and the two fractions in three registers, going from
+       0x80/0x80 to 0x60/0xA0 takes two or three writes several cfg cycles
+       apart, while frames start every 19.8 ns. A frame accepted between them
+       runs with 0x60/0x80 and subtracts 0.875 M instead of M.
+     - All three fields lie in one register, so one write changes them
+       together, and a frame takes the register whole at its start.
+     - +test=null_fractions: ENV_FRACTION rewritten between 0x00000080 and
+       0x0001A060 in every frame cycle, each frame's envelope samples equal to
+       the old or the new setting's result and never a mix, and writes in
+       frame cycles -10 to -9 always applied and in 1 to 2 never.
