@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of the placed netlist and the RTL
+# Equivalence of a layout netlist and the RTL
 
 set -euo pipefail
 
@@ -11,7 +11,8 @@ usage() {
 }
 
 : "${SYNTH_TOOL:=gatesyn}" "${LAYOUT_TOOL:=laypnr}" "${EQUIV_TOOL:=eqcheck}" "${THREADS:=8}"
-: "${EQUIV_BUDGET_S:=1200}"
+: "${EQUIV_BUDGET_S:=1200}" "${EQUIV_CLAIM:=the placed netlist equals the RTL}"
+THREADS=${EQUIV_THREADS:-$THREADS}
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # Scan is held off, and the scan outputs, which the RTL ties low, are compared on neither side
@@ -21,6 +22,29 @@ scan_outputs=scan_out
 say() {
     echo "equivalence: $*"
 }
+
+# A field of a design.json: the top, its clocks, or its RTL files and include folders
+design_field() {
+    python3 - "$1" "$2" <<'PYTHON'
+import json, sys
+design = json.load(open(sys.argv[1]))
+field = sys.argv[2]
+if field == "clocks":
+    print(", ".join(repr(clock["port"]) for clock in design["clocks"]))
+elif field == "top":
+    print(design["top"])
+else:
+    print(" ".join(design.get(field) or []))
+PYTHON
+}
+
+# A design.json given in DESIGN_JSON names the reference's RTL in place of SYNTH_RTL and SYNTH_INCLUDES
+design=${DESIGN_JSON:-design.json}
+if [ -n "${DESIGN_JSON:-}" ]; then
+    [ -f "$design" ] || { say "no design description $design"; exit 1; }
+    SYNTH_RTL=$(design_field "$design" files)
+    SYNTH_INCLUDES=$(design_field "$design" inc)
+fi
 
 # The libraries that synthesis reads, by their real paths
 libraries() {
@@ -46,8 +70,8 @@ prepare() {
     folder=$(realpath "$folder")
 
     local top clocks
-    top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-    clocks=$(python3 -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("design.json"))["clocks"]))')
+    top=$(design_field "$design" top)
+    clocks=$(design_field "$design" clocks)
     mapfile -t libs < <(libraries)
 
     # Write the reference from the RTL
@@ -73,18 +97,21 @@ prepare() {
     # Synthesize again with the inner stages kept, because without them as hints the search found no proof
     # in 27 minutes. They fit only if this run gives the netlist that was placed.
     say "synthesis again with its stages kept"
-    SYNTH_OUT=$folder/synth SYNTH_STAGES=$folder/in/stages "$SYNTH_TOOL" tools/synth_stages.tcl \
-        > "$folder/synth/synth.log" 2>&1 || { tail -20 "$folder/synth/synth.log"; say "synthesis failed"; exit 1; }
+    SYNTH_RTL=$SYNTH_RTL SYNTH_INCLUDES=$SYNTH_INCLUDES SYNTH_THREADS=$THREADS SYNTH_OUT=$folder/synth \
+        SYNTH_STAGES=$folder/in/stages "$SYNTH_TOOL" tools/synth_stages.tcl > "$folder/synth/synth.log" 2>&1 \
+        || { tail -20 "$folder/synth/synth.log"; say "synthesis failed"; exit 1; }
     if ! cmp -s "$folder/synth/rxbf.v" "$netlist"; then
         say "synthesis gave another netlist than $netlist, so its stages would not fit the placed design"
         exit 1
     fi
     say "the netlist is the same as $netlist"
 
-    # Write the placed netlist, and a copy without the scan outputs for the proof
+    # Write the placed netlist, and a copy without the scan outputs for the proof. A netlist may stand in for
+    # the database.
     say "netlist of $database"
-    DATABASE=$(realpath "$database") PLACED_NETLIST=$folder/rxbf_placed.v PROOF_NETLIST=$folder/in/rxbf.v \
-        SCAN_OUTPUTS=$scan_outputs "$LAYOUT_TOOL" -no_init -threads "$THREADS" -exit tools/equivalence_netlist.tcl \
+    DATABASE=$(realpath "$database") TOP=$top PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+        PLACED_NETLIST=$folder/rxbf_placed.v PROOF_NETLIST=$folder/in/rxbf.v SCAN_OUTPUTS=$scan_outputs \
+        "$LAYOUT_TOOL" -no_init -threads "$THREADS" -exit tools/equivalence_netlist.tcl \
         > "$folder/netlist.log" 2>&1 || { tail -20 "$folder/netlist.log"; say "the netlist was not written"; exit 1; }
     grep '^Equivalence netlist' "$folder/netlist.log" | sed 's/^Equivalence netlist: /equivalence: /'
 
@@ -139,7 +166,7 @@ case $command in
         status=0
         check "$1" || status=$?
         if [ $status -eq 0 ]; then
-            say "PASS, the placed netlist equals the RTL"
+            say "PASS, $EQUIV_CLAIM"
         else
             say "FAIL, exit $status (1 differs, 2 no answer, 3 to 5 refused or not run), see $1/eqcheck.log"
         fi

@@ -1,6 +1,20 @@
 # Placed netlist for the equivalence check
 
-read_db $::env(DATABASE)
+# Read the database, or a netlist on the kit's abstracts
+if {[file extension $::env(DATABASE)] eq ".v"} {
+    set platform $::env(PLATFORM_DIR)
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach lef [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef] {
+        read_lef $lef
+    }
+    foreach sram {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+        read_lef $platform/lef/$sram.lef
+    }
+    read_verilog $::env(DATABASE)
+    link_design $::env(TOP)
+} else {
+    read_db $::env(DATABASE)
+}
 set block [ord::get_db_block]
 
 # Leave out the cells without logic, such as taps
