@@ -601,7 +601,7 @@ ECO_EQUIV_DIR = $(ECO_DIR)/equiv
 
 eco-equiv: $(ECO_DIR)/rxbf.odb
 	@$(EQUIVALENCE) prepare $(ECO_DIR)/rxbf.odb $(NETLIST) $(ECO_EQUIV_DIR)
-	@$(EQUIVALENCE) prove $(ECO_EQUIV_DIR)
+	@EQUIV_CLAIM="the ECO netlist equals the RTL" $(EQUIVALENCE) prove $(ECO_EQUIV_DIR)
 
 # Sign-off of the ECO layout: the whole run on its own configuration, then the ECO check and the equivalence
 # proof of the ECO netlist against the RTL
@@ -886,6 +886,26 @@ eco2-synth: eco2-source
 handoff-eco2: $(ECO2_DIR)/rxbf.odb
 	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO2_DIR)/layout/results/asap7/rxbf/base \
 		HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_DATABASE=eco2 HANDOFF_SDC_DIR=constraints/eco
+
+# Equivalence of the ECO 2 netlist and the patched RTL, with the patched synthesis as the source of the hints.
+# EQUIV_THREADS sets the proof's own thread count and leaves THREADS, and so the stage records, as they are.
+EQUIV_THREADS ?= $(THREADS)
+ECO2_EQUIV_DIR = $(ECO2_DIR)/equiv
+ECO2_EQUIV_TEST_DIR = $(ECO2_DIR)/equiv_eco1
+ECO2_EQUIVALENCE = DESIGN_JSON=$(ECO2_SOURCE)/design.json EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIVALENCE)
+
+.PHONY: eco2-equiv test-eco2-equiv-fails
+
+eco2-equiv: $(ECO2_DIR)/rxbf.odb
+	@$(ECO2_EQUIVALENCE) prepare $(ECO2_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_DIR)
+	@EQUIV_CLAIM="the ECO 2 netlist equals the patched RTL" $(ECO2_EQUIVALENCE) prove $(ECO2_EQUIV_DIR)
+
+# The ECO 1 netlist lacks the second fraction, so it must differ from the patched RTL
+test-eco2-equiv-fails: $(ECO_DIR)/rxbf.odb
+	@echo "test: the ECO 1 netlist must differ from the patched RTL"
+	@$(ECO2_EQUIVALENCE) prepare $(ECO_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_TEST_DIR)
+	@$(ECO2_EQUIVALENCE) expect-difference $(ECO2_EQUIV_TEST_DIR)
+
 # ECO 2 on the routed ECO 1 database, in a layout work folder of its own under $(ECO2_DIR). The patch is derived
 # from the patched synthesis and the ECO 1 netlist; the patch stage applies it, places the new cells, hangs the
 # new flops on the clock and the scan chains, and routes; the repair stage then runs the production-stepping
