@@ -884,8 +884,8 @@ eco2-synth: eco2-source
 .PHONY: handoff-eco2
 
 handoff-eco2: $(ECO2_DIR)/rxbf.odb
-	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO2_DIR)/layout/results/asap7/rxbf/base \
-		HANDOFF_DIR=$(ECO2_DIR)/handoff HANDOFF_DATABASE=eco2 HANDOFF_SDC_DIR=constraints/eco
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO2_RESULTS) HANDOFF_DIR=$(ECO2_DIR)/handoff \
+		HANDOFF_DATABASE=eco2 HANDOFF_SDC_DIR=constraints/eco
 
 # Equivalence of the ECO 2 netlist and the patched RTL, with the patched synthesis as the source of the hints.
 # EQUIV_THREADS sets the proof's own thread count and leaves THREADS, and so the stage records, as they are.
