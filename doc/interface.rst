@@ -389,5 +389,5 @@ fields or all the new ones. The reset value is 0x00000080 in both releases, so
 Software written for release 1.0 runs unchanged on release 1.1 only if it
 writes zero to every register bit that release 1.0 does not name. Software
 that writes ones to bits 16..8 of ``ENV_FRACTION`` can set ``separate`` and so
-change the envelope, and you must change it to write zeros there before it
-runs on the production stepping.
+change the envelope, so you must change it to write zeros there before it
+runs on release 1.1.
