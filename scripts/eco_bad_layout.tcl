@@ -169,7 +169,11 @@ if {$case eq "clock_buffer_resized"} {
     lassign [lindex $leaves 0] early_arrival early_net register
     lassign [lindex $leaves end] late_arrival late_net
 
-    # Move the register and route both nets again
+    # Move the register and route both nets again. The ECO may leave its dont-touch marks on, which would
+    # refuse the change.
+    foreach object [list [$register getInst] $early_net $late_net] {
+        $object setDoNotTouch 0
+    }
     $register disconnect
     $register connect $late_net
     reroute {} [list $early_net $late_net]
@@ -192,6 +196,7 @@ if {$case eq "clock_buffer_resized"} {
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] eco_bad_plain_flop]
     set net [odb::dbNet_create $block eco_bad_plain_flop_q]
+    [[$driver findITerm Y] getNet] setDoNotTouch 0
     [$inst findITerm CLK] connect [[$driver findITerm Y] getNet]
     [$inst findITerm QN] connect $net
     [$inst findITerm D] connect $net
