@@ -915,6 +915,8 @@ ECO2_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO2_DIR)/layout) NUM_CORES=$(ECO_
 ECO2_RESULTS = $(ECO2_DIR)/layout/results/asap7/rxbf/base
 ECO2_REPORTS = $(ECO2_DIR)/layout/reports/asap7/rxbf/base
 ECO2_PATCH = $(ECO2_DIR)/patch.txt
+ECO2_PLACE_DENSITY = 0.65
+ECO2_LEAF_BUFFER = BUFx10_ASAP7_75t_L
 ECO2_INPUTS = $(ECO_DIR)/rxbf.odb $(ECO2_PATCH) flow/config.mk flow/eco2.tcl flow/eco.tcl flow/eco_layout.sdc \
 	$(SDC_FILES) flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
 
@@ -929,7 +931,7 @@ $(ECO2_PATCH): eco2-synth $(ECO_DIR)/rxbf.odb scripts/eco2_patch.py
 	@grep -v "eco2_patch: changed " $(ECO2_DIR)/patch.log
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call stage_record,eco2,$(ECO2_INPUTS),$(ECO2_PATCH),eco2 threads $(ECO_THREADS)))
+$(eval $(call stage_record,eco2,$(ECO2_INPUTS),$(ECO2_PATCH),eco2 threads $(ECO_THREADS) density $(ECO2_PLACE_DENSITY) leaf $(ECO2_LEAF_BUFFER)))
 
 eco2: $(ECO2_DIR)/rxbf.odb
 
@@ -940,6 +942,7 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2.tcl) RUN_LOG_NAME_STEM=6_0_eco2_patch \
 		ECO2_BASE=$(abspath $(ECO_DIR)/rxbf.odb) ECO2_PATCH=$(abspath $(ECO2_PATCH)) \
 		ECO2_SCAN_RECORD=$(abspath $(ECO2_DIR)/scan_record.log) ECO2_SDC=$(abspath flow/eco_layout.sdc) \
+		ECO2_PLACE_DENSITY=$(ECO2_PLACE_DENSITY) ECO2_LEAF_BUFFER=$(ECO2_LEAF_BUFFER) \
 		> $(ECO2_DIR)/patch_stage.log 2>&1 \
 		|| { tail -30 $(ECO2_DIR)/patch_stage.log; exit 1; }
 	@grep "^eco2: " $(ECO2_DIR)/patch_stage.log

@@ -40,6 +40,14 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The centre of a flop, noted once, since the chains are stitched before the new cells are legalized
+proc flop_centre {inst} {
+    if {![dict exists $::flop_centres $inst]} {
+        dict set ::flop_centres $inst [centre $inst]
+    }
+    return [dict get $::flop_centres $inst]
+}
+
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -160,6 +168,8 @@ set figures [open $reports/eco2_patch_figures.txt w]
 set output_nets 0
 set domains {}
 set renamed_from {}
+set flop_centres {}
+set flop_domains {}
 
 # Note every instance and the pins of every net
 set before {}
@@ -303,11 +313,52 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Spread the new cells by global placement from those places, every old cell locked until the end of the repair
+# The mean places alone heap the new cells, so that the legalizer strings full adders out over 20 to 50 um and
+# their single drive strength misses the transition limit.
+set statuses {}
+set is_new {}
+foreach inst $new_cells {
+    dict set is_new $inst 1
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst]} continue
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+global_placement -skip_initial_place -density $::env(ECO2_PLACE_DENSITY)
+
 # Hang the new flops on the clock
-# Flops on a clock gate's tree get leaf buffers of their own, a buffer for up to 24 flops, since that tree's
-# leaves already drive 26 to 42 flops. A buffer takes the master and input net of the nearest leaf buffer. Flops
-# on a port's tree join the nearest leaf, at most two more to a leaf.
+# Flops on a clock gate's tree get leaf buffers of their own, since that tree's leaves already drive 26 to 42
+# flops. The flops are halved along the longer side of their box until each group holds at most 26, and each
+# group's buffer, an x10 with about half the input of the tree's x12f leaves, hangs on the parent net of the
+# nearest leaf buffer whose parent has no new buffer yet, so that no parent's transition grows by more than one
+# buffer's input. It is placed beside that leaf buffer, since a first run placed it among its flops and the
+# parent's longer wire made that parent's other leaves 5.3 ps later. Flops on a port's tree join the leaf with
+# the nearest pin, one to a leaf, because two new sinks 12 um apart made a leaf's own flops 5.1 ps later.
+proc bisect {flops largest} {
+    if {[llength $flops] <= $largest} {
+        return [list $flops]
+    }
+    set xs {}
+    set ys {}
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
+    }} $axis] $flops]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect [lrange $sorted 0 $half-1] $largest] [bisect [lrange $sorted $half end] $largest]]
+}
+
 set added_leaves 0
+set used_parents {}
+set leaf_master [$db findMaster $::env(ECO2_LEAF_BUFFER)]
 set by_root {}
 foreach entry $new_registers {
     lassign $entry inst root
@@ -333,11 +384,7 @@ foreach root [dict keys $by_root] {
     }
     puts "eco2: [llength $flops] new flops under [$root getName], [llength $root_leaves] leaves"
     if {[llength [$root getBTerms]] == 0} {
-        set groups [expr {([llength $flops] + 23) / 24}]
-        set sorted [lsort -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} $flops]
-        for {set group 0} {$group < $groups} {incr group} {
-            set members [lrange $sorted [expr {$group * [llength $sorted] / $groups}] \
-                [expr {($group + 1) * [llength $sorted] / $groups - 1}]]
+        foreach members [bisect $flops 26] {
             set x 0
             set y 0
             foreach flop $members {
@@ -348,28 +395,33 @@ foreach root [dict keys $by_root] {
             set point [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
             set nearest ""
             foreach leaf $root_leaves {
-                set driver [lindex [dict get $leaves $leaf] 0]
+                lassign [dict get $leaves $leaf] driver parent
+                if {[dict exists $used_parents $parent]} continue
                 set gap [distance [centre $driver] $point]
                 if {$nearest eq "" || $gap < $best} {
                     set nearest $driver
+                    set nearest_parent $parent
                     set best $gap
                 }
             }
-            set buffer [odb::dbInst_create $block [$nearest getMaster] "eco2_clock_leaf_$added_leaves"]
-            set leaf_net [odb::dbNet_create $block "eco2_clknet_leaf_$added_leaves"]
-            foreach iterm [$nearest getITerms] {
-                if {[$iterm isInputSignal]} {
-                    [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-                }
+            if {$nearest eq ""} {
+                error "eco2: every parent net under [$root getName] has a new leaf buffer already"
             }
+            dict set used_parents $nearest_parent 1
+            set buffer [odb::dbInst_create $block $leaf_master "eco2_clock_leaf_$added_leaves"]
+            set leaf_net [odb::dbNet_create $block "eco2_clknet_leaf_$added_leaves"]
+            [$buffer findITerm A] connect $nearest_parent
             [output_iterm $buffer] connect $leaf_net
-            $buffer setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+            lassign [$nearest getLocation] x y
+            $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             lappend new_cells $buffer
+            dict set is_new $buffer 1
             foreach flop $members {
                 [$flop findITerm CLK] connect $leaf_net
             }
-            puts "eco2: leaf buffer [$buffer getName] beside [$nearest getName], [llength $members] flops"
+            puts "eco2: leaf buffer [$buffer getName] on [$nearest_parent getName] beside [$nearest getName],\
+                [llength $members] flops"
             incr added_leaves
         }
     } else {
@@ -377,8 +429,11 @@ foreach root [dict keys $by_root] {
         foreach flop $flops {
             set nearest ""
             foreach leaf $root_leaves {
-                if {[dict exists $added $leaf] && [dict get $added $leaf] >= 2} continue
+                if {[dict exists $added $leaf]} continue
                 set gap [distance [centre [lindex [dict get $leaves $leaf] 0]] [centre $flop]]
+                foreach iterm [$leaf getITerms] {
+                    set gap [expr {min($gap, [distance [centre [$iterm getInst]] [centre $flop]])}]
+                }
                 if {$nearest eq "" || $gap < $best} {
                     set nearest $leaf
                     set best $gap
@@ -451,7 +506,10 @@ proc link_cost {from flop to} {
 }
 
 proc flop_domain {inst} {
-    return [clock_domain [[$inst findITerm CLK] getNet]]
+    if {![dict exists $::flop_domains $inst]} {
+        dict set ::flop_domains $inst [clock_domain [[$inst findITerm CLK] getNet]]
+    }
+    return [dict get $::flop_domains $inst]
 }
 
 set chains [trace_chains]
@@ -488,58 +546,12 @@ foreach inst $removed {
     odb::dbInst_destroy $inst
 }
 
-# Share the new flops out among the chains
-# No chain may hold more than the new mean plus one flop, so each chain takes new flops up to that length. Each
-# flop goes where the detour through it costs least, onto a link between two flops of its own clock domain, and
-# the cheapest pairs are taken first.
+# Collect the new flops
 set flops {}
 set new_flop {}
 foreach entry $new_registers {
     lappend flops [lindex $entry 0]
     dict set new_flop [lindex $entry 0] 1
-}
-set total [expr {$total - [llength $removed] + [llength $flops]}]
-set longest [expr {int(floor($total / 16.0 + 1))}]
-set room {}
-for {set chain 0} {$chain < 16} {incr chain} {
-    dict set room $chain [expr {$longest - [llength [lsearch -all -index 1 [lindex $chains $chain] flop]]}]
-}
-proc best_link {elements flop} {
-    set point [centre $flop]
-    set domain [flop_domain $flop]
-    set best ""
-    set best_index -1
-    for {set index 1} {$index < [llength $elements]} {incr index} {
-        lassign [lindex $elements $index-1] previous previous_kind
-        lassign [lindex $elements $index] current kind
-        if {$kind ne "flop" || $previous_kind ne "flop"} continue
-        if {[flop_domain $previous] ne $domain || [flop_domain $current] ne $domain} continue
-        set cost [link_cost [centre $previous] $point [centre $current]]
-        if {$best eq "" || $cost < $best} {
-            set best $cost
-            set best_index $index
-        }
-    }
-    return [list $best $best_index]
-}
-set offers {}
-foreach flop $flops {
-    for {set chain 0} {$chain < 16} {incr chain} {
-        lassign [best_link [lindex $chains $chain] $flop] cost index
-        if {$index >= 0} {
-            lappend offers [list $cost $flop $chain]
-        }
-    }
-}
-set assigned {}
-foreach offer [lsort -integer -index 0 $offers] {
-    lassign $offer cost flop chain
-    if {[dict exists $assigned $flop] || [dict get $room $chain] <= 0} continue
-    dict set assigned $flop $chain
-    dict incr room $chain -1
-}
-if {[dict size $assigned] != [llength $flops]} {
-    error "eco2: [expr {[llength $flops] - [dict size $assigned]}] new flops found no chain with room"
 }
 
 # Hang each new flop's scan enable on the net of the nearest old flop
@@ -562,51 +574,155 @@ foreach flop $flops {
     [$flop findITerm SE] connect [[$nearest findITerm SE] getNet]
 }
 
-# Insert each new flop on its chain's cheapest link
-set link_buffer [$db findMaster BUFx2_ASAP7_75t_R]
-set link_buffer_distance [expr {20 * [$block getDbUnitsPerMicron]}]
-set link_buffers 0
-set scan_detour 0
-dict for {flop chain} $assigned {
-    set elements [lindex $chains $chain]
+# Insert and take out flops on the chains
+# A link is the pair of neighbouring elements in a chain. A flop goes only between two flops of its own clock
+# domain, on the link where the detour through it is shortest.
+proc best_link {elements flop} {
+    set point [flop_centre $flop]
+    set domain [flop_domain $flop]
+    set best ""
+    set best_index -1
+    for {set index 1} {$index < [llength $elements]} {incr index} {
+        lassign [lindex $elements $index-1] previous previous_kind
+        lassign [lindex $elements $index] current kind
+        if {$kind ne "flop" || $previous_kind ne "flop"} continue
+        if {[flop_domain $previous] ne $domain || [flop_domain $current] ne $domain} continue
+        set cost [link_cost [flop_centre $previous] $point [flop_centre $current]]
+        if {$best eq "" || $cost < $best} {
+            set best $cost
+            set best_index $index
+        }
+    }
+    return [list $best $best_index]
+}
+
+proc insert_flop {chain flop} {
+    set elements [lindex $::chains $chain]
     lassign [best_link $elements $flop] cost index
-    set scan_detour [expr {$scan_detour + $cost}]
+    if {$index < 0} {
+        error "eco2: chain $chain has no link in the domain of [$flop getName]"
+    }
     lassign [lindex $elements $index] current kind in_net iterm
     set output [[$flop findITerm QN] getNet]
     if {$output eq "NULL"} {
-        set output [odb::dbNet_create $block "eco2_net_q[incr output_nets]"]
+        set output [odb::dbNet_create $::block "eco2_net_q[incr ::output_nets]"]
         [$flop findITerm QN] connect $output
     }
-    [$flop findITerm SI] connect $in_net
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+    }
+    $scan_input connect $in_net
     $iterm disconnect
     $iterm connect $output
-    set elements [lreplace $elements $index $index [list $flop flop $in_net [$flop findITerm SI]] \
+    lset ::chains $chain [lreplace $elements $index $index [list $flop flop $in_net $scan_input] \
         [list $current $kind $output $iterm]]
-    lset chains $chain $elements
+    return $cost
 }
-figure scan_detour_um [format %.1f [expr {$scan_detour / double([$block getDbUnitsPerMicron])}]]
 
-# Drive each long link out of a new flop through a buffer of its own, so that the flop's functional net keeps
-# its small load
-foreach elements $chains {
-    for {set index 1} {$index < [llength $elements]} {incr index} {
-        set previous [lindex $elements $index-1 0]
-        lassign [lindex $elements $index] current kind in_net iterm
-        if {![dict exists $new_flop $previous]} continue
-        if {[distance [centre $previous] [centre $current]] <= $link_buffer_distance} continue
-        set buffer [odb::dbInst_create $block $link_buffer "eco2_scan_link_[incr link_buffers]"]
-        set link [odb::dbNet_create $block "eco2_scan_link_net_$link_buffers"]
-        [$buffer findITerm A] connect $in_net
-        [$buffer findITerm Y] connect $link
-        lassign [centre $previous] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend new_cells $buffer
-        $iterm disconnect
-        $iterm connect $link
+# Take a flop out of its chain, joining its neighbours; the last element of a chain is never taken
+proc remove_flop {chain index} {
+    set elements [lindex $::chains $chain]
+    lassign [lindex $elements $index] flop - in_net
+    lassign [lindex $elements $index+1] next kind - iterm
+    $iterm disconnect
+    $iterm connect $in_net
+    set elements [lreplace $elements $index+1 $index+1 [list $next $kind $in_net $iterm]]
+    lset ::chains $chain [lreplace $elements $index $index]
+    return $flop
+}
+
+proc chain_length {chain} {
+    return [llength [lsearch -all -index 1 [lindex $::chains $chain] flop]]
+}
+
+# Put each new flop on the chain of its own stripe
+set scan_detour 0
+foreach flop $flops {
+    set best ""
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lassign [best_link [lindex $chains $chain] $flop] cost index
+        if {$index >= 0 && ($best eq "" || $cost < $best)} {
+            set best $cost
+            set best_chain $chain
+        }
+    }
+    set scan_detour [expr {$scan_detour + [insert_flop $best_chain $flop]}]
+}
+
+# Balance the chains by handing flops across the stripe boundaries
+# The chains run in stripes across the die. Taken from east to west, each chain passes its excess over its
+# target to the next stripe's chain, or takes its shortfall from it, always the flops nearest that stripe, so
+# that every new link is short. Targets differ by one flop at most, the longer ones in the east.
+set stripes {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set sum 0
+    set count 0
+    foreach element [lindex $chains $chain] {
+        if {[lindex $element 1] ne "flop"} continue
+        set sum [expr {$sum + [lindex [flop_centre [lindex $element 0]] 0]}]
+        incr count
+    }
+    lappend stripes [list $chain [expr {$sum / $count}]]
+}
+set stripes [lsort -real -index 1 $stripes]
+set total 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    incr total [chain_length $chain]
+}
+set base [expr {$total / 16}]
+set longer [expr {$total % 16}]
+set targets {}
+for {set position 0} {$position < 16} {incr position} {
+    dict set targets [lindex $stripes $position 0] [expr {$base + ($position >= 16 - $longer ? 1 : 0)}]
+}
+set handed 0
+for {set position 15} {$position > 0} {incr position -1} {
+    set east [lindex $stripes $position 0]
+    set west [lindex $stripes $position-1 0]
+    set excess [expr {[chain_length $east] - [dict get $targets $east]}]
+    if {$excess == 0} continue
+    if {$excess > 0} {
+        set from $east
+        set to $west
+    } else {
+        set from $west
+        set to $east
+    }
+    set towards [lindex $stripes [expr {$from == $east ? $position - 1 : $position}] 1]
+    for {set move 0} {$move < abs($excess)} {incr move} {
+        # Take the flop nearest the other stripe whose moving costs least
+        set elements [lindex $chains $from]
+        set candidates {}
+        for {set index 1} {$index < [llength $elements] - 1} {incr index} {
+            lassign [lindex $elements $index] flop kind
+            if {$kind ne "flop" || [lindex [lindex $elements $index+1] 1] ne "flop"} continue
+            lappend candidates [list [expr {abs([lindex [flop_centre $flop] 0] - $towards)}] $index]
+        }
+        set best ""
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+            set index [lindex $candidate 1]
+            set flop [lindex $elements $index 0]
+            lassign [best_link [lindex $chains $to] $flop] cost link
+            if {$link < 0} continue
+            set previous [flop_centre [lindex $elements $index-1 0]]
+            set next [flop_centre [lindex $elements $index+1 0]]
+            set cost [expr {$cost - [link_cost $previous [flop_centre $flop] $next]}]
+            if {$best eq "" || $cost < $best} {
+                set best $cost
+                set best_index $index
+            }
+        }
+        if {$best eq ""} {
+            error "eco2: no flop of chain $from can join chain $to"
+        }
+        set scan_detour [expr {$scan_detour + $best}]
+        insert_flop $to [remove_flop $from $best_index]
+        incr handed
     }
 }
-figure scan_link_buffers $link_buffers
+figure scan_flops_handed $handed
+figure scan_detour_um [format %.1f [expr {$scan_detour / double([$block getDbUnitsPerMicron])}]]
 
 # Write the record of the chains in the stitching log's form
 set record [open $::env(ECO2_SCAN_RECORD) w]
@@ -625,7 +741,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
 puts $record "Scan stitch: $lockups lockup latches"
 close $record
 
-set is_new {}
 foreach inst $new_cells {
     dict set is_new $inst 1
 }
@@ -669,20 +784,8 @@ while {$changed} {
 }
 figure cells_swept $swept
 
-# Legalize the new cells with every other cell locked
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[dict exists $is_new $inst]} continue
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-}
+# Legalize the new cells with every old cell locked
 detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $statuses $name]} {
-        $inst setPlacementStatus [dict get $statuses $name]
-    }
-}
 check_placement -verbose
 set moved 0
 foreach inst $new_cells {
@@ -697,6 +800,7 @@ figure legalization_largest_move_um [format %.1f [expr {$moved / double([$block 
 # Repair the new logic on placement estimates
 # Every old cell and every net without a new cell is held, so that only new cells are sized and only new nets
 # buffered. The repair stage that follows times the routed result on its extraction.
+write_db $out/6_0_placed.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO2_SDC)
 estimate_parasitics -placement
@@ -722,22 +826,29 @@ foreach net [$block getNets] {
     }
 }
 set count_before [llength [$block getInsts]]
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -skip_pin_swap -verbose
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -skip_last_gasp -verbose
 figure repaired_setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 figure repair_cells_added [expr {[llength [$block getInsts]] - $count_before}]
 foreach object $marked {
     $object setDoNotTouch 0
 }
 
-# Legalize the repair's cells and the new cells with every old cell locked
-set statuses {}
+# Stop on any old cell that the repair moved or changed
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && ![dict exists $renamed_from [$inst getName]]} continue
-    if {[dict exists $is_new $inst]} continue
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+    set name [$inst getName]
+    if {[dict exists $renamed_from $name]} {
+        set name [dict get $renamed_from $name]
+    }
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location orient
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        error "eco2: the repair changed old cell [$inst getName] from $master $location $orient to\
+            [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
 }
+
+# Legalize the repair's cells and the new cells, then release the old cells
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -790,8 +901,10 @@ detailed_route -output_drc $reports/eco2_patch_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Route again where violations are left
-# A held clock wire can cross the pin of a new cell, which leaves a short that the router cannot mend. The nets of
-# each violation lose their wires, held clock nets are released, and the router runs again.
+# A held clock wire can cross the pin of a new cell, which leaves a short that the router cannot mend. The held
+# clock nets of each violation are released, with their wires kept, and the router runs again. Wires are not
+# destroyed here, because a net outside the incremental global route has no guides, and the router leaves it
+# open.
 foreach round {1 2} {
     set stream [open $reports/eco2_patch_drc.rpt]
     set report [read $stream]
@@ -805,11 +918,7 @@ foreach round {1 2} {
         if {[$net isSpecial]} {
             $net clearSpecial
             set held [lsearch -all -inline -not -exact $held $net]
-            puts "eco2: clock net [$net getName] released and routed again"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+            puts "eco2: clock net [$net getName] released"
         }
     }
     detailed_route -output_drc $reports/eco2_patch_drc.rpt \

@@ -10,6 +10,7 @@ import os
 import pathlib
 import random
 import re
+import subprocess
 import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.S | re.M)
@@ -246,6 +247,63 @@ def compare_points(netlist):
     return points
 
 
+def cone_module(module, netlist, simulation, roots, prefix):
+    # A Verilog module of the cones behind the given nets, read from the cells' Liberty functions, with the
+    # boundary signals as the bits of one input bus numbered as the simulation numbers them
+    names = {}
+    lines = []
+    todo = list(roots)
+    while todo:
+        net = todo.pop()
+        if net in names:
+            continue
+        key = simulation.is_boundary(net)
+        if key is not None:
+            names[net] = f"b[{simulation.boundaries.setdefault(key, len(simulation.boundaries))}]"
+            continue
+        names[net] = f"{prefix}{len(names)}"
+        name, pin = netlist.driver[net]
+        pins = netlist.pins[name]
+        text = simulation.functions[netlist.masters[name]][pin]
+        todo.extend(pins[n] for n in set(re.findall(r"[A-Za-z_]\w*", text)))
+        lines.append((net, name, pin, text))
+    body = [f"  wire {names[net]};" for net, *_ in lines]
+    for net, name, pin, text in lines:
+        pins = netlist.pins[name]
+        expression = re.sub(r"[A-Za-z_]\w*", lambda match: names[pins[match.group(0)]], text)
+        expression = re.sub(r"\b1\b", "1'b1", re.sub(r"\b0\b", "1'b0", expression))
+        expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+        body.append(f"  assign {names[net]} = {expression};")
+    body += [f"  assign o[{index}] = {names[net]};" for index, net in enumerate(roots)]
+    return body
+
+
+def prove_pairs(pairs, patched, patched_values, eco, eco_values, folder):
+    # Prove each reused ECO net equal to the patched net that it stands for, as combinational functions of the
+    # shared boundary, and return the pairs that are not proved
+    if not pairs:
+        return []
+    gold = cone_module("gold", patched, patched_values, [p for p, _ in pairs], "p")
+    gate = cone_module("gate", eco, eco_values, [e for _, e in pairs], "e")
+    width = max(len(patched_values.boundaries), len(eco_values.boundaries), 1)
+    text = [f"module gold(input [{width - 1}:0] b, output [{len(pairs) - 1}:0] o);"] + gold + ["endmodule"]
+    text += [f"module gate(input [{width - 1}:0] b, output [{len(pairs) - 1}:0] o);"] + gate + ["endmodule"]
+    folder = pathlib.Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "reuse_cones.v").write_text("\n".join(text) + "\n")
+    script = "read_verilog reuse_cones.v; proc; equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple; " \
+             "equiv_status"
+    result = subprocess.run(["yosys", "-p", script], cwd=folder, capture_output=True, text=True)
+    (folder / "reuse_proof.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 or "Found a total of" not in result.stdout and "are proven and 0 are unproven" \
+            not in result.stdout and "unproven" not in result.stdout:
+        raise PatchError(f"the reuse proof did not run, see {folder / 'reuse_proof.log'}")
+    failed = [int(index) for index in re.findall(r"Unproven \$equiv .*\\o_gold \[(\d+)\]", result.stdout)]
+    if not failed and not re.search(r"Of those cells (\d+) are proven and 0 are unproven", result.stdout):
+        raise PatchError(f"the reuse proof's result was not read, see {folder / 'reuse_proof.log'}")
+    return [pairs[index] for index in failed]
+
+
 def clock_source(netlist, net):
     # Follow buffers and inverters back to the port or clock gate that drives a clock net
     while net not in netlist.inputs:
@@ -339,26 +397,42 @@ def main():
                 return f"pin {name} {pin}"
             value = patched_values.of(net)
             for candidate in reusable.get(value, []):
+                if (net, candidate) in refused:
+                    continue
                 if eco_values.support(candidate) == patched_values.support(net):
                     return f"net {candidate}"
             return None
 
-        copied = {}
-        order = []
-        todo = [patched_points[point] for point in changed + new]
-        seen = set()
-        while todo:
-            net = todo.pop()
-            if net in seen:
-                continue
-            seen.add(net)
-            if reference(net) is not None:
-                continue
-            name, pin = patched.driver[net]
-            if name not in copied:
-                copied[name] = f"eco2_cell_{len(copied)}"
-                order.append(name)
-                todo.extend(input_net for _, input_net in patched.input_pins[name])
+        # Equal values and boundaries only suggest a reuse, since random patterns rarely hit a wide decode (a
+        # write enable of one register against another's). Each reuse is proved, and the walk is repeated
+        # without the pairs that fail.
+        refused = set()
+        while True:
+            copied = {}
+            order = []
+            pairs = []
+            todo = [patched_points[point] for point in changed + new]
+            seen = set()
+            while todo:
+                net = todo.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                found = reference(net)
+                if found is not None:
+                    if found.startswith("net "):
+                        pairs.append((net, found.split()[1]))
+                    continue
+                name, pin = patched.driver[net]
+                if name not in copied:
+                    copied[name] = f"eco2_cell_{len(copied)}"
+                    order.append(name)
+                    todo.extend(input_net for _, input_net in patched.input_pins[name])
+            failed = prove_pairs(pairs, patched, patched_values, eco, eco_values, pathlib.Path(args.out).parent)
+            say(f"{len(pairs) - len(failed)} of {len(pairs)} reused nets proved equal")
+            if not failed:
+                break
+            refused.update(failed)
 
         net_names = {}
         reused = set()
