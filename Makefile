@@ -149,8 +149,9 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds
 
 # Sign-off
-# Sign-off: the whole run of the sign-off command, then the project's own checks on the final netlist.
-# SIGNOFF_FLAGS passes options to both whole runs: SIGNOFF_FLAGS=--release makes them release runs.
+# Sign-off: the whole run of the sign-off command on each of the three databases (base, ECO 1 and ECO 2), each
+# followed by the project's own checks of that database, then the final checks of all three.
+# SIGNOFF_FLAGS passes options to the whole runs: SIGNOFF_FLAGS=--release makes them release runs.
 SIGNOFF_FLAGS ?=
 
 signoff: final handoff
@@ -158,7 +159,8 @@ signoff: final handoff
 	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD) ABUTMENT_PARASITICS=build/signoff/rxbf/parasitics
 	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory -k final-check final-check-eco
+	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2
 
 signoff-early: place
 	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
@@ -611,8 +613,22 @@ signoff-eco: eco handoff-eco
 	signoff run signoff/rxbf_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory scan-check-eco
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO_DIR) \
 		ABUTMENT_PARASITICS=build/signoff/rxbf_eco/parasitics
+
+# Sign-off of ECO 2: the whole run on its own configuration, then the ECO 2 check against ECO 1, the
+# equivalence proof of the ECO 2 netlist against the patched RTL, the scan shift through its chains and the
+# abutment check
+.PHONY: signoff-eco2
+
+signoff-eco2: eco2 handoff-eco2
+	signoff run signoff/rxbf_eco2.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco2-check
+	$(MAKE) --no-print-directory eco2-equiv
+	$(MAKE) --no-print-directory scan-check-eco2
+	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO2_DIR) \
+		ABUTMENT_PARASITICS=build/signoff/rxbf_eco2/parasitics
 
 # Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
 # names for it (a clock buffer resized, and 3.1% of the instances moved by one site), and a listing cut short

@@ -49,6 +49,26 @@ uncertainty_ns = [0.010, 0.028]
 [frozen]
 start = "$build/eco/rxbf.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+    "eco2_clock_leaf_*", "u_regs.env_fraction[8]*", "u_regs.env_fraction[9]*", "u_regs.env_fraction[10]*",
+    "u_regs.env_fraction[11]*", "u_regs.env_fraction[12]*", "u_regs.env_fraction[13]*",
+    "u_regs.env_fraction[14]*", "u_regs.env_fraction[15]*", "u_regs.env_fraction[16]*",
+    "u_frame.settings_fraction[8]*", "u_frame.settings_fraction[9]*", "u_frame.settings_fraction[10]*",
+    "u_frame.settings_fraction[11]*", "u_frame.settings_fraction[12]*", "u_frame.settings_fraction[13]*",
+    "u_frame.settings_fraction[14]*", "u_frame.settings_fraction[15]*", "u_frame.word_fraction[8]*",
+    "u_frame.word_fraction[9]*", "u_frame.word_fraction[10]*", "u_frame.word_fraction[11]*",
+    "u_frame.word_fraction[12]*", "u_frame.word_fraction[13]*", "u_frame.word_fraction[14]*",
+    "u_frame.word_fraction[15]*", "u_envelope.frame_fraction[8]*", "u_envelope.frame_fraction[9]*",
+    "u_envelope.frame_fraction[10]*", "u_envelope.frame_fraction[11]*", "u_envelope.frame_fraction[12]*",
+    "u_envelope.frame_fraction[13]*", "u_envelope.frame_fraction[14]*", "u_envelope.frame_fraction[15]*",
+    "u_envelope.result_fraction[8]*", "u_envelope.result_fraction[9]*", "u_envelope.result_fraction[10]*",
+    "u_envelope.result_fraction[11]*", "u_envelope.result_fraction[12]*", "u_envelope.result_fraction[13]*",
+    "u_envelope.result_fraction[14]*", "u_envelope.result_fraction[15]*", "u_envelope.null_a_magnitude*",
+    "u_envelope.null_b_magnitude*", "u_envelope.null_b_low*", "u_envelope.null_b_high*",
+    "u_envelope.null_low[0]*", "u_envelope.null_low[1]*", "u_envelope.null_low[2]*",
+    "u_envelope.null_low[3]*", "u_envelope.null_total*",
+]
+reason = "ECO 2 adds the registers of fraction_b and separate (ENV_FRACTION bits 16..8, their frame settings and envelope copies) and of the null A and null B magnitudes and null B products, whose flops are clock sinks; the 25 flops of the removed null_total register are taken over by null_a_magnitude and null_b_high[24] under those names; and the x10 leaf buffers eco2_clock_leaf_* drive the new envelope flops, one on each of the gated tree's four parent nets, because that tree's leaves already drive 26 to 42 flops"
 
 # own behavioural models of the SRAMs
 [[macro]]
