@@ -215,3 +215,35 @@ and CI runs under ``signoff/rxbf_eco2.toml``.
        0x0001A060 in every frame cycle, each frame's envelope samples equal to
        the old or the new setting's result and never a mix, and writes in
        frame cycles -10 to -9 always applied and in 1 to 2 never.
+   * - E3
+     - medium
+     - About 96 of the roughly 121 new flops sit in the envelope at the east
+       end. Stitched into the nearest chain, chain 15 grows from 708 to about
+       804 flops while the integration notes give both databases the same
+       chains, and a test program that shifts 708 cycles leaves 96 bits
+       unloaded.
+     - No chain may be longer than the new mean plus one flop. ECO 2 puts
+       each new flop on the chain of its own stripe, and each chain hands its
+       excess across the stripe boundary to the next, so every new link is
+       short. The integration notes give each database's chain lengths and
+       inversions.
+     - ``make scan-check-eco2``: the shift simulation through all 16 chains of
+       the ECO 2 netlist and the balance check (11,450 flops, chains of 715
+       and 716 against a limit of 716.6), with the lengths in
+       ``runs/eco2_02.rst``. ``make test-scan-check-fails`` with an unbalanced
+       record.
+   * - E4
+     - medium
+     - About 96 new sinks on the envelope's existing leaf buffers, some 18
+       each at a worst clock transition of 54.8 ps against 60 ps, can double a
+       leaf's load and break 60 ps, and rerouting a leaf net moves the arrival
+       of its existing sinks.
+     - Leaf buffers may be added for new flops, each named with its reason in
+       ``signoff/rxbf_eco2.toml``. Clock transition stays at most 60 ps at
+       every corner, and every existing clock pin stays within 5 ps of its
+       ECO 1 arrival at SS.
+     - ``make final-check-eco2`` (clock transition at SS and FF), and
+       ``make eco2-check``, which compares the arrival of every kept register
+       and SRAM clock pin with ECO 1 at SS (largest shift in
+       ``runs/eco2_02.rst``). Sign-off's frozen clock tree check with the new
+       leaf buffers and flops named under ``except``.

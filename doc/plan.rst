@@ -563,3 +563,66 @@ timing at every corner. It then proves the netlist equivalent to the frozen
 RTL and counts the changes against the table above. Any RTL or test change
 would be a patch in ``eco/`` applied to a copy. The ECO has its own sign-off
 configuration with the same limits, a ``[frozen]`` table and its own targets.
+
+Release 1.1: separate null fractions (ECO 2)
+--------------------------------------------
+
+The production stepping takes one functional change after release 1.0.
+ENV_FRACTION gains ``fraction_b`` (bits 15..8) and ``separate`` (bit 16), and
+with ``separate`` set the envelope subtracts ``(F_a * M_a + F_b * M_b) >> 8``
+(``interface.rst``, Envelope). The base database of the engineering samples
+stays as released. The change is an ECO on the routed ECO 1 database, called
+ECO 2, and the frozen RTL, testbench and model stay as they are:
+``eco/rtl.patch``, ``eco/bench.patch``, ``eco/model.patch`` and
+``eco/design.patch`` are applied to a copy by ``make eco2-source``.
+
+In the RTL, the frame controller takes the whole register at the frame's
+start, with ``F_b`` already chosen, and carries both fractions to the
+envelope. The scale stage registers the two null magnitudes apart and forms
+four products of a magnitude and a nibble, and the subtract stage takes all
+five terms. The pipeline depth and output cycles stay. ``null_total`` goes,
+``null_a_magnitude``, ``null_b_magnitude``, ``null_b_low`` and
+``null_b_high`` come, and the fraction registers widen: 151 registers in,
+25 out.
+
+=========================================  =============================
+ECO 2 rule                                 Limit
+=========================================  =============================
+Cells added (against ECO 1)                at most 2,500
+Instances resized or moved                 at most 3%
+Frozen                                     macros, pins, pin order,
+                                           outline, power grid, and the
+                                           clock tree but for the new
+                                           flops and their leaf buffers
+Existing clock pins                        within 5 ps of ECO 1 at SS
+Clock transition                           at most 60 ps at every corner
+Scan chains                                no chain longer than the mean
+                                           plus one flop
+Function                                   equivalent to the patched RTL
+Timing and area                            the stepping's rules, as ECO 1
+=========================================  =============================
+
+``make eco2`` derives a gate-level patch from the synthesized patched RTL and
+the ECO 1 netlist (``scripts/eco2_patch.py``). It simulates both netlists from
+the same random values on the registers, ports and macros, finds the compare
+points whose function changed, copies their cones from the patched synthesis,
+and reuses ECO 1 nets that a SAT proof finds equal. A removed register's flop
+is renamed to a new register on the same clock, so that it keeps its place,
+leaf and scan link. The patch stage (``flow/eco2.tcl``) then:
+
+* places the new cells by global placement around the locked old cells and
+  legalizes them;
+* gives the new flops on the envelope's gated tree leaf buffers of their own,
+  one on each of the tree's four parent nets beside a leaf buffer of that
+  parent, because the tree's leaves already drive 26 to 42 flops; new flops
+  on a port's tree join the leaf with the nearest pin, one to a leaf;
+* puts each new flop on the chain of its own stripe, and lets each chain hand
+  its excess across the stripe boundary to the next, so every new link is
+  short;
+* removes the logic that nothing reads any more, repairs the new logic on
+  placement estimates with the old cells held, and routes the touched nets;
+
+and the repair stage runs ``flow/eco.tcl``, the stepping's repair of ECO 1,
+on the routed result. ECO 2 has its own sign-off configuration,
+``signoff/rxbf_eco2.toml``, with the patched RTL's synthesis as the reference
+of its equivalence check.

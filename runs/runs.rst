@@ -129,6 +129,46 @@ FF corner once a clock tree exists.
      - 0
      - 10,468 base, 10,520 ECO
      - 45.8% base, 45.9% ECO (final check)
+   * - `eco2_patch <eco2_patch.rst>`_
+     - b7ed0b3
+     - gate-level patch of ECO 2 derived and proved equal to the patched RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 1,343 cells copied
+     - --
+   * - `eco2_01 <eco2_01.rst>`_
+     - d9d44c0 and its fixes
+     - ECO 2 routed, GDS; not signed off
+     - -6.8 (flow)
+     - -6.8
+     - +6.8 (flow, 10 ps uncertainty)
+     - 3 edges
+     - 0
+     - 10,685
+     - 45.7% (flow)
+   * - `eco2_02 <eco2_02.rst>`_
+     - b7ed0b3, on the eco_02 database
+     - ECO 2 routed, GDS, ECO 2, final and scan checks, proof: PASS
+     - +21.3 (flow)
+     - 0
+     - +6.2 (flow, 10 ps uncertainty)
+     - 0
+     - 0
+     - 10,650
+     - 46.05% (final check)
+   * - `eco2_signoff_01 <eco2_signoff_01.rst>`_
+     - 1ae4a9c, on the eco2_02 database
+     - whole sign-off of rxbf_eco2: 30 passed, record not yet written
+     - +34.6 (sign-off)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0
+     - 10,650
+     - 46.05% (final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.
