@@ -916,8 +916,16 @@ eco2-equiv: $(ECO2_DIR)/rxbf.odb
 	@$(ECO2_EQUIVALENCE) prepare $(ECO2_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_DIR)
 	@EQUIV_CLAIM="the ECO 2 netlist equals the patched RTL" $(ECO2_EQUIVALENCE) prove $(ECO2_EQUIV_DIR)
 
-# The ECO 1 netlist lacks the second fraction, so it must differ from the patched RTL
-test-eco2-equiv-fails: $(ECO_DIR)/rxbf.odb
+# Two netlists must differ from the patched RTL: the ECO 2 netlist with one gate changed, and the ECO 1
+# netlist, which lacks the second fraction. The second has ended with no answer (exit 2) so far, since the
+# difference shows only after a write and a read of ENV_FRACTION.
+ECO2_EQUIV_GATE_DIR = $(ECO2_DIR)/equiv_changed_gate
+
+test-eco2-equiv-fails: $(ECO2_DIR)/rxbf.odb $(ECO_DIR)/rxbf.odb
+	@echo "test: the ECO 2 netlist with one gate changed must differ from the patched RTL"
+	@$(ECO2_EQUIVALENCE) prepare $(ECO2_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_GATE_DIR)
+	@python3 tools/change_gate.py $(ECO2_EQUIV_GATE_DIR)/in/rxbf.v
+	@$(ECO2_EQUIVALENCE) expect-difference $(ECO2_EQUIV_GATE_DIR)
 	@echo "test: the ECO 1 netlist must differ from the patched RTL"
 	@$(ECO2_EQUIVALENCE) prepare $(ECO_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_TEST_DIR)
 	@$(ECO2_EQUIVALENCE) expect-difference $(ECO2_EQUIV_TEST_DIR)

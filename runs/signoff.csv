@@ -33,3 +33,20 @@ rxbf_eco,setup_slack_ns,0.034665
 rxbf_eco,synth_cells,53192
 rxbf_eco,timed_endpoints,48869
 rxbf_eco,wire_length_um,697245
+rxbf_eco2,bench_cascade_latency_cycles,4
+rxbf_eco2,bench_frame_cycles,21
+rxbf_eco2,bench_read_cycles,16
+rxbf_eco2,bench_sums_per_frame,24
+rxbf_eco2,cell_area_um2,10650.1
+rxbf_eco2,core_area_um2,67008.7
+rxbf_eco2,die_area_um2,68462.8
+rxbf_eco2,excepted_endpoints,3363
+rxbf_eco2,exceptions,14
+rxbf_eco2,hold_slack_ns,0.005973
+rxbf_eco2,max_delays_ns,2.829
+rxbf_eco2,period_ns,0.943
+rxbf_eco2,power_mw,138.818
+rxbf_eco2,setup_slack_ns,0.034553
+rxbf_eco2,synth_cells,53673
+rxbf_eco2,timed_endpoints,49365
+rxbf_eco2,wire_length_um,702708
