@@ -4,26 +4,38 @@ Shannon-RXBF slice integration notes
 These notes are for the chip that places eight slices in a row. The ports,
 registers and their behaviour are specified in ``interface.rst``; the
 floorplan, pins and clocking in ``plan.rst``. Unless a line names another
-run, every figure below comes from the release run ``release_1_0``
-(``runs/release_1_0.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean clone with an empty build folder, which rebuilt both databases and
+run, every figure below comes from the release run ``release_1_1``
+(``runs/release_1_1.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone with an empty build folder, which rebuilt all three databases and
 judged them.
 
-Release 1.0 delivers two databases of the same RTL, pins, macros, power grid
-and clock tree:
+Release 1.1 delivers three databases. They share the pins, pin order,
+outline, macros, power grid and abstract:
 
-* the **base** database, for the engineering samples, which closes on the
-  base rules (5 ps hold uncertainty, 160 ps data transition);
-* the **ECO** database, for the production stepping, which closes on the
-  stepping's rules (10 ps hold uncertainty, 110 ps data transition).
+==========  ======================  ===============================  ================================
+Database    Product                 Function                         Sign-off rules
+==========  ======================  ===============================  ================================
+base        engineering samples     release 1.0 (one null fraction)  5 ps hold uncertainty, 160 ps
+                                                                     data transition
+ECO 1       production stepping,    release 1.0 (one null fraction)  10 ps hold uncertainty, 110 ps
+            release 1.0                                              data transition
+ECO 2       production stepping,    release 1.1 (``fraction_b`` and  10 ps hold uncertainty, 110 ps
+            release 1.1                                              data transition
+                                    ``separate`` in ENV_FRACTION)
+==========  ======================  ===============================  ================================
+
+ECO 1 is a timing-only ECO on the routed base, and ECO 2 a functional ECO on
+the routed ECO 1. Software that writes zero to the bits that release 1.0's
+register map does not name runs unchanged on all three (``interface.rst``,
+Databases and releases).
 
 Views
 -----
 
 ``make handoff`` writes the views of the base under
-``build/flow/handoff/``, and ``make handoff-eco`` the same views of the ECO
-database under ``build/flow/eco/handoff/``, each group of views from a
-session of its own:
+``build/flow/handoff/``, ``make handoff-eco`` those of ECO 1 under
+``build/flow/eco/handoff/`` and ``make handoff-eco2`` those of ECO 2 under
+``build/flow/eco2/handoff/``, each group of views from a session of its own:
 
 ==================  ==========================================================
 File                Contents
@@ -36,23 +48,25 @@ rxbf.spef           parasitics of the routed slice (one set of extraction
                     rules serves every corner)
 rxbf_pins.txt       slice pin order: edge, position, port and layer
 rxbf_func.sdc,      the constraints of each mode as the timer reads them
-rxbf_shift.sdc      (the ECO's carry its hold uncertainty and transition
-                    limit)
+rxbf_shift.sdc      (those of ECO 1 and ECO 2 carry the stepping's hold
+                    uncertainty and transition limit)
 rxbf_slow.lib,      timing models at SS and FF in the func mode (cell
 rxbf_fast.lib       ``rxbf``), written without port drivers, so the top's
                     own drivers apply. Each library is named after its
                     database and corner (``rxbf_base_slow``,
-                    ``rxbf_eco_fast``), so a top can load both databases.
+                    ``rxbf_eco_fast``, ``rxbf_eco2_slow``), so a top can
+                    load the models of several databases.
 ==================  ==========================================================
 
 The abstract and the pin order of the release are committed:
 ``handoff/base/`` and ``handoff/eco/`` hold ``rxbf.lef`` and
-``rxbf_pins.txt``, each opening with the name of its generator. Both
-sign-off configurations list them under ``[[rebuilt]]``, and the release run
-found each equal to the view that it rebuilt. ``make handoff-commit`` copies
-newly built views over them. The two databases' abstracts and pin orders
-are the same, since their headers name no database. GDS, DEF, netlists, SPEF,
-constraints and models are build outputs.
+``rxbf_pins.txt``, each opening with the name of its generator. The sign-off
+configurations list them under ``[[rebuilt]]`` (ECO 2 against
+``handoff/eco/``), and the release run found each equal to the view that it
+rebuilt. ``make handoff-commit`` copies newly built views over them. The
+three databases' abstracts and pin orders are the same, since their headers
+name no database. GDS, DEF, netlists, SPEF, constraints and models are build
+outputs.
 
 Each model is written in a session that loads one corner only, since with
 both corners loaded the fast model would take the slow corner's
@@ -74,34 +88,48 @@ is 270.3 ps at SS and 164.4 ps at FF (sign-off), and the port registers
 themselves see 274.9 to 306.7 ps at SS (final check). A top that balances
 its tree to the models must also judge hold on flat timing.
 
-Base and ECO database
----------------------
+How the databases differ
+------------------------
 
-The ECO changed only cells and their wires. Ports, pins, pin order,
-outline, clock tree and logic stayed as they were (sign-off's ``frozen``
-check), and so did macros and power grid (``make eco-check``); the ECO
-netlist is equivalent to the RTL (sign-off's ``equiv`` check, and
-``make eco-equiv``).
+ECO 1 changed only cells and their wires. Ports, pins, pin order, outline,
+clock tree and logic stayed as in the base (sign-off's ``frozen`` check), and
+so did macros and power grid (``make eco-check``); its netlist is equivalent
+to the RTL (sign-off's ``equiv`` check, and ``make eco-equiv``).
 
-============================  ======================  ======================
-Figure                        Base                    ECO
-============================  ======================  ======================
-Hold uncertainty              5 ps (20 ps between     10 ps (25 ps between
-                              the clocks)             the clocks)
-Data transition limit         160 ps                  110 ps
-Worst data transition         119.6 ps                102.0 ps
-Setup slack at SS             +33.3 ps                +34.7 ps
-Hold slack (worst corner)     +8.5 ps at FF           +6.4 ps at FF
-Hold buffers, share of area   2.87%                   3.15%
-SRAM clock lead at SS         32.1 to 38.9 ps         32.5 to 39.2 ps
-Cells added, resized, moved   --                      627, 551, 1 (0.67% of
-                                                      instances touched)
-============================  ======================  ======================
+ECO 2 changed the function. Against ECO 1 it added the registers of
+``fraction_b`` and ``separate`` and the null B products, with their logic and
+four clock leaf buffers, and took out the logic that nothing read any more.
+Ports, pins, pin order, outline, macros and power grid stayed; the clock tree
+changed only by the new flops' sinks and leaf buffers, and every kept
+register and SRAM clock pin stays within 5 ps of its ECO 1 arrival at SS
+(``make eco2-check``). Its netlist is equivalent to the patched RTL
+(sign-off's ``equiv`` check against the patched synthesis, and
+``make eco2-equiv``).
 
-Both databases have the same abstract, pin order, clock ports, scan chains
-and supply pins, so a chip can take either without a change of floorplan. A
-top that judges the ECO database must read the ECO's constraints and
-models.
+============================  ==================  ==================  ==================
+Figure                        Base                ECO 1               ECO 2
+============================  ==================  ==================  ==================
+Function                      release 1.0         release 1.0         release 1.1
+Hold uncertainty              5 ps (20 ps         10 ps (25 ps        10 ps (25 ps
+                              between clocks)     between clocks)     between clocks)
+Data transition limit         160 ps              110 ps              110 ps
+Worst data transition         119.6 ps            102.0 ps            101.7 ps
+Setup slack at SS             +33.3 ps            +34.7 ps            +34.6 ps
+Hold slack, worst (FF)        +8.5 ps             +6.4 ps             +6.0 ps
+Hold buffers, share of area   2.87%               3.15%               3.14%
+SRAM clock lead at SS         32.1 to 38.9 ps     32.5 to 39.2 ps     33.0 to 39.8 ps
+Cells                         --                  627 added, 551      1,890 added, 1,044
+                                                  resized, 1 moved    removed, 43 resized
+                                                  (against the base)  (against ECO 1)
+Kept clock pins' shift, SS    --                  --                  at most +4.39 ps
+Scan flops                    11,324              11,324              11,450
+Models (library names)        ``rxbf_base_*``     ``rxbf_eco_*``      ``rxbf_eco2_*``
+============================  ==================  ==================  ==================
+
+All three have the same abstract, pin order, clock ports and supply pins, so
+a chip can take any of them without a change of floorplan. A top that judges
+ECO 1 or ECO 2 must read that database's own constraints and models. The
+scan chains of ECO 2 differ from the others' (Scan, below).
 
 Placing the slices
 ------------------
@@ -134,25 +162,25 @@ that (943 - 28 - 330 and 943 - 28 - 375).
 ``make abutment-check`` times two abutted slices flat, with sign-off's
 parasitics, for each database:
 
-=========================================  ============  ============  ============  ============
-Figure                                     Base, SS      Base, FF      ECO, SS       ECO, FF
-=========================================  ============  ============  ============  ============
-Clock to ``cas_out`` (budget 330 ps)       224.6 ps      123.1 ps      224.5 ps      122.9 ps
-``cas_in`` to register (budget 375 ps)     263.9 ps      154.6 ps      263.1 ps      154.1 ps
-Setup slack of the joins                   +463.8 ps     +654.7 ps     +462.8 ps     +654.1 ps
-Hold slack of the joins                    +117.8 ps     +52.2 ps      +152.6 ps     +67.8 ps
-Period left for skew between the slices    426.5 ps      --            427.4 ps      --
-=========================================  ============  ============  ============  ============
+=========================================  ============  ============  ============  ============  ============  ============
+Figure                                     Base, SS      Base, FF      ECO 1, SS     ECO 1, FF     ECO 2, SS     ECO 2, FF
+=========================================  ============  ============  ============  ============  ============  ============
+Clock to ``cas_out`` (budget 330 ps)       224.6 ps      123.1 ps      224.5 ps      122.9 ps      224.0 ps      122.7 ps
+``cas_in`` to register (budget 375 ps)     263.9 ps      154.6 ps      263.1 ps      154.1 ps      262.8 ps      154.0 ps
+Setup slack of the joins                   +463.8 ps     +654.7 ps     +462.8 ps     +654.1 ps     +464.4 ps     +654.9 ps
+Hold slack of the joins                    +117.8 ps     +52.2 ps      +152.6 ps     +67.8 ps      +153.2 ps     +68.1 ps
+Period left for skew between the slices    426.5 ps      --            427.4 ps      --            428.2 ps      --
+=========================================  ============  ============  ============  ============  ============  ============
 
-The budgets bind at SS; the FF figures are reported only. The skew between
-neighbours' clock ports is the chip's. At SS the period, less the setup
-uncertainty, clock to ``cas_out`` and ``cas_in`` to register, leaves 426.5 ps
-(base) for the receiving slice's clock to come earlier than the sending
-slice's. Where it comes later, the joins' hold slack bounds it: with both
-slices' clocks at their own insertion the joins keep +52.2 ps at FF in the
-base (+67.8 ps in the ECO), so the chip may let the east slice's clock lag
-by no more than that. The wire between two slices is not in that check,
-since abutted pins join without one.
+The budgets bind at SS; the FF figures are reported only. The skew between neighbours' clock
+ports is the chip's. At SS the period, less the setup uncertainty, clock to
+``cas_out`` and ``cas_in`` to register, leaves 426.5 ps (base) for the
+receiving slice's clock to come earlier than the sending slice's. Where it
+comes later, the joins' hold slack bounds it: with both slices' clocks at
+their own insertion the joins keep +52.2 ps at FF in the base (+67.8 ps in
+ECO 1, +68.1 ps in ECO 2), so the chip may let the east slice's clock lag by
+no more than that. The wire between two slices is not in that check, since
+abutted pins join without one.
 
 Supply pins and static drop
 ---------------------------
@@ -163,7 +191,7 @@ abstract shows. The chip's grid joins them from M8 and above. The specification 
 rail. The slice keeps half of it for itself and leaves the other half to the
 chip's grid: sign-off read 0.72% (5.06 mV) from ideal M7 pins at the
 workload's power (138.7 mW, of which the SRAMs take 116.3 mW at the
-specification's macro powers).
+specification's macro powers), in every database (138.8 mW in ECO 2).
 
 Clocks and resets
 -----------------
@@ -172,10 +200,10 @@ Clocks and resets
   ``core_clk`` with rising edges aligned. Both enter on the south edge. The
   two clock ports of one slice must arrive within 15 ps of each other; the
   constraints add that to the uncertainty of every path between the clocks
-  (43 ps setup, 20 ps hold in the base, 25 ps hold in the ECO).
+  (43 ps setup, 20 ps hold in the base, 25 ps hold in ECO 1 and ECO 2).
 * The skew at the port registers is 16.6 ps at SS in the base (final check;
-  sign-off reads 16.7 ps) and 18.2 ps in the ECO, against 5% of
-  the period (47.15 ps).
+  sign-off reads 16.7 ps), 18.2 ps in ECO 1 and 17.8 ps in ECO 2 (sign-off
+  18.0 ps), against 5% of the period (47.15 ps).
 * Each reset is asynchronous at its port and synchronised inside, assertion
   and release. Clocks must run while a reset is asserted, and a reset must
   last at least 8 core cycles (``interface.rst``, Resets).
@@ -200,20 +228,51 @@ Scan
 ----
 
 * Each slice has 16 chains between ``scan_in[i]`` and ``scan_out[i]`` on the
-  south edge, 11,324 scan flops in all: chains 0, 4, 8 and 12 hold 707 flops
-  and the others 708.
-* The chains are stitched by position after the final global placement. Their
-  links add up to 37,880 um, the longest link between two flops is 334.6 um,
-  and the links take 919 buffers, 348 of them for hold (1,087 and 466 in the
-  ECO database), as the flow's stage report traced them.
-* Chains 5 to 9 pass between the two clocks and have one lockup latch each
-  (5 in all), clocked by the last flop before the crossing.
-* The scan flop has only an inverted output, and the buffers on every
-  chain's links hold an even number of inverters, so a chain with an odd
-  number of flops inverts: chains 0, 4, 8 and 12 give ``scan_out`` the
-  inverse of the bit that entered ``scan_in``, the others give it unchanged
-  (``make scan-check`` traces every chain of the routed netlist and shifts
-  through it).
+  south edge. The base and ECO 1 have the same 11,324 scan flops in the same
+  chains; ECO 2 has 11,450, since its new registers are scan flops, and no
+  chain is longer than the mean plus one flop.
+* The chains are stitched by position after the final global placement, in
+  stripes across the die. Chains 5 to 9 pass between the two clocks and have
+  one lockup latch each (5 in all), clocked by the last flop before the
+  crossing. In ECO 2 each new flop joined the chain of its own stripe, and
+  chains handed flops across their stripe boundaries to stay balanced, so
+  its chains hold other flops than ECO 1's.
+* The scan flop has only an inverted output, and the buffers and inverters
+  on every chain's links hold an even number of inversions, so a chain with
+  an odd number of flops inverts: its ``scan_out`` gives the inverse of the
+  bit that entered ``scan_in``. ``make scan-check``, ``make scan-check-eco``
+  and ``make scan-check-eco2`` trace every chain of each routed netlist and
+  shift through it.
+
+=====  =====================  =====================  ============================
+Chain  Base and ECO 1, flops  Base and ECO 1,        ECO 2, flops and
+                              ``scan_out``           ``scan_out``
+=====  =====================  =====================  ============================
+0      707                    inverted               715, inverted
+1      708                    as shifted in          715, inverted
+2      708                    as shifted in          715, inverted
+3      708                    as shifted in          715, inverted
+4      707                    inverted               715, inverted
+5      708                    as shifted in          715, inverted
+6      708                    as shifted in          716, as shifted in
+7      708                    as shifted in          716, as shifted in
+8      707                    inverted               716, as shifted in
+9      708                    as shifted in          716, as shifted in
+10     708                    as shifted in          716, as shifted in
+11     708                    as shifted in          716, as shifted in
+12     707                    inverted               716, as shifted in
+13     708                    as shifted in          716, as shifted in
+14     708                    as shifted in          716, as shifted in
+15     708                    as shifted in          716, as shifted in
+=====  =====================  =====================  ============================
+
+* A test program must shift 708 cycles through the base and ECO 1 and 716
+  through ECO 2, and must take each database's inversions from this table.
+* The links of the base's chains add up to 37,880 um and take 919 buffers,
+  348 of them for hold (1,087 and 466 in ECO 1); ECO 2's add up to
+  36,615 um, with 1,054 buffers, 463 of them for hold, as the flow's stage
+  report traced them. The longest link between two flops is 334.6 um in all
+  three.
 * In the ``shift`` mode both clock ports take the 100 MHz scan clock in
   phase, ``scan_en`` is high and both resets are held inactive. The scan
   ports have 4 ns of input and output delay in that mode.

@@ -367,9 +367,9 @@ accepted once the reset has ended inside the slice, and is served normally.
 Databases and releases
 ----------------------
 
-The slice is delivered as two databases, one for the engineering samples and
-one for the production stepping. The production stepping's database is ECO 1
-in release 1.0 and ECO 2 from release 1.1. Their functions differ only in
+Release 1.1 delivers three databases: the base for the engineering samples,
+and ECO 1 and ECO 2 for the production stepping, of release 1.0 and 1.1. The
+production stepping tapes out with ECO 2. Their functions differ only in
 ``ENV_FRACTION``:
 
 ===========================  =======  =============================================

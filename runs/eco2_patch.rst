@@ -94,6 +94,14 @@ with the equivalence checker, using the patched synthesis' stages as hints::
 Sign-off's ``equiv`` check compares the same netlist register by register
 with the patched synthesis as its reference (``runs/eco2_signoff_01.rst``).
 
+``make test-eco2-equiv-fails`` holds the proof to two bad netlists. The ECO 2
+netlist with one gate changed is found to differ (``Found difference for PO:
+axi_arready``, exit 1). The ECO 1 netlist, which lacks the second fraction,
+ends with no answer after the budget of 1,200 s (exit 2), because the
+difference shows only after a write and a read of ENV_FRACTION, so that case
+of the test fails. The first patch above is a third bad netlist that the
+proof did find.
+
 Not checked
 -----------
 

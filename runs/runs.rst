@@ -169,6 +169,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,650
      - 46.05% (final check)
+   * - `release_1_1 <release_1_1.rst>`_
+     - d560df0, clean clone
+     - base, ECO 1 and ECO 2 rebuilt, three whole sign-off runs with --release: PASS
+     - +33.3 base, +34.7 ECO 1, +34.6 ECO 2 (sign-off)
+     - 0
+     - +8.5 base, +6.4 ECO 1, +6.0 ECO 2 (sign-off)
+     - 0
+     - 0
+     - 10,468 base, 10,520 ECO 1, 10,650 ECO 2
+     - 45.78% base, 45.86% ECO 1, 46.05% ECO 2 (final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.

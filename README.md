@@ -12,91 +12,122 @@ tables and one history register file.
 
 ![Routed slice](runs/img/slice.png)
 
-## Release 1.0
+## Release 1.1
 
-This is **Release 1.0** of the slice: a base database for the engineering
-samples and an ECO database for the production stepping. Every figure below
-comes from the release run `release_1_0` (`runs/release_1_0.rst`), unless
-its row names another run; the release run was made from
-a clean clone of commit 3fb3540 with an empty build folder; both of
-its sign-off runs gave **SIGNOFF PASS**.
+This is **Release 1.1** of the slice. It delivers three databases:
+
+| Database | Product | Function | Made by | Figures from |
+|---|---|---|---|---|
+| base | engineering samples | release 1.0 | the flow, synthesis to GDS | `release_1_1`; layout equal to `route_06` |
+| ECO 1 | production stepping, release 1.0 | release 1.0 | timing ECO on the routed base (`make eco`) | `release_1_1`; layout equal to `eco_02` |
+| ECO 2 | production stepping, release 1.1 | release 1.1: `fraction_b` and `separate` in ENV_FRACTION | functional ECO on the routed ECO 1 (`make eco2`) | `release_1_1`; layout equal to `eco2_02` |
+
+Every figure below comes from the release run `release_1_1`
+(`runs/release_1_1.rst`), made from a clean clone of commit d560df0 with
+an empty build folder, unless its row names another run. Its three sign-off
+runs gave **SIGNOFF PASS** with the release bars, and every own check passed.
+The base's figures are those of release 1.0, which they must equal.
 
 | Target | Limit | Measured | Database |
 |---|---|---|---|
-| Setup at SS, 0.943 ns | slack >= 0 | +33.3 ps; +34.7 ps after the ECO (sign-off) | both |
+| Setup at SS, 0.943 ns | slack >= 0 | +33.3 ps base, +34.7 ps ECO 1, +34.6 ps ECO 2 (sign-off) | all |
 | Hold, base | slack >= 0 with 5 ps uncertainty | +8.5 ps at FF (sign-off) | base |
-| Hold, after the ECO | slack >= 0 with 10 ps uncertainty | +6.4 ps at FF (sign-off) | ECO |
-| Max transition, data | 160 ps base, 110 ps after the ECO | 119.6 ps base; 102.0 ps after the ECO (sign-off) | both |
-| Max transition, clock | 60 ps at every corner | 53.4 ps at SS, 46.4 ps at FF over every input on a clock net (final check), 54.8 ps and 46.4 ps after the ECO; 30.2 ps at the clock pins at TT (sign-off) | both |
-| SRAM clock lead at SS | 30 to 40 ps at every SRAM clock pin | 32.1 to 38.9 ps; 32.5 to 39.2 ps after the ECO (final check) | both |
-| Skew at port registers | 5% of the period from the mean | 16.6 ps (core_clk, SS; sign-off 16.7 ps), 18.2 ps after the ECO (final check), against 47.15 ps | both |
-| Hold buffers | at most 10% of cell area | 2.87% in the base, 3.15% after the ECO (final check) | both |
-| ECO cells added and instances touched | 2,500 and 3% | 627 added, 551 resized, 1 of them moved (0.67%) (ECO check) | ECO |
-| SLVT share | at most 25% of cells | 6.59%, 6.77% after the ECO (final check) | both |
+| Hold, production stepping | slack >= 0 with 10 ps uncertainty | +6.4 ps ECO 1, +6.0 ps ECO 2, at FF (sign-off) | ECO 1, ECO 2 |
+| Max transition, data | 160 ps base, 110 ps on the stepping | 119.6 ps base, 102.0 ps ECO 1, 101.7 ps ECO 2 (sign-off) | all |
+| Max transition, clock | 60 ps at every corner | base 53.4 ps at SS and 46.4 ps at FF, ECO 1 54.8 and 46.4 ps, ECO 2 55.8 and 46.4 ps, over every input on a clock net (final check); 30.2 ps base and 31.1 ps ECO 2 at the clock pins at TT (sign-off) | all |
+| SRAM clock lead at SS | 30 to 40 ps at every SRAM clock pin | 32.1 to 38.9 ps base, 32.5 to 39.2 ps ECO 1, 33.0 to 39.8 ps ECO 2 (final check) | all |
+| Skew at port registers | 5% of the period from the mean | 16.6 ps base, 18.2 ps ECO 1, 17.8 ps ECO 2 (core_clk, SS, final check), against 47.15 ps | all |
+| Hold buffers | at most 10% of cell area | 2.87% base, 3.15% ECO 1, 3.14% ECO 2 (final check) | all |
+| SLVT share | at most 25% of cells | 6.59% base, 6.77% ECO 1, 7.16% ECO 2 (final check) | all |
+| ECO 1: cells added, instances touched | 2,500 and 3%, against the base | 627 added, 551 resized, 1 of them moved (0.67%) (ECO check) | ECO 1 |
+| ECO 2: cells added, instances touched | 2,500 and 3%, against ECO 1 | 1,890 added (1,044 removed), 43 resized, 0 moved (0.05%) (ECO 2 check) | ECO 2 |
+| ECO 2: kept clock pins | within 5 ps of ECO 1 at SS | at most +4.39 ps over 11,332 register and SRAM clock pins (ECO 2 check) | ECO 2 |
+| ECO 2: scan chains | no chain longer than the mean plus one | 715 and 716 flops, mean 715.6 (scan check) | ECO 2 |
+| ECO 2: function | equivalent to the patched RTL | equivalent (sign-off's `equiv`; `make eco2-equiv`) | ECO 2 |
 | Cascade in to out | at most 4 cycles | 4 (sign-off's bench, test=workload) | RTL |
-| Cascade between abutted slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 224.6 ps and 263.9 ps at SS, joins +463.8 ps setup and +52.2 ps hold at FF; after the ECO 224.5 ps and 263.1 ps, +462.8 ps and +67.8 ps (abutment check) | both |
+| Cascade between abutted slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 224.6 ps and 263.9 ps at SS, joins +463.8 ps setup and +52.2 ps hold at FF in the base; 224.5 ps, 263.1 ps, +462.8 ps and +67.8 ps in ECO 1; 224.0 ps, 262.8 ps, +464.4 ps and +68.1 ps in ECO 2 (abutment check) | all |
 | Partial sums per frame | at least 24 | 24 | RTL |
 | Frame spacing | at most 21 cycles | 21 | RTL |
 | Read cycles per frame | at most 16 | 16 | RTL |
-| Outline | 4.5:1, utilisation 46% | core 549.07 x 122.04 um, die 551.23 x 124.20 um (68,463 um2), 45.8%, 45.9% after the ECO | both |
-| Routing layers | M1 to M7 | M2 to M7 signal routing, M7 supply pins | both |
-| Static IR drop | 3% per rail | 0.72% in sign-off (estimate: SRAM power from the specification) | base |
-| Cells | about 48,000 | 53,192 after synthesis (16 lanes); 36,208 at 8 lanes (`make lanes8-check`, in CI, not in the release run) | RTL |
+| Outline | 4.5:1, utilisation 46% | core 549.07 x 122.04 um, die 551.23 x 124.20 um (68,463 um2); 45.8% base, 45.9% ECO 1, 46.05% ECO 2 | all |
+| Routing layers | M1 to M7 | M2 to M7 signal routing, M7 supply pins | all |
+| Static IR drop | 3% per rail | 0.72% (estimate: SRAM power from the specification) | all |
+| Cells | about 48,000 | 53,192 after synthesis of release 1.0 (16 lanes), 53,673 of release 1.1; 36,208 at 8 lanes (`make lanes8-check`, in CI, not in the release run) | RTL |
 
-The release run was `make signoff SIGNOFF_FLAGS=--release`. It rebuilt both
-databases and their hand-off views from the committed files, ran both whole
-sign-off runs as release runs, and the project's own checks.
-`signoff run signoff/rxbf.toml --release` gave **SIGNOFF PASS** (30
-checks passed) and `signoff run signoff/rxbf_eco.toml --release` gave
-**SIGNOFF PASS** (31 checks passed); every own check passed, and
-`signoff/pending` is empty. The base closes on the base rules; the ECO
-database closes on the stepping's rules (10 ps hold uncertainty, 110 ps data
-transition) with macros, pins, power grid and clock tree unchanged. The
-layouts of the release run are the same, byte for byte, as those of runs
-`route_06` (base) and `eco_02` (ECO), whose records tell how they were
-reached. `doc/integration.rst` tells chip integration how to use both.
+The release run was `make signoff SIGNOFF_FLAGS=--release`, 96 minutes on 15
+cores. It rebuilt all three databases and their hand-off views from the
+committed files, ran the three whole sign-off runs as release runs, and the
+project's own checks. `signoff run signoff/rxbf.toml --release` gave
+**SIGNOFF PASS** (30 checks passed), `signoff run signoff/rxbf_eco.toml
+--release` **SIGNOFF PASS** (31) and `signoff run signoff/rxbf_eco2.toml
+--release` **SIGNOFF PASS** (31); every own check passed, and
+`signoff/pending` is empty. The layouts of the release run are the same, byte
+for byte, as those of runs `route_06` (base), `eco_02` (ECO 1) and `eco2_02`
+(ECO 2), whose records tell how they were reached. `doc/integration.rst`
+tells chip integration how to use the three.
 
 Figures through the SRAMs rest on their typical-only views and are
 estimates: SRAM timing, power and the static drop. The timing models of
-both databases say so in their notes.
+every database say so in their notes.
 
 What is closed:
 
-- Sign-off of both databases: SIGNOFF PASS with the release bars in the
+- Sign-off of all three databases: SIGNOFF PASS with the release bars in the
   release run, with the locked limits, setup, hold, clocks, electrical
   rules, crossings, equivalence, DRC, LVS, routing, power grid, IR drop, the
-  frozen parts of the ECO, the recorded figures and the rebuilt hand-off
+  frozen parts of each ECO, the recorded figures and the rebuilt hand-off
   views.
-- The function: the nine testbench runs pass on the RTL, with 100% line and
-  branch coverage and 28 of 30 mutants caught by sign-off (20 of 20 in
-  control logic), and 18 of 18 gate-level runs pass. Of the two survivors,
-  the envelope's clock-gate enable is caught by `make gate-check`, which
-  watches the gated clock, and the other is proved equivalent by
-  `make frame-reading-proof` (`runs/mutants_01.rst`). The slice also builds
-  at `LANES = 8`, and the model's 8-lane workload passes on that RTL and
-  netlist. Any other lane count stops elaboration with an error.
-- The own checks on both databases, in the release run: `make final-check`
-  and `make final-check-eco` (utilisation, SLVT share, clock transition at
-  every corner, skew and insertion delay at the port registers, hold buffer
-  area and the SRAM clock lead of every pin), the four-state reset check,
-  scan shift through all 16 chains, two-slice cascade timing,
-  `make eco-check` and the equivalence proof of the ECO netlist. Sign-off
+- Release 1.1's function: ENV_FRACTION's `fraction_b` and `separate`
+  (`doc/interface.rst`), as a patch in `eco/` that `make eco2-source` applies
+  to a copy of the frozen RTL, testbench and model. The ten testbench runs
+  pass on the patched RTL, `+test=null_fractions` among them, with 100% line
+  and branch coverage and 28 of 30 mutants caught by sign-off (20 of 20 in
+  control logic), and all ten pass on the synthesized and the routed ECO 2
+  netlists. The release 1.0 function keeps its nine runs on the frozen RTL.
+  The two survivors are the same as in release 1.0: the envelope's clock-gate
+  enable is caught by `make gate-check`, and the other is proved equivalent by
+  `make frame-reading-proof` (`runs/mutants_01.rst`).
+- ECO 2 (`runs/eco2_patch.rst`, `runs/eco2_02.rst`): a gate-level patch of
+  1,343 copied cells and 151 new registers (25 of them on the flops of the
+  removed `null_total`), new flops in scan, four new clock leaf buffers, every
+  kept clock pin within 5 ps of ECO 1, chains balanced, macros, pins, pin
+  order, outline and power grid unchanged. The review findings E1 to E4 of
+  release 1.1 each have their test or run in `doc/design_review.rst`.
+- The own checks on all three databases in the release run: the final
+  checks (utilisation, SLVT share, clock transition at every corner, skew and
+  insertion delay at the port registers, hold buffer area and the SRAM clock
+  lead of every pin), the four-state reset check, scan shift through all 16
+  chains of each, two-slice cascade timing of each, `make eco-check`,
+  `make eco2-check` and the equivalence proofs of both ECO netlists. Sign-off
   judges clock transition at the clock pins at TT only, so the final check
   holds every input on a clock net, the tree's own buffers included, to 60 ps
   at SS and FF.
-- The hand-off views of both databases (`make handoff`, `make handoff-eco`):
-  GDS, DEF, abstract LEF, netlist, SPEF, the constraints of both modes,
-  Liberty models at SS and FF, and the slice pin order. The abstract and pin
-  order of the release are committed under `handoff/`, and sign-off found
-  them equal to the rebuilt ones.
-- RTL freeze, with the outline fixed from the measured cell area.
+- The hand-off views of all three databases (`make handoff`,
+  `make handoff-eco`, `make handoff-eco2`): GDS, DEF, abstract LEF, netlist,
+  SPEF, the constraints of both modes, Liberty models at SS and FF with
+  library names of their own, and the slice pin order. The abstract and pin
+  order are committed under `handoff/`, and sign-off found them equal to the
+  rebuilt ones; ECO 2's equal ECO 1's.
 
 What is open: no target of the specification, and `signoff/pending` is
 empty. What the release leaves to be known:
 
-- The ECO, the whole sign-off runs and the hand-off views are not in CI,
+- The ECOs, the whole sign-off runs and the hand-off views are not in CI,
   since they need the routed base: the release run and `make signoff` run
-  them.
+  them. CI runs the patched design's design and bench checks.
+- ECO 2's SRAM clock lead is 0.16 ps inside its limit of 40 ps and its
+  largest kept clock pin shift 0.61 ps inside 5 ps. Both rest on the mean
+  arrival of the core_clk registers, which the new envelope flops, on the
+  late gated branch, raise.
+- `make test-eco2-equiv-fails` fails in its second case: asked to find that
+  ECO 1 differs from the patched RTL, the equivalence checker ends with no
+  answer (exit 2) rather than a difference, since the difference shows only
+  after a write and a read of ENV_FRACTION. Its first case, the ECO 2 netlist
+  with one gate changed, is found to differ, and so was a faulty first ECO 2
+  patch (`runs/eco2_patch.rst`).
+- The two surviving mutants are answered on the frozen RTL. The clock-gate
+  check also passed on the patched RTL; the frame-reading proof was not run
+  on it, though the patch leaves the mutated line as it is.
 - Figures through the SRAMs (their timing arcs in the models, power and the
   static drop) rest on typical-only views and the specification's macro
   powers, and are estimates.
@@ -114,12 +145,13 @@ empty. What the release leaves to be known:
 | `tb/` | self-checking testbench, written from the specification |
 | `model/` | bit-exact reference model in Python and the workload generator |
 | `tests/` | model tests, the reset and scan checks, and test inputs (`tests/cases/`) |
-| `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/eco/` the ECO's |
+| `eco/` | release 1.1's patches to the RTL, testbench, model and design description |
+| `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/eco/` the production stepping's |
 | `flow/` | layout settings and hook scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `handoff/` | the release's abstract and slice pin order of each database (generated by `make handoff-commit`) |
+| `handoff/` | the release's abstract and slice pin order of the base and ECO 1, which ECO 2 shares (generated by `make handoff-commit`) |
 | `doc/` | plan, interface specification and design review |
 | `runs/` | table of runs and their records |
 
@@ -135,37 +167,45 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the testbench with coverage and mutants through
-sign-off, the stage-hold check of the table write data, the envelope
-clock-gate check, the frame-reading proof, the 8-lane check, synthesis and
-placement with their checks, the equivalence proof of the placed netlist
-against the RTL, the four-state reset check, the scan shift check through all
-16 chains, each check's failure test (the final check's included), and the
-early sign-off run on the placed design. Its 20 steps run in two lanes side
-by side on 15 threads and take about 10 minutes.
+sign-off, the patched design's design and bench checks (release 1.1), the
+stage-hold check of the table write data, the envelope clock-gate check, the
+frame-reading proof, the 8-lane check, synthesis and placement with their
+checks, the equivalence proof of the placed netlist against the RTL, the
+four-state reset check, the scan shift check through all 16 chains, each
+check's failure test (the final check's included), and the early sign-off run
+on the placed design. Its steps run in two lanes side by side on 15 threads
+and take about 14 minutes (21 steps in a trial from a fresh clone).
 `make abutment-check` times two abutted slices of a routed build, and
 `make sram-hold-report` counts the hold buffers at each SRAM input group.
-`make eco` builds the ECO database from the routed base, `make eco-check` and
+`make eco` builds ECO 1 from the routed base, `make eco-check` and
 `make test-eco-check-fails` check it, `make eco-equiv` proves it equivalent to
-the RTL, `make signoff-eco` runs its sign-off, and `make handoff` and
-`make handoff-eco` write the hand-off views of the base and of the ECO
-(`make handoff-commit` copies the abstract and pin order of both over the
-committed ones in `handoff/`).
+the RTL and `make signoff-eco` runs its sign-off. `make eco2-source` applies
+the patches in `eco/` to a copy of the RTL, testbench and model,
+`make eco2-synth` synthesizes that copy, `make eco2` builds ECO 2 from the
+routed ECO 1, `make eco2-check`, `make final-check-eco2` and
+`make scan-check-eco2` check it, `make eco2-equiv` proves it equivalent to the
+patched RTL and `make signoff-eco2` runs its sign-off. `make handoff`,
+`make handoff-eco` and `make handoff-eco2` write the hand-off views of each
+database (`make handoff-commit` copies the abstract and pin order of the base
+and ECO 1 over the committed ones in `handoff/`).
 
 `make synth`, `make place`, `make cts`, `make route` and `make final` build the
 stages one by one under `build/` (a stage is redone only when the content of
 its inputs changes). `make signoff` is the one command that rebuilds every
 result from the committed files: the base layout and its hand-off views, its
-whole sign-off run, the reset, scan and cascade checks, the ECO and its
-hand-off views, its whole sign-off run, its check and equivalence proof, and
-the final check of both databases. It took 59 minutes in the release run on
-15 cores. `make signoff SIGNOFF_FLAGS=--release` makes both whole runs
-release runs, as the release run did.
+whole sign-off run, the reset, scan and cascade checks; ECO 1 and its views,
+its whole sign-off run, its check, scan shift, equivalence proof and cascade
+check; ECO 2 and its views, its whole sign-off run, its check, equivalence
+proof, scan shift and cascade check; and the final check of all three
+databases. It took 96 minutes in the release run on 15 cores.
+`make signoff SIGNOFF_FLAGS=--release` makes the whole runs release runs, as
+the release run did.
 
 ## Documents
 
-- `doc/plan.rst`: the specification of the slice with its floorplan and clocking.
-- `doc/interface.rst`: ports, registers and their behaviour.
-- `doc/design_review.rst`: the review of the plan and the test or run that covers each finding.
-- `doc/integration.rst`: what chip integration needs: the views of both databases and how they differ, abutment and the pin order, cascade budgets and skew between slices, supply pins and static drop, clocks, resets, per-slice settings and scan.
-- `runs/release_1_0.rst`: the release run.
+- `doc/plan.rst`: the specification of the slice with its floorplan and clocking, and the plan of release 1.1.
+- `doc/interface.rst`: ports, registers and their behaviour, and what differs between the databases.
+- `doc/design_review.rst`: the reviews of the plan and of release 1.1, and the test or run that covers each finding.
+- `doc/integration.rst`: what chip integration needs: the views of the three databases and how they differ, abutment and the pin order, cascade budgets and skew between slices, supply pins and static drop, clocks, resets, per-slice settings and each database's scan chains.
+- `runs/release_1_1.rst`: the release run of release 1.1; `runs/release_1_0.rst` that of release 1.0.
 - `runs/runs.rst`: the runs and what each decided.
