@@ -120,8 +120,10 @@ Chain   Flops  Lockup latches   Inverters   ``scan_out``
 Margins and what is left
 ------------------------
 
-The SRAM lead is 0.16 ps inside its limit, and the largest clock shift
-0.61 ps. Both rest on the mean arrival of the core_clk registers, which the
-101 late envelope flops raise. The flow's setup and hold figures here come
+The SRAM lead is 0.16 ps inside its limit, since it counts from the mean
+arrival of the core_clk registers, which the 101 new envelope flops on the
+late gated branch raise. The largest clock shift is 0.61 ps inside its limit,
+from the new leaf buffers' load on the gated tree's parent nets. The flow's
+setup and hold figures here come
 from the layout's own extraction; the sign-off figures are in
 ``runs/eco2_signoff_01.rst``.

@@ -115,10 +115,11 @@ empty. What the release leaves to be known:
 - The ECOs, the whole sign-off runs and the hand-off views are not in CI,
   since they need the routed base: the release run and `make signoff` run
   them. CI runs the patched design's design and bench checks.
-- ECO 2's SRAM clock lead is 0.16 ps inside its limit of 40 ps and its
-  largest kept clock pin shift 0.61 ps inside 5 ps. Both rest on the mean
-  arrival of the core_clk registers, which the new envelope flops, on the
-  late gated branch, raise.
+- ECO 2's SRAM clock lead is 0.16 ps inside its limit of 40 ps, since the
+  lead counts from the mean arrival of the core_clk registers, which the new
+  envelope flops on the late gated branch raise. Its largest kept clock pin
+  shift is 0.61 ps inside 5 ps, from the new leaf buffers' load on the gated
+  tree's parent nets.
 - `make test-eco2-equiv-fails` fails in its second case: asked to find that
   ECO 1 differs from the patched RTL, the equivalence checker ends with no
   answer (exit 2) rather than a difference, since the difference shows only
