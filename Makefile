@@ -895,6 +895,21 @@ eco2-source:
 eco2-synth: eco2-source
 	@$(MAKE) --no-print-directory BUILD=$(ECO2_DIR) DESIGN_JSON=$(ECO2_SOURCE)/design.json synth
 
+# Release 1.2 (ECO 3): release 1.1's patched copy with the patches in eco/release_1_2 applied after them, in
+# ECO3_SOURCE, and that copy synthesized in a build folder of its own as the reference of ECO 3
+ECO3_DIR = $(BUILD)/eco3
+ECO3_SOURCE = $(ECO3_DIR)/source
+ECO3_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard eco/release_1_2/*.patch))
+ECO3_NETLIST = $(ECO3_DIR)/synth/rxbf.v
+
+.PHONY: eco3-source eco3-synth
+
+eco3-source:
+	python3 scripts/eco_source.py --out $(ECO3_SOURCE) $(ECO3_PATCHES)
+
+eco3-synth: eco3-source
+	@$(MAKE) --no-print-directory BUILD=$(ECO3_DIR) DESIGN_JSON=$(ECO3_SOURCE)/design.json synth
+
 # Hand-off views of the ECO 2 database, beside it, on the ECO constraints. The abstract and the pin order must
 # equal ECO 1's, since ECO 2 keeps the pins.
 .PHONY: handoff-eco2

@@ -254,6 +254,37 @@ disabled. A history entry that no enabled frame has written since the last
 core reset holds an unspecified value, and so do the envelope samples that
 read it.
 
+Clip status
+~~~~~~~~~~~
+
+Two sticky bits of STATUS report results that the clip above changed.
+``STATUS.clip_low`` (bit 3) is set by a result with E < 0, whose ``env_data``
+is 0, and ``STATUS.clip_high`` (bit 4) by a result with E > 65535, whose
+``env_data`` is 65535. A result with E = 0 or E = 65535 is not clipped and sets
+neither bit, and no result sets both. For a result that ``env_valid`` presents
+in core cycle t, the bit is set from core cycle t + 1: a STATUS read whose
+value is taken from cycle t + 1 on returns it.
+
+The clip bits follow the rules of the other STATUS bits. A write to STATUS
+with ``axi_wstrb[0]`` set clears each bit whose write data bit is 1, and a
+write without it clears nothing. A clip in the core cycle in which a clear
+takes effect leaves the bit set. A core reset clears both bits, and a register
+reset alone keeps them. Only results set them, so once imaging has stopped and
+the last result has left, a clear holds until imaging runs again.
+
+A result that reads an unwritten history entry is unspecified, and so is
+whether it sets a clip bit. From a core reset, the clip bits are therefore
+unspecified until software clears them once the envelope has written every
+history entry that its results read: in normal imaging, 15 envelope-enabled
+frames of consecutive depth d after the reset (a result at depth d reads the
+entries of depths d - 14 to d of its line). From that clear on, the bits follow
+the rules above exactly.
+
+Only release 1.2 has the clip bits (see `Databases and releases`_); in every
+other database bits 4..3 of STATUS read 0. Software that tests STATUS against
+zero, rather than testing its named bits, sees the clip bits, and on release
+1.2 takes a clipped result for an error.
+
 Register interface
 ------------------
 
@@ -267,12 +298,12 @@ its strobes. Register bits that the table below does not name read as 0, and
 so do TABLE_COMMIT and undecoded addresses, which ignore writes and answer
 OKAY. ``axi_rdata`` is defined only while ``axi_rvalid`` is high.
 
-=========  ================  ======  ==========  ================================================
+=========  ================  ======  ==========  ==============================================================
 Offset     Name              Access  Reset       Fields
-=========  ================  ======  ==========  ================================================
+=========  ================  ======  ==========  ==============================================================
 0x000      ID                RO      0x52584246  constant
 0x004      CTRL              RW      0           0 imaging_enable, 1 first_slice, 2 envelope_enable
-0x008      STATUS            RW1C    0           0 window, 1 cascade, 2 sample_spacing
+0x008      STATUS            RW1C    0           0 window, 1 cascade, 2 sample_spacing, 3 clip_low, 4 clip_high
 0x00C      DROPS             RO/WC   0           15..0 dropped starts, saturating; a write clears it
 0x010      ENV_SHIFT         RW      0           3..0 right shift before the history
 0x014      ENV_FRACTION      RW      0x80        7..0 fraction, 15..8 fraction_b, 16 separate
@@ -281,7 +312,7 @@ Offset     Name              Access  Reset       Fields
 0x020      TABLE_COMMIT      WO      --          any write stores the staged entry at TABLE_ADDR
 0x040+4z   ZONE_START[z]     RW      0           13..0 first sample number of zone z, z = 0..15
 0x100+16t  TABLE[t] word w   RW      --          +4w: bits 32w+31..32w of table t, w = 0..3
-=========  ================  ======  ==========  ================================================
+=========  ================  ======  ==========  ==============================================================
 
 The tables are t = 0 D0, 1 D1, 2 D2, 3 A (null A), 4 B (null B) and 5 R
 (reference). STATUS, DROPS and the tables hold core-domain state. All other
@@ -367,23 +398,25 @@ accepted once the reset has ended inside the slice, and is served normally.
 Databases and releases
 ----------------------
 
-Release 1.1 delivers three databases: the base for the engineering samples,
-and ECO 1 and ECO 2 for the production stepping, of release 1.0 and 1.1. The
-production stepping tapes out with ECO 2. Their functions differ only in
-``ENV_FRACTION``:
+Release 1.2 delivers four databases: the base for the engineering samples,
+and ECO 1, ECO 2 and ECO 3 for the production stepping, of release 1.0, 1.1
+and 1.2. The production stepping's base layers are ECO 2's, which holds spare
+cells; ECO 3 is a metal-only change of ECO 2 and is the stepping's release 1.2.
+Their functions differ only in ``ENV_FRACTION`` and in STATUS bits 4..3:
 
-===========================  =======  =============================================
-Database                     Release  ``ENV_FRACTION``
-===========================  =======  =============================================
-engineering samples (base)   1.0      bits 7..0, F_b is ``fraction``
-production stepping (ECO 1)  1.0      bits 7..0, F_b is ``fraction``
-production stepping (ECO 2)  1.1      bits 16..0, F_b as ``separate`` selects
-===========================  =======  =============================================
+===========================  =======  =============================================  ====================
+Database                     Release  ``ENV_FRACTION``                               STATUS bits 4..3
+===========================  =======  =============================================  ====================
+engineering samples (base)   1.0      bits 7..0, F_b is ``fraction``                 read 0
+production stepping (ECO 1)  1.0      bits 7..0, F_b is ``fraction``                 read 0
+production stepping (ECO 2)  1.1      bits 16..0, F_b as ``separate`` selects        read 0
+production stepping (ECO 3)  1.2      bits 16..0, F_b as ``separate`` selects        ``clip_high``, ``clip_low``
+===========================  =======  =============================================  ====================
 
 In release 1.0, bits 31..8 of ``ENV_FRACTION`` are not named, so they read as
-0 and ignore writes. In release 1.1 the three fields lie in the one register,
-so a single write changes them together, and a frame takes either all the old
-fields or all the new ones. The reset value is 0x00000080 in both releases, so
+0 and ignore writes. In releases 1.1 and 1.2 the three fields lie in the one
+register, so a single write changes them together, and a frame takes either
+all the old fields or all the new ones. The reset value is 0x00000080 in every release, so
 ``separate`` is 0 after a register reset.
 
 Software written for release 1.0 runs unchanged on release 1.1 only if it
@@ -391,3 +424,8 @@ writes zero to every register bit that release 1.0 does not name. Software
 that writes ones to bits 16..8 of ``ENV_FRACTION`` can set ``separate`` and so
 change the envelope, so you must change it to write zeros there before it
 runs on release 1.1.
+
+Software written for release 1.1 runs unchanged on release 1.2 unless it
+tests STATUS against zero: there a clipped result sets bit 3 or 4 (see `Clip
+status`_). Software that writes ones to STATUS bits 4..3 clears the clip bits,
+which is harmless in earlier releases, where they read 0.
