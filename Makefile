@@ -956,8 +956,11 @@ ECO2_REPORTS = $(ECO2_DIR)/layout/reports/asap7/rxbf/base
 ECO2_PATCH = $(ECO2_DIR)/patch.txt
 ECO2_PLACE_DENSITY = 0.65
 ECO2_LEAF_BUFFER = BUFx10_ASAP7_75t_L
-ECO2_INPUTS = $(ECO_DIR)/rxbf.odb $(ECO2_PATCH) flow/config.mk flow/eco2.tcl flow/eco.tcl flow/eco_layout.sdc \
-	$(SDC_FILES) flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
+ECO2_SPARES_MAX_CELLS = 600
+ECO2_SPARES_BUFFER_UM = 50
+ECO2_SPARES_FLOP_UM = 100
+ECO2_INPUTS = $(ECO_DIR)/rxbf.odb $(ECO2_PATCH) flow/config.mk flow/eco2.tcl flow/eco.tcl flow/eco2_spares.tcl \
+	flow/eco_layout.sdc $(SDC_FILES) flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
 
 .PHONY: eco2 eco2-patch
 
@@ -970,7 +973,7 @@ $(ECO2_PATCH): eco2-synth $(ECO_DIR)/rxbf.odb scripts/eco2_patch.py
 	@grep -v "eco2_patch: changed " $(ECO2_DIR)/patch.log
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call stage_record,eco2,$(ECO2_INPUTS),$(ECO2_PATCH),eco2 threads $(ECO_THREADS) density $(ECO2_PLACE_DENSITY) leaf $(ECO2_LEAF_BUFFER)))
+$(eval $(call stage_record,eco2,$(ECO2_INPUTS),$(ECO2_PATCH),eco2 threads $(ECO_THREADS) density $(ECO2_PLACE_DENSITY) leaf $(ECO2_LEAF_BUFFER) spares $(ECO2_SPARES_MAX_CELLS) $(ECO2_SPARES_BUFFER_UM) $(ECO2_SPARES_FLOP_UM)))
 
 eco2: $(ECO2_DIR)/rxbf.odb
 
@@ -992,6 +995,15 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 	@grep "^eco: " $(ECO2_DIR)/repair_stage.log
 	@echo "eco2: final report and GDS"
 	@$(ECO2_LAYOUT) do-6_report do-gds > $(ECO2_DIR)/final.log 2>&1 || { tail -30 $(ECO2_DIR)/final.log; exit 1; }
+	@echo "eco2: spare cells, their ties and routing on the repaired database"
+	mv $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_repair.odb
+	mv $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_repair.sdc
+	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2_spares.tcl) RUN_LOG_NAME_STEM=6_1_eco2_spares \
+		SPARES_BASE=$(abspath $(ECO2_RESULTS)/6_1_repair.odb) SPARES_SDC=$(abspath $(ECO2_RESULTS)/6_1_repair.sdc) \
+		SPARES_MAX_CELLS=$(ECO2_SPARES_MAX_CELLS) SPARES_BUFFER_DISTANCE_UM=$(ECO2_SPARES_BUFFER_UM) \
+		SPARES_FLOP_DISTANCE_UM=$(ECO2_SPARES_FLOP_UM) > $(ECO2_DIR)/spares_stage.log 2>&1 \
+		|| { tail -30 $(ECO2_DIR)/spares_stage.log; exit 1; }
+	@grep "^spares: [a-z_]* " $(ECO2_DIR)/spares_stage.log
 	@echo "eco2: figures and picture"
 	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_figures \
 		> $(ECO2_REPORTS)/6_final_figures.log 2>&1 || { tail -20 $(ECO2_REPORTS)/6_final_figures.log; exit 1; }
