@@ -236,8 +236,8 @@ test-xcheck-fails:
 		done < $$log.expect; \
 	done; echo "test: every bad RTL patch failed as expected"
 
-# Each cut or swapped link must fail the shift simulation of the chains that its header expects, and each bad
-# stitching record the checks that its header expects
+# Each cut, swapped or dropped link must fail the shift simulation of the chains and the checks that its header
+# expects, and each bad stitching record the checks that its header expects
 test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/tests
 	@for case in tests/cases/scan_*.txt; do \
@@ -248,11 +248,13 @@ test-scan-check-fails: $(PLACED_NETLIST) $(CELL_MODELS)
 		fi; \
 		sed -n 's/^# expect: //p' $$case > $$log.expect; \
 		test -s $$log.expect || { echo "test: $$case expects nothing"; exit 1; }; \
-		while read -r chain; do \
-			if grep -q "^scan: $$chain FAIL" $$log; then \
-				echo "test: $$case fails the shift through $$chain as expected"; \
+		while read -r expected; do \
+			if grep -q "^scan: $$expected FAIL" $$log; then \
+				echo "test: $$case fails the shift through $$expected as expected"; \
+			elif grep -q "^scan_check: $$expected FAIL" $$log; then \
+				echo "test: $$case fails the $$expected check as expected"; \
 			else \
-				echo "test: $$case does not fail the shift through $$chain (see $$log)"; exit 1; \
+				echo "test: $$case does not fail $$expected (see $$log)"; exit 1; \
 			fi; \
 		done < $$log.expect; \
 	done; echo "test: every bad netlist failed as expected"

@@ -8,11 +8,13 @@ import re
 import subprocess
 import sys
 import time
+from collections import Counter
 
 HOOK = "tools/fourstate_sim.sh"
 BENCH = "tests/scan/scan_tb.sv"
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|CKBUF|HB\dx)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+SPARE_PREFIX = "spare_"
 RECORD_LINES = [
     ("total", re.compile(r"Scan stitch: (\d+) flops in (\d+) chains$")),
     ("chain", re.compile(r"Scan stitch: chain (\d+) holds (\d+) flops$")),
@@ -201,8 +203,19 @@ def trace_chain(netlist, chain):
             raise CheckError(f"chain {chain}: {name} drives nothing")
 
 
+def unused_spare(netlist, name, ties):
+    """A spare flop whose inputs all sit on a spare tie net and whose output drives nothing."""
+    for pin, net in netlist.instances[name][1].items():
+        if net in ties:
+            continue
+        if pin == "QN" and net not in netlist.ports and netlist.loads.get(net) == [(name, pin)]:
+            continue
+        return False
+    return True
+
+
 def mutate(netlist, case, orders, out):
-    """Write a copy of the netlist with the case's links cut or swapped."""
+    """Write a copy of the netlist with the case's links cut, swapped or dropped."""
     edits = {}
     for line in case.read_text().splitlines():
         words = line.split("#")[0].split()
@@ -219,6 +232,10 @@ def mutate(netlist, case, orders, out):
         if words[0] == "cut" and len(flops) == 1:
             edits[flops[0]] = ""
             print(f"scan_check: cutting the scan input of chain {chain} flop {numbers[1]} ({flops[0]})")
+        elif words[0] == "drop" and len(flops) == 1 and numbers[1] < len(orders[chain]):
+            following = orders[chain][numbers[1]]
+            edits[flops[0]], edits[following] = "", netlist.instances[flops[0]][1]["SI"]
+            print(f"scan_check: taking chain {chain} flop {numbers[1]} ({flops[0]}) off the chain")
         elif words[0] == "swap" and len(flops) == 2:
             first, second = (netlist.instances[flop][1]["SI"] for flop in flops)
             edits[flops[0]], edits[flops[1]] = second, first
@@ -259,7 +276,7 @@ def main():
     parser.add_argument("--cells", required=True, type=pathlib.Path, help="cell models")
     parser.add_argument("--config", default="flow/config.mk", type=pathlib.Path)
     parser.add_argument("--out", default="build/checks/scan", type=pathlib.Path)
-    parser.add_argument("--mutate", type=pathlib.Path, help="bad input: links to cut or swap first")
+    parser.add_argument("--mutate", type=pathlib.Path, help="bad input: links to cut, swap or drop first")
     args = parser.parse_args()
 
     faults = []
@@ -305,7 +322,7 @@ def main():
 
         inverts = []
         traced_lockups = 0
-        traced_flops = 0
+        chain_of = {}
         table = []
         with open(out / "chain_order.txt", "w") as order_file:
             for chain, length in enumerate(lengths):
@@ -317,7 +334,7 @@ def main():
                     inverts.append(length % 2)
                     continue
                 traced_lockups += latches
-                traced_flops += len(flops)
+                chain_of.update((flop, chain) for flop in flops)
                 table.append((chain, len(flops), latches, inverters, (len(flops) + inverters) % 2))
                 order_file.write(f"chain {chain}: {' '.join(flops)}\n")
                 print(f"scan_check: chain {chain} traced: {len(flops)} flops, {latches} lockup latches, "
@@ -328,11 +345,44 @@ def main():
         if not faults and traced_lockups != lockups:
             faults.append(f"trace: {traced_lockups} lockup latches, record {lockups}")
 
-        # Every scan flop of the netlist must sit on a chain
-        scan_flops = sum(1 for master, pins in netlist.instances.values() if master.startswith("SDF"))
-        print(f"scan_check: {scan_flops} scan flops in the netlist, {traced_flops} on the traced chains")
-        if not faults and scan_flops != traced_flops:
-            faults.append(f"trace: {scan_flops - traced_flops} scan flops on no chain")
+        # Report spare flops taken into use on the chains
+        scan_flops = {name: master for name, (master, pins) in netlist.instances.items() if master.startswith("SDF")}
+        print(f"scan_check: {len(scan_flops)} scan flops in the netlist, {len(chain_of)} on the traced chains")
+        used = sorted(name for name in chain_of if name.startswith(SPARE_PREFIX))
+        if used:
+            print(f"scan_check: used spare flops on the chains: {len(used)} ("
+                  + ", ".join(f"{name} on chain {chain_of[name]}" for name in used) + ")")
+
+        # Unused spare flops stay off the chains, with every input on their cluster's tie-low cell
+        ties = {pins.get("L") for name, (master, pins) in netlist.instances.items()
+                if master.startswith("TIELO") and name.startswith(SPARE_PREFIX)}
+        off_chains = set(scan_flops) - set(chain_of)
+        spares = {name for name in off_chains if name.startswith(SPARE_PREFIX)}
+        unused = {name for name in spares if unused_spare(netlist, name, ties)}
+        if spares:
+            masters = Counter(scan_flops[name] for name in spares)
+            print(f"scan_check: spare flops outside the chains: {len(spares)} ("
+                  + ", ".join(f"{master} {count}" for master, count in sorted(masters.items()))
+                  + f"), {len(unused)} of them unused")
+            print(f"scan_check: {len(unused)} unused spare flops stay outside the chains")
+
+        # Every other scan flop must sit on a chain, which is known only once every chain traced
+        if len(table) == len(lengths):
+            plain = sorted(off_chains - spares)
+            busy = sorted(spares - unused)
+            strays = []
+            if plain:
+                strays.append(f"{len(plain)} scan flops that are not spares ({', '.join(plain[:5])})")
+            if busy:
+                strays.append(f"{len(busy)} spare flops in use ({', '.join(busy[:5])})")
+            if strays:
+                text = "; ".join(strays)
+                faults.append(f"off_chain: outside the chains: {text}")
+                print(f"scan_check: off_chain FAIL outside the chains: {text}")
+            elif unused:
+                print(f"scan_check: off_chain PASS no scan flop outside the chains but {len(unused)} unused spares")
+            else:
+                print("scan_check: off_chain PASS every scan flop sits on a chain")
 
         # Print the chains for the record
         print("scan_check: chain  flops  lockup latches  inverters  scan_out")
