@@ -716,9 +716,10 @@ eco2-check:
 # Each bad copy of the ECO 2 database must fail the ECO 2 check with the faults that scripts/eco_bad_layout.tcl
 # names for it (an ECO 1 clock leaf buffer moved to a legal place nearby, a kept core_clk register hung from the
 # earliest leaf net on the latest, a new flop without scan, and 3.1% of the instances moved by swapping the
-# places of hold buffer pairs), and a listing cut short must fail as a check that cannot run. Only cells that
-# the ECO 1 listing holds are changed, and the touched nets are routed again, because the extraction keeps no
-# parasitics while a net is open.
+# places of hold buffer pairs), a listing cut short must fail as a check that cannot run, and a listing with
+# spare cells brought up to 751 (1% of ECO 2's cells) must fail on cells added, since the spares count with the
+# patch. Only cells that the ECO 1 listing holds are changed, and the touched nets are routed again, because the
+# extraction keeps no parasitics while a net is open.
 ECO2_BAD_CASES = clock_buffer_moved register_leaf_moved plain_register_added cells_swapped
 
 test-eco2-check-fails:
@@ -757,6 +758,17 @@ test-eco2-check-fails:
 	@grep -q "^eco_check: FAIL cannot run: .* ends before its last line" $(ECO2_CHECK_DIR)/tests/cut.log \
 		|| { echo "test: the cut listing failed for another reason (see $(ECO2_CHECK_DIR)/tests/cut.log)"; exit 1; }
 	@echo "test: the cut listing failed as it cannot run"
+	@echo "test: an ECO 2 listing with 751 spare cells, 1% of its cells, must fail the ECO 2 check on cells added"
+	@awk -F '\t' -v target=751 '$$1 == "inst" && $$2 ~ /^spare_/ { spares++ } \
+		$$1 == "inst" && $$2 ~ /^spare_.*_buf2_[0-9]+$$/ { buffer = $$0 } \
+		$$1 == "end" { for (n = spares; n < target; n++) { line = buffer; \
+			sub(/^inst\tspare_[^\t]*/, "inst\tspare_surplus_buf2_" n, line); print line } } \
+		{ print }' $(ECO2_CHECK_DIR)/eco2.txt > $(ECO2_CHECK_DIR)/tests/spares_1pct.txt
+	@if $(ECO2_COMPARE) --eco $(ECO2_CHECK_DIR)/tests/spares_1pct.txt > $(ECO2_CHECK_DIR)/tests/spares_1pct.log 2>&1; then \
+		echo "test: the listing with 751 spare cells passed the ECO 2 check, which it must not"; exit 1; \
+	fi
+	@grep "^eco_check: FAIL cells added .*(751 spare cells" $(ECO2_CHECK_DIR)/tests/spares_1pct.log \
+		|| { echo "test: the listing with 751 spare cells failed for another reason (see $(ECO2_CHECK_DIR)/tests/spares_1pct.log)"; exit 1; }
 	@echo "test: every bad ECO 2 layout failed as expected"
 
 # Scan shift check of each ECO database, on a netlist written from it into a folder of its own. ECO 1 keeps the

@@ -8,6 +8,7 @@ from collections import Counter
 
 BUFFER_MASTER = re.compile(r"^(BUF|HB\dx|CKINV|INV)")
 SCAN_MASTER = re.compile(r"^SDF")
+SPARE_NAME = re.compile(r"^spare_(\w+)_([a-z0-9]+)_\d+$")
 
 
 def read_listing(path):
@@ -142,15 +143,26 @@ def main():
     print(f"eco_check: instances in the {reference} {len(base_cells)}, in the ECO {len(eco_cells)}")
     print(f"eco_check: cells added {len(added)}, removed {len(removed)}, resized {len(resized)}, "
           f"moved {len(moved)} ({len(resized & moved)} of them resized too)")
-    verdict.check(len(added) <= arguments.max_added,
-                  f"cells added {len(added)}, at most {arguments.max_added}")
+
+    # Spare cells count as added cells, and are reported alone by kind
+    spares = {name: SPARE_NAME.match(name) for name in added if name.startswith("spare_")}
+    if spares:
+        kinds = Counter(match.group(2) if match else "unnamed" for match in spares.values())
+        clusters = {match.group(1) for match in spares.values() if match}
+        print(f"eco_check: spare cells {len(spares)} in {len(clusters)} clusters: "
+              + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    share = f" ({len(spares)} spare cells, {len(added) - len(spares)} others)" if spares else ""
+    verdict.check(len(added) <= arguments.max_added, f"cells added {len(added)}{share}, at most {arguments.max_added}")
     base_registers = {instance_of(pin) for pin, kind in base["sink"].items() if kind == "register"}
     eco_registers = {instance_of(pin) for pin, kind in eco["sink"].items() if kind == "register"}
     new_registers = eco_registers & added
     removed_registers = base_registers & removed
     if arguments.functional:
-        print(f"eco_check: registers added {len(new_registers)}, removed {len(removed_registers)}, "
-              f"{len(base_registers)} in the {reference}, {len(eco_registers)} in the ECO")
+        spare_registers = {name for name in new_registers if name in spares}
+        print(f"eco_check: registers added {len(new_registers)}"
+              + (f" ({len(spare_registers)} spare flops)" if spare_registers else "")
+              + f", removed {len(removed_registers)}, {len(base_registers)} in the {reference}, "
+              f"{len(eco_registers)} in the ECO")
         # Scan lockup latches may come with the new stitching
         plain = {name for name in new_registers if not SCAN_MASTER.match(eco["inst"][name]["master"])
                  and not name.startswith("scan_lockup")}
