@@ -803,8 +803,9 @@ scan-check-eco2: $(CELL_MODELS)
 # SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock
 # lead. A layout session writes the figures on the flow's own extraction, and scripts/final_check.py judges them.
 # FINAL_DATABASE, FINAL_ECO_DATABASE and FINAL_ECO2_DATABASE may name kept copies, since the checks read them
-# only. Every database is held to the production stepping's limits. FINAL_CHECK_THREADS sets the session's
-# threads and leaves THREADS as it is.
+# only. Every database is held to the production stepping's limits. ECO 2 must hold spare cells, and its check
+# also judges their count, kinds, clusters and reach. FINAL_CHECK_THREADS sets the session's threads and leaves
+# THREADS as it is.
 FINAL_DATABASE ?= $(RESULTS)/6_final.odb
 FINAL_ECO_DATABASE ?= $(ECO_DIR)/rxbf.odb
 FINAL_ECO2_DATABASE ?= $(ECO2_DIR)/rxbf.odb
@@ -815,7 +816,7 @@ FINAL_CHECK = python3 scripts/final_check.py
 
 .PHONY: final-check final-check-eco final-check-eco2 test-final-check-fails
 
-# Figures of one database (first argument) in a folder of its own (second), then the check
+# Figures of one database (first argument) in a folder of its own (second), then the check with its options (third)
 define final_check
 	@test -s $(1) || { echo "final_check: FAIL cannot run: no database at $(1)"; exit 1; }
 	@mkdir -p $(FINAL_CHECK_DIR)/$(2)
@@ -825,7 +826,7 @@ define final_check
 		DATABASE=$(abspath $(1)) CLOCK_SDC=$(abspath $(FUNC_SDC)) OUT=$(abspath $(FINAL_CHECK_DIR)/$(2)) \
 		> $(FINAL_CHECK_DIR)/$(2)/figures.log 2>&1 \
 		|| { tail -20 $(FINAL_CHECK_DIR)/$(2)/figures.log; echo "final_check: FAIL cannot run: the layout session stopped"; exit 1; }
-	$(FINAL_CHECK) $(FINAL_CHECK_DIR)/$(2)/figures.txt
+	$(FINAL_CHECK) $(3) $(FINAL_CHECK_DIR)/$(2)/figures.txt
 endef
 
 final-check:
@@ -835,15 +836,16 @@ final-check-eco:
 	$(call final_check,$(FINAL_ECO_DATABASE),eco)
 
 final-check-eco2:
-	$(call final_check,$(FINAL_ECO2_DATABASE),eco2)
+	$(call final_check,$(FINAL_ECO2_DATABASE),eco2,--spares)
 
-# Each bad figures file must fail the final check in exactly the checks that its header expects
+# Each bad figures file must fail the final check, with the options that its header gives, in exactly the checks
+# that its header expects
 test-final-check-fails:
 	@mkdir -p $(FINAL_CHECK_DIR)/tests
 	@for case in tests/cases/final_figures_*.txt; do \
 		echo "test: $$case must fail the final check"; \
 		log=$(FINAL_CHECK_DIR)/tests/$$(basename $$case .txt).log; \
-		if $(FINAL_CHECK) $$case > $$log 2>&1; then \
+		if $(FINAL_CHECK) $$(sed -n 's/^# options: //p' $$case) $$case > $$log 2>&1; then \
 			echo "test: $$case passed, which it must not"; exit 1; \
 		fi; \
 		expected=$$(sed -n 's/^# expect: //p' $$case | tr ',' '\n' | sed 's/^ *//' | sort -u); \

@@ -16,6 +16,28 @@ PORT_SKEW_SHARE = 0.05
 HOLD_AREA_PCT = 10.0
 # Plan (Clock structure): the SRAM branch leads the core_clk registers by 30 to 40 ps at SS
 SRAM_LEAD_PS = (30.0, 40.0)
+# Plan (Release 1.2, spare cells in ECO 2): at most 600 spares, every standard cell within 50 um of a spare
+# buffer and 100 um of a spare flop, and the recipe's kinds on these masters
+SPARE_CELLS_MAX = 600
+SPARE_BUFFER_UM = 50.0
+SPARE_FLOP_UM = 100.0
+SPARE_MASTERS = {
+    "flop": "SDFHx1_ASAP7_75t_R",
+    "inv": "INVx1_ASAP7_75t_R",
+    "buf2": "BUFx2_ASAP7_75t_R",
+    "buf4": "BUFx4_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R",
+    "nor2": "NOR2x1_ASAP7_75t_R",
+    "and2": "AND2x2_ASAP7_75t_R",
+    "or2": "OR2x2_ASAP7_75t_R",
+    "aoi21": "AOI21x1_ASAP7_75t_R",
+    "oai21": "OAI21x1_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R",
+    "oai22": "OAI22x1_ASAP7_75t_R",
+    "xor2": "XOR2x1_ASAP7_75t_R",
+    "tielo": "TIELOx1_ASAP7_75t_R",
+    "tiehi": "TIEHIx1_ASAP7_75t_R",
+}
 
 CLOCKS = ("core_clk", "cfg_clk")
 CORNERS = ("slow", "fast")
@@ -82,6 +104,7 @@ class Check:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("figures", help="figures of scripts/final_figures.tcl")
+    parser.add_argument("--spares", action="store_true", help="the database must hold spare cells")
     arguments = parser.parse_args()
 
     print(f"final_check: reading {arguments.figures}", flush=True)
@@ -174,11 +197,70 @@ def main():
             continue
         check.within("sram_clock_lead", lead, *SRAM_LEAD_PS, " ps", f" at {pin}")
 
+    if arguments.spares:
+        check_spares(check)
+
     if check.failed:
         print(f"final_check: FAIL ({len(check.failed)} failed: {', '.join(sorted(set(check.failed)))})")
         return 1
     print("final_check: PASS")
     return 0
+
+
+def check_spares(check):
+    """Spare count, kinds and clusters, and the distance from every logic cell to a spare buffer and flop."""
+    figures = check.figures
+    count = check.values("spare_cells", 1, "spare_cells")
+    if count:
+        check.report(0 < count[0] <= SPARE_CELLS_MAX, "spare_cells",
+                     f"{count[0]:.0f} spare cells, 1 to {SPARE_CELLS_MAX}")
+        used = check.values("spare_cells_used", 1, "spare_cells")
+        if used:
+            print(f"final_check: spare cells in use {used[0]:.0f}, free {count[0] - used[0]:.0f}", flush=True)
+
+    # Kinds, each on its recipe's master
+    kinds = figures.get("spare_kind", [])
+    total = 0
+    for row in kinds:
+        try:
+            kind, number, masters = row[0], int(row[1]), row[2].split(",")
+        except (IndexError, ValueError):
+            check.report(False, "spare_kinds", f"unreadable: {' '.join(row) or 'no value'}")
+            continue
+        total += number
+        expected = SPARE_MASTERS.get(kind)
+        text = f"{kind} {number} on {', '.join(masters)}"
+        if masters != [expected]:
+            text += f", {expected} expected" if expected else ", a kind that the recipe lacks"
+        check.report(masters == [expected], "spare_kinds", text)
+    if count:
+        check.report(bool(kinds) and total == count[0], "spare_kinds",
+                     f"{total} spare cells in {len(kinds)} kinds, {count[0]:.0f} counted")
+
+    # Cluster positions, at the centroid of their cells
+    clusters = figures.get("spare_cluster", [])
+    total = 0
+    for row in clusters:
+        try:
+            name, number, x, y = row[0], int(row[1]), float(row[2]), float(row[3])
+        except (IndexError, ValueError):
+            check.report(False, "spare_clusters", f"unreadable: {' '.join(row) or 'no value'}")
+            continue
+        total += number
+        print(f"final_check: spare cluster {name}, {number} cells at ({x:.1f}, {y:.1f}) um", flush=True)
+    if count:
+        check.report(bool(clusters) and total == count[0], "spare_clusters",
+                     f"{total} spare cells in {len(clusters)} clusters, {count[0]:.0f} counted")
+
+    # Reach of the spare buffers and flops, Manhattan between cell centres
+    for role, limit in (("buffer", SPARE_BUFFER_UM), ("flop", SPARE_FLOP_UM)):
+        name = f"spare_{role}_distance"
+        distance = check.values(f"{name}_um", 1, name)
+        if distance:
+            cell = distance[1] if len(distance) > 1 else "an unnamed cell"
+            if len(distance) > 3:
+                cell += f" at ({distance[2]}, {distance[3]}) um"
+            check.at_most(name, distance[0], limit, " um", f" from {cell}")
 
 
 if __name__ == "__main__":

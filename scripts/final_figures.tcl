@@ -64,6 +64,96 @@ figure slvt_cells $slvt_cells
 figure cell_area_um2 [format %.1f $cell_area]
 figure hold_buffer_area_um2 [format %.1f $hold_area]
 
+# Sort the standard cells into spares, by cluster and kind, and the logic that they serve. Taps, fill and
+# cells without signal pins are left out.
+set logic_cells {}
+set spare_count 0
+set spare_used 0
+set spare_kinds [dict create]
+set spare_clusters [dict create]
+set spare_places [dict create buffer {} flop {}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![regexp {^spare_(.+)_([a-z0-9]+)_[0-9]+$} [$inst getName] -> cluster kind]} {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                lappend logic_cells $x $y [$inst getName]
+                break
+            }
+        }
+        continue
+    }
+    incr spare_count
+    dict lappend spare_kinds $kind [$master getName]
+    dict lappend spare_clusters $cluster $x $y
+    if {$kind in {buf2 buf4}} {
+        dict lappend spare_places buffer $x $y
+    } elseif {$kind eq "flop"} {
+        dict lappend spare_places flop $x $y
+    }
+
+    # Count a spare as used once a pin leaves its cluster's tie net
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$net getName] ne "spare_${cluster}_tielo"} {
+            incr spare_used
+            break
+        }
+    }
+}
+figure spare_cells $spare_count
+figure spare_cells_used $spare_used
+foreach kind [lsort [dict keys $spare_kinds]] {
+    set masters [dict get $spare_kinds $kind]
+    figure spare_kind $kind [llength $masters] [join [lsort -unique $masters] ,]
+}
+foreach cluster [lsort -dictionary [dict keys $spare_clusters]] {
+    set sum_x 0
+    set sum_y 0
+    set places [dict get $spare_clusters $cluster]
+    foreach {x y} $places {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [expr {[llength $places] / 2}]
+    figure spare_cluster $cluster $count [format "%.1f %.1f" [ord::dbu_to_microns [expr {$sum_x / $count}]] \
+        [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+}
+
+# Measure the largest Manhattan distance from a logic cell to its nearest spare buffer and spare flop
+if {$spare_count > 0} {
+    foreach role {buffer flop} {
+        set places [dict get $spare_places $role]
+        if {![llength $places]} {
+            figure spare_${role}_distance_um none
+            continue
+        }
+        set worst -1
+        set worst_cell {none 0 0}
+        foreach {x y name} $logic_cells {
+            set nearest 1e18
+            foreach {spare_x spare_y} $places {
+                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_cell [list $name $x $y]
+            }
+        }
+        lassign $worst_cell name x y
+        figure spare_${role}_distance_um [format %.1f [ord::dbu_to_microns $worst]] $name \
+            [format "%.1f %.1f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+}
+
 # Collect the SRAM clock pins
 set sram_pins {}
 foreach inst [$block getInsts] {
