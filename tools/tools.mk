@@ -43,3 +43,7 @@ define crowding_figures
 	@sed 's/^/Stage report: /' $(REPORTS)/$(1)_crowding.txt
 	@cat $(REPORTS)/$(1)_crowding.txt >> $(REPORTS)/$(1)_figures.txt
 endef
+
+# Mapping of a patch's new logic onto the spare gates, by gatesyn with a library that holds only those gates.
+# No path is timed, so it maps for area.
+map_spares = $(SYNTH_TOOL) --top $(1) --lib $(2) --threads 1 -o $(3) $(4)
