@@ -626,3 +626,96 @@ and the repair stage runs ``flow/eco.tcl``, the stepping's repair of ECO 1,
 on the routed result. ECO 2 has its own sign-off configuration,
 ``signoff/rxbf_eco2.toml``, with the patched RTL's synthesis as the reference
 of its equivalence check.
+
+Release 1.2: spare cells in ECO 2, and STATUS clip bits (ECO 3)
+---------------------------------------------------------------
+
+Release 1.2 adds spare cells to ECO 2, the production stepping's tapeout
+database, and then makes one small functional change in metal only, called
+ECO 3. The base and ECO 1 stay as released, and release 1.1's ECO 2 can be
+rebuilt at its release commit.
+
+Spare cells in ECO 2
+~~~~~~~~~~~~~~~~~~~~
+
+The spares are the last base-layer stage of ECO 2 (``flow/eco2_spares.tcl``),
+run on the repaired database. ECO 2 keeps its patch, function and clock tree,
+and the spares count with the patch against ECO 1, so there are at most 600 of
+them and ECO 2 adds at most 2,500 cells.
+
+The recipe of a full cluster comes from what a later change needs. A sticky
+status bit with a clear is a flop for the bit and one for its clear edge, and
+three or four gates, and a bit that crosses to the other domain takes one more
+flop. A read-mux bit is an AND-OR, built from an AOI22 or from AND2 and OR2. A
+metal-only timing repair takes buffers in two drives, for hold and for long
+wires. A full cluster therefore holds:
+
+=====================  ======  =========================================
+Kind                   Count   Master
+=====================  ======  =========================================
+Scan flop              3       SDFHx1_ASAP7_75t_R, the chains' own flop
+Inverter               2       INVx1_ASAP7_75t_R
+Buffer                 1 + 1   BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R
+NAND2, NOR2            1 each  NAND2x1, NOR2x1
+AND2, OR2              1 each  AND2x2, OR2x2
+AOI21, OAI21           1 each  AOI21x1, OAI21x1
+AOI22, OAI22           1 each  AOI22x1, OAI22x1
+XOR2                   1       XOR2x1
+Tie-low, tie-high      1 each  TIELOx1, TIEHIx1
+=====================  ======  =========================================
+
+That is 18 cells, all RVT. A channel group holds two inverters, a BUFx2, a
+BUFx4 and a tie pair, 6 cells.
+
+The clusters stand on a grid along the logic band. A column stands under each
+pin channel and at both ends of the core, about 44 um apart. Under the banks
+the band is 80 um tall and takes clusters 19 and 61 um above the core's
+bottom; under the tables it is 38 um tall and takes one cluster 6 um below its
+top, so that a spare flop lies within 100 um of the table channels' north
+ends. Six more full clusters sit at the register centroids of the register
+slave, status, frame controller, table controller, cascade adder and
+envelope. Each pin channel gets a channel group, at the north end of a bank
+channel (6 um below the core's top) and 15 um below the top of a table
+channel, which the band's clusters cannot reach within 50 um. Where a cell is
+still over 46 um from a planned buffer, a channel group is added at that cell.
+The stage then legalizes the spares with every other cell locked.
+
+Every input of a spare is tied to its cluster's tie-low cell, flop clocks
+included, so the clock tree does not change and unused flops take no clock
+power. The scan enable and scan input of a spare flop are tied too, and its
+output is left open, so an unused spare flop stays outside the chains.
+Instances are named ``spare_<cluster>_<kind>_<n>``. Every standard cell must
+lie within 50 um of a spare buffer and within 100 um of a spare flop, counted
+as Manhattan distance between cell centres. The stage and the final check
+measure both.
+
+ECO 3: STATUS clip bits in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+STATUS gains ``clip_low`` and ``clip_high`` (``interface.rst``, Clip status).
+The frozen RTL, testbench and model stay as they are. ``eco/release_1_2``
+holds release 1.2's patches, applied after release 1.1's to a copy by
+``make eco3-source``, and ``make eco3-synth`` synthesizes that copy as ECO 3's
+reference.
+
+In the RTL, two clip registers beside the envelope's subtract take the clip
+conditions in the cycle in which ``null_scale_valid`` is high, so each is high
+in the cycle in which ``env_valid`` presents the result. They run on the free
+core clock, like the envelope's valid bits, because a flag on the gated clock
+would hold its last value while the gate is closed, and could then never be
+cleared. STATUS takes them like its other events, one core cycle later, and
+the clear request (register domain) and clear edge (core domain) widen by two
+bits. That is eight flops: two clip registers, two status bits, two clear
+requests and two clear edges.
+
+The gate-level patch is derived from the patched synthesis and the ECO 2
+netlist, as for ECO 2, with the spares left out of the comparison
+(``scripts/eco2_patch.py``). ``scripts/eco3_patch.py`` then replaces each
+copied cone of more than two cells by a smaller form over the nets that ECO 2
+already has, where one exists: a net, an AND or OR of two or three nets, or
+the old net ORed with an AND of up to five nets. Forms are found by simulation
+on weighted random patterns, in which sparse and dense blocks reach wide
+decodes, and each is proved by SAT. A refused form gives a counterexample that
+joins the patterns. What is left is mapped onto the spare gates by synthesis,
+with a library that holds only the spare masters, and each new gate and
+register is assigned to the nearest free spare of its kind.

@@ -66,9 +66,9 @@ except = [
     "u_envelope.result_fraction[14]*", "u_envelope.result_fraction[15]*", "u_envelope.null_a_magnitude*",
     "u_envelope.null_b_magnitude*", "u_envelope.null_b_low*", "u_envelope.null_b_high*",
     "u_envelope.null_low[0]*", "u_envelope.null_low[1]*", "u_envelope.null_low[2]*",
-    "u_envelope.null_low[3]*", "u_envelope.null_total*",
+    "u_envelope.null_low[3]*", "u_envelope.null_total*", "spare_*_flop_*",
 ]
-reason = "ECO 2 adds the registers of fraction_b and separate (ENV_FRACTION bits 16..8, their frame settings and envelope copies) and of the null A and null B magnitudes and null B products, whose flops are clock sinks; the 25 flops of the removed null_total register are taken over by null_a_magnitude and null_b_high[24] under those names; and the x10 leaf buffers eco2_clock_leaf_* drive the new envelope flops, one on each of the gated tree's four parent nets, because that tree's leaves already drive 26 to 42 flops"
+reason = "ECO 2 adds the registers of fraction_b and separate (ENV_FRACTION bits 16..8, their frame settings and envelope copies) and of the null A and null B magnitudes and null B products, whose flops are clock sinks; the 25 flops of the removed null_total register are taken over by null_a_magnitude and null_b_high[24] under those names; and the x10 leaf buffers eco2_clock_leaf_* drive the new envelope flops, one on each of the gated tree's four parent nets, because that tree's leaves already drive 26 to 42 flops; the spare flops spare_*_flop_* are new cells whose clock pins are tied low through their cluster's tie cell, so they join no clock net and no tree changes for them"
 
 # own behavioural models of the SRAMs
 [[macro]]
