@@ -115,6 +115,25 @@ prepare() {
         > "$folder/netlist.log" 2>&1 || { tail -20 "$folder/netlist.log"; say "the netlist was not written"; exit 1; }
     grep '^Equivalence netlist' "$folder/netlist.log" | sed 's/^Equivalence netlist: /equivalence: /'
 
+    # Give the spare flops that took new registers those registers' names, which the checker pairs by
+    if [ -n "${EQUIV_RENAMES:-}" ]; then
+        python3 - "$EQUIV_RENAMES" "$folder/in/rxbf.v" <<'PYTHON'
+import re, sys
+pairs = [line.split() for line in open(sys.argv[1]) if line.strip()]
+text = open(sys.argv[2]).read()
+renamed = 0
+for old, new in pairs:
+    if not old.startswith("spare_") or not re.search(r"(FF|DFF)", new):
+        continue
+    text, count = re.subn(r"(\s)" + re.escape(old) + r"(\s*\()", lambda m: m.group(1) + "\\" + new + " " + m.group(2), text)
+    if count != 1:
+        sys.exit(f"equivalence: {old} found {count} times in the netlist")
+    renamed += 1
+open(sys.argv[2], "w").write(text)
+print(f"equivalence: {renamed} spare flops take their registers' names")
+PYTHON
+    fi
+
     # Write the job
     local quoted
     quoted=$(printf "'%s', " "${libs[@]}")
