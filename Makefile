@@ -691,17 +691,17 @@ ECO2_COMPARE = python3 scripts/eco_check.py --base $(ECO2_CHECK_DIR)/reference.t
 
 .PHONY: eco2-check test-eco2-check-fails
 
-# List one database (first argument) in a file (second), unless that file lists it already and is newer than
-# both the database and the listing script
+# List one database (first argument) in a file (second) by a listing session (third, ECO2_DUMP when none is
+# given), unless that file lists it already and is newer than both the database and the listing script
 define eco2_listing
 	@test -s $(1) || { echo "eco_check: FAIL cannot run: no database at $(1)"; exit 1; }
-	@mkdir -p $(ECO2_CHECK_DIR)
+	@mkdir -p $(dir $(2))
 	@if [ $(2) -nt $(1) ] && [ $(2) -nt scripts/eco_layout_dump.tcl ] \
 			&& [ "$$(head -1 $(2))" = "$$(printf 'database\t%s' $(abspath $(1)))" ]; then \
 		echo "eco_check: $(2) lists $(1) already"; \
 	else \
 		echo "eco_check: listing $(1) with its clock arrivals"; \
-		$(ECO2_DUMP) RUN_LOG_NAME_STEM=eco_dump_$(basename $(notdir $(2))) DATABASE=$(abspath $(1)) \
+		$(or $(3),$(ECO2_DUMP)) RUN_LOG_NAME_STEM=eco_dump_$(basename $(notdir $(2))) DATABASE=$(abspath $(1)) \
 			DUMP=$(abspath $(2)).new > $(basename $(2)).log 2>&1 \
 			|| { tail -20 $(basename $(2)).log; echo "eco_check: FAIL cannot run: the listing session stopped"; exit 1; }; \
 		mv $(2).new $(2); \
@@ -770,6 +770,84 @@ test-eco2-check-fails:
 	@grep "^eco_check: FAIL cells added .*(751 spare cells" $(ECO2_CHECK_DIR)/tests/spares_1pct.log \
 		|| { echo "test: the listing with 751 spare cells failed for another reason (see $(ECO2_CHECK_DIR)/tests/spares_1pct.log)"; exit 1; }
 	@echo "test: every bad ECO 2 layout failed as expected"
+
+# ECO 3 check: the ECO 3 layout against ECO 2 as a change in metal only. Every cell keeps its master and place,
+# fill and taps included. New logic sits on spare cells, and a kept cell changes only at a pin that the patch
+# reconnects or reads, or at the scan input after a used spare flop. Used spare flops must join kept leaf nets
+# of their own register's clock with no clock gate on the way, every other register and SRAM clock pin must
+# stay within 5 ps of its ECO 2 arrival at SS, and the final figures of ECO 3 give the clock transition at both
+# corners and the SRAM lead. Like the ECO 2 check it only reads the databases.
+ECO3_DATABASE ?= $(ECO3_DIR)/rxbf.odb
+ECO3_REFERENCE ?= $(ECO2_DIR)/rxbf.odb
+ECO3_CHECK_PATCH ?= $(ECO3_DIR)/patch.txt
+ECO3_SPARE_MAP ?= $(ECO3_DIR)/spare_map.txt
+ECO3_FIGURES ?= $(ECO3_DIR)/layout/reports/asap7/rxbf/base/6_final_figures.txt
+ECO3_CHECK_DIR ?= $(ECO3_DIR)/check
+ECO3_CHECK_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO3_CHECK_DIR))/layout NUM_CORES=$(ECO_CHECK_THREADS)
+ECO3_DUMP = $(ECO3_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_layout_dump.tcl) \
+	CLOCK_SDC=$(abspath $(FUNC_SDC)) ARRIVALS=1
+ECO3_CLOCK_FIGURES = $(ECO3_CHECK_DIR)/figures/figures.txt
+ECO3_COMPARE = python3 scripts/eco_check.py --base $(ECO3_CHECK_DIR)/reference.txt --reference-name "ECO 2" \
+	--figures $(ECO3_FIGURES) --metal-only --patch $(ECO3_CHECK_PATCH) --spare-map $(ECO3_SPARE_MAP) \
+	--clock-figures $(ECO3_CLOCK_FIGURES) --max-hold-area-pct 10 --max-arrival-shift-ps 5 \
+	--max-clock-slew-ps 60 --sram-lead-ps 30 40
+
+.PHONY: eco3-check test-eco3-check-fails
+
+# List both databases, and write the final figures of ECO 3 unless its own are there and newer than it
+define eco3_check_inputs
+	$(call eco2_listing,$(ECO3_REFERENCE),$(ECO3_CHECK_DIR)/reference.txt,$(ECO3_DUMP))
+	$(call eco2_listing,$(ECO3_DATABASE),$(ECO3_CHECK_DIR)/eco3.txt,$(ECO3_DUMP))
+	@if [ $(ECO3_CLOCK_FIGURES) -nt $(ECO3_DATABASE) ] && [ $(ECO3_CLOCK_FIGURES) -nt scripts/final_figures.tcl ] \
+			&& [ "$$(head -1 $(ECO3_CLOCK_FIGURES))" = "database $(abspath $(ECO3_DATABASE))" ]; then \
+		echo "eco_check: $(ECO3_CLOCK_FIGURES) gives the figures of $(ECO3_DATABASE) already"; \
+	else \
+		echo "eco_check: clock transition and SRAM lead of $(ECO3_DATABASE)"; \
+		$(ECO3_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/final_figures.tcl) RUN_LOG_NAME_STEM=final_figures \
+			DATABASE=$(abspath $(ECO3_DATABASE)) CLOCK_SDC=$(abspath $(FUNC_SDC)) \
+			OUT=$(abspath $(dir $(ECO3_CLOCK_FIGURES))) > $(ECO3_CHECK_DIR)/figures.log 2>&1 \
+			|| { tail -20 $(ECO3_CHECK_DIR)/figures.log; echo "eco_check: FAIL cannot run: the figures session stopped"; exit 1; }; \
+	fi
+endef
+
+eco3-check:
+	$(call eco3_check_inputs)
+	$(ECO3_COMPARE) --eco $(ECO3_CHECK_DIR)/eco3.txt
+
+# Each bad copy of the ECO 3 database must fail the ECO 3 check with the faults that scripts/eco_bad_layout.tcl
+# names for it: an unused spare buffer moved ten sites and legalized, a kept inverter resized to a smaller one of
+# the same width, the data inputs of two kept scan flops swapped, and a used spare flop hung on the output of a
+# clock gate. Each copy routes its touched nets again.
+ECO3_BAD_CASES = spare_moved cell_resized connection_swapped spare_flop_gated
+
+test-eco3-check-fails:
+	$(call eco3_check_inputs)
+	@mkdir -p $(ECO3_CHECK_DIR)/tests
+	@for case in $(ECO3_BAD_CASES); do \
+		echo "test: ECO 3 layout with $$case must fail the ECO 3 check"; \
+		out=$(abspath $(ECO3_CHECK_DIR))/tests/$$case; \
+		$(ECO3_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_bad_layout.tcl) RUN_LOG_NAME_STEM=eco_bad_$$case \
+			DATABASE=$(abspath $(ECO3_DATABASE)) REFERENCE_LISTING=$(abspath $(ECO3_CHECK_DIR))/reference.txt \
+			CLOCK_SDC=$(abspath $(FUNC_SDC)) BAD_CASE=$$case BAD_DATABASE=$$out.odb > $$out.make.log 2>&1 \
+			|| { tail -20 $$out.make.log; exit 1; }; \
+		grep "^eco_bad: " $$out.make.log; \
+		$(ECO3_DUMP) RUN_LOG_NAME_STEM=eco_dump_$$case DATABASE=$$out.odb DUMP=$$out.txt > $$out.dump.log 2>&1 \
+			|| { tail -20 $$out.dump.log; exit 1; }; \
+		if $(ECO3_COMPARE) --eco $$out.txt > $$out.log 2>&1; then \
+			echo "test: $$case passed the ECO 3 check, which it must not"; exit 1; \
+		fi; \
+		sed -n 's/^eco_bad: expect: //p' $$out.make.log > $$out.expect; \
+		test -s $$out.expect || { echo "test: $$case expects nothing"; exit 1; }; \
+		while read -r fault; do \
+			if grep -qF "eco_check: FAIL $$fault" $$out.log; then \
+				echo "test: $$case fails with $$fault as expected"; \
+			else \
+				echo "test: $$case does not fail with $$fault (see $$out.log)"; exit 1; \
+			fi; \
+		done < $$out.expect; \
+		rm -f $$out.odb; \
+	done
+	@echo "test: every bad ECO 3 layout failed as expected"
 
 # Scan shift check of each ECO database, on a netlist written from it into a folder of its own. ECO 1 keeps the
 # base's chains, so it is checked against the base's stitching record, and ECO 2 against the record of its own

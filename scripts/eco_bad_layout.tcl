@@ -73,7 +73,8 @@ proc legalize {insts} {
 }
 
 # Open the routes for edits when a case asks for it
-if {$case in {clock_buffer_moved register_leaf_moved cells_swapped plain_register_added}} {
+if {$case in {clock_buffer_moved register_leaf_moved cells_swapped plain_register_added spare_moved cell_resized
+        connection_swapped spare_flop_gated}} {
     source $::env(FASTROUTE_TCL)
     source $::env(FLOW_DIR)/global_route_layers.tcl
     global_route -start_incremental
@@ -271,6 +272,111 @@ if {$case eq "clock_buffer_resized"} {
     reroute $swapped {}
     puts "eco_bad: [llength $swapped] hold buffers of $instances instances swapped in pairs"
     puts "eco_bad: expect: instances resized or moved"
+
+# Move one unused spare buffer ten sites and legalize it there
+} elseif {$case eq "spare_moved"} {
+    set inst NULL
+    foreach candidate [$block getInsts] {
+        if {[regexp {^spare_.+_buf4_[0-9]+$} [$candidate getName]] && [[$candidate findITerm Y] getNet] eq "NULL"} {
+            set inst $candidate
+            break
+        }
+    }
+    if {$inst eq "NULL"} {
+        error "eco_bad: no unused spare buffer"
+    }
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set before [$inst getLocation]
+    $inst setDoNotTouch 0
+    $inst setLocation [expr {[lindex $before 0] + 10 * $site}] [lindex $before 1]
+    legalize [list $inst]
+    if {[$inst getLocation] eq $before} {
+        error "eco_bad: [$inst getName] was legalized back to its place"
+    }
+    reroute [list $inst] {}
+    filler_placement $::env(FILL_CELLS)
+    puts "eco_bad: [$inst getName] moved from $before to [$inst getLocation]"
+    puts "eco_bad: expect: cells moved 1, none allowed"
+
+# Resize one kept inverter to the smaller inverter of the same width, so that the placement stays legal
+} elseif {$case eq "cell_resized"} {
+    set inst NULL
+    foreach candidate [$block getInsts] {
+        if {[regexp {^INVx1_ASAP7_75t_(R|L|SL)$} [[$candidate getMaster] getName] -> threshold]
+                && ![string match spare_* [$candidate getName]] && [in_reference [$candidate getName]]} {
+            set inst $candidate
+            break
+        }
+    }
+    if {$inst eq "NULL"} {
+        error "eco_bad: no kept INVx1"
+    }
+    set before [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster INVxp67_ASAP7_75t_$threshold]
+    reroute [list $inst] {}
+    puts "eco_bad: [$inst getName] resized from $before to [[$inst getMaster] getName]"
+    puts "eco_bad: expect: cells resized 1, none allowed"
+
+# Swap the data inputs of two kept scan flops
+} elseif {$case eq "connection_swapped"} {
+    set flops {}
+    foreach candidate [$block getInsts] {
+        if {![string match SDF* [[$candidate getMaster] getName]] || [string match spare_* [$candidate getName]]
+                || ![in_reference [$candidate getName]]} continue
+        set net [[$candidate findITerm D] getNet]
+        if {$net ne "NULL" && ([llength $flops] == 0 || $net ne [[[lindex $flops 0] findITerm D] getNet])} {
+            lappend flops $candidate
+            if {[llength $flops] == 2} break
+        }
+    }
+    if {[llength $flops] < 2} {
+        error "eco_bad: fewer than two kept scan flops"
+    }
+    lassign $flops first second
+    set first_net [[$first findITerm D] getNet]
+    set second_net [[$second findITerm D] getNet]
+    foreach object [list $first $second $first_net $second_net] {
+        $object setDoNotTouch 0
+    }
+    [$first findITerm D] disconnect
+    [$second findITerm D] disconnect
+    [$first findITerm D] connect $second_net
+    [$second findITerm D] connect $first_net
+    reroute {} [list $first_net $second_net]
+    puts "eco_bad: data inputs of [$first getName] and [$second getName] swapped"
+    puts "eco_bad: expect: cells other than spares with changed connections 2,"
+
+# Hang one used spare flop on the output of a clock gate
+} elseif {$case eq "spare_flop_gated"} {
+    set flop NULL
+    foreach candidate [$block getInsts] {
+        if {[regexp {^spare_.+_flop_[0-9]+$} [$candidate getName]]
+                && [string match clknet_* [[[$candidate findITerm CLK] getNet] getName]]} {
+            set flop $candidate
+            break
+        }
+    }
+    set gate NULL
+    foreach candidate [$block getInsts] {
+        if {[string match ICG* [[$candidate getMaster] getName]] && [[$candidate findITerm GCLK] getNet] ne "NULL"} {
+            set gate $candidate
+            break
+        }
+    }
+    if {$flop eq "NULL" || $gate eq "NULL"} {
+        error "eco_bad: no used spare flop or no clock gate"
+    }
+    set leaf [[$flop findITerm CLK] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach object [list $flop $leaf $gated] {
+        $object setDoNotTouch 0
+    }
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $gated
+    reroute {} [list $leaf $gated]
+    puts "eco_bad: [$flop getName] moved from [$leaf getName] to [$gated getName], the output of [$gate getName]"
+    puts "eco_bad: expect: used spare flops on ungated leaf nets of their clock"
 
 } else {
     error "eco_bad: unknown case $case"

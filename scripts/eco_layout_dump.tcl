@@ -11,12 +11,14 @@ set dump [open $::env(DUMP) w]
 puts "eco_dump: listing $::env(DATABASE)"
 puts $dump "database\t$::env(DATABASE)"
 
-# List instances and the clock tree cells
+# List instances, fill and the clock tree cells
 set fillers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} {
         incr fillers
+        lassign [$inst getLocation] x y
+        puts $dump [join [list fill [$inst getName] [$master getName] $x $y [$inst getOrient]] \t]
         continue
     }
     if {[$master isBlock]} {
