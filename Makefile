@@ -850,15 +850,20 @@ test-eco3-check-fails:
 	@echo "test: every bad ECO 3 layout failed as expected"
 
 # Scan shift check of each ECO database, on a netlist written from it into a folder of its own. ECO 1 keeps the
-# base's chains, so it is checked against the base's stitching record, and ECO 2 against the record of its own
-# stitching. The netlist session takes ECO_CHECK_THREADS, so that THREADS and the stage records stay as they are.
+# base's chains, so it is checked against the base's stitching record, and ECO 2 and ECO 3 against the records
+# of their own stitching. ECO 3 also gives each chain's length against ECO 2's, since a chain that takes a
+# spare flop needs one more shift cycle and inverts once more. The netlist session takes ECO_CHECK_THREADS, so
+# that THREADS and the stage records stay as they are.
 ECO_SCAN_DIR ?= $(ECO_DIR)/scan
 ECO2_SCAN_RECORD ?= $(ECO2_DIR)/scan_record.log
 ECO2_SCAN_DIR ?= $(ECO2_DIR)/scan
+ECO3_SCAN_RECORD ?= $(ECO3_DIR)/scan_record.log
+ECO3_SCAN_DIR ?= $(ECO3_DIR)/scan
 
-.PHONY: scan-check-eco scan-check-eco2
+.PHONY: scan-check-eco scan-check-eco2 scan-check-eco3
 
 # Write the netlist of one database (first argument) into a folder (third) and check it with a record (second)
+# and any further options (fourth)
 define scan_check_database
 	@test -s $(1) || { echo "scan_check: FAIL cannot run: no database at $(1)"; exit 1; }
 	@mkdir -p $(3)
@@ -868,7 +873,7 @@ define scan_check_database
 		RUN_SCRIPT=$(abspath scripts/placed_netlist.tcl) RUN_LOG_NAME_STEM=placed_netlist \
 		DATABASE=$(abspath $(1)) NETLIST=$(abspath $(3))/rxbf.v > $(3)/placed_netlist.log 2>&1 \
 		|| { tail -20 $(3)/placed_netlist.log; echo "scan_check: FAIL cannot run: the netlist session stopped"; exit 1; }
-	python3 scripts/scan_check.py --netlist $(3)/rxbf.v --record $(2) --cells $(CELL_MODELS) --out $(3)
+	python3 scripts/scan_check.py --netlist $(3)/rxbf.v --record $(2) --cells $(CELL_MODELS) --out $(3) $(4)
 endef
 
 scan-check-eco: $(CELL_MODELS)
@@ -876,6 +881,9 @@ scan-check-eco: $(CELL_MODELS)
 
 scan-check-eco2: $(CELL_MODELS)
 	$(call scan_check_database,$(ECO2_DATABASE),$(ECO2_SCAN_RECORD),$(ECO2_SCAN_DIR))
+
+scan-check-eco3: $(CELL_MODELS)
+	$(call scan_check_database,$(ECO3_DATABASE),$(ECO3_SCAN_RECORD),$(ECO3_SCAN_DIR),--reference-record $(ECO2_SCAN_RECORD))
 
 # Final check of a base and an ECO database against the targets that sign-off does not measure: utilisation,
 # SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock

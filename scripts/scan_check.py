@@ -14,6 +14,8 @@ HOOK = "tools/fourstate_sim.sh"
 BENCH = "tests/scan/scan_tb.sv"
 PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|CKBUF|HB\dx)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+# A spare AND2 with one input tied high, or OR2 with one tied low, serves as a buffer
+TIED_GATES = ((re.compile(r"^AND2x"), "1"), (re.compile(r"^OR2x"), "0"))
 SPARE_PREFIX = "spare_"
 RECORD_LINES = [
     ("total", re.compile(r"Scan stitch: (\d+) flops in (\d+) chains$")),
@@ -101,6 +103,14 @@ class Netlist:
                 self.loads.setdefault(net, []).append((name, pin))
         self.ports = {self._find(port) for port in self.ports}
 
+        # Note the level of every tie net
+        self.ties = {}
+        for master, pins in self.instances.values():
+            if master.startswith("TIEHI") and "H" in pins:
+                self.ties[pins["H"]] = "1"
+            elif master.startswith("TIELO") and "L" in pins:
+                self.ties[pins["L"]] = "0"
+
     def _statement(self, statement, start, end):
         statement = re.sub(r"//[^\n]*", "", statement).strip()
         if not statement:
@@ -149,6 +159,16 @@ class Netlist:
     def output_net(self, name, pin):
         return self.instances[name][1].get(pin)
 
+    def passes(self, name, pin):
+        """Whether a gate passes the value at one input on to its output unchanged or inverted."""
+        master, pins = self.instances[name]
+        if PASS_THROUGH.match(master):
+            return pin == "A"
+        for pattern, level in TIED_GATES:
+            if pattern.match(master) and pin in ("A", "B"):
+                return self.ties.get(pins.get("B" if pin == "A" else "A")) == level
+        return False
+
 
 def next_links(netlist, net):
     """Scan inputs, lockup latches and ports that a net reaches through buffers and inverters."""
@@ -165,7 +185,7 @@ def next_links(netlist, net):
                 found.append(("flop", name, inversions))
             elif master.startswith("DLL") and pin == "D" and name.startswith("scan_lockup"):
                 found.append(("latch", name, inversions))
-            elif PASS_THROUGH.match(master) and pin == "A":
+            elif netlist.passes(name, pin):
                 output = netlist.output_net(name, "Y")
                 if output and output not in seen:
                     seen.add(output)
@@ -277,6 +297,8 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", type=pathlib.Path)
     parser.add_argument("--out", default="build/checks/scan", type=pathlib.Path)
     parser.add_argument("--mutate", type=pathlib.Path, help="bad input: links to cut, swap or drop first")
+    parser.add_argument("--reference-record", type=pathlib.Path,
+                        help="stitching record of the layout that this one changed, to compare chain lengths with")
     args = parser.parse_args()
 
     faults = []
@@ -384,11 +406,27 @@ def main():
             else:
                 print("scan_check: off_chain PASS every scan flop sits on a chain")
 
-        # Print the chains for the record
-        print("scan_check: chain  flops  lockup latches  inverters  scan_out")
+        # Print the chains for the record, with the reference's lengths when given
+        before = None
+        if args.reference_record:
+            before, _ = read_record(args.reference_record)
+            if len(before) != len(lengths):
+                raise CheckError(f"reference record has {len(before)} chains, not {len(lengths)}")
+            print(f"scan_check: reference record {args.reference_record}")
+        print("scan_check: chain  flops  lockup latches  inverters  scan_out" + ("      reference" if before else ""))
         for chain, flops, latches, inverters, inverted in table:
+            change = ""
+            if before:
+                change = f"  {before[chain]:5d} flops"
+                if flops != before[chain]:
+                    change += f", {flops - before[chain]:+d}"
             print(f"scan_check: {chain:5d}  {flops:5d}  {latches:14d}  {inverters:9d}  "
-                  f"{'inverted' if inverted else 'not inverted'}")
+                  f"{'inverted' if inverted else 'not inverted':12s}{change}")
+        if before:
+            changed = [chain for chain, flops, *_ in table if flops != before[chain]]
+            odd = [chain for chain, flops, *_ in table if (flops - before[chain]) % 2]
+            print(f"scan_check: chains whose length differs from the reference {len(changed)} "
+                  f"({', '.join(map(str, changed)) or 'none'}), {len(odd)} of them by an odd count of flops")
 
         # Shift through every chain
         package = out / "scan_chains_pkg.sv"
