@@ -888,19 +888,20 @@ scan-check-eco3: $(CELL_MODELS)
 # Final check of a base and an ECO database against the targets that sign-off does not measure: utilisation,
 # SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock
 # lead. A layout session writes the figures on the flow's own extraction, and scripts/final_check.py judges them.
-# FINAL_DATABASE, FINAL_ECO_DATABASE and FINAL_ECO2_DATABASE may name kept copies, since the checks read them
-# only. Every database is held to the production stepping's limits. ECO 2 must hold spare cells, and its check
-# also judges their count, kinds, clusters and reach. FINAL_CHECK_THREADS sets the session's threads and leaves
-# THREADS as it is.
+# FINAL_DATABASE and the FINAL_ECO*_DATABASE variables may name kept copies, since the checks read them only.
+# Every database is held to the production stepping's limits. ECO 2 and ECO 3 must hold spare cells, and their
+# checks also judge the spares' count, kinds, clusters and reach. FINAL_CHECK_THREADS sets the session's threads
+# and leaves THREADS as it is.
 FINAL_DATABASE ?= $(RESULTS)/6_final.odb
 FINAL_ECO_DATABASE ?= $(ECO_DIR)/rxbf.odb
 FINAL_ECO2_DATABASE ?= $(ECO2_DIR)/rxbf.odb
+FINAL_ECO3_DATABASE ?= $(ECO3_DIR)/rxbf.odb
 FINAL_CHECK_DIR ?= $(BUILD)/final_check
 FINAL_CHECK_THREADS ?= $(THREADS)
 FINAL_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(FINAL_CHECK_DIR))/layout NUM_CORES=$(FINAL_CHECK_THREADS)
 FINAL_CHECK = python3 scripts/final_check.py
 
-.PHONY: final-check final-check-eco final-check-eco2 test-final-check-fails
+.PHONY: final-check final-check-eco final-check-eco2 final-check-eco3 test-final-check-fails
 
 # Figures of one database (first argument) in a folder of its own (second), then the check with its options (third)
 define final_check
@@ -923,6 +924,9 @@ final-check-eco:
 
 final-check-eco2:
 	$(call final_check,$(FINAL_ECO2_DATABASE),eco2,--spares)
+
+final-check-eco3:
+	$(call final_check,$(FINAL_ECO3_DATABASE),eco3,--spares)
 
 # Each bad figures file must fail the final check, with the options that its header gives, in exactly the checks
 # that its header expects

@@ -211,6 +211,7 @@ def check_spares(check):
     """Spare count, kinds and clusters, and the distance from every logic cell to a spare buffer and flop."""
     figures = check.figures
     count = check.values("spare_cells", 1, "spare_cells")
+    used = None
     if count:
         check.report(0 < count[0] <= SPARE_CELLS_MAX, "spare_cells",
                      f"{count[0]:.0f} spare cells, 1 to {SPARE_CELLS_MAX}")
@@ -221,6 +222,7 @@ def check_spares(check):
     # Kinds, each on its recipe's master
     kinds = figures.get("spare_kind", [])
     total = 0
+    sizes = {}
     for row in kinds:
         try:
             kind, number, masters = row[0], int(row[1]), row[2].split(",")
@@ -228,6 +230,7 @@ def check_spares(check):
             check.report(False, "spare_kinds", f"unreadable: {' '.join(row) or 'no value'}")
             continue
         total += number
+        sizes[kind] = number
         expected = SPARE_MASTERS.get(kind)
         text = f"{kind} {number} on {', '.join(masters)}"
         if masters != [expected]:
@@ -236,6 +239,22 @@ def check_spares(check):
     if count:
         check.report(bool(kinds) and total == count[0], "spare_kinds",
                      f"{total} spare cells in {len(kinds)} kinds, {count[0]:.0f} counted")
+
+    # Spares in use and free by kind, once a change has used some
+    if used and used[0] > 0:
+        taken = {}
+        for row in figures.get("spare_kind_used", []):
+            try:
+                taken[row[0]] = int(row[1])
+            except (IndexError, ValueError):
+                check.report(False, "spare_kinds", f"used spares unreadable: {' '.join(row) or 'no value'}")
+        for kind in sorted(sizes):
+            if kind in taken:
+                print(f"final_check: spare {kind} {taken[kind]} in use, {sizes[kind] - taken[kind]} free", flush=True)
+        strays = sorted(kind for kind in taken if kind not in sizes or not 0 <= taken[kind] <= sizes[kind])
+        check.report(sum(taken.values()) == used[0] and set(taken) == set(sizes) and not strays, "spare_kinds",
+                     f"{sum(taken.values())} spare cells in use over {len(taken)} kinds, {used[0]:.0f} counted"
+                     + (f", counts beyond their kinds for {', '.join(strays)}" if strays else ""))
 
     # Cluster positions, at the centroid of their cells
     clusters = figures.get("spare_cluster", [])
@@ -261,6 +280,17 @@ def check_spares(check):
             if len(distance) > 3:
                 cell += f" at ({distance[2]}, {distance[3]}) um"
             check.at_most(name, distance[0], limit, " um", f" from {cell}")
+
+    # Reach of the spares left free, for a later change
+    if used and used[0] > 0:
+        for role in ("buffer", "flop"):
+            row = (figures.get(f"spare_free_{role}_distance_um") or [["none"]])[0]
+            if row[0] == "none":
+                print(f"final_check: no free spare {role} is left", flush=True)
+                continue
+            place = f" at ({row[2]}, {row[3]}) um" if len(row) > 3 else ""
+            print(f"final_check: free spare {role}s reach every logic cell within {row[0]} um, the farthest "
+                  f"{row[1] if len(row) > 1 else 'unnamed'}{place}", flush=True)
 
 
 if __name__ == "__main__":

@@ -70,8 +70,10 @@ set logic_cells {}
 set spare_count 0
 set spare_used 0
 set spare_kinds [dict create]
+set spare_used_kinds [dict create]
 set spare_clusters [dict create]
 set spare_places [dict create buffer {} flop {}]
+set free_places [dict create buffer {} flop {}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
@@ -90,19 +92,24 @@ foreach inst [$block getInsts] {
     incr spare_count
     dict lappend spare_kinds $kind [$master getName]
     dict lappend spare_clusters $cluster $x $y
-    if {$kind in {buf2 buf4}} {
-        dict lappend spare_places buffer $x $y
-    } elseif {$kind eq "flop"} {
-        dict lappend spare_places flop $x $y
-    }
 
     # Count a spare as used once a pin leaves its cluster's tie net
+    set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         if {[$net getName] ne "spare_${cluster}_tielo"} {
-            incr spare_used
+            set used 1
             break
+        }
+    }
+    incr spare_used $used
+    dict incr spare_used_kinds $kind $used
+    set role [expr {$kind in {buf2 buf4} ? "buffer" : ($kind eq "flop" ? "flop" : "")}]
+    if {$role ne ""} {
+        dict lappend spare_places $role $x $y
+        if {!$used} {
+            dict lappend free_places $role $x $y
         }
     }
 }
@@ -111,6 +118,9 @@ figure spare_cells_used $spare_used
 foreach kind [lsort [dict keys $spare_kinds]] {
     set masters [dict get $spare_kinds $kind]
     figure spare_kind $kind [llength $masters] [join [lsort -unique $masters] ,]
+}
+foreach kind [lsort [dict keys $spare_used_kinds]] {
+    figure spare_kind_used $kind [dict get $spare_used_kinds $kind]
 }
 foreach cluster [lsort -dictionary [dict keys $spare_clusters]] {
     set sum_x 0
@@ -125,32 +135,40 @@ foreach cluster [lsort -dictionary [dict keys $spare_clusters]] {
         [ord::dbu_to_microns [expr {$sum_y / $count}]]]
 }
 
-# Measure the largest Manhattan distance from a logic cell to its nearest spare buffer and spare flop
+# The largest Manhattan distance from a logic cell to its nearest spare of the given places, with that cell
+proc farthest_cell {places} {
+    if {![llength $places]} {
+        return none
+    }
+    set worst -1
+    set worst_cell {none 0 0}
+    foreach {x y name} $::logic_cells {
+        set nearest 1e18
+        foreach {spare_x spare_y} $places {
+            set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell [list $name $x $y]
+        }
+    }
+    lassign $worst_cell name x y
+    return [list [format %.1f [ord::dbu_to_microns $worst]] $name \
+        [format "%.1f %.1f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+}
+
+# Measure the reach of the spare buffers and flops as placed, and of those still free once some are used
 if {$spare_count > 0} {
     foreach role {buffer flop} {
-        set places [dict get $spare_places $role]
-        if {![llength $places]} {
-            figure spare_${role}_distance_um none
-            continue
-        }
-        set worst -1
-        set worst_cell {none 0 0}
-        foreach {x y name} $logic_cells {
-            set nearest 1e18
-            foreach {spare_x spare_y} $places {
-                set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-                if {$distance < $nearest} {
-                    set nearest $distance
-                }
-            }
-            if {$nearest > $worst} {
-                set worst $nearest
-                set worst_cell [list $name $x $y]
-            }
-        }
-        lassign $worst_cell name x y
-        figure spare_${role}_distance_um [format %.1f [ord::dbu_to_microns $worst]] $name \
-            [format "%.1f %.1f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        figure spare_${role}_distance_um {*}[farthest_cell [dict get $spare_places $role]]
+    }
+}
+if {$spare_used > 0} {
+    foreach role {buffer flop} {
+        figure spare_free_${role}_distance_um {*}[farthest_cell [dict get $free_places $role]]
     }
 }
 
