@@ -1099,8 +1099,6 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 		ECO_BASE=$(abspath $(ECO2_RESULTS)/6_0_patch.odb) ECO_SDC=$(abspath flow/eco_layout.sdc) \
 		> $(ECO2_DIR)/repair_stage.log 2>&1 || { tail -30 $(ECO2_DIR)/repair_stage.log; exit 1; }
 	@grep "^eco: " $(ECO2_DIR)/repair_stage.log
-	@echo "eco2: final report and GDS"
-	@$(ECO2_LAYOUT) do-6_report do-gds > $(ECO2_DIR)/final.log 2>&1 || { tail -30 $(ECO2_DIR)/final.log; exit 1; }
 	@echo "eco2: spare cells, their ties and routing on the repaired database"
 	mv $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_repair.odb
 	mv $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_repair.sdc
@@ -1122,3 +1120,5 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_DIR)/rxbf.gds
 	cp $(ECO2_RESULTS)/6_final.v $(ECO2_DIR)/rxbf.v
 	cp $(ECO2_RESULTS)/6_final.odb $@
+	@echo "eco2: final report and GDS"
+	@$(ECO2_LAYOUT) do-6_report do-gds > $(ECO2_DIR)/final.log 2>&1 || { tail -30 $(ECO2_DIR)/final.log; exit 1; }

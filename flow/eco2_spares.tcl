@@ -257,13 +257,16 @@ foreach cluster $clusters {
     puts "spares: $name ($type) at [um $x] [um $y], [llength $members] cells"
 }
 
-# Legalize with every other cell locked
+# Legalize with every other cell locked, and a site free on each side of every spare
+# Abutting spares left a used spare's output pin and its tied neighbour's input pin too close to reach both
+# from M2 in a first metal-only change, and the router ended with an end-of-line spacing violation there.
 set statuses {}
 foreach inst [$block getInsts] {
     if {[string match "spare_*" [$inst getName]]} continue
     dict set statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
 }
+set_placement_padding -instances [lmap spare $spares {lindex $spare 0}] -left 1 -right 1
 detailed_placement
 dict for {inst status} $statuses {
     $inst setPlacementStatus $status
