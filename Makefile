@@ -485,8 +485,8 @@ test-equiv-fails: $(RESULTS)/3_place.odb
 
 # Continuous integration in two lanes side by side, within the machine's 15 cores. One lane has 8 threads for
 # placement, the steps that need its design and then the function sign-off. The other has 7, for the short
-# checks, the function sign-off of release 1.1's patched copy (design and testbench only) and then the early
-# sign-off, whose single-threaded timing audits set the length of the run. A step
+# checks, the function sign-off of release 1.1's and release 1.2's patched copies (design and testbench only)
+# and then the early sign-off, whose single-threaded timing audits set the length of the run. A step
 # starts when the step that it names has ended, or at once for -, and the steps that need the placed design
 # fail at once when placement has failed. Steps that write one build folder share a lane. Each sign-off run
 # holds a lock on its own output folder. Placement stays on 8 threads, because the stage records hold the
@@ -496,6 +496,7 @@ CI_MAKE = $(MAKE) --no-print-directory THREADS=8
 CI_SHORT_MAKE = $(MAKE) --no-print-directory THREADS=4 SIM_THREADS=4
 ci_signoff = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf.toml -j $(2) --out $(CI_DIR)/$(1)
 ci_signoff_eco2 = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_eco2.toml -j $(2) --out $(CI_DIR)/$(1)
+ci_signoff_eco3 = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_eco3.toml -j $(2) --out $(CI_DIR)/$(1)
 
 # A step is stopped after 40 minutes, twice the equivalence proof's own budget, to avoid a hang holding CI
 CI_STEP_LIMIT_S = 2400
@@ -525,7 +526,9 @@ ci:
 	step "final check test" "frame-reading proof test" $(CI_SHORT_MAKE) test-final-check-fails; \
 	step "ECO 2 function sign-off" "final check test" \
 		sh -c '$(CI_SHORT_MAKE) eco2-source && $(call ci_signoff_eco2,eco2_function,4) --only lock,design,bench'; \
-	placed_step "early sign-off" "ECO 2 function sign-off" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
+	step "ECO 3 function sign-off" "ECO 2 function sign-off" \
+		sh -c '$(CI_SHORT_MAKE) eco3-source && $(call ci_signoff_eco3,eco3_function,4) --only lock,design,bench'; \
+	placed_step "early sign-off" "ECO 3 function sign-off" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
 	finish
 
 clean:
@@ -1016,6 +1019,73 @@ eco3-source:
 eco3-synth: eco3-source
 	@$(MAKE) --no-print-directory BUILD=$(ECO3_DIR) DESIGN_JSON=$(ECO3_SOURCE)/design.json synth
 
+# ECO 3 on the routed ECO 2 database, with its spares, in a layout work folder of its own under $(ECO3_DIR). The
+# patch is derived as for ECO 2 with the spares left out, each large cone is replaced by a small form over ECO 2's
+# nets where a SAT proof allows, and the new logic is mapped onto the spare gates. The layout stage assigns each
+# new gate and register to a free spare and reconnects in metal only.
+ECO3_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO3_DIR)/layout) NUM_CORES=$(ECO_THREADS)
+ECO3_RESULTS = $(ECO3_DIR)/layout/results/asap7/rxbf/base
+ECO3_REPORTS = $(ECO3_DIR)/layout/reports/asap7/rxbf/base
+ECO3_PATCH_DIR = $(ECO3_DIR)/patch
+ECO3_PATCH = $(ECO3_DIR)/patch.txt
+ECO3_BUFFER_UM = 20
+ECO3_SEGMENT_UM = 50
+ECO3_INPUTS = $(ECO2_DIR)/rxbf.odb $(ECO3_PATCH) flow/config.mk flow/eco3.tcl $(ECO2_RESULTS)/6_final.sdc \
+	flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
+
+.PHONY: eco3 eco3-patch
+
+eco3-patch: $(ECO3_PATCH)
+
+$(ECO3_PATCH): eco3-synth $(ECO2_DIR)/rxbf.odb scripts/eco2_patch.py scripts/eco3_patch.py
+	@mkdir -p $(ECO3_PATCH_DIR)
+	@python3 scripts/eco2_patch.py --patched $(ECO3_NETLIST) --eco $(ECO2_DIR)/rxbf.v --spares 'spare_*' \
+		--prefix eco3 --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(ECO3_PATCH_DIR)/cones.txt \
+		> $(ECO3_PATCH_DIR)/cones.log 2>&1 || { tail -20 $(ECO3_PATCH_DIR)/cones.log; exit 1; }
+	@grep -v "eco2_patch: changed " $(ECO3_PATCH_DIR)/cones.log
+	@python3 scripts/eco3_patch.py --patched $(ECO3_NETLIST) --eco $(ECO2_DIR)/rxbf.v \
+		--kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --patch $(ECO3_PATCH_DIR)/cones.txt \
+		--logic $(ECO3_PATCH_DIR)/logic.v --library $(ECO3_PATCH_DIR)/spare_gates.lib \
+		> $(ECO3_PATCH_DIR)/forms.log 2>&1 || { tail -20 $(ECO3_PATCH_DIR)/forms.log; exit 1; }
+	@grep -v " refused$$" $(ECO3_PATCH_DIR)/forms.log
+	@$(call map_spares,eco3_logic,$(ECO3_PATCH_DIR)/spare_gates.lib,$(ECO3_PATCH_DIR)/mapped.v,$(ECO3_PATCH_DIR)/logic.v) \
+		> $(ECO3_PATCH_DIR)/map.log 2>&1 || { tail -20 $(ECO3_PATCH_DIR)/map.log; exit 1; }
+	@python3 scripts/eco3_patch.py --patched $(ECO3_NETLIST) --eco $(ECO2_DIR)/rxbf.v \
+		--kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --patch $(ECO3_PATCH_DIR)/cones.txt \
+		--logic $(ECO3_PATCH_DIR)/logic.v --library $(ECO3_PATCH_DIR)/spare_gates.lib \
+		--mapped $(ECO3_PATCH_DIR)/mapped.v --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call stage_record,eco3,$(ECO3_INPUTS),$(ECO3_PATCH),eco3 threads $(ECO_THREADS) buffer $(ECO3_BUFFER_UM) $(ECO3_SEGMENT_UM)))
+
+eco3: $(ECO3_DIR)/rxbf.odb
+
+$(ECO3_DIR)/rxbf.odb: $(RECORDS)/eco3.inputs
+	rm -rf $(ECO3_DIR)/layout $(ECO3_DIR)/rxbf.* $(ECO3_DIR)/scan_record.log $(ECO3_DIR)/spare_map.txt
+	@mkdir -p $(ECO3_DIR)
+	@echo "eco3: spares, clock leaves, scan links and metal-only routing on $(ECO2_DIR)/rxbf.odb"
+	@$(ECO3_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco3.tcl) RUN_LOG_NAME_STEM=6_0_eco3 \
+		ECO3_BASE=$(abspath $(ECO2_DIR)/rxbf.odb) ECO3_PATCH=$(abspath $(ECO3_PATCH)) \
+		ECO3_SCAN_RECORD=$(abspath $(ECO3_DIR)/scan_record.log) ECO3_SPARE_MAP=$(abspath $(ECO3_DIR)/spare_map.txt) \
+		ECO3_SDC=$(abspath $(ECO2_RESULTS)/6_final.sdc) ECO3_BUFFER_UM=$(ECO3_BUFFER_UM) ECO3_SEGMENT_UM=$(ECO3_SEGMENT_UM) \
+		> $(ECO3_DIR)/eco3_stage.log 2>&1 \
+		|| { tail -30 $(ECO3_DIR)/eco3_stage.log; exit 1; }
+	@grep "^eco3: [a-z_0-9]* " $(ECO3_DIR)/eco3_stage.log
+	@echo "eco3: final report and GDS"
+	@$(ECO3_LAYOUT) do-6_report do-gds > $(ECO3_DIR)/final.log 2>&1 || { tail -30 $(ECO3_DIR)/final.log; exit 1; }
+	@echo "eco3: figures and picture"
+	@$(ECO3_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_figures \
+		> $(ECO3_REPORTS)/6_final_figures.log 2>&1 || { tail -20 $(ECO3_REPORTS)/6_final_figures.log; exit 1; }
+	@grep "^Stage report" $(ECO3_REPORTS)/6_final_figures.log
+	@DEF=$(abspath $(ECO3_RESULTS)/6_final.def) IMAGE=$(abspath $(ECO3_REPORTS)/6_final.png) \
+		MARKERS=$(abspath $(ECO3_REPORTS)/eco3_drc.rpt) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(ECO3_REPORTS)/6_final_picture.log 2>&1 \
+		|| { tail -20 $(ECO3_REPORTS)/6_final_picture.log; exit 1; }
+	cp $(ECO3_RESULTS)/6_final.def $(ECO3_DIR)/rxbf.def
+	cp $(ECO3_RESULTS)/6_final.gds $(ECO3_DIR)/rxbf.gds
+	cp $(ECO3_RESULTS)/6_final.v $(ECO3_DIR)/rxbf.v
+	cp $(ECO3_RESULTS)/6_final.odb $@
+
 # Hand-off views of the ECO 2 database, beside it, on the ECO constraints. The abstract and the pin order must
 # equal ECO 1's, since ECO 2 keeps the pins.
 .PHONY: handoff-eco2
@@ -1023,6 +1093,13 @@ eco3-synth: eco3-source
 handoff-eco2: $(ECO2_DIR)/rxbf.odb
 	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO2_RESULTS) HANDOFF_DIR=$(ECO2_DIR)/handoff \
 		HANDOFF_DATABASE=eco2 HANDOFF_SDC_DIR=constraints/eco
+
+# Hand-off views of the ECO 3 database, beside it, on the ECO constraints. ECO 3 keeps the pins too.
+.PHONY: handoff-eco3
+
+handoff-eco3: $(ECO3_DIR)/rxbf.odb
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO3_RESULTS) HANDOFF_DIR=$(ECO3_DIR)/handoff \
+		HANDOFF_DATABASE=eco3 HANDOFF_SDC_DIR=constraints/eco
 
 # Equivalence of the ECO 2 netlist and the patched RTL, with the patched synthesis as the source of the hints.
 # EQUIV_THREADS sets the proof's own thread count and leaves THREADS, and so the stage records, as they are.
@@ -1050,6 +1127,26 @@ test-eco2-equiv-fails: $(ECO2_DIR)/rxbf.odb $(ECO_DIR)/rxbf.odb
 	@echo "test: the ECO 1 netlist must differ from the patched RTL"
 	@$(ECO2_EQUIVALENCE) prepare $(ECO_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_TEST_DIR)
 	@$(ECO2_EQUIVALENCE) expect-difference $(ECO2_EQUIV_TEST_DIR)
+
+# Equivalence of the ECO 3 netlist and release 1.2's patched RTL. The spare flops that took the new registers
+# are given those registers' names in the proof's copy of the netlist, from the layout stage's spare map.
+ECO3_EQUIV_DIR = $(ECO3_DIR)/equiv
+ECO3_EQUIV_GATE_DIR = $(ECO3_DIR)/equiv_changed_gate
+ECO3_EQUIVALENCE = DESIGN_JSON=$(ECO3_SOURCE)/design.json EQUIV_THREADS=$(EQUIV_THREADS) \
+	EQUIV_RENAMES=$(abspath $(ECO3_DIR)/spare_map.txt) $(EQUIVALENCE)
+
+.PHONY: eco3-equiv test-eco3-equiv-fails
+
+eco3-equiv: $(ECO3_DIR)/rxbf.odb
+	@$(ECO3_EQUIVALENCE) prepare $(ECO3_DIR)/rxbf.odb $(ECO3_NETLIST) $(ECO3_EQUIV_DIR)
+	@EQUIV_CLAIM="the ECO 3 netlist equals release 1.2's patched RTL" $(ECO3_EQUIVALENCE) prove $(ECO3_EQUIV_DIR)
+
+test-eco3-equiv-fails: $(ECO3_DIR)/rxbf.odb
+	@echo "test: the ECO 3 netlist with the clip registers' inputs swapped must differ from release 1.2's patched RTL"
+	@$(ECO3_EQUIVALENCE) prepare $(ECO3_DIR)/rxbf.odb $(ECO3_NETLIST) $(ECO3_EQUIV_GATE_DIR)
+	@python3 scripts/swap_pins.py $(ECO3_EQUIV_GATE_DIR)/in/rxbf.v 'u_envelope.clip_low$$_DFF_P_' D \
+		'u_envelope.clip_high$$_DFF_P_' D
+	@$(ECO3_EQUIVALENCE) expect-difference $(ECO3_EQUIV_GATE_DIR)
 
 # ECO 2 on the routed ECO 1 database, in a layout work folder of its own under $(ECO2_DIR). The patch is derived
 # from the patched synthesis and the ECO 1 netlist; the patch stage applies it, places the new cells, hangs the
@@ -1108,6 +1205,8 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 		SPARES_FLOP_DISTANCE_UM=$(ECO2_SPARES_FLOP_UM) > $(ECO2_DIR)/spares_stage.log 2>&1 \
 		|| { tail -30 $(ECO2_DIR)/spares_stage.log; exit 1; }
 	@grep "^spares: [a-z_]* " $(ECO2_DIR)/spares_stage.log
+	@echo "eco2: final report and GDS"
+	@$(ECO2_LAYOUT) do-6_report do-gds > $(ECO2_DIR)/final.log 2>&1 || { tail -30 $(ECO2_DIR)/final.log; exit 1; }
 	@echo "eco2: figures and picture"
 	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_figures \
 		> $(ECO2_REPORTS)/6_final_figures.log 2>&1 || { tail -20 $(ECO2_REPORTS)/6_final_figures.log; exit 1; }
@@ -1120,5 +1219,3 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_DIR)/rxbf.gds
 	cp $(ECO2_RESULTS)/6_final.v $(ECO2_DIR)/rxbf.v
 	cp $(ECO2_RESULTS)/6_final.odb $@
-	@echo "eco2: final report and GDS"
-	@$(ECO2_LAYOUT) do-6_report do-gds > $(ECO2_DIR)/final.log 2>&1 || { tail -30 $(ECO2_DIR)/final.log; exit 1; }

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import glob
 import gzip
 import hashlib
@@ -83,7 +84,7 @@ def compile_function(text, mask):
 
 
 class Netlist:
-    def __init__(self, path, directions, allow_unknown=False):
+    def __init__(self, path, directions, allow_unknown=False, leave_out=None):
         text = pathlib.Path(path).read_text()
         body = text[text.index(";", text.index("module")) + 1:]
         self.inputs = set()
@@ -100,6 +101,8 @@ class Netlist:
             if master in ("input", "output", "wire", "module"):
                 continue
             name = plain(name)
+            if leave_out and fnmatch.fnmatchcase(name, leave_out):
+                continue
             if master not in directions:
                 if allow_unknown:
                     continue
@@ -270,8 +273,9 @@ def cone_module(module, netlist, simulation, roots, prefix):
     body = [f"  wire {names[net]};" for net, *_ in lines]
     for net, name, pin, text in lines:
         pins = netlist.pins[name]
-        expression = re.sub(r"[A-Za-z_]\w*", lambda match: names[pins[match.group(0)]], text)
-        expression = re.sub(r"\b1\b", "1'b1", re.sub(r"\b0\b", "1'b0", expression))
+        # Write the constants first, since a boundary bit such as b[1] would read as one
+        expression = re.sub(r"\b1\b", "1'b1", re.sub(r"\b0\b", "1'b0", text))
+        expression = re.sub(r"(?<!')\b[A-Za-z_]\w*", lambda match: names[pins[match.group(0)]], expression)
         expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
         body.append(f"  assign {names[net]} = {expression};")
     body += [f"  assign o[{index}] = {names[net]};" for index, net in enumerate(roots)]
@@ -323,6 +327,8 @@ def main():
     parser.add_argument("--eco", required=True, help="netlist of the database that the patch edits")
     parser.add_argument("--kit", required=True, help="the kit's Liberty folder")
     parser.add_argument("--out", required=True, help="patch for the layout session")
+    parser.add_argument("--spares", help="name pattern of the spare cells, which the patch leaves out")
+    parser.add_argument("--prefix", default="eco2", help="prefix of the new cell and net names")
     args = parser.parse_args()
 
     try:
@@ -331,7 +337,7 @@ def main():
         directions, functions = read_cells(args.kit, srams)
         say(f"reading {args.patched} and {args.eco}")
         patched = Netlist(args.patched, directions)
-        eco = Netlist(args.eco, directions, allow_unknown=True)
+        eco = Netlist(args.eco, directions, allow_unknown=True, leave_out=args.spares)
 
         # Simulate both netlists from the same random boundary values, on a numbering of the boundaries that both
         # share
@@ -425,7 +431,7 @@ def main():
                     continue
                 name, pin = patched.driver[net]
                 if name not in copied:
-                    copied[name] = f"eco2_cell_{len(copied)}"
+                    copied[name] = f"{args.prefix}_cell_{len(copied)}"
                     order.append(name)
                     todo.extend(input_net for _, input_net in patched.input_pins[name])
             failed = prove_pairs(pairs, patched, patched_values, eco, eco_values, pathlib.Path(args.out).parent)
@@ -444,7 +450,7 @@ def main():
                     reused.add(found)
                 return found
             if net not in net_names:
-                net_names[net] = f"eco2_net_{len(net_names)}"
+                net_names[net] = f"{args.prefix}_net_{len(net_names)}"
             return f"new {net_names[net]}"
 
         # Give each removed register's flop to a new register on the same clock, so that its place, clock leaf
