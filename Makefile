@@ -801,7 +801,8 @@ ECO3_COMPARE = python3 scripts/eco_check.py --base $(ECO3_CHECK_DIR)/reference.t
 define eco3_check_inputs
 	$(call eco2_listing,$(ECO3_REFERENCE),$(ECO3_CHECK_DIR)/reference.txt,$(ECO3_DUMP))
 	$(call eco2_listing,$(ECO3_DATABASE),$(ECO3_CHECK_DIR)/eco3.txt,$(ECO3_DUMP))
-	@if [ $(ECO3_CLOCK_FIGURES) -nt $(ECO3_DATABASE) ] && [ $(ECO3_CLOCK_FIGURES) -nt scripts/final_figures.tcl ] \
+	@if [ -s $(ECO3_DATABASE) ] && [ $(ECO3_CLOCK_FIGURES) -nt $(ECO3_DATABASE) ] \
+			&& [ $(ECO3_CLOCK_FIGURES) -nt scripts/final_figures.tcl ] \
 			&& [ "$$(head -1 $(ECO3_CLOCK_FIGURES))" = "database $(abspath $(ECO3_DATABASE))" ]; then \
 		echo "eco_check: $(ECO3_CLOCK_FIGURES) gives the figures of $(ECO3_DATABASE) already"; \
 	else \
