@@ -961,9 +961,12 @@ puts "eco3: chains of ECO 2 hold [expr {$total - [dict size $registers]}] flops,
 # Each round takes the flop whose best link is shortest. The chains run in stripes, and with every chain near
 # the mean a stripe's chain takes only one new flop, so the flops that come later go to a neighbouring stripe.
 set domains {}
+# A link qualifies only between two flops on ungated leaves of the new flop's clock. The envelope's gated
+# leaves come up to 20 ps after the ungated ones, and a first run, which took such a link, held the shift from
+# a clip flop by only 0.2 ps.
 proc flop_domain {inst} {
     if {![dict exists $::domains $inst]} {
-        dict set ::domains $inst [lindex [clock_source [[$inst findITerm CLK] getNet]] 0]
+        dict set ::domains $inst [clock_source [[$inst findITerm CLK] getNet]]
     }
     return [dict get $::domains $inst]
 }
@@ -980,7 +983,11 @@ proc best_link {flop} {
             if {$kind ne "flop" || $previous_kind ne "flop"} continue
             set from [centre $previous]
             set to [centre $current]
-            set cost [expr {[distance $from $point] + [distance $point $to] - [distance $from $to]}]
+            # Count the wire from the previous flop seven times past ECO3_BUFFER_UM, since that flop's output
+            # also drives its logic and a spare buffer seldom stands beside it
+            set reach [expr {[distance $from $point] - [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]}]
+            set cost [expr {[distance $from $point] + [distance $point $to] - [distance $from $to]
+                            + ($reach > 0 ? 6 * $reach : 0)}]
             if {$best ne "" && $cost >= [lindex $best 0]} continue
             if {[flop_domain $previous] ne $domain || [flop_domain $current] ne $domain} continue
             set best [list $cost $chain $index]
@@ -1023,10 +1030,7 @@ while {[llength $pending] > 0} {
         [format %.1f [ord::dbu_to_microns $cost]] um of detour"
 }
 
-# Buffer each new scan link with spare buffers, from its driving end on
-# A new flop sits on an ungated leaf and its neighbours in the chain often on the envelope's gated tree, whose
-# leaves come up to 20 ps later, and a first run held the shift from a clip flop by only 0.2 ps. Every new link
-# therefore gets a spare buffer beside its driver, and a long link one for each ECO3_SEGMENT_UM.
+# Buffer each long new scan link with spare buffers, from its driving end on, one for each ECO3_SEGMENT_UM
 # A scan link takes only true buffers, which the chain tracing follows
 set scan_buffers 0
 proc scan_chain_buffers {from to input last} {
@@ -1047,8 +1051,12 @@ proc scan_chain_buffers {from to input last} {
 foreach link $links {
     lassign $link flop in_net next
     set driver [[$in_net getFirstOutput] getInst]
-    scan_chain_buffers [centre $driver] [centre $flop] $in_net [$flop findITerm SI]
-    scan_chain_buffers [centre $flop] [centre [$next getInst]] [$next getNet] $next
+    if {[distance [centre $driver] [centre $flop]] > [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]} {
+        scan_chain_buffers [centre $driver] [centre $flop] $in_net [$flop findITerm SI]
+    }
+    if {[distance [centre $flop] [centre [$next getInst]]] > [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]} {
+        scan_chain_buffers [centre $flop] [centre [$next getInst]] [$next getNet] $next
+    }
 }
 figure scan_buffers $scan_buffers
 figure scan_detour_um [format %.1f [ord::dbu_to_microns $scan_detour]]
