@@ -149,8 +149,8 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds
 
 # Sign-off
-# Sign-off: the whole run of the sign-off command on each of the three databases (base, ECO 1 and ECO 2), each
-# followed by the project's own checks of that database, then the final checks of all three.
+# Sign-off: the whole run of the sign-off command on each of the four databases (base, ECO 1, ECO 2 and ECO 3),
+# each followed by the project's own checks of that database, then the final checks of all four.
 # SIGNOFF_FLAGS passes options to the whole runs: SIGNOFF_FLAGS=--release makes them release runs.
 SIGNOFF_FLAGS ?=
 
@@ -160,7 +160,8 @@ signoff: final handoff
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD) ABUTMENT_PARASITICS=build/signoff/rxbf/parasitics
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-eco2
-	$(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2
+	$(MAKE) --no-print-directory signoff-eco3
+	$(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2 final-check-eco3
 
 signoff-early: place
 	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
@@ -634,6 +635,16 @@ signoff-eco2: eco2 handoff-eco2
 	$(MAKE) --no-print-directory scan-check-eco2
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO2_DIR) \
 		ABUTMENT_PARASITICS=build/signoff/rxbf_eco2/parasitics
+
+.PHONY: signoff-eco3
+
+signoff-eco3: eco3 handoff-eco3
+	signoff run signoff/rxbf_eco3.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco3-check
+	$(MAKE) --no-print-directory eco3-equiv
+	$(MAKE) --no-print-directory scan-check-eco3
+	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO3_DIR) \
+		ABUTMENT_PARASITICS=build/signoff/rxbf_eco3/parasitics
 
 # Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
 # names for it (a clock buffer resized, and 3.1% of the instances moved by one site), and a listing cut short

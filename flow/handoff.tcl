@@ -6,7 +6,7 @@
 #   VIEW=sdc     the constraints of MODE as the timer reads them, with every helper resolved
 #   VIEW=timing  the Liberty model of the func mode at CORNER (SS or FF)
 # Inputs: PLATFORM_DIR, DATABASE, SPEF, OUT, VIEW, CORNER, MODE_SDC, CONSTRAINTS_DIR (the folder that holds
-# every constraint file that MODE_SDC sources), DATABASE_NAME (base, eco or eco2).
+# every constraint file that MODE_SDC sources), DATABASE_NAME (base, eco, eco2 or eco3).
 #
 # The abstract, the pin order and the models open with a header that names their generator. The abstract and
 # the pin order of the release are committed under handoff/ (make handoff-commit), and sign-off compares them
@@ -38,7 +38,7 @@ foreach sram {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set database $::env(DATABASE_NAME)
-set database_name [dict get {base base eco ECO eco2 {ECO 2}} $database]
+set database_name [dict get {base base eco ECO eco2 {ECO 2} eco3 {ECO 3}} $database]
 
 # Copies FILE to itself with HEADER (a list of lines, each already in the file's comment syntax) in place of a
 # comment line that opens it, so that the view names the project's generator
