@@ -1042,6 +1042,7 @@ ECO3_PATCH_DIR = $(ECO3_DIR)/patch
 ECO3_PATCH = $(ECO3_DIR)/patch.txt
 ECO3_BUFFER_UM = 20
 ECO3_SEGMENT_UM = 50
+ECO3_SCAN_REACH_UM = 25
 ECO3_INPUTS = $(ECO2_DIR)/rxbf.odb $(ECO3_PATCH) flow/config.mk flow/eco3.tcl $(ECO2_RESULTS)/6_final.sdc \
 	flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
 
@@ -1068,7 +1069,7 @@ $(ECO3_PATCH): eco3-synth $(ECO2_DIR)/rxbf.odb scripts/eco2_patch.py scripts/eco
 		--mapped $(ECO3_PATCH_DIR)/mapped.v --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call stage_record,eco3,$(ECO3_INPUTS),$(ECO3_PATCH),eco3 threads $(ECO_THREADS) buffer $(ECO3_BUFFER_UM) $(ECO3_SEGMENT_UM)))
+$(eval $(call stage_record,eco3,$(ECO3_INPUTS),$(ECO3_PATCH),eco3 threads $(ECO_THREADS) buffer $(ECO3_BUFFER_UM) $(ECO3_SEGMENT_UM) scan $(ECO3_SCAN_REACH_UM)))
 
 eco3: $(ECO3_DIR)/rxbf.odb
 
@@ -1080,6 +1081,7 @@ $(ECO3_DIR)/rxbf.odb: $(RECORDS)/eco3.inputs
 		ECO3_BASE=$(abspath $(ECO2_DIR)/rxbf.odb) ECO3_PATCH=$(abspath $(ECO3_PATCH)) \
 		ECO3_SCAN_RECORD=$(abspath $(ECO3_DIR)/scan_record.log) ECO3_SPARE_MAP=$(abspath $(ECO3_DIR)/spare_map.txt) \
 		ECO3_SDC=$(abspath $(ECO2_RESULTS)/6_final.sdc) ECO3_BUFFER_UM=$(ECO3_BUFFER_UM) ECO3_SEGMENT_UM=$(ECO3_SEGMENT_UM) \
+		ECO3_SCAN_REACH_UM=$(ECO3_SCAN_REACH_UM) \
 		> $(ECO3_DIR)/eco3_stage.log 2>&1 \
 		|| { tail -30 $(ECO3_DIR)/eco3_stage.log; exit 1; }
 	@grep "^eco3: [a-z_0-9]* " $(ECO3_DIR)/eco3_stage.log

@@ -241,11 +241,14 @@ proc take_spare {function point} {
 }
 
 # A chain of free spares that can take a function, from a driver towards a target point
-# The first is the nearest to the driver, and each next one the spare within ECO3_SEGMENT_UM of the last that
+# The first is the nearest to the driver (or FIRST, already taken), and each next one the spare within ECO3_SEGMENT_UM of the last that
 # lies nearest the target, until the target is within reach.
-proc hop_spares {function from to} {
+proc hop_spares {function from to {first ""}} {
     set reach [ord::microns_to_dbu $::env(ECO3_SEGMENT_UM)]
-    set chain [list [take_spare $function $from]]
+    if {$first eq ""} {
+        set first [take_spare $function $from]
+    }
+    set chain [list $first]
     while {[distance [centre [lindex $chain end]] $to] > $reach} {
         set last [centre [lindex $chain end]]
         set best ""
@@ -957,9 +960,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set longest [expr {int(floor($total / 16.0 + 1))}]
 puts "eco3: chains of ECO 2 hold [expr {$total - [dict size $registers]}] flops, at most $longest each after ECO 3"
 
-# Stitch the new flops into the links of their own clock domains where the detours through them are shortest
-# Each round takes the flop whose best link is shortest. The chains run in stripes, and with every chain near
-# the mean a stripe's chain takes only one new flop, so the flops that come later go to a neighbouring stripe.
+# Stitch the new flops into the links of their own clock domains where the total detour through them is least
+# The chains run in stripes, and with every chain near the mean a stripe's chain takes only one new flop, so
+# flops that lie close together go to neighbouring stripes; assign_links weighs them together.
 set domains {}
 # A link qualifies only between two flops on ungated leaves of the new flop's clock. The envelope's gated
 # leaves come up to 20 ps after the ungated ones, and a first run, which took such a link, held the shift from
@@ -970,49 +973,139 @@ proc flop_domain {inst} {
     }
     return [dict get $::domains $inst]
 }
-proc best_link {flop} {
+# The first spare buffer of a scan link from a driver at FROM to a load at TO: "direct" where the load is within
+# ECO3_BUFFER_UM, else the free spare buffer within ECO3_BUFFER_UM of the driver, and either within half of that
+# or nearer the load than the driver, that makes the shortest way; failing that "direct" where the load is within
+# ECO3_SCAN_REACH_UM, else "none". A first run took the spare buffer nearest the driver, 25 um behind it, and the
+# scan flop that drove that wire (29.8 um from centre to centre) and its own logic gave 116 ps of transition.
+proc scan_first_hop {from to} {
+    set limit [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]
+    set direct [distance $from $to]
+    if {$direct <= $limit} {
+        return direct
+    }
+    set best none
+    dict for {spare kind} $::free {
+        if {![dict exists [dict get $::hosts scan_buf] $kind]} continue
+        set point [centre $spare]
+        set near [distance $from $point]
+        if {$near > $limit} continue
+        set rest [distance $point $to]
+        if {$near > $limit / 2 && $rest >= $direct} continue
+        if {$best eq "none" || $near + $rest < $best_way} {
+            set best $spare
+            set best_way [expr {$near + $rest}]
+        }
+    }
+    if {$best eq "none" && $direct <= [ord::microns_to_dbu $::env(ECO3_SCAN_REACH_UM)]} {
+        return direct
+    }
+    return $best
+}
+# The best link of a chain for a flop, as {cost chain index}, or "" where the chain has none that qualifies.
+# A link qualifies between two flops on ungated leaves of the flop's own clock, where the wire from the link's
+# driver and the wire from the flop to the next element can each start at the load or at a spare buffer near
+# the driver.
+proc chain_link {flop chain} {
     set point [centre $flop]
     set domain [flop_domain $flop]
     set best ""
-    for {set chain 0} {$chain < 16} {incr chain} {
-        if {[chain_length $chain] >= $::longest} continue
-        set elements [lindex $::chains $chain]
-        for {set index 1} {$index < [llength $elements]} {incr index} {
-            lassign [lindex $elements $index-1] previous previous_kind
-            lassign [lindex $elements $index] current kind
-            if {$kind ne "flop" || $previous_kind ne "flop"} continue
-            set from [centre $previous]
-            set to [centre $current]
-            # Count the wire from the previous flop seven times past ECO3_BUFFER_UM, since that flop's output
-            # also drives its logic and a spare buffer seldom stands beside it
-            set reach [expr {[distance $from $point] - [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]}]
-            set cost [expr {[distance $from $point] + [distance $point $to] - [distance $from $to]
-                            + ($reach > 0 ? 6 * $reach : 0)}]
-            if {$best ne "" && $cost >= [lindex $best 0]} continue
-            if {[flop_domain $previous] ne $domain || [flop_domain $current] ne $domain} continue
-            set best [list $cost $chain $index]
-        }
+    set elements [lindex $::chains $chain]
+    for {set index 1} {$index < [llength $elements]} {incr index} {
+        lassign [lindex $elements $index-1] previous previous_kind
+        lassign [lindex $elements $index] current kind
+        if {$kind ne "flop" || $previous_kind ne "flop"} continue
+        set from [centre $previous]
+        set to [centre $current]
+        # Count the wire from the previous flop seven times past ECO3_BUFFER_UM, since that flop's output
+        # also drives its logic and a spare buffer seldom stands beside it
+        set reach [expr {[distance $from $point] - [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]}]
+        set cost [expr {[distance $from $point] + [distance $point $to] - [distance $from $to]
+                        + ($reach > 0 ? 6 * $reach : 0)}]
+        if {$best ne "" && $cost >= [lindex $best 0]} continue
+        if {[flop_domain $previous] ne $domain || [flop_domain $current] ne $domain} continue
+        set iterm [lindex $elements $index 3]
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {[scan_first_hop [centre $driver] $point] eq "none"} continue
+        if {[scan_first_hop $point $to] eq "none"} continue
+        set best [list $cost $chain $index]
     }
     return $best
+}
+# The least total detour that puts each new flop into a chain of its own clock with room, no chain passing the
+# new mean plus one flop, by branch and bound over each flop's best link in each chain. A first run took the
+# flops one at a time, shortest link first, and left the last one a link of 59 um.
+proc assign_links {} {
+    set options {}
+    foreach register $::pending {
+        set flop [dict get $::assigned $register]
+        set list {}
+        for {set chain 0} {$chain < 16} {incr chain} {
+            if {[chain_length $chain] >= $::longest} continue
+            set link [chain_link $flop $chain]
+            if {$link ne ""} {
+                lappend list [list [lindex $link 0] $chain]
+            }
+        }
+        if {[llength $list] == 0} {
+            error "eco3: no link of its domain for $register"
+        }
+        set list [lsort -real -index 0 $list]
+        puts "eco3: $register may take [llength $list] chains, best [join [lmap option [lrange $list 0 3] {
+            format "%d at %.1f um" [lindex $option 1] [ord::dbu_to_microns [lindex $option 0]]}] {, }]"
+        lappend options [list $register $list]
+    }
+    # Search the flops whose best link is dearest first, which bounds the search soonest
+    set options [lsort -real -decreasing -command {apply {{a b} {
+        expr {[lindex $a 1 0 0] < [lindex $b 1 0 0] ? -1 : [lindex $a 1 0 0] > [lindex $b 1 0 0]}}}} $options]
+    set ::link_best ""
+    set ::link_best_cost ""
+    set room {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        dict set room $chain [expr {$::longest - [chain_length $chain]}]
+    }
+    set rest {}
+    set sum 0
+    for {set i [expr {[llength $options] - 1}]} {$i >= 0} {incr i -1} {
+        set rest [linsert $rest 0 $sum]
+        set sum [expr {$sum + [lindex $options $i 1 0 0]}]
+    }
+    link_search $options $rest 0 0 $room {}
+    if {$::link_best eq ""} {
+        error "eco3: the new flops fit no set of links"
+    }
+    return $::link_best
+}
+proc link_search {options rest depth cost room chosen} {
+    if {$depth == [llength $options]} {
+        if {$::link_best_cost eq "" || $cost < $::link_best_cost} {
+            set ::link_best $chosen
+            set ::link_best_cost $cost
+        }
+        return
+    }
+    lassign [lindex $options $depth] register list
+    foreach option $list {
+        lassign $option link_cost chain
+        set total [expr {$cost + $link_cost}]
+        if {$::link_best_cost ne "" && $total + [lindex $rest $depth] >= $::link_best_cost} break
+        if {[dict get $room $chain] == 0} continue
+        dict incr room $chain -1
+        link_search $options $rest [expr {$depth + 1}] $total $room [concat $chosen [list [list $register $chain $link_cost]]]
+        dict incr room $chain
+    }
 }
 set scan_detour 0
 set pending [dict keys $registers]
 set links {}
-while {[llength $pending] > 0} {
-    set choice ""
-    foreach register $pending {
-        set best [best_link [dict get $assigned $register]]
-        if {$best eq ""} {
-            error "eco3: no link of its domain for $register"
-        }
-        if {$choice eq "" || [lindex $best 0] < [lindex $choice 1 0]} {
-            set choice [list $register $best]
-        }
-    }
-    lassign $choice register best
-    lassign $best cost best_chain best_index
-    set pending [lsearch -all -inline -not -exact $pending $register]
+foreach pick [lsort -real -index 2 [assign_links]] {
+    lassign $pick register best_chain
     set flop [dict get $assigned $register]
+    set best [chain_link $flop $best_chain]
+    if {$best eq ""} {
+        error "eco3: chain $best_chain has no link left for $register"
+    }
+    lassign $best cost best_chain best_index
     set elements [lindex $chains $best_chain]
     lassign [lindex $elements $best_index] current kind in_net iterm
     set output [reference_net [list pin $register QN] "NULL"]
@@ -1030,11 +1123,21 @@ while {[llength $pending] > 0} {
         [format %.1f [ord::dbu_to_microns $cost]] um of detour"
 }
 
-# Buffer each long new scan link with spare buffers, from its driving end on, one for each ECO3_SEGMENT_UM
-# A scan link takes only true buffers, which the chain tracing follows
+# Buffer each new scan link longer than ECO3_BUFFER_UM with spare buffers, from a first one near its driving end
+# (scan_first_hop) on, one for each ECO3_SEGMENT_UM. A scan link takes only true buffers, which the chain
+# tracing follows.
 set scan_buffers 0
 proc scan_chain_buffers {from to input last} {
-    foreach buffer [hop_spares scan_buf $from $to] {
+    set first [scan_first_hop $from $to]
+    if {$first eq "none"} {
+        error "eco3: no spare buffer near the driver of the scan link to [[$last getInst] getName]"
+    }
+    if {$first eq "direct"} {
+        attach $last $input
+        return
+    }
+    dict unset ::free $first
+    foreach buffer [hop_spares scan_buf $from $to $first] {
         foreach iterm [$buffer getITerms] {
             if {[$iterm isInputSignal]} {
                 attach $iterm "NULL"
@@ -1051,12 +1154,8 @@ proc scan_chain_buffers {from to input last} {
 foreach link $links {
     lassign $link flop in_net next
     set driver [[$in_net getFirstOutput] getInst]
-    if {[distance [centre $driver] [centre $flop]] > [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]} {
-        scan_chain_buffers [centre $driver] [centre $flop] $in_net [$flop findITerm SI]
-    }
-    if {[distance [centre $flop] [centre [$next getInst]]] > [ord::microns_to_dbu $::env(ECO3_BUFFER_UM)]} {
-        scan_chain_buffers [centre $flop] [centre [$next getInst]] [$next getNet] $next
-    }
+    scan_chain_buffers [centre $driver] [centre $flop] $in_net [$flop findITerm SI]
+    scan_chain_buffers [centre $flop] [centre [$next getInst]] [$next getNet] $next
 }
 figure scan_buffers $scan_buffers
 figure scan_detour_um [format %.1f [ord::dbu_to_microns $scan_detour]]

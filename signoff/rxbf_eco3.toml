@@ -51,8 +51,8 @@ start = "$build/eco2/rxbf.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["M1"]
 except = [
-    "spare_band13_flop_0", "spare_band13_flop_1", "spare_band15_flop_0", "spare_band17_flop_2",
-    "spare_cascade_flop_0", "spare_cascade_flop_1", "spare_frame_flop_0", "spare_frame_flop_1",
+    "spare_band13_flop_0", "spare_band13_flop_1", "spare_band15_flop_0", "spare_band19_flop_0",
+    "spare_band19_flop_1", "spare_cascade_flop_1", "spare_regs_flop_2", "spare_status_flop_2",
 ]
 reason = "ECO 3 takes these eight spare flops for its new registers (clip registers, status bits, clear requests and clear edges); their clock pins leave their cluster's tie-low net and join existing ungated leaf nets of core_clk and cfg_clk in metal, one new sink to a leaf, so they are new sinks of the clock tree; no clock cell or other sink changes"
 
