@@ -829,6 +829,37 @@ eco3-check:
 	$(call eco3_check_inputs)
 	$(ECO3_COMPARE) --eco $(ECO3_CHECK_DIR)/eco3.txt
 
+# Masks of ECO 3 against ECO 2: the exclusive-or of the two GDS files on every layer. A metal-only change must
+# leave every layer at or below M1 as it is; the list of changed layers is the list of new masks. Sign-off's
+# frozen layers count each new V1 via as a change of M1, whose shapes it leaves as they are (signoff/pending).
+.PHONY: mask-check-eco3 test-mask-check-fails xcheck-eco3
+
+mask-check-eco3: $(BUILD)/eco3/rxbf.odb
+	@mkdir -p $(ECO3_CHECK_DIR)
+	python3 scripts/mask_diff.py $(ECO2_DIR)/rxbf.gds $(ECO3_DIR)/rxbf.gds --metal-only \
+		> $(ECO3_CHECK_DIR)/masks.txt 2>&1; status=$$?; tail -3 $(ECO3_CHECK_DIR)/masks.txt; exit $$status
+
+# ECO 2 against ECO 1 must fail the metal-only comparison, since ECO 2 adds cells, and a GDS file cut short must
+# fail as a comparison that cannot run
+test-mask-check-fails: $(BUILD)/eco2/rxbf.odb
+	@mkdir -p $(ECO3_CHECK_DIR)/tests
+	@echo "test: ECO 2 against ECO 1 must fail the metal-only mask comparison"
+	@python3 scripts/mask_diff.py $(ECO_DIR)/rxbf.gds $(ECO2_DIR)/rxbf.gds --metal-only \
+		> $(ECO3_CHECK_DIR)/tests/masks_eco2.txt 2>&1; status=$$?; tail -2 $(ECO3_CHECK_DIR)/tests/masks_eco2.txt; \
+		test $$status -eq 1 || { echo "test: exit $$status, not 1"; exit 1; }; \
+		grep -q "^mask: FAIL: a metal-only change altered .*M1" $(ECO3_CHECK_DIR)/tests/masks_eco2.txt \
+		|| { echo "test: M1 is not among the altered layers"; exit 1; }
+	@echo "test: a GDS file cut short must fail as a comparison that cannot run"
+	@head -c 1000000 $(ECO2_DIR)/rxbf.gds > $(ECO3_CHECK_DIR)/tests/cut.gds
+	@python3 scripts/mask_diff.py $(ECO2_DIR)/rxbf.gds $(ECO3_CHECK_DIR)/tests/cut.gds --metal-only \
+		> $(ECO3_CHECK_DIR)/tests/masks_cut.txt 2>&1; status=$$?; tail -1 $(ECO3_CHECK_DIR)/tests/masks_cut.txt; \
+		test $$status -eq 2 || { echo "test: exit $$status, not 2"; exit 1; }
+	@echo "test: every bad mask comparison failed as expected"
+
+# The four-state reset check on the ECO 3 netlist
+xcheck-eco3: $(BUILD)/eco3/rxbf.odb
+	scripts/xcheck.sh netlist $(ECO3_DIR)/rxbf.v
+
 # Each bad copy of the ECO 3 database must fail the ECO 3 check with the faults that scripts/eco_bad_layout.tcl
 # names for it: an unused spare buffer moved ten sites and legalized, a kept inverter resized to a smaller one of
 # the same width, the data inputs of two kept scan flops swapped, and a used spare flop hung on the output of a
