@@ -1177,6 +1177,7 @@ test-eco2-equiv-fails: $(ECO2_DIR)/rxbf.odb $(ECO_DIR)/rxbf.odb
 # are given those registers' names in the proof's copy of the netlist, from the layout stage's spare map.
 ECO3_EQUIV_DIR = $(ECO3_DIR)/equiv
 ECO3_EQUIV_GATE_DIR = $(ECO3_DIR)/equiv_changed_gate
+ECO3_EQUIV_READ_DIR = $(ECO3_DIR)/equiv_read_swap
 ECO3_EQUIVALENCE = DESIGN_JSON=$(ECO3_SOURCE)/design.json EQUIV_THREADS=$(EQUIV_THREADS) \
 	EQUIV_RENAMES=$(abspath $(ECO3_DIR)/spare_map.txt) $(EQUIVALENCE)
 
@@ -1187,6 +1188,11 @@ eco3-equiv: $(ECO3_DIR)/rxbf.odb
 	@EQUIV_CLAIM="the ECO 3 netlist equals release 1.2's patched RTL" $(ECO3_EQUIVALENCE) prove $(ECO3_EQUIV_DIR)
 
 test-eco3-equiv-fails: $(ECO3_DIR)/rxbf.odb
+	@echo "test: the ECO 3 netlist with read-data bits 2 and 3 swapped must differ from release 1.2's patched RTL"
+	@$(ECO3_EQUIVALENCE) prepare $(ECO3_DIR)/rxbf.odb $(ECO3_NETLIST) $(ECO3_EQUIV_READ_DIR)
+	@python3 scripts/swap_pins.py $(ECO3_EQUIV_READ_DIR)/in/rxbf.v 'u_regs.read_data[2]$$_DFFE_PP_' D \
+		'u_regs.read_data[3]$$_DFFE_PP_' D
+	@$(ECO3_EQUIVALENCE) expect-difference $(ECO3_EQUIV_READ_DIR)
 	@echo "test: the ECO 3 netlist with the clip registers' inputs swapped must differ from release 1.2's patched RTL"
 	@$(ECO3_EQUIVALENCE) prepare $(ECO3_DIR)/rxbf.odb $(ECO3_NETLIST) $(ECO3_EQUIV_GATE_DIR)
 	@python3 scripts/swap_pins.py $(ECO3_EQUIV_GATE_DIR)/in/rxbf.v 'u_envelope.clip_low$$_DFF_P_' D \

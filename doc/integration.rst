@@ -3,13 +3,16 @@ Shannon-RXBF slice integration notes
 
 These notes are for the chip that places eight slices in a row. The ports,
 registers and their behaviour are specified in ``interface.rst``; the
-floorplan, pins and clocking in ``plan.rst``. Unless a line names another
-run, every figure below comes from the release run ``release_1_1``
-(``runs/release_1_1.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean clone with an empty build folder, which rebuilt all three databases and
-judged them.
+floorplan, pins and clocking in ``plan.rst``. The figures of the base and
+ECO 1 come from the release run ``release_1_1`` (``runs/release_1_1.rst``):
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone with an empty
+build folder, which rebuilt the databases and judged them. The figures of
+ECO 2 with spares and of ECO 3 come from the build of commit d196eda from an
+empty build folder and its runs, ``runs/eco2_spares_01.rst`` and
+``runs/eco3_01.rst``, where each figure names its check; release 1.2 has had
+no release run yet.
 
-Release 1.1 delivers three databases. They share the pins, pin order,
+Release 1.2 delivers four databases. They share the pins, pin order,
 outline, macros, power grid and abstract:
 
 ==========  ======================  ===============================  ================================
@@ -20,22 +23,30 @@ base        engineering samples     release 1.0 (one null fraction)  5 ps hold u
 ECO 1       production stepping,    release 1.0 (one null fraction)  10 ps hold uncertainty, 110 ps
             release 1.0                                              data transition
 ECO 2       production stepping,    release 1.1 (``fraction_b`` and  10 ps hold uncertainty, 110 ps
-            release 1.1                                              data transition
-                                    ``separate`` in ENV_FRACTION)
+            release 1.1, with       ``separate`` in ENV_FRACTION)    data transition
+            594 spare cells
+ECO 3       production stepping,    release 1.2 (release 1.1 and     10 ps hold uncertainty, 110 ps
+            release 1.2, metal      STATUS ``clip_low`` and          data transition
+            masks only              ``clip_high``)
 ==========  ======================  ===============================  ================================
 
 ECO 1 is a timing-only ECO on the routed base, and ECO 2 a functional ECO on
-the routed ECO 1. Software that writes zero to the bits that release 1.0's
-register map does not name runs unchanged on all three (``interface.rst``,
-Databases and releases).
+the routed ECO 1, which since release 1.2 also places the spare cells as its
+last base-layer step. ECO 3 is a functional ECO on the routed ECO 2 that
+changes metal and via masks only: it takes spare cells for its logic and
+adds, removes, resizes and moves no cell. Software that writes zero to the
+bits that release 1.0's register map does not name runs unchanged on all
+four (``interface.rst``, Databases and releases); software that tests STATUS
+against zero sees the clip bits on ECO 3.
 
 Views
 -----
 
 ``make handoff`` writes the views of the base under
 ``build/flow/handoff/``, ``make handoff-eco`` those of ECO 1 under
-``build/flow/eco/handoff/`` and ``make handoff-eco2`` those of ECO 2 under
-``build/flow/eco2/handoff/``, each group of views from a session of its own:
+``build/flow/eco/handoff/``, ``make handoff-eco2`` those of ECO 2 under
+``build/flow/eco2/handoff/`` and ``make handoff-eco3`` those of ECO 3 under
+``build/flow/eco3/handoff/``, each group of views from a session of its own:
 
 ==================  ==========================================================
 File                Contents
@@ -48,23 +59,25 @@ rxbf.spef           parasitics of the routed slice (one set of extraction
                     rules serves every corner)
 rxbf_pins.txt       slice pin order: edge, position, port and layer
 rxbf_func.sdc,      the constraints of each mode as the timer reads them
-rxbf_shift.sdc      (those of ECO 1 and ECO 2 carry the stepping's hold
+rxbf_shift.sdc      (those of ECO 1, ECO 2 and ECO 3 carry the stepping's hold
                     uncertainty and transition limit)
 rxbf_slow.lib,      timing models at SS and FF in the func mode (cell
 rxbf_fast.lib       ``rxbf``), written without port drivers, so the top's
                     own drivers apply. Each library is named after its
                     database and corner (``rxbf_base_slow``,
-                    ``rxbf_eco_fast``, ``rxbf_eco2_slow``), so a top can
+                    ``rxbf_eco_fast``, ``rxbf_eco2_slow``,
+                    ``rxbf_eco3_fast``), so a top can
                     load the models of several databases.
 ==================  ==========================================================
 
 The abstract and the pin order of the release are committed:
 ``handoff/base/`` and ``handoff/eco/`` hold ``rxbf.lef`` and
 ``rxbf_pins.txt``, each opening with the name of its generator. The sign-off
-configurations list them under ``[[rebuilt]]`` (ECO 2 against
+configurations list them under ``[[rebuilt]]`` (ECO 2 and ECO 3 against
 ``handoff/eco/``), and the release run found each equal to the view that it
-rebuilt. ``make handoff-commit`` copies newly built views over them. The
-three databases' abstracts and pin orders are the same, since their headers
+rebuilt; ECO 3's whole sign-off run (``runs/eco3_01.rst``) found its own
+equal to them too. ``make handoff-commit`` copies newly built views over
+them. The four databases' abstracts and pin orders are the same, since their headers
 name no database. GDS, DEF, netlists, SPEF, constraints and models are build
 outputs.
 
@@ -126,10 +139,55 @@ Scan flops                    11,324              11,324              11,450
 Models (library names)        ``rxbf_base_*``     ``rxbf_eco_*``      ``rxbf_eco2_*``
 ============================  ==================  ==================  ==================
 
-All three have the same abstract, pin order, clock ports and supply pins, so
+The ECO 2 column holds release 1.1's ECO 2, before the spares. Release
+1.2's ECO 2 adds 594 spare cells to it in 41 clusters (``plan.rst``,
+Release 1.2): scan flops, inverters, buffers in two drives, NAND2, NOR2,
+AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2 and tie cells, with inputs tied,
+flop clocks tied low and outputs open. Every standard cell lies within
+45.2 um of a spare buffer and 93.0 um of a spare flop (final check). The
+unused spare flops stay outside the chains, so ECO 2's chains are as before.
+
+ECO 3 changes metal and vias only. Against ECO 2 it adds, removes, resizes
+and moves no cell, fill cells included (``make eco3-check``); its eight new
+registers and 28 gates sit on spare cells, 18 spare buffers drive its long
+nets, and its eight used spare flops join existing ungated clock leaf nets,
+so no clock cell changes. Every kept register and SRAM clock pin stays
+within 5 ps of its ECO 2 arrival at SS. Its netlist is equivalent to
+release 1.2's patched RTL (sign-off's ``equiv`` and ``make eco3-equiv``).
+ECO 3 needs 12 new masks, V1 to V6 and M2 to M7; every layer at or below
+M1, M1 itself among them, is unchanged (``make mask-check-eco3``).
+
+============================  ==========================  ==========================
+Figure                        ECO 2 with spares           ECO 3
+============================  ==========================  ==========================
+Function                      release 1.1                 release 1.2
+Worst data transition         --                          101.7 ps (sign-off)
+Setup slack at SS             +21.3 ps (flow)             +34.3 ps (sign-off),
+                                                          +21.0 ps (flow)
+Hold slack, worst (FF)        +6.2 ps (flow)              +6.0 ps (sign-off),
+                                                          +6.2 ps (flow)
+Hold buffers, share of area   3.11%                       3.11%
+SRAM clock lead at SS         33.03 to 39.84 ps           33.06 to 39.87 ps
+Cells                         75,681; 2,484 added         75,681; none added,
+                              against ECO 1, 594 of       removed, resized or
+                              them spares                 moved against ECO 2
+Kept clock pins' shift, SS    at most +4.40 ps            at most +2.53 ps
+                              (against ECO 1)             (against ECO 2)
+Spare cells in use, free      0, 594                      62, 532
+Scan flops on the chains      11,450                      11,458
+Models (library names)        ``rxbf_eco2_*``             ``rxbf_eco3_*``
+============================  ==========================  ==========================
+
+All four have the same abstract, pin order, clock ports and supply pins, so
 a chip can take any of them without a change of floorplan. A top that judges
-ECO 1 or ECO 2 must read that database's own constraints and models. The
-scan chains of ECO 2 differ from the others' (Scan, below).
+ECO 1, ECO 2 or ECO 3 must read that database's own constraints and models.
+The scan chains of ECO 2 differ from those of the base and ECO 1, and ECO
+3's from ECO 2's (Scan, below).
+
+The spares left free in ECO 3 still reach every logic cell within 49.9 um
+(a buffer) and 93.0 um (a flop), for a further metal-only change: 79 flops,
+77 inverters, 37 BUFx2, 33 BUFx4, 25 NAND2, 24 NOR2, 26 AND2, 26 OR2, 25
+AOI21, 25 OAI21, 26 AOI22, 26 OAI22 and 29 XOR2 (final check).
 
 Placing the slices
 ------------------
@@ -172,6 +230,12 @@ Hold slack of the joins                    +117.8 ps     +52.2 ps      +152.6 ps
 Period left for skew between the slices    426.5 ps      --            427.4 ps      --            428.2 ps      --
 =========================================  ============  ============  ============  ============  ============  ============
 
+ECO 3, timed the same way with the parasitics of its whole sign-off run
+(``runs/eco3_01.rst``), gives 224.0 ps clock to ``cas_out`` and 263.1 ps
+``cas_in`` to register at SS, joins of +464.4 ps setup at SS and +68.7 ps
+hold at FF, and 427.8 ps left for skew; ECO 2 with spares was not timed
+this way.
+
 The budgets bind at SS; the FF figures are reported only. The skew between neighbours' clock
 ports is the chip's. At SS the period, less the setup uncertainty, clock to
 ``cas_out`` and ``cas_in`` to register, leaves 426.5 ps (base) for the
@@ -191,7 +255,8 @@ abstract shows. The chip's grid joins them from M8 and above. The specification 
 rail. The slice keeps half of it for itself and leaves the other half to the
 chip's grid: sign-off read 0.72% (5.06 mV) from ideal M7 pins at the
 workload's power (138.7 mW, of which the SRAMs take 116.3 mW at the
-specification's macro powers), in every database (138.8 mW in ECO 2).
+specification's macro powers), in every database (138.8 mW in ECO 2 and
+ECO 3, 0.72% in ECO 3's whole sign-off run).
 
 Clocks and resets
 -----------------
@@ -200,10 +265,12 @@ Clocks and resets
   ``core_clk`` with rising edges aligned. Both enter on the south edge. The
   two clock ports of one slice must arrive within 15 ps of each other; the
   constraints add that to the uncertainty of every path between the clocks
-  (43 ps setup, 20 ps hold in the base, 25 ps hold in ECO 1 and ECO 2).
+  (43 ps setup, 20 ps hold in the base, 25 ps hold in ECO 1, ECO 2 and
+  ECO 3).
 * The skew at the port registers is 16.6 ps at SS in the base (final check;
   sign-off reads 16.7 ps), 18.2 ps in ECO 1 and 17.8 ps in ECO 2 (sign-off
-  18.0 ps), against 5% of the period (47.15 ps).
+  18.0 ps) and 17.78 ps in ECO 3 (sign-off 18.0 ps), against 5% of the
+  period (47.15 ps).
 * Each reset is asynchronous at its port and synchronised inside, assertion
   and release. Clocks must run while a reset is asserted, and a reset must
   last at least 8 core cycles (``interface.rst``, Resets).
@@ -230,7 +297,11 @@ Scan
 * Each slice has 16 chains between ``scan_in[i]`` and ``scan_out[i]`` on the
   south edge. The base and ECO 1 have the same 11,324 scan flops in the same
   chains; ECO 2 has 11,450, since its new registers are scan flops, and no
-  chain is longer than the mean plus one flop.
+  chain is longer than the mean plus one flop. ECO 3 has 11,458: its eight
+  used spare flops are stitched into the chains in metal, each into a link
+  between two flops on ungated leaves of its own clock, and no chain is
+  longer than the new mean plus one flop (717). ECO 3's 79 unused spare
+  flops, like ECO 2's 87, stay outside the chains.
 * The chains are stitched by position after the final global placement, in
   stripes across the die. Chains 5 to 9 pass between the two clocks and have
   one lockup latch each (5 in all), clocked by the last flop before the
@@ -240,39 +311,44 @@ Scan
 * The scan flop has only an inverted output, and the buffers and inverters
   on every chain's links hold an even number of inversions, so a chain with
   an odd number of flops inverts: its ``scan_out`` gives the inverse of the
-  bit that entered ``scan_in``. ``make scan-check``, ``make scan-check-eco``
-  and ``make scan-check-eco2`` trace every chain of each routed netlist and
-  shift through it.
+  bit that entered ``scan_in``. ``make scan-check``, ``make scan-check-eco``,
+  ``make scan-check-eco2`` and ``make scan-check-eco3`` trace every chain of
+  each routed netlist and shift through it.
 
-=====  =====================  =====================  ============================
-Chain  Base and ECO 1, flops  Base and ECO 1,        ECO 2, flops and
-                              ``scan_out``           ``scan_out``
-=====  =====================  =====================  ============================
-0      707                    inverted               715, inverted
-1      708                    as shifted in          715, inverted
-2      708                    as shifted in          715, inverted
-3      708                    as shifted in          715, inverted
-4      707                    inverted               715, inverted
-5      708                    as shifted in          715, inverted
-6      708                    as shifted in          716, as shifted in
-7      708                    as shifted in          716, as shifted in
-8      707                    inverted               716, as shifted in
-9      708                    as shifted in          716, as shifted in
-10     708                    as shifted in          716, as shifted in
-11     708                    as shifted in          716, as shifted in
-12     707                    inverted               716, as shifted in
-13     708                    as shifted in          716, as shifted in
-14     708                    as shifted in          716, as shifted in
-15     708                    as shifted in          716, as shifted in
-=====  =====================  =====================  ============================
+=====  =====================  =====================  ============================  ============================
+Chain  Base and ECO 1, flops  Base and ECO 1,        ECO 2, flops and              ECO 3, flops and
+                              ``scan_out``           ``scan_out``                  ``scan_out``
+=====  =====================  =====================  ============================  ============================
+0      707                    inverted               715, inverted                 715, inverted
+1      708                    as shifted in          715, inverted                 715, inverted
+2      708                    as shifted in          715, inverted                 715, inverted
+3      708                    as shifted in          715, inverted                 715, inverted
+4      707                    inverted               715, inverted                 715, inverted
+5      708                    as shifted in          715, inverted                 715, inverted
+6      708                    as shifted in          716, as shifted in            716, as shifted in
+7      708                    as shifted in          716, as shifted in            717, inverted
+8      707                    inverted               716, as shifted in            717, inverted
+9      708                    as shifted in          716, as shifted in            717, inverted
+10     708                    as shifted in          716, as shifted in            717, inverted
+11     708                    as shifted in          716, as shifted in            717, inverted
+12     707                    inverted               716, as shifted in            717, inverted
+13     708                    as shifted in          716, as shifted in            716, as shifted in
+14     708                    as shifted in          716, as shifted in            717, inverted
+15     708                    as shifted in          716, as shifted in            717, inverted
+=====  =====================  =====================  ============================  ============================
 
-* A test program must shift 708 cycles through the base and ECO 1 and 716
-  through ECO 2, and must take each database's inversions from this table.
+* A test program must shift 708 cycles through the base and ECO 1, 716
+  through ECO 2 and 717 through ECO 3, and must take each database's
+  inversions from this table. In ECO 3, chains 7 to 12, 14 and 15 each hold
+  one spare flop more than in ECO 2, and since the scan flop has only an
+  inverted output each of them now inverts; a test program written for ECO 2
+  misloads them.
 * The links of the base's chains add up to 37,880 um and take 919 buffers,
   348 of them for hold (1,087 and 466 in ECO 1); ECO 2's add up to
   36,615 um, with 1,054 buffers, 463 of them for hold, as the flow's stage
-  report traced them. The longest link between two flops is 334.6 um in all
-  three.
+  report traced them, and ECO 3's 36,712 um with the same buffers, its new
+  links taking none. The longest link between two flops is 334.6 um in all
+  four.
 * In the ``shift`` mode both clock ports take the 100 MHz scan clock in
   phase, ``scan_en`` is high and both resets are held inactive. The scan
   ports have 4 ns of input and output delay in that mode.
