@@ -247,3 +247,85 @@ and CI runs under ``signoff/rxbf_eco2.toml``.
        and SRAM clock pin with ECO 1 at SS (largest shift in
        ``runs/eco2_02.rst``). Sign-off's frozen clock tree check with the new
        leaf buffers and flops named under ``except``.
+
+Release 1.2
+-----------
+
+The plan's section on release 1.2, which places spare cells in ECO 2 and adds
+the STATUS clip bits in metal only (ECO 3), was reviewed against the
+requirements and the landed design. The clip conditions, the clear logic at
+the 2:1 clock ratio, the SRAM clock lead, the registered path from the
+envelope to the status register and the rule that M1 stays unchanged held. The
+faults below changed the plan. The runs are those of the patched testbench
+(``eco/release_1_2/bench.patch``), which ``make eco3-source`` applies and CI
+runs under ``signoff/rxbf_eco3.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A clip flag registered beside the envelope on the envelope's gated
+       clock holds 1 after the last result of a run clips, because the gate
+       closes in the next cycle. Software stops imaging, clears STATUS and
+       reads the bit set again, and cannot clear it until a frame reopens the
+       gate.
+     - Every new flop runs on the free-running clock of its domain, and the
+       used spare flops join only ungated leaf nets.
+     - +test=clip_status: a clip as the last result before imaging stops, a
+       clear, and bits 4..3 read 0, also 300 cycles later. ``make eco3-check``
+       (every used spare flop on an ungated leaf of its own clock), with a bad
+       copy whose spare flop hangs on the envelope's clock gate in
+       ``make test-eco3-check-fails``. Sign-off's ``equiv`` of ECO 3 against
+       the patched RTL, which compares each register's clock.
+   * - S2
+     - medium
+     - After a core reset the history holds unwritten entries, and a result
+       at depth d reads entries d - 14 to d of its line. About 28 results of
+       the first 14 frames are unspecified, which in simulation makes the
+       clip bits X and in silicon sets them after almost every reset.
+     - The clip bits are unspecified from a core reset until software clears
+       them once every history entry that the results read has been written
+       (15 frames of consecutive depth), and the model and testbench hold
+       them to exact values only from that clear on.
+     - +test=clip_status: a core reset alone in mid-traffic, warm-up frames, a
+       clear, then exact reads of 0, 0x08 and 0x10. The four-state reset check
+       on the ECO 3 netlist (``make xcheck-eco3``).
+   * - S3
+     - medium
+     - Every standard cell within 50 um of a spare cluster and no cluster in
+       the table channels cannot both hold, because the channels run from
+       y = 38 to 122 um and their north ends are at least 80 um from the band.
+     - Each pin channel gets a small group of buffers, inverters and a tie
+       pair near its north end, and every standard cell must lie within 50 um
+       of a spare buffer and within 100 um of a spare flop.
+     - The spare stage's own measure and ``make final-check-eco2``, which
+       fails above either distance: 45.2 um to a spare buffer and 93.0 um to
+       a spare flop (``runs/eco2_spares_01.rst``), with a far buffer among the
+       cases of ``make test-final-check-fails``.
+   * - S4
+     - low
+     - About 1% gives 751 spares, and ECO 2 would then add 2,641 cells against
+       ECO 1, over its 2,500. Counting the spares apart would have relaxed
+       that target.
+     - At most 600 spares, counted with the patch.
+     - ``make eco2-check``: 2,484 cells added against ECO 1, 594 of them
+       spares, at most 2,500. ``make test-eco2-check-fails`` with a listing
+       of 751 spares, which fails at 2,641.
+   * - S5
+     - low
+     - Stitching a status flop into a 716-flop chain makes it 717 flops and
+       inverted, since the scan flop has only an inverted output. An ECO 2
+       test program that shifts 716 cycles misloads that chain on every ECO 3
+       part.
+     - The scan check and the integration notes give ECO 3's chain lengths and
+       inversions.
+     - ``make scan-check-eco3``: the shift through all 16 chains of the ECO 3
+       netlist, with each chain's length against ECO 2. The lengths and
+       inversions are in ``runs/eco3_01.rst`` and ``doc/integration.rst``.
