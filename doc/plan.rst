@@ -717,5 +717,38 @@ the old net ORed with an AND of up to five nets. Forms are found by simulation
 on weighted random patterns, in which sparse and dense blocks reach wide
 decodes, and each is proved by SAT. A refused form gives a counterexample that
 joins the patterns. What is left is mapped onto the spare gates by synthesis,
-with a library that holds only the spare masters, and each new gate and
-register is assigned to the nearest free spare of its kind.
+with a library that holds only the spare masters.
+
+The layout stage (``flow/eco3.tcl``) then works on the routed ECO 2:
+
+* Assignment. A gate may take a spare of its own kind or a larger inverting
+  gate with inputs tied (an inverter on a NAND2, NOR2 or any AOI or OAI; a
+  NAND2 on an OAI21 or either 22-input gate; a NOR2 on an AOI21 or either
+  22-input gate; an AOI21 on an AOI22; an OAI21 on an OAI22), and a buffer
+  takes a BUFx4, a BUFx2, or an AND2 or OR2 with one input tied. Ties come
+  from the host's own cluster. Each object starts on the nearest free host,
+  and the assignment is annealed on the nets' half perimeters, each micron
+  over 25 um counted four times, and an existing net, or a new net into a
+  register's D, four times again, since those end paths from the existing
+  logic. A net of ECO 2 that a buffer tree fans out is read from the branch
+  nearest its new loads.
+* Buffering. A spare drives at x1, so every net of the patch, and every
+  existing net that the new loads lengthen, longer than 20 um gets spare
+  buffers from its driver towards its loads, one for each 50 um.
+* Clocks. Each used spare flop's clock pin joins the ungated leaf net of its
+  own clock with the nearest sink; no clock cell changes.
+* Scan. The used flops are stitched into links between two flops on
+  ungated leaves of their own clock, assigned to chains together by branch
+  and bound on the total detour, with no chain over the new mean plus one
+  flop. A link's wire from its driver starts at the new flop within 20 um, at
+  a free spare buffer near the driver on the way, or directly within 25 um.
+* Routing. The wires of every net whose pins changed are destroyed and
+  routed again, globally and in detail, with every other net marked to hold
+  its wires; nets that take part in a violation are released and routed
+  again, at most twice.
+
+The ECO 3 check holds the stage to the targets against ECO 2: no cell added,
+removed, resized or moved, fill included, new logic on spares only, used
+spare flops on ungated leaves, kept clock pins within 5 ps, clock
+transition, SRAM lead, setup, hold and transition. ``make mask-check-eco3``
+compares the masks and lists the changed ones.
