@@ -179,6 +179,26 @@ FF corner once a clock tree exists.
      - 0
      - 10,468 base, 10,520 ECO 1, 10,650 ECO 2
      - 45.78% base, 45.86% ECO 1, 46.05% ECO 2 (final check)
+   * - `eco2_spares_01 <eco2_spares_01.rst>`_
+     - d196eda, empty build folder
+     - ECO 2 with 594 spare cells, routed
+     - +21.3 (flow)
+     - 0
+     - +6.2 (flow)
+     - 0
+     - 0
+     - 10,727
+     - 46.17% (final check)
+   * - `eco3_01 <eco3_01.rst>`_
+     - d196eda, empty build folder
+     - ECO 3 in metal only, routed; whole sign-off OPEN (frozen layer/M1, a tool item)
+     - +34.3 (sign-off), +21.0 (flow)
+     - 0
+     - +6.0 (sign-off), +6.2 (flow)
+     - 0
+     - 0
+     - 10,727
+     - 46.17% (final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.

@@ -50,3 +50,20 @@ rxbf_eco2,setup_slack_ns,0.034553
 rxbf_eco2,synth_cells,53673
 rxbf_eco2,timed_endpoints,49365
 rxbf_eco2,wire_length_um,702708
+rxbf_eco3,bench_cascade_latency_cycles,4
+rxbf_eco3,bench_frame_cycles,21
+rxbf_eco3,bench_read_cycles,16
+rxbf_eco3,bench_sums_per_frame,24
+rxbf_eco3,cell_area_um2,10726.6
+rxbf_eco3,core_area_um2,67008.7
+rxbf_eco3,die_area_um2,68462.8
+rxbf_eco3,excepted_endpoints,3365
+rxbf_eco3,exceptions,14
+rxbf_eco3,hold_slack_ns,0.005983
+rxbf_eco3,max_delays_ns,2.829
+rxbf_eco3,period_ns,0.943
+rxbf_eco3,power_mw,138.834
+rxbf_eco3,setup_slack_ns,0.034305
+rxbf_eco3,synth_cells,54049
+rxbf_eco3,timed_endpoints,49397
+rxbf_eco3,wire_length_um,704115

@@ -12,6 +12,82 @@ tables and one history register file.
 
 ![Routed slice](runs/img/slice.png)
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds 594 spare cells to ECO 2, the production stepping's tapeout
+database, and makes one functional change in metal only as **ECO 3**: STATUS
+bits 3 `clip_low` and 4 `clip_high` (`doc/interface.rst`, Clip status). The
+base and ECO 1 stay as released in release 1.1.
+
+| Database | Product | Function | Made by | Figures from |
+|---|---|---|---|---|
+| ECO 2 with spares | production stepping, release 1.1 | release 1.1 | ECO 2's flow with the spare stage last (`make eco2`) | `eco2_spares_01` |
+| ECO 3 | production stepping, release 1.2 | release 1.2: STATUS clip bits | metal-only ECO on the routed ECO 2 (`make eco3`) | `eco3_01` |
+
+The figures below come from the build of commit d196eda from an empty build
+folder (`runs/eco2_spares_01.rst`, `runs/eco3_patch.rst`,
+`runs/eco3_01.rst`); sign-off figures come from ECO 3's whole sign-off run
+`signoff_eco3_03` (with `--record`) on that layout. Release 1.2 has had no
+release run from a clean clone yet.
+
+| Target | Limit | Measured | Database |
+|---|---|---|---|
+| Spare cells | at most 600, with the patch at most 2,500 added against ECO 1 | 594 in 41 clusters, 15 kinds; 2,484 added (ECO 2 check) | ECO 2 |
+| Reach of the spares | every cell within 50 um of a spare buffer and 100 um of a spare flop | 45.20 um and 93.00 um (final check) | ECO 2 |
+| ECO 3: cells | none added, removed, resized or moved against ECO 2 | none, fill cells included (ECO 3 check) | ECO 3 |
+| ECO 3: new logic | on spare cells only | 8 flops, 28 gates and 18 buffers on 62 spares (ECO 3 check, final check) | ECO 3 |
+| ECO 3: used spare flops | on ungated leaf nets | 8 of 8 (ECO 3 check) | ECO 3 |
+| ECO 3: kept clock pins | within 5 ps of ECO 2 at SS | at most +2.53 ps (ECO 3 check) | ECO 3 |
+| Clock transition | 60 ps at every corner | 55.86 ps at SS, 46.43 ps at FF (ECO 3 check) | ECO 3 |
+| SRAM clock lead | 30 to 40 ps | 33.06 to 39.87 ps (ECO 3 check) | ECO 3 |
+| Setup at 943 ps, 28 ps uncertainty | slack >= 0 | +34.3 ps (sign-off), +21.0 ps (flow) | ECO 3 |
+| Hold, 10 ps uncertainty | slack >= 0 | +6.0 ps at FF (sign-off) | ECO 3 |
+| Data transition | 110 ps | 101.7 ps (sign-off) | ECO 3 |
+| Hold buffers, SLVT | at most 10%, 25% | 3.11%, 7.11% (final check) | ECO 3 |
+| Scan chains | no chain over the new mean plus one | 715 to 717, mean 716.12 (scan check) | ECO 3 |
+| Function | equivalent to release 1.2's patched RTL | equivalent (sign-off's `equiv`; `make eco3-equiv`) | ECO 3 |
+| Masks | metal only, M1 unchanged | V1 to V6 and M2 to M7 change; every layer at or below M1 is unchanged (`make mask-check-eco3`) | ECO 3 |
+
+What is closed in release 1.2:
+
+- The spare stage of ECO 2 and its checks: counts by kind, cluster centres,
+  both reach distances, unused spare flops off the chains (`make
+  final-check-eco2`, `make eco2-check`, `make scan-check-eco2`, each passing
+  on the build above, with failing cases for too many spares, a far buffer and
+  a dropped chain flop).
+- Release 1.2's function as a further patch in `eco/release_1_2/`, which
+  `make eco3-source` applies after release 1.1's to a copy; the patched
+  testbench adds `+test=clip_status`. ECO 3's sign-off bench, coverage (100%
+  line and branch), mutants (28 of 30, 20 of 20 in control logic; the two
+  survivors are those of release 1.0) and gate-level simulation pass on it.
+- ECO 3 (`make eco3`): the patch by SAT-proved small forms and synthesis onto
+  the spare kinds, the assignment by annealing, buffering with spares, the
+  used flops on ungated leaves and in the chains, and routing in metal with
+  every other net held. `make eco3-check` (with four bad layouts in `make
+  test-eco3-check-fails`), `make scan-check-eco3`, `make final-check-eco3`,
+  `make xcheck-eco3`, `make mask-check-eco3` (with ECO 2 against ECO 1 and a
+  cut GDS in `make test-mask-check-fails`), `make eco3-equiv` and the
+  two-slice cascade check pass on it.
+- The review findings S1 to S5 each have their test or run in
+  `doc/design_review.rst`.
+
+What is open in release 1.2:
+
+- ECO 3's whole sign-off run is **SIGNOFF OPEN**: everything passes but
+  `frozen`'s `layer/M1`, which counts each of the 104 new VIA12 vias as a
+  change of M1. A VIA12 lands on a cell's M1 pin inside the pin's shape, and
+  the GDS's M1 is unchanged, so this is listed in `signoff/pending` as a tool
+  item, and `make mask-check-eco3` stands in. The release bars need an empty
+  pending list, so ECO 3 cannot pass a release run while this stands.
+- ECO 2 with spares was signed off as `rxbf_eco2` on a build of the same
+  layout; the record of that run is named in `runs/eco2_spares_01.rst`.
+- `make test-eco3-equiv-fails`: the ECO 3 netlist with the clip registers'
+  inputs swapped ends with no answer (exit 2) from the equivalence checker,
+  not a difference, as in ECO 2's second case; the difference shows only after
+  a clip and a read of STATUS. Its other case is in the record.
+- No release run of release 1.2 from a clean clone, which would rebuild and
+  judge all four databases.
+
 ## Release 1.1
 
 This is **Release 1.1** of the slice. It delivers three databases:
