@@ -48,10 +48,9 @@ frame                18     (317.5, 17.7)
 table_ctrl           18     (273.5, 33.9)
 cascade              18     (365.2, 17.5)
 envelope             18     (492.7, 38.9)
-channel0 to channel3 6      x = 55.6, 98.9, 142.2, 185.9 at y = 117.1
-channel4 to channel6 6      x = 230.2, 275.6, 321.0 at y = 108.1
-channel7 to          6      x = 365.5, 409.0, 452.5, 495.9 at y = 117.1
-channel10
+channel0 to 3        6      x = 55.6, 98.9, 142.2, 185.9 at y = 117.1
+channel4 to 6        6      x = 230.2, 275.6, 321.0 at y = 108.1
+channel7 to 10       6      x = 365.5, 409.0, 452.5, 495.9 at y = 117.1
 gap0                 6      (252.3, 2.4), at the cell farthest from a
                             planned buffer
 ===================  =====  ============================================
@@ -115,5 +114,7 @@ Sign-off
 
 ECO 2 is signed off again as ``rxbf_eco2``; the frozen clock tree lists the
 87 spare flops under ``except`` (``spare_*_flop_*``), since sign-off counts a
-spare flop as a new sink although its clock is tied low. The whole run and
-its figures are in ``runs/eco3_01.rst`` (Sign-off), beside ECO 3's.
+spare flop as a new sink although its clock is tied low. The whole run on
+this layout is ``signoff_eco2_03``:
+
+(the run's excerpt follows when it ends)
