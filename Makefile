@@ -643,6 +643,8 @@ signoff-eco3: eco3 handoff-eco3
 	$(MAKE) --no-print-directory eco3-check
 	$(MAKE) --no-print-directory eco3-equiv
 	$(MAKE) --no-print-directory scan-check-eco3
+	$(MAKE) --no-print-directory xcheck-eco3
+	$(MAKE) --no-print-directory mask-check-eco3
 	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO3_DIR) \
 		ABUTMENT_PARASITICS=build/signoff/rxbf_eco3/parasitics
 
