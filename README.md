@@ -253,14 +253,15 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the testbench with coverage and mutants through
-sign-off, the patched design's design and bench checks (release 1.1), the
+sign-off, the patched designs' design and bench checks (releases 1.1 and 1.2), the
 stage-hold check of the table write data, the envelope clock-gate check, the
 frame-reading proof, the 8-lane check, synthesis and placement with their
 checks, the equivalence proof of the placed netlist against the RTL, the
 four-state reset check, the scan shift check through all 16 chains, each
 check's failure test (the final check's included), and the early sign-off run
 on the placed design. Its steps run in two lanes side by side on 15 threads
-and take about 14 minutes (21 steps in a trial from a fresh clone).
+and took 945 s (22 steps) in a trial from a fresh clone of commit a975309
+with an empty HOME.
 `make abutment-check` times two abutted slices of a routed build, and
 `make sram-hold-report` counts the hold buffers at each SRAM input group.
 `make eco` builds ECO 1 from the routed base, `make eco-check` and
