@@ -9,8 +9,9 @@ ECO 1 come from the release run ``release_1_1`` (``runs/release_1_1.rst``):
 build folder, which rebuilt the databases and judged them. The figures of
 ECO 2 with spares and of ECO 3 come from the build of commit d196eda from an
 empty build folder and its runs, ``runs/eco2_spares_01.rst`` and
-``runs/eco3_01.rst``, where each figure names its check; release 1.2 has had
-no release run yet.
+``runs/eco3_01.rst``, where each figure names its check, and from the whole
+sign-off runs ``signoff_eco2_04`` (SIGNOFF PASS) and ``signoff_eco3_03``
+(SIGNOFF OPEN on one tool item); release 1.2 has had no release run yet.
 
 Release 1.2 delivers four databases. They share the pins, pin order,
 outline, macros, power grid and abstract:
@@ -161,11 +162,11 @@ M1, M1 itself among them, is unchanged (``make mask-check-eco3``).
 Figure                        ECO 2 with spares           ECO 3
 ============================  ==========================  ==========================
 Function                      release 1.1                 release 1.2
-Worst data transition         --                          101.7 ps (sign-off)
-Setup slack at SS             +21.3 ps (flow)             +34.3 ps (sign-off),
-                                                          +21.0 ps (flow)
-Hold slack, worst (FF)        +6.2 ps (flow)              +6.0 ps (sign-off),
-                                                          +6.2 ps (flow)
+Worst data transition         101.7 ps (sign-off)         101.7 ps (sign-off)
+Setup slack at SS             +34.5 ps (sign-off),        +34.3 ps (sign-off),
+                              +21.3 ps (flow)             +21.0 ps (flow)
+Hold slack, worst (FF)        +6.0 ps (sign-off),         +6.0 ps (sign-off),
+                              +6.2 ps (flow)              +6.2 ps (flow)
 Hold buffers, share of area   3.11%                       3.11%
 SRAM clock lead at SS         33.03 to 39.84 ps           33.06 to 39.87 ps
 Cells                         75,681; 2,484 added         75,681; none added,

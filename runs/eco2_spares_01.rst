@@ -117,4 +117,22 @@ ECO 2 is signed off again as ``rxbf_eco2``; the frozen clock tree lists the
 spare flop as a new sink although its clock is tied low. The whole run on
 this layout is ``signoff_eco2_03``:
 
-(the run's excerpt follows when it ends)
+``signoff run signoff/rxbf_eco2.toml`` (build folder ``signoff_eco2_04``,
+29 minutes, after ``make handoff-eco2``)::
+
+   PASS  rebuilt      2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       6 of 6 items passed
+           note: clock_tree: frozen.except allows 267 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS rxbf_eco2: 31 passed; not applicable: antenna, levels, faults
+
+Setup slack +34.5 ps at SS (+34.6 ps before the spares), hold slack +6.0 ps
+at FF (+6.0 ps), worst data transition 101.7 ps (``_095310_/A2``), port skew
+18.0 ps, power 138.8 mW. Sign-off's ``frozen`` figures against ECO 1 count
+2,443 cells added, 1,044 removed and 43 resized. The run before it
+(``signoff_eco2_03``) gave the same checks and figures but failed
+``rebuilt``, since the ECO 2 hand-off views had not been written in the new
+build folder.

@@ -265,5 +265,5 @@ older than the bench patch; ``electrical`` on three pins at 113 ps, from the
 scan link above; ``frozen``'s clock tree, whose ``except`` named the spare
 flops of an earlier assignment; ``layer/M1`` as here; and ``record``.
 
-ECO 2 with spares is signed off as ``rxbf_eco2`` in ``signoff_eco2_03``
-(``runs/eco2_spares_01.rst``).
+ECO 2 with spares is signed off as ``rxbf_eco2`` in ``signoff_eco2_04``:
+SIGNOFF PASS (``runs/eco2_spares_01.rst``).

@@ -27,7 +27,8 @@ base and ECO 1 stay as released in release 1.1.
 The figures below come from the build of commit d196eda from an empty build
 folder (`runs/eco2_spares_01.rst`, `runs/eco3_patch.rst`,
 `runs/eco3_01.rst`); sign-off figures come from ECO 3's whole sign-off run
-`signoff_eco3_03` (with `--record`) on that layout. Release 1.2 has had no
+`signoff_eco3_03` (with `--record`) and ECO 2's `signoff_eco2_04` on those
+layouts. Release 1.2 has had no
 release run from a clean clone yet.
 
 | Target | Limit | Measured | Database |
@@ -49,6 +50,10 @@ release run from a clean clone yet.
 | Masks | metal only, M1 unchanged | V1 to V6 and M2 to M7 change; every layer at or below M1 is unchanged (`make mask-check-eco3`) | ECO 3 |
 
 What is closed in release 1.2:
+
+- ECO 2 with spares: whole sign-off run `signoff_eco2_04` of
+  `signoff/rxbf_eco2.toml` gave **SIGNOFF PASS** (31 checks), setup +34.5 ps,
+  hold +6.0 ps at FF, data transition 101.7 ps (`runs/eco2_spares_01.rst`).
 
 - The spare stage of ECO 2 and its checks: counts by kind, cluster centres,
   both reach distances, unused spare flops off the chains (`make
@@ -79,8 +84,6 @@ What is open in release 1.2:
   the GDS's M1 is unchanged, so this is listed in `signoff/pending` as a tool
   item, and `make mask-check-eco3` stands in. The release bars need an empty
   pending list, so ECO 3 cannot pass a release run while this stands.
-- ECO 2 with spares was signed off as `rxbf_eco2` on a build of the same
-  layout; the record of that run is named in `runs/eco2_spares_01.rst`.
 - `make test-eco3-equiv-fails`: the ECO 3 netlist with the clip registers'
   inputs swapped ends with no answer (exit 2) from the equivalence checker,
   not a difference, as in ECO 2's second case; the difference shows only after
