@@ -19,6 +19,10 @@ esac
 [[ "$bit" =~ ^[0-4]$ ]] || usage
 
 : "${SYNTH_TOOL:=gatesyn}" "${EQUIV_TOOL:=eqcheck}" "${THREADS:=4}" "${EQUIV_BUDGET_S:=600}"
+# RTL_DIR names a patched design copy's RTL folder in place of the frozen one
+: "${RTL_DIR:=rtl}"
+rtl=${RTL_DIR%/}
+[ -f "$rtl/rxbf_frame.sv" ] && [ -f "$rtl/rxbf_table_ctrl.sv" ] || { echo "frame_reading_proof: no frame and table controllers in $rtl"; exit 1; }
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 top=rxbf_frame_tables
 wrapper=tests/frame_reading/rxbf_frame_tables.sv
@@ -31,18 +35,36 @@ say() {
 rm -rf "$folder"
 mkdir -p "$folder/rtl" "$folder/in"
 folder=$(realpath "$folder")
-frozen=$(sed -n "s/^ *localparam logic \[4:0\] CYCLE_LAST_WEIGHT = 5'd\([0-9]*\);$/\1/p" rtl/rxbf_frame.sv)
+frozen=$(sed -n "s/^ *localparam logic \[4:0\] CYCLE_LAST_WEIGHT = 5'd\([0-9]*\);$/\1/p" "$rtl/rxbf_frame.sv")
 if [ -z "$frozen" ]; then
-    say "CYCLE_LAST_WEIGHT not found in rtl/rxbf_frame.sv, so the proof cannot run"
+    say "CYCLE_LAST_WEIGHT not found in $rtl/rxbf_frame.sv, so the proof cannot run"
     exit 1
 fi
 changed=$((frozen ^ (1 << bit)))
-sed "s/CYCLE_LAST_WEIGHT = 5'd$frozen;/CYCLE_LAST_WEIGHT = 5'd$changed;/" rtl/rxbf_frame.sv > "$folder/rtl/rxbf_frame.sv"
-if cmp -s rtl/rxbf_frame.sv "$folder/rtl/rxbf_frame.sv"; then
+sed "s/CYCLE_LAST_WEIGHT = 5'd$frozen;/CYCLE_LAST_WEIGHT = 5'd$changed;/" "$rtl/rxbf_frame.sv" > "$folder/rtl/rxbf_frame.sv"
+if cmp -s "$rtl/rxbf_frame.sv" "$folder/rtl/rxbf_frame.sv"; then
     say "the change did not apply"
     exit 1
 fi
-say "CYCLE_LAST_WEIGHT $frozen becomes $changed (bit $bit inverted)"
+say "CYCLE_LAST_WEIGHT $frozen becomes $changed (bit $bit inverted) in a copy of $rtl/rxbf_frame.sv"
+
+# The wrapper's fraction ports take the widths of the frame controller under proof (release 1.1 widens both)
+in_msb=$(sed -n 's/^ *input  *logic \[\([0-9]*\):0\] *env_fraction,.*$/\1/p' "$rtl/rxbf_frame.sv")
+out_msb=$(sed -n 's/^ *output  *logic \[\([0-9]*\):0\] *word_fraction,.*$/\1/p' "$rtl/rxbf_frame.sv")
+if [ -z "$in_msb" ] || [ -z "$out_msb" ]; then
+    say "the fraction ports of $rtl/rxbf_frame.sv were not found, so the wrapper cannot match them"
+    exit 1
+fi
+sed -e "s/^\( *input  *logic \)\[[0-9]*:0\]\( *env_fraction,\)/\1[$in_msb:0]\2/" \
+    -e "s/^\( *output  *logic \)\[[0-9]*:0\]\( *word_fraction,\)/\1[$out_msb:0]\2/" \
+    "$wrapper" > "$folder/rtl/rxbf_frame_tables.sv"
+for port in "env_fraction $in_msb" "word_fraction $out_msb"; do
+    set -- $port
+    grep -Eq "^ *(input|output) +logic \[$2:0\] +$1,\$" "$folder/rtl/rxbf_frame_tables.sv" \
+        || { say "the wrapper's $1 port did not take the width [$2:0]"; exit 1; }
+done
+wrapper=$folder/rtl/rxbf_frame_tables.sv
+say "wrapper ports env_fraction [$in_msb:0] and word_fraction [$out_msb:0]"
 
 # Read the SS corner RVT cells
 lib_args=()
@@ -66,12 +88,12 @@ reference() {
         exit 1
     fi
 }
-reference frozen rtl/rxbf_frame.sv rtl/rxbf_table_ctrl.sv "$wrapper"
-reference changed "$folder/rtl/rxbf_frame.sv" rtl/rxbf_table_ctrl.sv "$wrapper"
+reference frozen "$rtl/rxbf_frame.sv" "$rtl/rxbf_table_ctrl.sv" "$wrapper"
+reference changed "$folder/rtl/rxbf_frame.sv" "$rtl/rxbf_table_ctrl.sv" "$wrapper"
 
 say "netlist of the changed RTL"
 "$SYNTH_TOOL" --top $top "${lib_args[@]}" --threads "$THREADS" --same-polarity -o "$folder/in/netlist.v" \
-    "$folder/rtl/rxbf_frame.sv" rtl/rxbf_table_ctrl.sv "$wrapper" > "$folder/synth.log" 2>&1 \
+    "$folder/rtl/rxbf_frame.sv" "$rtl/rxbf_table_ctrl.sv" "$wrapper" > "$folder/synth.log" 2>&1 \
     || { tail -20 "$folder/synth.log"; say "synthesis failed"; exit 1; }
 
 # Compare from a reset of one core cycle, with every register free, so that the changed controller's own
