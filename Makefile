@@ -154,14 +154,21 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 # SIGNOFF_FLAGS passes options to the whole runs: SIGNOFF_FLAGS=--release makes them release runs.
 SIGNOFF_FLAGS ?=
 
+# A failed step fails the target, but only after every later step has run, so that one database's failure leaves
+# the others judged; the failed steps are named at the end.
 signoff: final handoff
-	signoff run signoff/rxbf.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD) ABUTMENT_PARASITICS=build/signoff/rxbf/parasitics
-	$(MAKE) --no-print-directory signoff-eco
-	$(MAKE) --no-print-directory signoff-eco2
-	$(MAKE) --no-print-directory signoff-eco3
-	$(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2 final-check-eco3
+	@failed=""; \
+	run() { label=$$1; shift; echo "signoff: $$label"; "$$@" || failed="$$failed, $$label"; }; \
+	run "whole sign-off of the base" signoff run signoff/rxbf.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
+	run "own checks of the base" $(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final; \
+	run "abutment check of the base" $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD) \
+		ABUTMENT_PARASITICS=build/signoff/rxbf/parasitics; \
+	run "ECO 1" $(MAKE) --no-print-directory signoff-eco; \
+	run "ECO 2" $(MAKE) --no-print-directory signoff-eco2; \
+	run "ECO 3" $(MAKE) --no-print-directory signoff-eco3; \
+	run "final checks" $(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2 final-check-eco3; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps: $${failed#, }"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 signoff-early: place
 	signoff run signoff/rxbf.toml --early $(RESULTS)/3_place.def
@@ -356,6 +363,37 @@ GATE_CHECK_DIR ?= build/gate_check
 gate-check:
 	scripts/gate_check.sh --out $(GATE_CHECK_DIR)/rtl
 
+# The same check on each patched design copy (release 1.1's patches; release 1.1's and 1.2's), copied into a
+# folder of the check's own, with the copy's testbench and runs
+.PHONY: gate-check-eco2 gate-check-eco3
+
+gate-check-eco2:
+	python3 scripts/eco_source.py --out $(GATE_CHECK_DIR)/eco2_source $(ECO2_PATCHES)
+	scripts/gate_check.sh --source $(GATE_CHECK_DIR)/eco2_source --out $(GATE_CHECK_DIR)/eco2
+
+gate-check-eco3:
+	python3 scripts/eco_source.py --out $(GATE_CHECK_DIR)/eco3_source $(ECO3_PATCHES)
+	scripts/gate_check.sh --source $(GATE_CHECK_DIR)/eco3_source --out $(GATE_CHECK_DIR)/eco3
+
+# The gate held open in release 1.2's patched copy must fail every run of that copy's testbench
+.PHONY: test-gate-check-eco3-fails
+
+test-gate-check-eco3-fails:
+	python3 scripts/eco_source.py --out $(GATE_CHECK_DIR)/eco3_source $(ECO3_PATCHES)
+	@echo "test: tests/cases/envelope_gate_open.patch on release 1.2's patched copy must fail the gate check"
+	@log=$(GATE_CHECK_DIR)/eco3_gate_open.log; \
+	if scripts/gate_check.sh --source $(GATE_CHECK_DIR)/eco3_source --patch tests/cases/envelope_gate_open.patch \
+		--out $(GATE_CHECK_DIR)/eco3_gate_open > $$log 2>&1; then \
+		echo "test: the patched copy passed, which it must not"; exit 1; \
+	fi; \
+	runs=$$(grep -c "^gate_check: running " $$log); \
+	hits=$$(grep -c "^FAIL [a-z0-9_]*: the gated clock ticks with the envelope idle" $$log); \
+	if [ $$runs -gt 0 ] && [ $$hits -eq $$runs ]; then \
+		echo "test: the patched copy fails all $$runs runs with the gated clock ticking while idle, as expected"; \
+	else \
+		echo "test: the patched copy fails $$hits of $$runs runs with the expected fault (see $$log)"; exit 1; \
+	fi
+
 test-gate-check-fails:
 	@mkdir -p $(GATE_CHECK_DIR)
 	@for case in tests/cases/envelope_gate_*.patch; do \
@@ -525,7 +563,11 @@ ci:
 	step "frame-reading proof" "clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof; \
 	step "frame-reading proof test" "frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-fails; \
 	step "final check test" "frame-reading proof test" $(CI_SHORT_MAKE) test-final-check-fails; \
-	step "ECO 2 function sign-off" "final check test" \
+	step "ECO 3 clock-gate check" "final check test" $(CI_SHORT_MAKE) gate-check-eco3; \
+	step "ECO 3 clock-gate check test" "ECO 3 clock-gate check" $(CI_SHORT_MAKE) test-gate-check-eco3-fails; \
+	step "ECO 3 frame-reading proof" "ECO 3 clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof-eco3; \
+	step "ECO 3 frame-reading test" "ECO 3 frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-eco3-fails; \
+	step "ECO 2 function sign-off" "ECO 3 frame-reading test" \
 		sh -c '$(CI_SHORT_MAKE) eco2-source && $(call ci_signoff_eco2,eco2_function,4) --only lock,design,bench'; \
 	step "ECO 3 function sign-off" "ECO 2 function sign-off" \
 		sh -c '$(CI_SHORT_MAKE) eco3-source && $(call ci_signoff_eco3,eco3_function,4) --only lock,design,bench'; \
@@ -616,37 +658,50 @@ eco-equiv: $(ECO_DIR)/rxbf.odb
 .PHONY: signoff-eco
 
 signoff-eco: eco handoff-eco
-	signoff run signoff/rxbf_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-check
-	$(MAKE) --no-print-directory eco-equiv
-	$(MAKE) --no-print-directory scan-check-eco
-	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO_DIR) \
-		ABUTMENT_PARASITICS=build/signoff/rxbf_eco/parasitics
+	@failed=""; \
+	run() { echo "$$*"; "$$@" || failed="$$failed, $$*"; }; \
+	run signoff run signoff/rxbf_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
+	run $(MAKE) --no-print-directory eco-check; \
+	run $(MAKE) --no-print-directory eco-equiv; \
+	run $(MAKE) --no-print-directory scan-check-eco; \
+	run $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO_DIR) ABUTMENT_PARASITICS=build/signoff/rxbf_eco/parasitics; \
+	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi
 
 # Sign-off of ECO 2: the whole run on its own configuration, then the ECO 2 check against ECO 1, the
-# equivalence proof of the ECO 2 netlist against the patched RTL, the scan shift through its chains and the
-# abutment check
+# equivalence proof of the ECO 2 netlist against the patched RTL, the scan shift through its chains, the clock-gate
+# check and the frame-reading proof on the patched RTL, and the abutment check
 .PHONY: signoff-eco2
 
 signoff-eco2: eco2 handoff-eco2
-	signoff run signoff/rxbf_eco2.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco2-check
-	$(MAKE) --no-print-directory eco2-equiv
-	$(MAKE) --no-print-directory scan-check-eco2
-	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO2_DIR) \
-		ABUTMENT_PARASITICS=build/signoff/rxbf_eco2/parasitics
+	@failed=""; \
+	run() { echo "$$*"; "$$@" || failed="$$failed, $$*"; }; \
+	run signoff run signoff/rxbf_eco2.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
+	run $(MAKE) --no-print-directory eco2-check; \
+	run $(MAKE) --no-print-directory eco2-equiv; \
+	run $(MAKE) --no-print-directory scan-check-eco2; \
+	run $(MAKE) --no-print-directory gate-check-eco2; \
+	run $(MAKE) --no-print-directory frame-reading-proof-eco2; \
+	run $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO2_DIR) ABUTMENT_PARASITICS=build/signoff/rxbf_eco2/parasitics; \
+	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi
 
+# Sign-off of ECO 3: the whole run on its own configuration, then the ECO 3 check against ECO 2, the proof of the
+# ECO 3 netlist against release 1.2's patched RTL, the scan shift, the reset check, the clock-gate check and the
+# frame-reading proof on that RTL, the mask comparison with ECO 2, and the abutment check
 .PHONY: signoff-eco3
 
 signoff-eco3: eco3 handoff-eco3
-	signoff run signoff/rxbf_eco3.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco3-check
-	$(MAKE) --no-print-directory eco3-equiv
-	$(MAKE) --no-print-directory scan-check-eco3
-	$(MAKE) --no-print-directory xcheck-eco3
-	$(MAKE) --no-print-directory mask-check-eco3
-	$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO3_DIR) \
-		ABUTMENT_PARASITICS=build/signoff/rxbf_eco3/parasitics
+	@failed=""; \
+	run() { echo "$$*"; "$$@" || failed="$$failed, $$*"; }; \
+	run signoff run signoff/rxbf_eco3.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
+	run $(MAKE) --no-print-directory eco3-check; \
+	run $(MAKE) --no-print-directory eco3-equiv; \
+	run $(MAKE) --no-print-directory scan-check-eco3; \
+	run $(MAKE) --no-print-directory xcheck-eco3; \
+	run $(MAKE) --no-print-directory gate-check-eco3; \
+	run $(MAKE) --no-print-directory frame-reading-proof-eco3; \
+	run $(MAKE) --no-print-directory mask-check-eco3; \
+	run $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO3_DIR) ABUTMENT_PARASITICS=build/signoff/rxbf_eco3/parasitics; \
+	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi
 
 # Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
 # names for it (a clock buffer resized, and 3.1% of the instances moved by one site), and a listing cut short
@@ -1028,6 +1083,25 @@ FRAME_READING_THREADS ?= 4
 
 frame-reading-proof:
 	@THREADS=$(FRAME_READING_THREADS) tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/bit1
+
+# The same proof on each patched design copy's frame and table controllers
+.PHONY: frame-reading-proof-eco2 frame-reading-proof-eco3 test-frame-reading-proof-eco3-fails
+
+frame-reading-proof-eco2:
+	python3 scripts/eco_source.py --out $(FRAME_READING_DIR)/eco2_source $(ECO2_PATCHES)
+	@RTL_DIR=$(FRAME_READING_DIR)/eco2_source/rtl THREADS=$(FRAME_READING_THREADS) \
+		tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/eco2_bit1
+
+frame-reading-proof-eco3:
+	python3 scripts/eco_source.py --out $(FRAME_READING_DIR)/eco3_source $(ECO3_PATCHES)
+	@RTL_DIR=$(FRAME_READING_DIR)/eco3_source/rtl THREADS=$(FRAME_READING_THREADS) \
+		tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/eco3_bit1
+
+test-frame-reading-proof-eco3-fails:
+	python3 scripts/eco_source.py --out $(FRAME_READING_DIR)/eco3_source $(ECO3_PATCHES)
+	@echo "test: CYCLE_LAST_WEIGHT with bit 3 inverted in release 1.2's patched copy must fail the frame-reading proof"
+	@RTL_DIR=$(FRAME_READING_DIR)/eco3_source/rtl THREADS=$(FRAME_READING_THREADS) \
+		tools/frame_reading_proof.sh expect-difference 3 $(FRAME_READING_DIR)/eco3_bit3
 
 test-frame-reading-proof-fails:
 	@echo "test: CYCLE_LAST_WEIGHT with bit 3 inverted must fail the frame-reading proof"

@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-usage="usage: scripts/gate_check.sh [--patch FILE] [--out DIR] [RUN ...]"
+usage="usage: scripts/gate_check.sh [--source DIR] [--patch FILE] [--out DIR] [RUN ...]"
 hook=tools/fourstate_sim.sh
 checker=tests/clock_gate/rxbf_gate_check.sv
 
@@ -16,12 +16,18 @@ fail() {
 
 # Read the arguments
 patch_file=""
+source_dir=""
 dir=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --patch)
             patch_file=${2:-}
             [ -f "$patch_file" ] || fail "patch '$patch_file' not found"
+            shift 2 ;;
+        --source)
+            source_dir=${2:-}
+            [ -f "$source_dir/design.json" ] && [ -f "$source_dir/rtl/files.f" ] && [ -f "$source_dir/tb/bench.f" ] \
+                || fail "'$source_dir' is no patched design copy (design.json, rtl/files.f and tb/bench.f)"
             shift 2 ;;
         --out)
             dir=${2:-}
@@ -40,11 +46,13 @@ if [ -z "$dir" ]; then
     [ -n "$patch_file" ] && dir=build/gate_check_$(basename "$patch_file" .patch)
 fi
 
-# Take the runs from the sign-off configuration of the testbench
+# Take the runs from the sign-off configuration of the testbench, or of the patched copy
+design=design.json
+[ -n "$source_dir" ] && design=$source_dir/design.json
 all_runs=$(python3 -c '
-import json
-for argument in json.load(open("design.json"))["bench"]["plusargs"]:
-    print(argument.removeprefix("+test="))') || fail "design.json lists no testbench runs"
+import json, sys
+for argument in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(argument.removeprefix("+test="))' "$design") || fail "$design lists no testbench runs"
 runs=${*:-$all_runs}
 [ -n "$runs" ] || fail "no runs to check"
 
@@ -57,17 +65,26 @@ cells=$(ls ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7
 list=$dir/files.f
 echo "-v $cells" > "$list"
 if [ -n "$patch_file" ]; then
+    base=.
+    [ -n "$source_dir" ] && base=$source_dir
     mkdir -p "$dir/copy"
-    cp -r rtl "$dir/copy/"
-    echo "gate_check: applying $patch_file to a copy of the RTL"
+    cp -r "$base/rtl" "$dir/copy/"
+    echo "gate_check: applying $patch_file to a copy of the RTL in $base/rtl"
     patch -p1 -d "$dir/copy" < "$patch_file" > "$dir/patch.log" 2>&1 \
         || { cat "$dir/patch.log"; fail "the patch does not apply"; }
-    sed "s|^rtl/|$dir/copy/rtl/|" rtl/files.f >> "$list"
+    sed "s|^rtl/|$dir/copy/rtl/|" "$base/rtl/files.f" >> "$list"
+elif [ -n "$source_dir" ]; then
+    echo "gate_check: the patched design copy in $source_dir"
+    sed "s|^rtl/|$source_dir/rtl/|" "$source_dir/rtl/files.f" >> "$list"
 else
     cat rtl/files.f >> "$list"
 fi
 grep -q "models/" rtl/files.f || ls models/*.v >> "$list"
-cat tb/bench.f >> "$list"
+if [ -n "$source_dir" ]; then
+    sed "s|^tb/|$source_dir/tb/|" "$source_dir/tb/bench.f" >> "$list"
+else
+    cat tb/bench.f >> "$list"
+fi
 echo $checker >> "$list"
 
 # Run each testbench run with the checker bound in
