@@ -3,15 +3,19 @@ Shannon-RXBF slice integration notes
 
 These notes are for the chip that places eight slices in a row. The ports,
 registers and their behaviour are specified in ``interface.rst``; the
-floorplan, pins and clocking in ``plan.rst``. The figures of the base and
-ECO 1 come from the release run ``release_1_1`` (``runs/release_1_1.rst``):
-``make signoff SIGNOFF_FLAGS=--release`` from a clean clone with an empty
-build folder, which rebuilt the databases and judged them. The figures of
-ECO 2 with spares and of ECO 3 come from the build of commit d196eda from an
-empty build folder and its runs, ``runs/eco2_spares_01.rst`` and
-``runs/eco3_01.rst``, where each figure names its check, and from the whole
-sign-off runs ``signoff_eco2_04`` (SIGNOFF PASS) and ``signoff_eco3_03``
-(SIGNOFF OPEN on one tool item); release 1.2 has had no release run yet.
+floorplan, pins and clocking in ``plan.rst``. The figures of all four
+databases come from the release run ``release_1_2``
+(``runs/release_1_2.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit 58ec46b with an empty build folder, which rebuilt the
+databases and judged them. The base, ECO 1 and ECO 2 with spares passed
+sign-off with the release bars there (SIGNOFF PASS); ECO 3 passed every
+check but one, ``frozen``'s ``layer/M1``, a tool item that stands open in
+``signoff/pending``, so ECO 3 is not signed off. The base and ECO 1 figures
+equal those of release 1.1's release run (``runs/release_1_1.rst``), and the
+ECO 2 and ECO 3 figures those of ``runs/eco2_spares_01.rst`` and
+``runs/eco3_01.rst``, where each figure names its check. The ECO 2 column
+of the first table below holds release 1.1's ECO 2, before the spares, from
+``release_1_1``.
 
 Release 1.2 delivers four databases. They share the pins, pin order,
 outline, macros, power grid and abstract:
@@ -231,11 +235,11 @@ Hold slack of the joins                    +117.8 ps     +52.2 ps      +152.6 ps
 Period left for skew between the slices    426.5 ps      --            427.4 ps      --            428.2 ps      --
 =========================================  ============  ============  ============  ============  ============  ============
 
-ECO 3, timed the same way with the parasitics of its whole sign-off run
-(``runs/eco3_01.rst``), gives 224.0 ps clock to ``cas_out`` and 263.1 ps
-``cas_in`` to register at SS, joins of +464.4 ps setup at SS and +68.7 ps
-hold at FF, and 427.8 ps left for skew; ECO 2 with spares was not timed
-this way.
+In release 1.2's release run, ECO 2 with spares gives the same figures as
+release 1.1's ECO 2 above, but 428.1 ps left for skew; ECO 3 gives 224.0 ps
+clock to ``cas_out`` and 263.1 ps ``cas_in`` to register at SS (122.7 ps and
+154.1 ps at FF), joins of +464.4 ps setup at SS and +68.7 ps hold at FF, and
+427.8 ps left for skew.
 
 The budgets bind at SS; the FF figures are reported only. The skew between neighbours' clock
 ports is the chip's. At SS the period, less the setup uncertainty, clock to

@@ -12,7 +12,7 @@ tables and one history register file.
 
 ![Routed slice](runs/img/slice.png)
 
-## Release 1.2 (in progress)
+## Release 1.2 (release run made; ECO 3 not signed off)
 
 Release 1.2 adds 594 spare cells to ECO 2, the production stepping's tapeout
 database, and makes one functional change in metal only as **ECO 3**: STATUS
@@ -21,83 +21,87 @@ base and ECO 1 stay as released in release 1.1.
 
 | Database | Product | Function | Made by | Figures from |
 |---|---|---|---|---|
-| ECO 2 with spares | production stepping, release 1.1 | release 1.1 | ECO 2's flow with the spare stage last (`make eco2`) | `eco2_spares_01` |
-| ECO 3 | production stepping, release 1.2 | release 1.2: STATUS clip bits | metal-only ECO on the routed ECO 2 (`make eco3`) | `eco3_01` |
+| base | engineering samples | release 1.0 | the flow, synthesis to GDS | `release_1_2`, equal to `release_1_1` |
+| ECO 1 | production stepping, release 1.0 | release 1.0 | timing ECO on the routed base (`make eco`) | `release_1_2`, equal to `release_1_1` |
+| ECO 2 with spares | production stepping, release 1.1 | release 1.1 | ECO 2's flow with the spare stage last (`make eco2`) | `release_1_2`; figures equal to `eco2_spares_01` |
+| ECO 3 | production stepping, release 1.2 | release 1.2: STATUS clip bits | metal-only ECO on the routed ECO 2 (`make eco3`) | `release_1_2`; figures equal to `eco3_01` |
 
-The figures below come from the build of commit d196eda from an empty build
-folder (`runs/eco2_spares_01.rst`, `runs/eco3_patch.rst`,
-`runs/eco3_01.rst`); sign-off figures come from ECO 3's whole sign-off run
-`signoff_eco3_03` (with `--record`) and ECO 2's `signoff_eco2_04` on those
-layouts. Release 1.2 has had no
-release run from a clean clone yet.
+Every figure below comes from the release run `release_1_2`
+(`runs/release_1_2.rst`): `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of commit 58ec46b with an empty build folder, 87 minutes on 15 cores.
+Three of its four sign-off runs gave **SIGNOFF PASS** with the release bars
+(base 30 checks, ECO 1 31, ECO 2 with spares 31); ECO 3's gave **SIGNOFF
+FAIL** on one item, `frozen`'s `layer/M1`, a tool item in `signoff/pending`
+(below), with its other 30 checks passed. Every own check of all four
+databases passed. The base and ECO 1 figures equal release 1.1's.
 
 | Target | Limit | Measured | Database |
 |---|---|---|---|
 | Spare cells | at most 600, with the patch at most 2,500 added against ECO 1 | 594 in 41 clusters, 15 kinds; 2,484 added (ECO 2 check) | ECO 2 |
 | Reach of the spares | every cell within 50 um of a spare buffer and 100 um of a spare flop | 45.20 um and 93.00 um (final check) | ECO 2 |
+| ECO 2: kept clock pins, SRAM lead | within 5 ps of ECO 1; 30 to 40 ps | +4.40 ps (ECO 2 check); 33.03 to 39.84 ps (final check) | ECO 2 |
 | ECO 3: cells | none added, removed, resized or moved against ECO 2 | none, fill cells included (ECO 3 check) | ECO 3 |
 | ECO 3: new logic | on spare cells only | 8 flops, 28 gates and 18 buffers on 62 spares (ECO 3 check, final check) | ECO 3 |
 | ECO 3: used spare flops | on ungated leaf nets | 8 of 8 (ECO 3 check) | ECO 3 |
 | ECO 3: kept clock pins | within 5 ps of ECO 2 at SS | at most +2.53 ps (ECO 3 check) | ECO 3 |
-| Clock transition | 60 ps at every corner | 55.86 ps at SS, 46.43 ps at FF (ECO 3 check) | ECO 3 |
+| Clock transition | 60 ps at every corner | 55.86 ps at SS, 46.43 ps at FF (ECO 3 check, final check) | ECO 3 |
 | SRAM clock lead | 30 to 40 ps | 33.06 to 39.87 ps (ECO 3 check) | ECO 3 |
-| Setup at 943 ps, 28 ps uncertainty | slack >= 0 | +34.3 ps (sign-off), +21.0 ps (flow) | ECO 3 |
-| Hold, 10 ps uncertainty | slack >= 0 | +6.0 ps at FF (sign-off) | ECO 3 |
-| Data transition | 110 ps | 101.7 ps (sign-off) | ECO 3 |
-| Hold buffers, SLVT | at most 10%, 25% | 3.11%, 7.11% (final check) | ECO 3 |
+| Setup at 943 ps, 28 ps uncertainty | slack >= 0 | +34.5 ps ECO 2, +34.3 ps ECO 3 (sign-off) | ECO 2, ECO 3 |
+| Hold, 10 ps uncertainty | slack >= 0 | +6.0 ps at FF, both (sign-off) | ECO 2, ECO 3 |
+| Data transition | 110 ps | 101.7 ps, both (sign-off) | ECO 2, ECO 3 |
+| Hold buffers, SLVT | at most 10%, 25% | 3.11%, 7.11%, both (final check) | ECO 2, ECO 3 |
 | Scan chains | no chain over the new mean plus one | 715 to 717, mean 716.12 (scan check) | ECO 3 |
 | Function | equivalent to release 1.2's patched RTL | equivalent (sign-off's `equiv`; `make eco3-equiv`) | ECO 3 |
 | Masks | metal only, M1 unchanged | V1 to V6 and M2 to M7 change; every layer at or below M1 is unchanged (`make mask-check-eco3`) | ECO 3 |
+| Cascade between abutted slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 224.0 and 262.8 ps, joins +464.4 ps setup and +68.1 ps hold in ECO 2; 224.0 and 263.1 ps, +464.4 and +68.7 ps in ECO 3 (abutment check) | ECO 2, ECO 3 |
 
 What is closed in release 1.2:
 
-- ECO 2 with spares: whole sign-off run `signoff_eco2_04` of
-  `signoff/rxbf_eco2.toml` gave **SIGNOFF PASS** (31 checks), setup +34.5 ps,
-  hold +6.0 ps at FF, data transition 101.7 ps (`runs/eco2_spares_01.rst`).
-
+- Base, ECO 1 and ECO 2 with spares: SIGNOFF PASS with the release bars in
+  the release run, and every own check of each, the abutment check of ECO 2
+  with spares among them.
 - The spare stage of ECO 2 and its checks: counts by kind, cluster centres,
   both reach distances, unused spare flops off the chains (`make
-  final-check-eco2`, `make eco2-check`, `make scan-check-eco2`, each passing
-  on the build above, with failing cases for too many spares, a far buffer and
-  a dropped chain flop).
+  final-check-eco2`, `make eco2-check`, `make scan-check-eco2`, with failing
+  cases for too many spares, a far buffer and a dropped chain flop).
 - Release 1.2's function as a further patch in `eco/release_1_2/`, which
   `make eco3-source` applies after release 1.1's to a copy; the patched
   testbench adds `+test=clip_status`. ECO 3's sign-off bench, coverage (100%
-  line and branch), mutants (28 of 30, 20 of 20 in control logic; the two
-  survivors are those of release 1.0) and gate-level simulation pass on it.
+  line and branch), mutants (28 of 30, 20 of 20 in control logic) and
+  gate-level simulation pass on it. The two survivors are release 1.0's, and
+  each is answered on both patched RTLs as on the frozen one: the clock-gate
+  check (`make gate-check-eco2`, `make gate-check-eco3`; the gate held open in
+  release 1.2's copy fails all 11 runs in `make test-gate-check-eco3-fails`)
+  and the frame-reading proof (`make frame-reading-proof-eco2`, `make
+  frame-reading-proof-eco3`, with the wrapper at the patched port widths;
+  bit 3 is found to differ in `make test-frame-reading-proof-eco3-fails`).
 - ECO 3 (`make eco3`): the patch by SAT-proved small forms and synthesis onto
   the spare kinds, the assignment by annealing, buffering with spares, the
   used flops on ungated leaves and in the chains, and routing in metal with
-  every other net held. `make eco3-check` (with four bad layouts in `make
-  test-eco3-check-fails`), `make scan-check-eco3`, `make final-check-eco3`,
-  `make xcheck-eco3`, `make mask-check-eco3` (with ECO 2 against ECO 1 and a
-  cut GDS in `make test-mask-check-fails`), `make eco3-equiv` and the
-  two-slice cascade check pass on it.
+  every other net held. Every own check passed on it in the release run:
+  `make eco3-check` (with four bad layouts in `make test-eco3-check-fails`),
+  `make scan-check-eco3`, `make final-check-eco3`, `make xcheck-eco3`,
+  `make mask-check-eco3` (with ECO 2 against ECO 1 and a cut GDS in `make
+  test-mask-check-fails`), `make eco3-equiv` and the two-slice cascade check.
+  Its whole sign-off passed every check but the one below.
 - The review findings S1 to S5 each have their test or run in
   `doc/design_review.rst`.
 
 What is open in release 1.2:
 
-- ECO 3's whole sign-off run is **SIGNOFF OPEN**: everything passes but
-  `frozen`'s `layer/M1`, which counts each of the 104 new VIA12 vias as a
-  change of M1. A VIA12 lands on a cell's M1 pin inside the pin's shape, and
-  the GDS's M1 is unchanged, so this is listed in `signoff/pending` as a tool
-  item, and `make mask-check-eco3` stands in. The release bars need an empty
-  pending list, so ECO 3 cannot pass a release run while this stands.
+- ECO 3 is not signed off. Its whole sign-off run fails `frozen`'s
+  `layer/M1` with the release bars (and is SIGNOFF OPEN without them): it
+  counts each of 104 new VIA12 vias as a change of M1. A VIA12 lands on a
+  cell's M1 pin inside the pin's shape, and the GDS's M1 is unchanged, so
+  this is listed in `signoff/pending` as a tool item, tried again in the
+  release run with the same result, and `make mask-check-eco3` stands in.
+  A metal-only change on ASAP7 cannot reach a spare cell's M1 pin without a
+  new V1 cut.
 - `make test-eco3-equiv-fails`: the ECO 3 netlist with the clip registers'
   inputs swapped ends with no answer (exit 2) from the equivalence checker,
   not a difference, as in ECO 2's second case; the difference shows only after
   a clip and a read of STATUS. Its first case, the inputs of read-data bits 2
   and 3 swapped, is found to differ at `axi_rdata[2]` (`tools/README.rst`).
-- The two surviving mutants of ECO 3's sign-off are release 1.0's, answered on
-  the frozen RTL by `make gate-check` and `make frame-reading-proof`; neither
-  was run on release 1.2's patched RTL, though its patches leave both mutated
-  lines as they are.
-- ECO 2 with spares was not timed with a second slice by `make
-  abutment-check` (ECO 3 was: 224.0 ps clock to `cas_out`, 263.1 ps `cas_in`
-  to register, joins +464.4 ps setup and +68.7 ps hold).
-- No release run of release 1.2 from a clean clone, which would rebuild and
-  judge all four databases.
 
 ## Release 1.1
 
@@ -257,13 +261,14 @@ The test command, which CI runs, is:
 
 It runs the model tests, the testbench with coverage and mutants through
 sign-off, the patched designs' design and bench checks (releases 1.1 and 1.2), the
-stage-hold check of the table write data, the envelope clock-gate check, the
-frame-reading proof, the 8-lane check, synthesis and placement with their
+stage-hold check of the table write data, the envelope clock-gate check and
+the frame-reading proof (on the frozen RTL and on release 1.2's patched
+RTL), the 8-lane check, synthesis and placement with their
 checks, the equivalence proof of the placed netlist against the RTL, the
 four-state reset check, the scan shift check through all 16 chains, each
 check's failure test (the final check's included), and the early sign-off run
 on the placed design. Its steps run in two lanes side by side on 15 threads
-and took 945 s (22 steps) in a trial from a fresh clone of commit a975309
+and took 367 s (26 steps) in a trial from a fresh clone of commit 58ec46b
 with an empty HOME.
 `make abutment-check` times two abutted slices of a routed build, and
 `make sram-hold-report` counts the hold buffers at each SRAM input group.
@@ -285,7 +290,11 @@ patch, `make eco3` builds ECO 3 from the routed ECO 2, `make eco3-check`,
 `make mask-check-eco3` check it (with `make test-eco3-check-fails` and
 `make test-mask-check-fails`), `make eco3-equiv` proves it equivalent to the
 patched RTL, `make handoff-eco3` writes its views and `make signoff-eco3`
-runs its sign-off.
+runs its sign-off. `make gate-check-eco2`, `make gate-check-eco3`,
+`make frame-reading-proof-eco2` and `make frame-reading-proof-eco3` answer
+the two surviving mutants on each patched RTL, with
+`make test-gate-check-eco3-fails` and
+`make test-frame-reading-proof-eco3-fails` as their failure tests.
 
 `make synth`, `make place`, `make cts`, `make route` and `make final` build the
 stages one by one under `build/` (a stage is redone only when the content of
@@ -296,8 +305,10 @@ its whole sign-off run, its check, scan shift, equivalence proof and cascade
 check; ECO 2 and its views, its whole sign-off run, its check, equivalence
 proof, scan shift and cascade check; ECO 3 and its views, its whole sign-off
 run, its check, equivalence proof, scan shift and cascade check; and the final
-check of all four databases. It took 96 minutes on 15 cores in release 1.1's
-release run, before ECO 3 joined it; with ECO 3 it has not been timed.
+check of all four databases, with the clock-gate check and the frame-reading
+proof on each patched RTL. It runs every step even after one fails, and names
+the failed steps at the end. It took 87 minutes on 15 cores in release 1.2's
+release run.
 `make signoff SIGNOFF_FLAGS=--release` makes the whole runs release runs, as
 the release run did.
 
@@ -307,5 +318,5 @@ the release run did.
 - `doc/interface.rst`: ports, registers and their behaviour, and what differs between the databases.
 - `doc/design_review.rst`: the reviews of the plan and of releases 1.1 and 1.2, and the test or run that covers each finding.
 - `doc/integration.rst`: what chip integration needs: the views of the four databases and how they differ, abutment and the pin order, cascade budgets and skew between slices, supply pins and static drop, clocks, resets, per-slice settings and each database's scan chains.
-- `runs/release_1_1.rst`: the release run of release 1.1; `runs/release_1_0.rst` that of release 1.0.
+- `runs/release_1_2.rst`: the release run of release 1.2; `runs/release_1_1.rst` and `runs/release_1_0.rst` those of releases 1.1 and 1.0.
 - `runs/runs.rst`: the runs and what each decided.
