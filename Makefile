@@ -327,6 +327,25 @@ handoff: final
 		test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+	@python3 scripts/handoff_corners.py $(HANDOFF_DIR)/rxbf_slow.lib $(HANDOFF_DIR)/rxbf_fast.lib \
+		> $(HANDOFF_DIR)/logs/corners.log 2>&1; status=$$?; cat $(HANDOFF_DIR)/logs/corners.log; exit $$status
+
+# The corner check of the timing models must pass on a fast model below the slow one, fail on a fast model with
+# the slow delays or with an arc missing, and be unable to judge a model cut short (exit 2)
+.PHONY: test-handoff-corners-fails
+
+test-handoff-corners-fails:
+	@cases=tests/cases/handoff_corners; \
+	python3 scripts/handoff_corners.py $$cases/slow.lib $$cases/fast.lib > /dev/null \
+		|| { echo "test: a fast model below the slow one did not pass"; exit 1; }; \
+	for case in fast_with_slow_delays:1 fast_missing_arc:1 fast_cut:2; do \
+		name=$${case%:*}; expected=$${case#*:}; \
+		python3 scripts/handoff_corners.py $$cases/slow.lib $$cases/$$name.lib > /dev/null; status=$$?; \
+		if [ $$status -ne $$expected ]; then \
+			echo "test: $$name.lib gave exit $$status, not $$expected"; exit 1; \
+		fi; \
+		echo "test: $$name.lib fails the corner check with exit $$status as expected"; \
+	done
 
 # Hold buffers ahead of each SRAM input group, on a saved stage (HOLD_STAGE) of the build
 HOLD_STAGE ?= 6_final
@@ -563,7 +582,8 @@ ci:
 	step "frame-reading proof" "clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof; \
 	step "frame-reading proof test" "frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-fails; \
 	step "final check test" "frame-reading proof test" $(CI_SHORT_MAKE) test-final-check-fails; \
-	step "ECO 3 clock-gate check" "final check test" $(CI_SHORT_MAKE) gate-check-eco3; \
+	step "model corner check test" "final check test" $(CI_SHORT_MAKE) test-handoff-corners-fails; \
+	step "ECO 3 clock-gate check" "model corner check test" $(CI_SHORT_MAKE) gate-check-eco3; \
 	step "ECO 3 clock-gate check test" "ECO 3 clock-gate check" $(CI_SHORT_MAKE) test-gate-check-eco3-fails; \
 	step "ECO 3 frame-reading proof" "ECO 3 clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof-eco3; \
 	step "ECO 3 frame-reading test" "ECO 3 frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-eco3-fails; \

@@ -88,7 +88,13 @@ outputs.
 
 Each model is written in a session that loads one corner only, since with
 both corners loaded the fast model would take the slow corner's
-clock-to-output and hide hold misses at the top. The models leave out path
+clock-to-output and hide hold misses at the top. ``make handoff`` and its
+ECO forms then check that (``scripts/handoff_corners.py``): both models hold
+the same delay arcs, and each fast table lies below its slow one at both
+ends. On the views of the release run ``release_1_2``, checked afterwards
+with the script of the commit that adds it, all four databases pass: 700
+delay tables of 175 output pins, the fast delays at most 0.615 of the slow
+ones (``cas_out_ref[3]`` from ``core_clk``). The models leave out path
 exceptions given with ``-to`` or ``-through`` (among them the hold exception
 on the table write data), so they can be tighter than the slice.
 

@@ -290,7 +290,9 @@ patch, `make eco3` builds ECO 3 from the routed ECO 2, `make eco3-check`,
 `make mask-check-eco3` check it (with `make test-eco3-check-fails` and
 `make test-mask-check-fails`), `make eco3-equiv` proves it equivalent to the
 patched RTL, `make handoff-eco3` writes its views and `make signoff-eco3`
-runs its sign-off. `make gate-check-eco2`, `make gate-check-eco3`,
+runs its sign-off. Each `make handoff` form ends with a check that the fast timing model lies
+below the slow one, arc by arc (`make test-handoff-corners-fails` is its
+failure test). `make gate-check-eco2`, `make gate-check-eco3`,
 `make frame-reading-proof-eco2` and `make frame-reading-proof-eco3` answer
 the two surviving mutants on each patched RTL, with
 `make test-gate-check-eco3-fails` and
