@@ -189,6 +189,11 @@ What this run does not cover
 - ``make test-eco2-equiv-fails`` and ``make test-eco3-equiv-fails`` are not
   part of the release run; each still ends its second case with no answer
   from the equivalence checker (README, open items).
+- The corner check of the timing models (``scripts/handoff_corners.py``)
+  came after this run. It was run afterwards on this run's views of all four
+  databases, and each passed (700 delay tables of 175 output pins, the fast
+  delays at most 0.615 of the slow ones); ``make handoff`` runs it from
+  commit d6c4fdb on.
 - Figures through the SRAMs (their timing arcs, power and the static drop)
   rest on typical-only views and the specification's macro powers, and are
   estimates.

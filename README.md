@@ -268,7 +268,7 @@ checks, the equivalence proof of the placed netlist against the RTL, the
 four-state reset check, the scan shift check through all 16 chains, each
 check's failure test (the final check's included), and the early sign-off run
 on the placed design. Its steps run in two lanes side by side on 15 threads
-and took 367 s (26 steps) in a trial from a fresh clone of commit 58ec46b
+and took 383 s (27 steps) in a trial from a fresh clone of commit d6c4fdb
 with an empty HOME.
 `make abutment-check` times two abutted slices of a routed build, and
 `make sram-hold-report` counts the hold buffers at each SRAM input group.
