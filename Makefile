@@ -163,6 +163,7 @@ signoff: final handoff
 	run "own checks of the base" $(MAKE) --no-print-directory xcheck scan-check CHECK_STAGE=6_final; \
 	run "abutment check of the base" $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(BUILD) \
 		ABUTMENT_PARASITICS=build/signoff/rxbf/parasitics; \
+	run "abutment check test" $(MAKE) --no-print-directory test-abutment-fails ABUTMENT_BUILD=$(BUILD); \
 	run "ECO 1" $(MAKE) --no-print-directory signoff-eco; \
 	run "ECO 2" $(MAKE) --no-print-directory signoff-eco2; \
 	run "ECO 3" $(MAKE) --no-print-directory signoff-eco3; \
@@ -523,6 +524,20 @@ test-abutment-fails:
 			fi; \
 		done < $$log.expect; \
 	done; echo "test: every bad join failed as expected"
+	@echo "test: a parasitics folder without SS.spef and FF.spef must fail every view of the abutment check"
+	@mkdir -p $(ABUTMENT_OUT)/tests/no_parasitics/empty; log=$(ABUTMENT_OUT)/tests/no_parasitics.log; \
+	if ABUTMENT_OUT=$(abspath $(ABUTMENT_OUT))/tests/no_parasitics ABUTMENT_RESULTS=$(abspath $(ABUTMENT_BUILD))/layout/results/asap7/rxbf/base \
+		ABUTMENT_PARASITICS=$(abspath $(ABUTMENT_OUT))/tests/no_parasitics/empty PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		sta -no_splash -no_init -exit scripts/cascade_abutment.tcl > $$log 2>&1; then \
+		echo "test: the check passed without parasitics, which it must not"; exit 1; \
+	fi; \
+	for corner in slow fast; do for view in flat slice; do \
+		grep -q "^cascade_abutment: $$corner $$view view: FAIL, no figures" $$log \
+			|| { echo "test: the $$corner $$view view did not fail for want of figures (see $$log)"; exit 1; }; \
+		grep -q "cannot read .*/empty/$$(test $$corner = slow && echo SS || echo FF).spef" \
+			$(ABUTMENT_OUT)/tests/no_parasitics/$$view-$$corner.log \
+			|| { echo "test: the $$corner $$view view's log does not name the missing parasitics"; exit 1; }; \
+	done; done; echo "test: every view failed for want of parasitics, as expected"
 
 # Equivalence of the placed netlist and the RTL, run in folders of their own
 EQUIV_DIR = $(BUILD)/equiv
@@ -915,6 +930,24 @@ mask-check-eco3: $(BUILD)/eco3/rxbf.odb
 	@mkdir -p $(ECO3_CHECK_DIR)
 	python3 scripts/mask_diff.py $(ECO2_DIR)/rxbf.gds $(ECO3_DIR)/rxbf.gds --metal-only \
 		> $(ECO3_CHECK_DIR)/masks.txt 2>&1; status=$$?; tail -3 $(ECO3_CHECK_DIR)/masks.txt; exit $$status
+
+# VIA12 vias of ECO 3 against ECO 2, net by net and by position, with the pin each new one lands on: a report for
+# the run records (runs/eco3_m1_01.rst), which judges nothing. A DEF without routed nets must stop it.
+.PHONY: via12-report-eco3 test-via12-report-fails
+VIA12_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+via12-report-eco3: $(BUILD)/eco3/rxbf.odb
+	@mkdir -p $(ECO3_CHECK_DIR)
+	python3 scripts/via12_report.py $(ECO2_DIR)/rxbf.def $(ECO3_DIR)/rxbf.def $(VIA12_LEFS) \
+		> $(ECO3_CHECK_DIR)/via12.txt; status=$$?; cat $(ECO3_CHECK_DIR)/via12.txt; exit $$status
+
+test-via12-report-fails:
+	@echo "test: a DEF without routed nets must stop the VIA12 report"
+	@python3 scripts/via12_report.py tests/cases/floorplan_bad_row.def tests/cases/floorplan_bad_row.def; \
+		status=$$?; test $$status -eq 2 || { echo "test: exit $$status, not 2"; exit 1; }
+	@echo "test: the VIA12 report stopped as expected"
 
 # ECO 2 against ECO 1 must fail the metal-only comparison, since ECO 2 adds cells, and a GDS file cut short must
 # fail as a comparison that cannot run

@@ -270,7 +270,9 @@ check's failure test (the final check's included), and the early sign-off run
 on the placed design. Its steps run in two lanes side by side on 15 threads
 and took 383 s (27 steps) in a trial from a fresh clone of commit d6c4fdb
 with an empty HOME.
-`make abutment-check` times two abutted slices of a routed build, and
+`make abutment-check` times two abutted slices of a routed build (its
+failure test, `make test-abutment-fails`, runs a slice clocked 500 ps late
+and a parasitics folder without its SPEF files, and runs in `make signoff`), and
 `make sram-hold-report` counts the hold buffers at each SRAM input group.
 `make eco` builds ECO 1 from the routed base, `make eco-check` and
 `make test-eco-check-fails` check it, `make eco-equiv` proves it equivalent to
