@@ -209,6 +209,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,468 base, 10,520 ECO 1, 10,727 ECO 2 and ECO 3
      - 45.78% base, 45.86% ECO 1, 46.17% ECO 2 and ECO 3 (final check)
+   * - `eco3_m1_01 <eco3_m1_01.rst>`_
+     - on release_1_2's ECO 2 and ECO 3 databases
+     - sign-off's frozen layer/M1 read against the layout: it counts VIA12 vias net by net, so no spare-cell ECO can pass it; M1 mask unchanged
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not routed again
+     - 10,727
+     - 46.17% (final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.

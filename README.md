@@ -91,12 +91,16 @@ What is open in release 1.2:
 
 - ECO 3 is not signed off. Its whole sign-off run fails `frozen`'s
   `layer/M1` with the release bars (and is SIGNOFF OPEN without them): it
-  counts each of 104 new VIA12 vias as a change of M1. A VIA12 lands on a
-  cell's M1 pin inside the pin's shape, and the GDS's M1 is unchanged, so
-  this is listed in `signoff/pending` as a tool item, tried again in the
-  release run with the same result, and `make mask-check-eco3` stands in.
-  A metal-only change on ASAP7 cannot reach a spare cell's M1 pin without a
-  new V1 cut.
+  counts 104 VIA12 vias as changes of M1. ECO 3 draws no M1 wire, and the
+  GDS's M1 is unchanged, so this is listed in `signoff/pending` as a tool
+  item, tried again in the release run and once after it with the same
+  result, and `make mask-check-eco3` stands in. The item counts net by net:
+  two of the 104 nets gained their via at the very position where ECO 2 had
+  one on the tie net of the same spare input pin (`runs/eco3_m1_01.rst`,
+  `make via12-report-eco3`). Every spare-cell ECO moves spare inputs from a
+  tie net to functional nets, so no metal-only change through spare cells can
+  pass the item as it counts, with or without V1 and M2 landings drawn on the
+  spares in ECO 2.
 - `make test-eco3-equiv-fails`: the ECO 3 netlist with the clip registers'
   inputs swapped ends with no answer (exit 2) from the equivalence checker,
   not a difference, as in ECO 2's second case; the difference shows only after
