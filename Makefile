@@ -598,7 +598,8 @@ ci:
 	step "frame-reading proof test" "frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-fails; \
 	step "final check test" "frame-reading proof test" $(CI_SHORT_MAKE) test-final-check-fails; \
 	step "model corner check test" "final check test" $(CI_SHORT_MAKE) test-handoff-corners-fails; \
-	step "ECO 3 clock-gate check" "model corner check test" $(CI_SHORT_MAKE) gate-check-eco3; \
+	step "VIA12 report test" "model corner check test" $(CI_SHORT_MAKE) test-via12-report-fails; \
+	step "ECO 3 clock-gate check" "VIA12 report test" $(CI_SHORT_MAKE) gate-check-eco3; \
 	step "ECO 3 clock-gate check test" "ECO 3 clock-gate check" $(CI_SHORT_MAKE) test-gate-check-eco3-fails; \
 	step "ECO 3 frame-reading proof" "ECO 3 clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof-eco3; \
 	step "ECO 3 frame-reading test" "ECO 3 frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-eco3-fails; \
