@@ -13,7 +13,9 @@ check but one, ``frozen``'s ``layer/M1``, a tool item that stands open in
 ``signoff/pending``, so ECO 3 is not signed off. The base and ECO 1 figures
 equal those of release 1.1's release run (``runs/release_1_1.rst``), and the
 ECO 2 and ECO 3 figures those of ``runs/eco2_spares_01.rst`` and
-``runs/eco3_01.rst``, where each figure names its check. The ECO 2 column
+``runs/eco3_01.rst``, where each figure names its check. The same release
+run made again at commit b1ab7de (``runs/release_1_2b.rst``) rebuilt the
+four databases byte for byte and gave the same verdicts. The ECO 2 column
 of the first table below holds release 1.1's ECO 2, before the spares, from
 ``release_1_1``.
 

@@ -33,7 +33,11 @@ Three of its four sign-off runs gave **SIGNOFF PASS** with the release bars
 (base 30 checks, ECO 1 31, ECO 2 with spares 31); ECO 3's gave **SIGNOFF
 FAIL** on one item, `frozen`'s `layer/M1`, a tool item in `signoff/pending`
 (below), with its other 30 checks passed. Every own check of all four
-databases passed. The base and ECO 1 figures equal release 1.1's.
+databases passed. The base and ECO 1 figures equal release 1.1's. The
+release run was made again at commit b1ab7de (`runs/release_1_2b.rst`, 85
+minutes): the same four DEF files byte for byte, the same verdicts and
+figures, and the corner check of the hand-off timing models and the abutment
+check's failure test, new since 58ec46b, passed.
 
 | Target | Limit | Measured | Database |
 |---|---|---|---|
@@ -270,9 +274,10 @@ the frame-reading proof (on the frozen RTL and on release 1.2's patched
 RTL), the 8-lane check, synthesis and placement with their
 checks, the equivalence proof of the placed netlist against the RTL, the
 four-state reset check, the scan shift check through all 16 chains, each
-check's failure test (the final check's included), and the early sign-off run
+check's failure test (the final check's included), the VIA12 report's
+failure test, and the early sign-off run
 on the placed design. Its steps run in two lanes side by side on 15 threads
-and took 383 s (27 steps) in a trial from a fresh clone of commit d6c4fdb
+and took 357 s (28 steps) in a trial from a fresh clone of commit b1ab7de
 with an empty HOME.
 `make abutment-check` times two abutted slices of a routed build (its
 failure test, `make test-abutment-fails`, runs a slice clocked 500 ps late
