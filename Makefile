@@ -714,6 +714,7 @@ signoff-eco2: eco2 handoff-eco2
 	run signoff run signoff/rxbf_eco2.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
 	run $(MAKE) --no-print-directory eco2-check; \
 	run $(MAKE) --no-print-directory eco2-equiv; \
+	run $(MAKE) --no-print-directory cut-compare-eco2; \
 	run $(MAKE) --no-print-directory scan-check-eco2; \
 	run $(MAKE) --no-print-directory gate-check-eco2; \
 	run $(MAKE) --no-print-directory frame-reading-proof-eco2; \
@@ -731,6 +732,8 @@ signoff-eco3: eco3 handoff-eco3
 	run signoff run signoff/rxbf_eco3.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
 	run $(MAKE) --no-print-directory eco3-check; \
 	run $(MAKE) --no-print-directory eco3-equiv; \
+	run $(MAKE) --no-print-directory cut-compare-eco3; \
+	run $(MAKE) --no-print-directory test-cut-compare-fails; \
 	run $(MAKE) --no-print-directory scan-check-eco3; \
 	run $(MAKE) --no-print-directory xcheck-eco3; \
 	run $(MAKE) --no-print-directory gate-check-eco3; \
@@ -1328,6 +1331,54 @@ test-eco3-equiv-fails: $(ECO3_DIR)/rxbf.odb
 	@python3 scripts/swap_pins.py $(ECO3_EQUIV_GATE_DIR)/in/rxbf.v 'u_envelope.clip_low$$_DFF_P_' D \
 		'u_envelope.clip_high$$_DFF_P_' D
 	@$(ECO3_EQUIVALENCE) expect-difference $(ECO3_EQUIV_GATE_DIR)
+
+# Register-cut comparison of a layout netlist with its synthesis, by random simulation (scripts/cut_compare.py):
+# a search for differences beside the equivalence proofs, which finds the two differences that the equivalence
+# checker leaves without an answer (the second cases of test-eco2-equiv-fails and test-eco3-equiv-fails).
+CUT_COMPARE = python3 scripts/cut_compare.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CUT_COMPARE_DIR = $(BUILD)/cut_compare
+
+.PHONY: cut-compare-eco2 cut-compare-eco3 test-cut-compare-fails
+
+cut-compare-eco2: $(ECO2_DIR)/rxbf.odb
+	$(CUT_COMPARE) --reference $(ECO2_NETLIST) --netlist $(ECO2_DIR)/rxbf.v
+
+cut-compare-eco3: $(ECO3_DIR)/rxbf.odb
+	$(CUT_COMPARE) --reference $(ECO3_NETLIST) --netlist $(ECO3_DIR)/rxbf.v --renames $(ECO3_DIR)/spare_map.txt \
+		--work $(CUT_COMPARE_DIR)/eco3
+
+# The ECO 3 netlist with the clip registers' data inputs swapped must differ at both clip registers, the ECO 1
+# netlist must lack release 1.1's new ENV_FRACTION registers and differ in its read data, and a netlist that cannot
+# be read must stop the comparison
+test-cut-compare-fails: $(ECO3_DIR)/rxbf.odb
+	@mkdir -p $(CUT_COMPARE_DIR)/tests
+	@echo "test: the ECO 3 netlist with the clip registers' inputs swapped must differ at both clip registers"
+	@cp $(ECO3_DIR)/rxbf.v $(CUT_COMPARE_DIR)/tests/eco3_clip_swap.v
+	@python3 scripts/swap_pins.py $(CUT_COMPARE_DIR)/tests/eco3_clip_swap.v \
+		$$(awk '$$2 == "u_envelope.clip_low$$_DFF_P_" {print $$1}' $(ECO3_DIR)/spare_map.txt) D \
+		$$(awk '$$2 == "u_envelope.clip_high$$_DFF_P_" {print $$1}' $(ECO3_DIR)/spare_map.txt) D
+	@log=$(CUT_COMPARE_DIR)/tests/eco3_clip_swap.log; \
+	$(CUT_COMPARE) --reference $(ECO3_NETLIST) --netlist $(CUT_COMPARE_DIR)/tests/eco3_clip_swap.v \
+		--renames $(ECO3_DIR)/spare_map.txt --work $(CUT_COMPARE_DIR)/tests/eco3_clip_swap > $$log 2>&1; status=$$?; \
+	tail -4 $$log; test $$status -eq 1 || { echo "test: exit $$status, not 1"; exit 1; }; \
+	for register in clip_low clip_high; do \
+		grep -q "^cut_compare: differs: u_envelope.$$register\$$_DFF_P_/D" $$log \
+			|| { echo "test: $$register is not named as differing"; exit 1; }; \
+	done; grep -q "^cut_compare: 13781 compare points: 2 differ, 0 missing" $$log \
+		|| { echo "test: other points than the two clip registers differ"; exit 1; }
+	@echo "test: the ECO 1 netlist must lack ENV_FRACTION's new registers and differ in its read data"
+	@log=$(CUT_COMPARE_DIR)/tests/eco1_against_eco2.log; \
+	$(CUT_COMPARE) --reference $(ECO2_NETLIST) --netlist $(ECO_DIR)/rxbf.v > $$log 2>&1; status=$$?; \
+	tail -2 $$log; test $$status -eq 1 || { echo "test: exit $$status, not 1"; exit 1; }; \
+	grep -q "^cut_compare: missing from the netlist: u_regs.env_fraction" $$log \
+		|| { echo "test: ENV_FRACTION's new registers are not named as missing"; exit 1; }; \
+	grep -q "^cut_compare: differs: u_regs.read_data" $$log \
+		|| { echo "test: the read data of ENV_FRACTION is not named as differing"; exit 1; }
+	@echo "test: a netlist that cannot be read must stop the comparison"
+	@$(CUT_COMPARE) --reference $(ECO3_NETLIST) --netlist $(CUT_COMPARE_DIR)/tests/missing.v \
+		> $(CUT_COMPARE_DIR)/tests/missing.log 2>&1; status=$$?; tail -1 $(CUT_COMPARE_DIR)/tests/missing.log; \
+		test $$status -eq 2 || { echo "test: exit $$status, not 2"; exit 1; }
+	@echo "test: every bad netlist failed the register-cut comparison as expected"
 
 # ECO 2 on the routed ECO 1 database, in a layout work folder of its own under $(ECO2_DIR). The patch is derived
 # from the patched synthesis and the ECO 1 netlist; the patch stage applies it, places the new cells, hangs the

@@ -110,6 +110,14 @@ What is open in release 1.2:
   not a difference, as in ECO 2's second case; the difference shows only after
   a clip and a read of STATUS. Its first case, the inputs of read-data bits 2
   and 3 swapped, is found to differ at `axi_rdata[2]` (`tools/README.rst`).
+  The register-cut comparison (`scripts/cut_compare.py`, a search by random
+  simulation, not a proof) finds both of these differences: in `make
+  test-cut-compare-fails` the swapped clip registers differ on 500 of 1,024
+  patterns each and no other point differs, and the ECO 1 netlist lacks
+  ENV_FRACTION's new registers of release 1.1. `make cut-compare-eco2` and
+  `make cut-compare-eco3` find no difference between each database's netlist
+  and its synthesis; they and the test run in `make signoff-eco2` and
+  `make signoff-eco3`. The equivalence test's second cases stay failing.
 
 ## Release 1.1
 
