@@ -15,7 +15,8 @@ equal those of release 1.1's release run (``runs/release_1_1.rst``), and the
 ECO 2 and ECO 3 figures those of ``runs/eco2_spares_01.rst`` and
 ``runs/eco3_01.rst``, where each figure names its check. The same release
 run made again at commit b1ab7de (``runs/release_1_2b.rst``) rebuilt the
-four databases byte for byte and gave the same verdicts. The ECO 2 column
+four databases byte for byte and gave the same verdicts, as did a third
+run at commit 61bff28 (``runs/release_1_2c.rst``). The ECO 2 column
 of the first table below holds release 1.1's ECO 2, before the spares, from
 ``release_1_1``.
 

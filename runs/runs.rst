@@ -229,6 +229,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,468 base, 10,520 ECO 1, 10,727 ECO 2 and ECO 3
      - 45.78% base, 45.86% ECO 1, 46.17% ECO 2 and ECO 3 (final check)
+   * - `release_1_2c <release_1_2c.rst>`_
+     - 61bff28, clean clone
+     - release_1_2 made a third time, with the register-cut comparison and its test: the same four DEF files, verdicts and figures (FAIL ECO 3 on frozen layer/M1, a tool item)
+     - +33.3 base, +34.7 ECO 1, +34.5 ECO 2, +34.3 ECO 3 (sign-off)
+     - 0
+     - +8.5 base, +6.4 ECO 1, +6.0 ECO 2, +6.0 ECO 3 (sign-off)
+     - 0
+     - 0
+     - 10,468 base, 10,520 ECO 1, 10,727 ECO 2 and ECO 3
+     - 45.78% base, 45.86% ECO 1, 46.17% ECO 2 and ECO 3 (final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.

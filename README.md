@@ -37,7 +37,10 @@ databases passed. The base and ECO 1 figures equal release 1.1's. The
 release run was made again at commit b1ab7de (`runs/release_1_2b.rst`, 85
 minutes): the same four DEF files byte for byte, the same verdicts and
 figures, and the corner check of the hand-off timing models and the abutment
-check's failure test, new since 58ec46b, passed.
+check's failure test, new since 58ec46b, passed. A third time, at commit
+61bff28 (`runs/release_1_2c.rst`, 97 minutes), it also ran the register-cut
+comparison of ECO 2 and ECO 3 and its failure test, with the same DEF files,
+verdicts and figures.
 
 | Target | Limit | Measured | Database |
 |---|---|---|---|
