@@ -14,7 +14,7 @@ SYNTHESIZE = SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_VT
 	SYNTH_SDC=$(FUNC_SDC) $(SYNTH_TOOL) tools/synth.tcl
 
 # The stock layout flow, with laypnr as its OpenROAD and the synthesized netlist as its input
-LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
