@@ -12,7 +12,12 @@ LAYOUT_DIR = $(BUILD)/layout
 RESULTS = $(LAYOUT_DIR)/results/asap7/rxbf/base
 REPORTS = $(LAYOUT_DIR)/reports/asap7/rxbf/base
 RECORDS = $(BUILD)/records
-FUNC_SDC = constraints/rxbf_func.sdc
+# The grade's constraints and layout settings: the base's by default, the speed grade's for make fast
+CONSTRAINTS ?= constraints
+FLOW_CONFIG ?= flow/config.mk
+LAYOUT_SDC ?= flow/layout.sdc
+FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
+FUNC_SDC = $(CONSTRAINTS)/rxbf_func.sdc
 MODES = func shift
 
 include tools/tools.mk
@@ -27,18 +32,18 @@ design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 RTL_FILES := $(call design_list,files)
 RTL_INCLUDES := $(call design_list,inc)
 
-SDC_FILES = $(wildcard constraints/*.sdc) flow/layout.sdc
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
-FLOORPLAN_INPUTS = $(NETLIST) flow/config.mk $(SDC_FILES) flow/outline.tcl flow/scan_swap.tcl \
+SDC_FILES = $(wildcard $(CONSTRAINTS)/*.sdc) $(LAYOUT_SDC)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard $(CONSTRAINTS)/*.sdc)
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_CONFIGS) $(SDC_FILES) flow/outline.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb flow/config.mk $(SDC_FILES) flow/global_place_post.tcl \
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(FLOW_CONFIGS) $(SDC_FILES) flow/global_place_post.tcl \
 	flow/scan_stitch.tcl flow/channels_release.tcl flow/place_checks.tcl flow/timing_checks.tcl
-CTS_INPUTS = $(RESULTS)/3_place.odb flow/config.mk $(SDC_FILES) flow/macro_clock_detach.tcl flow/macro_clock.tcl \
+CTS_INPUTS = $(RESULTS)/3_place.odb $(FLOW_CONFIGS) $(SDC_FILES) flow/macro_clock_detach.tcl flow/macro_clock.tcl \
 	flow/post_cts.tcl flow/stage_report.tcl flow/picture.tcl tools/routability.tcl flow/global_route_layers.tcl
-ROUTE_INPUTS = $(RESULTS)/4_cts.odb flow/config.mk flow/global_route_layers.tcl flow/sram_lead_trim.tcl \
+ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(FLOW_CONFIGS) flow/global_route_layers.tcl flow/sram_lead_trim.tcl \
 	flow/stage_report.tcl flow/picture.tcl
-FINAL_INPUTS = $(RESULTS)/5_route.odb flow/config.mk flow/stage_report.tcl flow/picture.tcl flow/eco_rules_report.tcl \
-	flow/layout.sdc
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(FLOW_CONFIGS) flow/stage_report.tcl flow/picture.tcl flow/eco_rules_report.tcl \
+	$(LAYOUT_SDC)
 
 .PHONY: all synth floorplan place cts route final signoff signoff-early picture checks \
 	test-floorplan-check clean FORCE
@@ -91,7 +96,7 @@ checks: $(RESULTS)/3_place.odb
 	@for mode in $(MODES); do \
 		echo "checks: constraints of mode $$mode"; \
 		RESULTS_DIR=$(abspath $(RESULTS)) REPORTS_DIR=$(abspath $(REPORTS)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		MODE_SDC=$(abspath constraints/rxbf_$$mode.sdc) MODE=$$mode \
+		MODE_SDC=$(abspath $(CONSTRAINTS)/rxbf_$$mode.sdc) MODE=$$mode \
 		$(LAYOUT_SCRIPT) flow/check_constraints.tcl > $(REPORTS)/constraints_$$mode.log 2>&1 \
 		|| { tail -20 $(REPORTS)/constraints_$$mode.log; exit 1; }; \
 		grep "^Constraint check" $(REPORTS)/constraints_$$mode.log; \
@@ -495,7 +500,9 @@ test-lanes8-fails:
 ABUTMENT_BUILD ?= build/flow
 ABUTMENT_PARASITICS ?=
 ABUTMENT_OUT = $(ABUTMENT_BUILD)/abutment
-ABUTMENT_CHECK = ABUTMENT_RESULTS=$(abspath $(ABUTMENT_BUILD))/layout/results/asap7/rxbf/base \
+ABUTMENT_RESULTS ?= $(ABUTMENT_BUILD)/layout/results/asap7/rxbf/base
+ABUTMENT_GRADE ?=
+ABUTMENT_CHECK = ABUTMENT_RESULTS=$(abspath $(ABUTMENT_RESULTS)) $(ABUTMENT_GRADE) \
 	ABUTMENT_PARASITICS=$(if $(ABUTMENT_PARASITICS),$(abspath $(ABUTMENT_PARASITICS))) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 sta -no_splash -no_init -exit scripts/cascade_abutment.tcl
 
@@ -1451,3 +1458,143 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_DIR)/rxbf.gds
 	cp $(ECO2_RESULTS)/6_final.v $(ECO2_DIR)/rxbf.v
 	cp $(ECO2_RESULTS)/6_final.odb $@
+
+# Release 1.3: the 1.12 GHz speed grade, a full layout from synthesis in $(FAST_DIR). Its source is release 1.2's
+# patched copy with the grade's patches in eco/release_1_3 applied after them, in FAST_SOURCE; its constraints are
+# constraints/fast and its layout settings flow/config_fast.mk. The flow runs to the final database in the grade's
+# own build folder; the grade's stage then repairs the routed database under the grade's constraints with
+# flow/eco.tcl, adds the spare cells with ECO 2's recipe and routes them, and copies the database, DEF, GDS and
+# netlist to $(FAST_DIR)/rxbf.*.
+FAST_DIR = $(BUILD)/fast
+FAST_SOURCE = $(FAST_DIR)/source
+FAST_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1_3/*.patch))
+FAST_NETLIST = $(FAST_DIR)/synth/rxbf.v
+FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN_JSON=$(FAST_SOURCE)/design.json \
+	CONSTRAINTS=constraints/fast FLOW_CONFIG=flow/config_fast.mk LAYOUT_SDC=flow/layout_fast.sdc
+FAST_RESULTS = $(FAST_DIR)/layout/results/asap7/rxbf/base
+FAST_STAGE_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(abspath flow/config_fast.mk) WORK_HOME=$(abspath $(FAST_DIR)/stage) \
+	NUM_CORES=$(THREADS)
+FAST_STAGE_RESULTS = $(FAST_DIR)/stage/results/asap7/rxbf/base
+FAST_STAGE_REPORTS = $(FAST_DIR)/stage/reports/asap7/rxbf/base
+FAST_INPUTS = $(FAST_RESULTS)/6_final.odb flow/config.mk flow/config_fast.mk flow/eco.tcl flow/eco2_spares.tcl \
+	flow/layout_fast.sdc $(wildcard constraints/fast/*.sdc) flow/global_route_layers.tcl flow/stage_report.tcl \
+	flow/picture.tcl
+
+.PHONY: fast fast-source fast-synth fast-flow fast-place
+
+fast-source:
+	python3 scripts/eco_source.py --out $(FAST_SOURCE) $(FAST_PATCHES)
+
+fast-synth: fast-source
+	@$(FAST_FLOW) synth
+
+fast-place: fast-source
+	@$(FAST_FLOW) place
+
+fast-flow: fast-source
+	@$(FAST_FLOW) place final
+
+$(FAST_RESULTS)/6_final.odb: fast-flow
+
+$(eval $(call stage_record,fast,$(FAST_INPUTS),$(FAST_RESULTS)/6_final.odb,fast spares $(ECO2_SPARES_MAX_CELLS) $(ECO2_SPARES_BUFFER_UM) $(ECO2_SPARES_FLOP_UM)))
+
+fast: $(FAST_DIR)/rxbf.odb
+
+$(FAST_DIR)/rxbf.odb: $(RECORDS)/fast.inputs
+	rm -rf $(FAST_DIR)/stage $(FAST_DIR)/rxbf.*
+	@mkdir -p $(FAST_STAGE_RESULTS) $(FAST_STAGE_REPORTS)
+	@echo "fast: repair, legalization and routing on $(FAST_RESULTS)/6_final.odb"
+	@$(FAST_STAGE_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_fast_repair \
+		ECO_BASE=$(abspath $(FAST_RESULTS)/6_final.odb) ECO_SDC=$(abspath flow/layout_fast.sdc) \
+		> $(FAST_DIR)/repair_stage.log 2>&1 || { tail -30 $(FAST_DIR)/repair_stage.log; exit 1; }
+	@grep "^eco: " $(FAST_DIR)/repair_stage.log
+	@echo "fast: spare cells, their ties and routing on the repaired database"
+	mv $(FAST_STAGE_RESULTS)/6_1_fill.odb $(FAST_STAGE_RESULTS)/6_1_repair.odb
+	mv $(FAST_STAGE_RESULTS)/6_1_fill.sdc $(FAST_STAGE_RESULTS)/6_1_repair.sdc
+	@$(FAST_STAGE_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2_spares.tcl) RUN_LOG_NAME_STEM=6_1_fast_spares \
+		SPARES_BASE=$(abspath $(FAST_STAGE_RESULTS)/6_1_repair.odb) \
+		SPARES_SDC=$(abspath $(FAST_STAGE_RESULTS)/6_1_repair.sdc) SPARES_MAX_CELLS=$(ECO2_SPARES_MAX_CELLS) \
+		SPARES_BUFFER_DISTANCE_UM=$(ECO2_SPARES_BUFFER_UM) SPARES_FLOP_DISTANCE_UM=$(ECO2_SPARES_FLOP_UM) \
+		> $(FAST_DIR)/spares_stage.log 2>&1 || { tail -30 $(FAST_DIR)/spares_stage.log; exit 1; }
+	@grep "^spares: [a-z_]* " $(FAST_DIR)/spares_stage.log
+	@echo "fast: final report and GDS"
+	@$(FAST_STAGE_LAYOUT) do-6_report do-gds > $(FAST_DIR)/final.log 2>&1 || { tail -30 $(FAST_DIR)/final.log; exit 1; }
+	@echo "fast: figures and picture"
+	@$(FAST_STAGE_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final \
+		RUN_LOG_NAME_STEM=6_final_figures > $(FAST_STAGE_REPORTS)/6_final_figures.log 2>&1 \
+		|| { tail -20 $(FAST_STAGE_REPORTS)/6_final_figures.log; exit 1; }
+	@grep "^Stage report" $(FAST_STAGE_REPORTS)/6_final_figures.log
+	@DEF=$(abspath $(FAST_STAGE_RESULTS)/6_final.def) IMAGE=$(abspath $(FAST_STAGE_REPORTS)/6_final.png) \
+		MARKERS=$(abspath $(FAST_STAGE_REPORTS)/5_route_drc.rpt) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl \
+		> $(FAST_STAGE_REPORTS)/6_final_picture.log 2>&1 || { tail -20 $(FAST_STAGE_REPORTS)/6_final_picture.log; exit 1; }
+	cp $(FAST_STAGE_RESULTS)/6_final.def $(FAST_DIR)/rxbf.def
+	cp $(FAST_STAGE_RESULTS)/6_final.gds $(FAST_DIR)/rxbf.gds
+	cp $(FAST_STAGE_RESULTS)/6_final.v $(FAST_DIR)/rxbf.v
+	cp $(FAST_STAGE_RESULTS)/6_final.odb $@
+
+# Hand-off views of the grade, beside it, on the grade's constraints. The abstract and the pin order must equal
+# the base's, since the grade takes the base's slot.
+.PHONY: handoff-fast
+
+handoff-fast: $(FAST_DIR)/rxbf.odb
+	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(FAST_STAGE_RESULTS) HANDOFF_DIR=$(FAST_DIR)/handoff \
+		HANDOFF_DATABASE=fast HANDOFF_SDC_DIR=constraints/fast
+
+# Own checks of the grade: the equivalence proof of its routed netlist against its synthesis, the scan shift
+# through its chains with the stitching record of its placement, the four-state reset check on its RTL and
+# netlist, the final check with its spares, the abutment check of two slices of the grade and the copy-point
+# check of its RTL
+FAST_EQUIV_DIR = $(FAST_DIR)/equiv
+FAST_EQUIV_GATE_DIR = $(FAST_DIR)/equiv_changed_gate
+FAST_EQUIVALENCE = DESIGN_JSON=$(FAST_SOURCE)/design.json EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIVALENCE)
+FAST_STITCH_RECORD = $(FAST_DIR)/layout/logs/asap7/rxbf/base/3_3_place_gp.log
+FINAL_FAST_DATABASE ?= $(FAST_DIR)/rxbf.odb
+
+.PHONY: fast-equiv test-fast-equiv-fails fast-place-equiv scan-check-fast xcheck-fast final-check-fast \
+	abutment-check-fast copy-point-check test-copy-point-fails signoff-fast
+
+fast-equiv fast-place-equiv test-fast-equiv-fails final-check-fast: FUNC_SDC = constraints/fast/rxbf_func.sdc
+
+fast-equiv: $(FAST_DIR)/rxbf.odb
+	@$(FAST_EQUIVALENCE) prepare $(FAST_DIR)/rxbf.odb $(FAST_NETLIST) $(FAST_EQUIV_DIR)
+	@EQUIV_CLAIM="the grade's routed netlist equals its RTL" $(FAST_EQUIVALENCE) prove $(FAST_EQUIV_DIR)
+
+fast-place-equiv: fast-place
+	@$(FAST_EQUIVALENCE) prepare $(FAST_DIR)/layout/results/asap7/rxbf/base/3_place.odb $(FAST_NETLIST) \
+		$(FAST_DIR)/equiv_place
+	@EQUIV_CLAIM="the grade's placed netlist equals its RTL" $(FAST_EQUIVALENCE) prove $(FAST_DIR)/equiv_place
+
+test-fast-equiv-fails: $(FAST_DIR)/rxbf.odb
+	@echo "test: the grade's routed netlist with one gate changed must differ from its RTL"
+	@$(FAST_EQUIVALENCE) prepare $(FAST_DIR)/rxbf.odb $(FAST_NETLIST) $(FAST_EQUIV_GATE_DIR)
+	@python3 tools/change_gate.py $(FAST_EQUIV_GATE_DIR)/in/rxbf.v
+	@$(FAST_EQUIVALENCE) expect-difference $(FAST_EQUIV_GATE_DIR)
+
+scan-check-fast: $(CELL_MODELS)
+	$(call scan_check_database,$(FAST_DIR)/rxbf.odb,$(FAST_STITCH_RECORD),$(FAST_DIR)/scan)
+
+xcheck-fast: $(FAST_DIR)/rxbf.odb
+	DESIGN_JSON=$(FAST_SOURCE)/design.json scripts/xcheck.sh rtl
+	scripts/xcheck.sh netlist $(FAST_DIR)/rxbf.v
+
+final-check-fast:
+	$(call final_check,$(FINAL_FAST_DATABASE),fast,--spares)
+
+abutment-check-fast:
+	@$(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(FAST_DIR) ABUTMENT_RESULTS=$(FAST_STAGE_RESULTS) \
+		ABUTMENT_PARASITICS=build/signoff/rxbf_fast/parasitics \
+		ABUTMENT_GRADE="ABUTMENT_PERIOD_PS=892.0 ABUTMENT_HOLD_UNCERTAINTY_PS=10.0 ABUTMENT_SDC=$(abspath constraints/fast/rxbf_func.sdc)"
+
+# Sign-off of the grade: the whole run on its own configuration, then its own checks
+signoff-fast: fast handoff-fast
+	@failed=""; \
+	run() { echo "$$*"; "$$@" || failed="$$failed, $$*"; }; \
+	run signoff run signoff/rxbf_fast.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
+	run $(MAKE) --no-print-directory fast-equiv; \
+	run $(MAKE) --no-print-directory scan-check-fast; \
+	run $(MAKE) --no-print-directory xcheck-fast; \
+	run $(MAKE) --no-print-directory copy-point-check; \
+	run $(MAKE) --no-print-directory abutment-check-fast; \
+	run $(MAKE) --no-print-directory final-check-fast; \
+	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi

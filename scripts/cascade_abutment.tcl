@@ -10,7 +10,9 @@ proc setting {name default} {
 
 set results [file normalize [setting ABUTMENT_RESULTS $project/build/flow/layout/results/asap7/rxbf/base]]
 set out_dir [file normalize [setting ABUTMENT_OUT $project/build/flow/abutment]]
-set period 943.0
+set period [setting ABUTMENT_PERIOD_PS 943.0]
+set hold_uncertainty [setting ABUTMENT_HOLD_UNCERTAINTY_PS 5.0]
+set slice_sdc [file normalize [setting ABUTMENT_SDC $project/constraints/rxbf_func.sdc]]
 set setup_uncertainty 28.0
 set input_budget 330.0
 set output_budget 375.0
@@ -82,7 +84,7 @@ if {[info exists ::env(ABUTMENT_SESSION)]} {
 
             # Apply the slice's own functional constraints after the tree
             set ::clock_tree_built 1
-            source $project/constraints/rxbf_func.sdc
+            source $::slice_sdc
             set mean [mean_clock_arrival core_clk]
             result mean_clock_arrival $mean
 
@@ -112,10 +114,10 @@ if {[info exists ::env(ABUTMENT_SESSION)]} {
             create_clock -name cfg_clk -period [expr {2 * $::period}] [get_ports cfg_clk]
             set_propagated_clock [all_clocks]
             set_clock_uncertainty -setup $::setup_uncertainty [all_clocks]
-            set_clock_uncertainty -hold 5 [all_clocks]
+            set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
             foreach {launch capture} {core_clk cfg_clk cfg_clk core_clk} {
                 set_clock_uncertainty -setup 43 -from $launch -to $capture
-                set_clock_uncertainty -hold 20 -from $launch -to $capture
+                set_clock_uncertainty -hold [expr {$::hold_uncertainty + 15}] -from $launch -to $capture
             }
 
             # Derate cells and nets, and the typical-only SRAM views by 10% more

@@ -51,8 +51,10 @@ list=$dir/files.f
 
 # List the design, from a patched copy of the RTL where a patch is given
 if [ "$design" = rtl ]; then
-    files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-        || fail "design.json lists no RTL files"
+    design_json=${DESIGN_JSON:-design.json}
+    echo "xcheck: RTL of $design_json"
+    files=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") \
+        || fail "$design_json lists no RTL files"
     if [ -n "$patch_file" ]; then
         mkdir -p "$dir/copy"
         for file in $files; do
