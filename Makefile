@@ -154,8 +154,9 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds
 
 # Sign-off
-# Sign-off: the whole run of the sign-off command on each of the four databases (base, ECO 1, ECO 2 and ECO 3),
-# each followed by the project's own checks of that database, then the final checks of all four.
+# Sign-off: the whole run of the sign-off command on each of the five databases (base, ECO 1, ECO 2, ECO 3 and the
+# 1.12 GHz speed grade), each followed by the project's own checks of that database, then the final checks of all
+# five.
 # SIGNOFF_FLAGS passes options to the whole runs: SIGNOFF_FLAGS=--release makes them release runs.
 SIGNOFF_FLAGS ?=
 
@@ -172,7 +173,9 @@ signoff: final handoff
 	run "ECO 1" $(MAKE) --no-print-directory signoff-eco; \
 	run "ECO 2" $(MAKE) --no-print-directory signoff-eco2; \
 	run "ECO 3" $(MAKE) --no-print-directory signoff-eco3; \
-	run "final checks" $(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2 final-check-eco3; \
+	run "speed grade" $(MAKE) --no-print-directory signoff-fast; \
+	run "final checks" $(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2 final-check-eco3 \
+		final-check-fast; \
 	if [ -n "$$failed" ]; then echo "signoff: failed steps: $${failed#, }"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -577,6 +580,7 @@ CI_SHORT_MAKE = $(MAKE) --no-print-directory THREADS=4 SIM_THREADS=4
 ci_signoff = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf.toml -j $(2) --out $(CI_DIR)/$(1)
 ci_signoff_eco2 = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_eco2.toml -j $(2) --out $(CI_DIR)/$(1)
 ci_signoff_eco3 = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_eco3.toml -j $(2) --out $(CI_DIR)/$(1)
+ci_signoff_fast = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_fast.toml -j $(2) --out $(CI_DIR)/$(1)
 
 # A step is stopped after 40 minutes, twice the equivalence proof's own budget, to avoid a hang holding CI
 CI_STEP_LIMIT_S = 2400
@@ -614,7 +618,14 @@ ci:
 		sh -c '$(CI_SHORT_MAKE) eco2-source && $(call ci_signoff_eco2,eco2_function,4) --only lock,design,bench'; \
 	step "ECO 3 function sign-off" "ECO 2 function sign-off" \
 		sh -c '$(CI_SHORT_MAKE) eco3-source && $(call ci_signoff_eco3,eco3_function,4) --only lock,design,bench'; \
-	placed_step "early sign-off" "ECO 3 function sign-off" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
+	step "grade placement" "ECO 3 function sign-off" $(CI_SHORT_MAKE) fast-place; \
+	step "grade equivalence" "grade placement" $(CI_SHORT_MAKE) fast-place-equiv; \
+	step "grade function sign-off" "grade equivalence" $(call ci_signoff_fast,fast_function,4) --only lock,design,bench; \
+	step "copy-point check" "grade function sign-off" $(CI_SHORT_MAKE) copy-point-check; \
+	step "copy-point check test" "copy-point check" $(CI_SHORT_MAKE) test-copy-point-fails; \
+	step "grade early sign-off" "copy-point check test" \
+		$(call ci_signoff_fast,fast_early,4) --early $(FAST_DIR)/layout/results/asap7/rxbf/base/3_place.def; \
+	placed_step "early sign-off" "grade early sign-off" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
 	finish
 
 clean:
