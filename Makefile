@@ -1552,6 +1552,24 @@ handoff-fast: $(FAST_DIR)/rxbf.odb
 	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(FAST_STAGE_RESULTS) HANDOFF_DIR=$(FAST_DIR)/handoff \
 		HANDOFF_DATABASE=fast HANDOFF_SDC_DIR=constraints/fast
 
+# Worst paths of a placed grade by clock pair, for the run records: the grade in FAST_DIR, or, with
+# PATHS_BEFORE=1, a placement of release 1.2's RTL at the grade's periods and settings without the grade's RTL patch
+PATHS_BEFORE ?=
+PATHS_DIR = $(if $(PATHS_BEFORE),$(BUILD)/fast_before,$(FAST_DIR))
+
+.PHONY: fast-paths
+
+fast-paths:
+	@$(if $(PATHS_BEFORE),$(MAKE) --no-print-directory fast-place FAST_DIR=$(PATHS_DIR) \
+		FAST_PATCHES="$(ECO3_PATCHES) eco/release_1_3/design.patch",$(MAKE) --no-print-directory fast-place)
+	@mkdir -p $(PATHS_DIR)/paths
+	@$(LAYOUT) DESIGN_CONFIG=$(abspath flow/config_fast.mk) WORK_HOME=$(abspath $(PATHS_DIR))/layout \
+		run RUN_SCRIPT=$(abspath flow/clock_pair_paths.tcl) REPORT_STAGE=3_place RUN_LOG_NAME_STEM=clock_pair_paths \
+		> $(PATHS_DIR)/paths/3_place.log 2>&1 || { tail -20 $(PATHS_DIR)/paths/3_place.log; exit 1; }
+	@grep -A14 "^Clock pair\|^Zone lookup" $(PATHS_DIR)/paths/3_place.log | grep -E "^(Clock pair|Zone lookup)|VIOLATED|MET" \
+		| awk '/^(Clock|Zone)/ {print; n = 0; next} n++ < 3'
+	@echo "paths: full report in $(PATHS_DIR)/paths/3_place.log"
+
 # Own checks of the grade: the equivalence proof of its routed netlist against its synthesis, the scan shift
 # through its chains with the stitching record of its placement, the four-state reset check on its RTL and
 # netlist, the final check with its spares, the abutment check of two slices of the grade and the copy-point
@@ -1563,7 +1581,7 @@ FAST_STITCH_RECORD = $(FAST_DIR)/layout/logs/asap7/rxbf/base/3_3_place_gp.log
 FINAL_FAST_DATABASE ?= $(FAST_DIR)/rxbf.odb
 
 .PHONY: fast-equiv test-fast-equiv-fails fast-place-equiv scan-check-fast xcheck-fast final-check-fast \
-	abutment-check-fast copy-point-check test-copy-point-fails signoff-fast
+	abutment-check-fast copy-point-check copy-point-check-netlist test-copy-point-fails signoff-fast
 
 fast-equiv fast-place-equiv test-fast-equiv-fails final-check-fast: FUNC_SDC = constraints/fast/rxbf_func.sdc
 
@@ -1597,6 +1615,32 @@ abutment-check-fast:
 		ABUTMENT_PARASITICS=build/signoff/rxbf_fast/parasitics \
 		ABUTMENT_GRADE="ABUTMENT_PERIOD_PS=892.0 ABUTMENT_HOLD_UNCERTAINTY_PS=10.0 ABUTMENT_SDC=$(abspath constraints/fast/rxbf_func.sdc)"
 
+# Copy point of the zone starts: a write accepted at the edge that ends frame cycle minus 1 applies to the frame,
+# one accepted at the edge that ends frame cycle 0 or later does not, and no frame sees a mix. Release 1.2's RTL
+# looks the zone up from the register-domain value in frame cycle 1, so it must fail exactly the 32 cases with the
+# write at frame cycle 0 (16 zone starts, two directions).
+COPY_POINT_TESTS = build/copy_point/tests
+
+copy-point-check: fast-source
+	scripts/copy_point_check.sh --source $(FAST_SOURCE)
+
+copy-point-check-netlist: $(FAST_DIR)/rxbf.odb
+	scripts/copy_point_check.sh --netlist $(FAST_DIR)/rxbf.v
+
+test-copy-point-fails: eco3-source
+	@mkdir -p $(COPY_POINT_TESTS)
+	@echo "test: release 1.2's RTL must fail the copy-point check at frame cycle 0 alone"
+	@log=$(COPY_POINT_TESTS)/release_1_2.log; \
+	if scripts/copy_point_check.sh --source $(ECO3_SOURCE) > $$log 2>&1; then \
+		echo "test: release 1.2's RTL passed, which it must not"; exit 1; \
+	fi; \
+	grep -q "^copy_point: 320 cases run, 32 errors" $$log \
+		|| { echo "test: not 32 errors in 320 cases (see $$log)"; exit 1; }; \
+	errors=$$(grep -c "^copy_point: ERROR " $$log); frame_zero=$$(grep -c "^copy_point: ERROR .* first after 0: " $$log); \
+	test "$$errors" -eq 32 && test "$$frame_zero" -eq 32 \
+		|| { echo "test: $$errors errors, $$frame_zero of them at frame cycle 0, not 32 of 32 (see $$log)"; exit 1; }
+	@echo "test: release 1.2's RTL failed the 32 cases at frame cycle 0, as expected"
+
 # Sign-off of the grade: the whole run on its own configuration, then its own checks
 signoff-fast: fast handoff-fast
 	@failed=""; \
@@ -1606,6 +1650,7 @@ signoff-fast: fast handoff-fast
 	run $(MAKE) --no-print-directory scan-check-fast; \
 	run $(MAKE) --no-print-directory xcheck-fast; \
 	run $(MAKE) --no-print-directory copy-point-check; \
+	run $(MAKE) --no-print-directory copy-point-check-netlist; \
 	run $(MAKE) --no-print-directory abutment-check-fast; \
 	run $(MAKE) --no-print-directory final-check-fast; \
 	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi
