@@ -1552,23 +1552,27 @@ handoff-fast: $(FAST_DIR)/rxbf.odb
 	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(FAST_STAGE_RESULTS) HANDOFF_DIR=$(FAST_DIR)/handoff \
 		HANDOFF_DATABASE=fast HANDOFF_SDC_DIR=constraints/fast
 
-# Worst paths of a placed grade by clock pair, for the run records: the grade in FAST_DIR, or, with
-# PATHS_BEFORE=1, a placement of release 1.2's RTL at the grade's periods and settings without the grade's RTL patch
+# Worst paths of the grade by clock pair at placement (PATHS_STAGE=3_place, ideal clocks) or on the routed database
+# (PATHS_STAGE=6_final), for the run records: the grade in FAST_DIR, or, with PATHS_BEFORE=1, a layout of release
+# 1.2's RTL at the grade's periods and settings without the grade's RTL patch
 PATHS_BEFORE ?=
+PATHS_STAGE ?= 3_place
 PATHS_DIR = $(if $(PATHS_BEFORE),$(BUILD)/fast_before,$(FAST_DIR))
+PATHS_LAYOUT = $(if $(filter 3_place,$(PATHS_STAGE)),fast-place,fast-flow)
 
 .PHONY: fast-paths
 
 fast-paths:
-	@$(if $(PATHS_BEFORE),$(MAKE) --no-print-directory fast-place FAST_DIR=$(PATHS_DIR) \
-		FAST_PATCHES="$(ECO3_PATCHES) eco/release_1_3/design.patch",$(MAKE) --no-print-directory fast-place)
+	@$(if $(PATHS_BEFORE),$(MAKE) --no-print-directory $(PATHS_LAYOUT) FAST_DIR=$(PATHS_DIR) \
+		FAST_PATCHES="$(ECO3_PATCHES) eco/release_1_3/design.patch",$(MAKE) --no-print-directory $(PATHS_LAYOUT))
 	@mkdir -p $(PATHS_DIR)/paths
 	@$(LAYOUT) DESIGN_CONFIG=$(abspath flow/config_fast.mk) WORK_HOME=$(abspath $(PATHS_DIR))/layout \
-		run RUN_SCRIPT=$(abspath flow/clock_pair_paths.tcl) REPORT_STAGE=3_place RUN_LOG_NAME_STEM=clock_pair_paths \
-		> $(PATHS_DIR)/paths/3_place.log 2>&1 || { tail -20 $(PATHS_DIR)/paths/3_place.log; exit 1; }
-	@grep -A14 "^Clock pair\|^Zone lookup" $(PATHS_DIR)/paths/3_place.log | grep -E "^(Clock pair|Zone lookup)|VIOLATED|MET" \
-		| awk '/^(Clock|Zone)/ {print; n = 0; next} n++ < 3'
-	@echo "paths: full report in $(PATHS_DIR)/paths/3_place.log"
+		run RUN_SCRIPT=$(abspath flow/clock_pair_paths.tcl) REPORT_STAGE=$(PATHS_STAGE) \
+		RUN_LOG_NAME_STEM=clock_pair_paths_$(PATHS_STAGE) > $(PATHS_DIR)/paths/$(PATHS_STAGE).log 2>&1 \
+		|| { tail -20 $(PATHS_DIR)/paths/$(PATHS_STAGE).log; exit 1; }
+	@grep -A14 "^Clock pair\|^Zone lookup" $(PATHS_DIR)/paths/$(PATHS_STAGE).log \
+		| grep -E "^(Clock pair|Zone lookup)|VIOLATED|MET" | awk '/^(Clock|Zone)/ {print; n = 0; next} n++ < 3'
+	@echo "paths: full report in $(PATHS_DIR)/paths/$(PATHS_STAGE).log"
 
 # Own checks of the grade: the equivalence proof of its routed netlist against its synthesis, the scan shift
 # through its chains with the stitching record of its placement, the four-state reset check on its RTL and

@@ -329,3 +329,81 @@ runs under ``signoff/rxbf_eco3.toml``.
      - ``make scan-check-eco3``: the shift through all 16 chains of the ECO 3
        netlist, with each chain's length against ECO 2. The lengths and
        inversions are in ``runs/eco3_01.rst`` and ``doc/integration.rst``.
+
+Release 1.3
+-----------
+
+The plan's section on the 1.12 GHz speed grade was reviewed against the
+requirements and the landed design. The stage budget at the shorter period,
+the port budgets, hold at 10 ps of uncertainty, data and clock transition,
+scan shift at 10 ns, the memory port schedules at 21 cycles a sample, resets
+and mode changes (counted in cycles), utilization in the fixed outline, the
+spare cell limit and the scaled SRAM power held. The faults below changed the
+plan. The testbench runs are those of the locked testbench with release 1.1's
+and 1.2's patches, which ``make fast-source`` applies and sign-off runs under
+``signoff/rxbf_fast.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The first draft put the worst path (``u_regs.zone_value`` to
+       ``u_frame.zone_base``, +33.3 ps at 943 ps) down to skew between the
+       trees and closed it by balancing them. The path runs from cfg_clk to
+       core_clk and carries 43 ps of setup uncertainty, 15 ps of it the chip's
+       skew between the clock ports. With the 4.7 ps of inter-tree skew on
+       record removed, about 705 ps of logic and wire still meet about 688 ps
+       at 892 ps.
+     - The zone starts are copied into core_clk registers at every core edge,
+       and a frame looks its zone up in the copy taken at the edge that ends
+       frame cycle 0, so the lookup is a core_clk path with 28 ps of
+       uncertainty. No multicycle path stands in for the copy.
+     - ``runs/fast_01.rst``: the worst cfg_clk to core_clk and core_clk paths
+       and the zone lookup before and after the copy, at placement and on
+       the routed database (``make fast-paths``). +test=table_rewrite and
+       +test=registers on the grade's RTL and netlists (sign-off's bench and
+       gatesim). ``make copy-point-check``: zone start writes accepted from
+       frame cycle -10 to +6 on both cfg_clk alignments, the last before the
+       copy point giving the new frame result, the first after it the old one,
+       never a mix; ``make test-copy-point-fails`` shows release 1.2's RTL
+       failing the 32 writes at frame cycle 0.
+   * - G2
+     - high
+     - The closure order allowed an RTL change while the targets required
+       equivalence to release 1.2's patched RTL. With the copy, the grade's
+       netlist holds 224 registers that release 1.2's lacks, so sign-off's
+       ``equiv`` and the equivalence checker would both fail.
+     - The grade's source is release 1.2's patched copy with the grade's own
+       patch (``eco/release_1_3``) applied after it, and that copy's synthesis
+       is the reference. The locked testbench shows that the ports' cycle
+       behaviour is unchanged.
+     - Sign-off's ``equiv`` and ``rtl`` under ``signoff/rxbf_fast.toml``;
+       ``make fast-equiv`` (the equivalence checker on the routed netlist
+       against the grade's RTL) and ``make fast-place-equiv`` in CI;
+       every locked testbench run on the grade's RTL and netlists (sign-off's
+       bench and gatesim).
+   * - G3
+     - medium
+     - The own check held the SRAM clock lead to a window that the plan was
+       to derive for the new period, and the plan derived none, so the check
+       had no bound.
+     - The lead stays 30 to 40 ps at SS, derived once in the plan (Release
+       1.3, Budget), and leaves the closure order.
+     - ``make final-check-fast``: the SRAM lead of each of the 24 SRAM clock
+       pins on the grade's routed database, held to 30 to 40 ps.
+   * - G4
+     - medium
+     - 0.893 ns and 1.786 ns are 0.14 ps and 0.29 ps looser than 1/1.12 GHz
+       and 1/560 MHz, so a path at +0.1 ps at 0.893 ns would fail at
+       1.12 GHz.
+     - The grade is signed off at 0.892 ns and 1.784 ns.
+     - The locked limits (``signoff/rxbf_fast.limits.toml``), the grade's
+       constraints (``constraints/fast/rxbf_periods.sdc``) and sign-off's
+       timing of the grade.

@@ -752,3 +752,115 @@ removed, resized or moved, fill included, new logic on spares only, used
 spare flops on ungated leaves, kept clock pins within 5 ps, clock
 transition, SRAM lead, setup, hold and transition. ``make mask-check-eco3``
 compares the masks and lists the changed ones.
+
+Release 1.3: a 1.12 GHz speed grade
+-----------------------------------
+
+The speed grade serves front ends that sample at up to 53.3 MS/s, 21 core
+cycles a sample. It has release 1.2's function and the base's outline, pins,
+pin order and cascade pin positions, so that the chip can take either grade in
+the same slot. It is a full layout of its own, from synthesis to GDS, in the
+build's ``fast`` folder (``make fast``). The base, ECO 1, ECO 2 and ECO 3 stay
+as released.
+
+========  ===========  ========================================================
+Clock     Period, ns   Notes
+========  ===========  ========================================================
+core_clk  0.892        1/1.12 GHz (0.8929 ns) rounded down, never looser
+cfg_clk   1.784        divided by two from core_clk, rising edges aligned
+scan      10           as the base, on both clock ports
+========  ===========  ========================================================
+
+The grade ships on the production stepping's rules from its first database:
+hold uncertainty 10 ps (25 ps between the clocks), data transition 110 ps,
+hold buffers at most 10% of cell area, clock transition 60 ps at every
+corner, and SLVT at most 25% of cells.
+
+Source and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-source`` applies ``eco/release_1_3`` after release 1.2's patches
+to a copy of the frozen design. The grade's RTL patch is the zone start copy
+below, and its design patch sets the periods. The copy, its synthesis and its
+design description are the reference for the testbench, coverage, mutants and
+equivalence of the grade.
+
+The grade's constraints (``constraints/fast``) set the period once, in
+``rxbf_periods.sdc``, and derive the rest from it. The port budgets stay the
+base's in picoseconds, because they are the neighbours' delays.
+
+========================================  ===============================  ======
+Constraint                                Derivation                       ps
+========================================  ===============================  ======
+Cascade input delay (375 ps to register)  892 - 28 - 375                   489
+Cascade output delay (330 ps to pin)      892 - 28 - 330                   534
+Core reset bound                          one core period                  892
+Register reset bound, scan port bound     one cfg_clk period               1784
+========================================  ===============================  ======
+
+Budget
+~~~~~~
+
+The stage budget of the base, taken again at 892 ps, leaves about 700 ps of
+logic and wire at library delay (892 - 28 - 95 - 20 - 12 = 737 ps derated), and
+about 688 ps where the path crosses between the clocks. Every endpoint that
+had less than 51 ps of setup slack in the base therefore needs a faster path.
+
+The base's worst path ran from ``u_regs.zone_value`` (cfg_clk) to
+``u_frame.zone_base`` (core_clk): the zone lookup compares all 16 zone starts
+with the frame's depth and selects the highest one reached. It carries the
+15 ps of port skew, which no balance inside the slice removes, and at 892 ps
+it has no room left. The grade copies the zone starts (224 bits) into core_clk
+registers in the frame controller at every core edge, and the lookup reads the
+copy, so it becomes a core_clk path. A frame looks its zone up in frame cycle
+1, in the copy taken at the edge that ends frame cycle 0. A zone start write
+accepted at the edge that ends frame cycle -1 or earlier applies to the frame,
+and one accepted at the edge that ends frame cycle 0 or later does not. This
+lies inside what the interface allows (a write before frame cycle 0 minus 8
+applies, and one after frame cycle 0 does not). The copy changes at one edge,
+so no frame sees a mix of old and new bits. A multicycle path on the old
+lookup could not give that, since a write just before the capturing edge
+could load a mix. The other settings (``CTRL``, ``ENV_SHIFT``,
+``ENV_FRACTION``, ``HILBERT``) go straight into the frame's settings
+registers and had ample slack, so they are not copied.
+
+The SRAM paths at 892 ps keep the 30 to 40 ps clock lead of the base, because
+none of their budgets becomes binding:
+
+==============================  =========================================================  ===========
+Path                            Derivation                                                 Left, ps
+==============================  =========================================================  ===========
+Bank read to sample register    892 - 28 - 218 x 1.15 - 20 - 12 + 35 (early clock)         616
+Register to SRAM input          892 - 28 - 95 - 50 (SRAM setup) - 35 (early clock) - 12    672
+Hold at an SRAM input           50 (SRAM hold) + 10 - 35 (early clock)                     25 needed
+==============================  =========================================================  ===========
+
+At the cascade, two abutted slices use 330 + 375 + 28 = 733 ps of the 892 ps
+period, which leaves 159 ps for the skew between them.
+
+Closure order
+~~~~~~~~~~~~~
+
+With the copy in, the grade is closed cheapest first, each step judged at
+placement or global route with the worst paths read:
+
+1. synthesis and repair at the new period, with SLVT where the paths need it,
+   within 25% of cells,
+2. balance of the two trees, within the skew target at the port registers,
+3. floorplan changes where the worst wires show the cause,
+4. a further RTL change only where a placed report shows a path that the
+   layout cannot close.
+
+The first step closed the grade with the base's floorplan and settings
+(``runs/fast_01.rst``), so steps 2 to 4 were not needed. The routed database
+is repaired under the grade's constraints (``flow/eco.tcl``), and then takes
+600 spare cells by ECO 2's recipe (``flow/eco2_spares.tcl``), so that it can
+take a metal-only change too.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. The static drop analysis takes the SRAM
+power of the specification scaled by 1.121 / 1.06 and rounded up: 1.91 mW per
+256x64 bank, 2.75 mW per 256x128 table and 0.43 mW for the 128x64 history.
+The limit stays 3% per rail.

@@ -3,7 +3,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+
+# Estimate the placed wires with ideal clocks, or extract the routed ones with the tree propagated
+if {[string match 3_* $stage]} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${stage}_paths.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_paths.spef
+    }
+}
 
 # List the worst endpoints of each pair, then the worst path in full
 foreach {launch capture} {cfg_clk core_clk core_clk core_clk core_clk cfg_clk cfg_clk cfg_clk} {
