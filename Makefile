@@ -1505,9 +1505,7 @@ fast-place: fast-source
 fast-flow: fast-source
 	@$(FAST_FLOW) place final
 
-$(FAST_RESULTS)/6_final.odb: fast-flow
-
-$(eval $(call stage_record,fast,$(FAST_INPUTS),$(FAST_RESULTS)/6_final.odb,fast spares $(ECO2_SPARES_MAX_CELLS) $(ECO2_SPARES_BUFFER_UM) $(ECO2_SPARES_FLOP_UM)))
+$(eval $(call stage_record,fast,$(FAST_INPUTS),fast-flow,fast spares $(ECO2_SPARES_MAX_CELLS) $(ECO2_SPARES_BUFFER_UM) $(ECO2_SPARES_FLOP_UM)))
 
 fast: $(FAST_DIR)/rxbf.odb
 

@@ -366,3 +366,58 @@ Chain  Base and ECO 1, flops  Base and ECO 1,        ECO 2, flops and           
 * In the ``shift`` mode both clock ports take the 100 MHz scan clock in
   phase, ``scan_en`` is high and both resets are held inactive. The scan
   ports have 4 ns of input and output delay in that mode.
+
+The 1.12 GHz speed grade
+------------------------
+
+Release 1.3 adds a second grade of the slice for front ends that sample at up
+to 53.3 MS/s. It runs ``core_clk`` at 0.892 ns (1.121 GHz) and ``cfg_clk`` at
+1.784 ns, has release 1.2's function (ECO 3's), and is signed off on the
+production stepping's rules (10 ps hold uncertainty, 110 ps data transition).
+It is a full layout of its own, built by ``make fast`` in
+``build/flow/fast/``, with 600 spare cells by ECO 2's recipe, so that it can
+take a metal-only change too. Its figures come from ``runs/fast_01.rst``.
+
+The grade takes the base's slot. Its outline (551.23 x 124.20 um), signal and
+supply pins, pin order and cascade pin positions equal the base's, and
+``make handoff-fast`` writes an abstract and a pin order that sign-off's
+``[[rebuilt]]`` check finds equal to the committed ``handoff/base/`` views.
+Its views lie under ``build/flow/fast/handoff/``, with timing models named
+``rxbf_fast_slow`` and ``rxbf_fast_fast``.
+
+Software sees no difference. The zone starts are copied into the core domain
+at every core edge, so a zone start write accepted at the edge that ends
+frame cycle -1 or earlier applies to a frame, and one accepted at the edge
+that ends frame cycle 0 or later does not; the interface allows that
+(``interface.rst``, Frames). The base applies a write accepted at frame cycle
+0 as well. Software that keeps the interface's rule of frame cycle 0 minus 8
+behaves the same on both grades.
+
+=========================================  ==================  ==================
+Figure                                     Base                Speed grade
+=========================================  ==================  ==================
+core_clk, cfg_clk period                   0.943, 1.886 ns     0.892, 1.784 ns
+Frame rate at 21 core cycles               50.5 MS/s           53.4 MS/s
+Setup, hold slack (sign-off)               +33.3, +8.5 ps      +29.4, +8.9 ps
+Utilization (final check)                  45.78%              48.00%
+Power at the workload (sign-off)           138.7 mW            147.6 mW
+SRAM power in that figure                  116.3 mW            122.9 mW
+Static drop (sign-off)                     0.72%               0.94%
+Skew at port registers, core_clk, SS       16.60 ps of 47.15   12.90 ps of 44.6
+=========================================  ==================  ==================
+
+The SRAM powers of the grade are the specification's scaled by
+1.121 / 1.06, and the totals are sign-off's estimates from the workload run,
+which takes 12.48 us at the grade's clock against 13.19 us at the base's. A
+chip's supply plan should allow about 9 mW more per slice for the grade.
+
+The grade's mean clock arrival over the ``core_clk`` registers is 284.5 ps at
+SS and 174.7 ps at FF (sign-off). Two abutted slices of the grade join the
+cascade with +408.0 ps of setup and +151.8 ps of hold slack at SS and
++83.4 ps of hold at FF, and leave 330.0 ps of the period for skew between
+the slices (``make abutment-check-fast``).
+
+The grade has 16 chains, 11,682 scan flops and five lockup latches on chains
+5 to 9. Chains 7 and 15 hold 731 flops and their ``scan_out`` is inverted;
+the other 14 hold 730 flops and shift out as shifted in. A test program must
+shift 731 cycles. The 87 unused spare flops stay outside the chains.

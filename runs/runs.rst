@@ -239,6 +239,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,468 base, 10,520 ECO 1, 10,727 ECO 2 and ECO 3
      - 45.78% base, 45.86% ECO 1, 46.17% ECO 2 and ECO 3 (final check)
+   * - `fast_01 <fast_01.rst>`_
+     - 2f1aaa2
+     - 1.12 GHz speed grade, routed, repaired and with spares; whole sign-off FAIL only on record (first run), rows written by the --record run
+     - +29.4 (sign-off), +24.9 (flow)
+     - 0
+     - +8.9 (sign-off), +9.3 (flow)
+     - 0
+     - 0
+     - 11,955
+     - 48.00% (final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.

@@ -67,3 +67,20 @@ rxbf_eco3,setup_slack_ns,0.034305
 rxbf_eco3,synth_cells,54049
 rxbf_eco3,timed_endpoints,49397
 rxbf_eco3,wire_length_um,704115
+rxbf_fast,bench_cascade_latency_cycles,4
+rxbf_fast,bench_frame_cycles,21
+rxbf_fast,bench_read_cycles,16
+rxbf_fast,bench_sums_per_frame,24
+rxbf_fast,cell_area_um2,11954.9
+rxbf_fast,core_area_um2,67008.7
+rxbf_fast,die_area_um2,68462.8
+rxbf_fast,excepted_endpoints,3365
+rxbf_fast,exceptions,14
+rxbf_fast,hold_slack_ns,0.008942
+rxbf_fast,max_delays_ns,2.676
+rxbf_fast,period_ns,0.892
+rxbf_fast,power_mw,147.585
+rxbf_fast,setup_slack_ns,0.029436
+rxbf_fast,synth_cells,56044
+rxbf_fast,timed_endpoints,50293
+rxbf_fast,wire_length_um,721157

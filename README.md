@@ -12,6 +12,68 @@ tables and one history register file.
 
 ![Routed slice](runs/img/slice.png)
 
+## Release 1.3 (speed grade built and signed off; release run not yet made)
+
+Release 1.3 adds a second grade of the slice, **the 1.12 GHz speed grade**,
+for front ends that sample at up to 53.3 MS/s: `core_clk` at 0.892 ns and
+`cfg_clk` at 1.784 ns, release 1.2's function, in the base's slot (the same
+outline, pins, pin order and cascade pin positions). It is a full layout from
+synthesis to GDS with 600 spare cells (`make fast`, `runs/fast_01.rst`). The
+four databases of release 1.2 stay as released.
+
+| Database | Product | Function | Made by | Figures from |
+|---|---|---|---|---|
+| base | engineering samples | release 1.0 | the flow, synthesis to GDS | `release_1_2` |
+| ECO 1 | production stepping, release 1.0 | release 1.0 | timing ECO on the routed base (`make eco`) | `release_1_2` |
+| ECO 2 with spares | production stepping, release 1.1 | release 1.1 | ECO 2's flow with the spare stage last (`make eco2`) | `release_1_2` |
+| ECO 3 | production stepping, release 1.2 | release 1.2: STATUS clip bits | metal-only ECO on the routed ECO 2 (`make eco3`) | `release_1_2` |
+| speed grade | 1.12 GHz grade, production rules | release 1.2, zone starts copied into the core domain | the flow at 0.892 ns, repair and spares on the routed database (`make fast`) | `fast_01` |
+
+The grade's figures come from `runs/fast_01.rst`, a layout built at commit
+2f1aaa2 (no later commit changes its inputs), and from two whole sign-off
+runs of it: the first passed 29 checks and failed only `record`, which needs
+the grade's rows in `runs/signoff.csv`; the second, with `--record`, wrote
+them. The release run of release 1.3, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone, judges all five databases and is
+still to be made.
+
+| Target | Limit | Measured (speed grade) |
+|---|---|---|
+| Setup at SS, 0.892 and 1.784 ns, 28 ps uncertainty | slack >= 0 | +29.4 ps (sign-off) |
+| Hold, 10 ps uncertainty | slack >= 0 | +8.9 ps at FF (sign-off) |
+| Data transition | 110 ps | passed (sign-off) |
+| Clock transition | 60 ps at every corner | 53.04 ps at SS, 44.79 ps at FF (final check) |
+| SRAM clock lead at SS | 30 to 40 ps | 33.23 to 38.49 ps (final check) |
+| Skew at port registers | 5% of the period (44.6 ps) | 12.90 ps core_clk, 12.17 ps cfg_clk, SS (final check) |
+| Hold buffers, SLVT | at most 10%, 25% | 3.38%, 6.62% (final check) |
+| Spare cells and reach | at most 600; 50 um to a buffer, 100 um to a flop | 600 in 42 clusters; 44.90 um and 93.10 um (final check) |
+| Scan chains | no chain over the mean plus one | 730 and 731 flops, 87 unused spare flops off the chains (scan check) |
+| Function | equivalent to the grade's RTL | equivalent (sign-off's `equiv`; `make fast-equiv`) |
+| Copy point of the zone starts | a write the edge before frame cycle 0 applies, one at its end does not, never a mix | 320 directed cases pass on the RTL and routed netlist (`make copy-point-check`) |
+| Cascade between two abutted grade slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 247.0 and 287.0 ps, joins +408.0 ps setup at SS and +83.4 ps hold at FF (abutment check) |
+| Outline | the base's, 551.23 x 124.20 um | equal; abstract and pin order equal the base's (sign-off's `rebuilt`) |
+| Static IR drop | 3% per rail | 0.94% (sign-off, scaled SRAM power) |
+| Power at the workload | reported | 147.6 mW, against the base's 138.7 mW (sign-off, estimates) |
+
+What is closed in release 1.3 so far:
+
+- The grade's layout and sign-off: every check of its whole sign-off run
+  passed but `record`, whose rows the `--record` run wrote; every own check
+  passed (final check, scan shift, four-state reset check on RTL and netlist,
+  equivalence, copy point on RTL and netlist, abutment of two grade slices).
+- The zone start copy (review finding G1) and the grade's source as release
+  1.2's patched copy with its own patch (G2); G1 to G4 each have their test or
+  run in `doc/design_review.rst`.
+- CI adds the grade's placement with its checks, the equivalence of its
+  placed netlist, its function sign-off (lock, design and bench), the
+  copy-point check and its failure test, and its early sign-off.
+
+What is open in release 1.3:
+
+- The release run of release 1.3 from a clean clone.
+- As in release 1.2: ECO 3 is not signed off (the `frozen` item below), and
+  the second cases of the two equivalence failure tests end with no answer.
+
 ## Release 1.2 (release run made; ECO 3 not signed off)
 
 Release 1.2 adds 594 spare cells to ECO 2, the production stepping's tapeout
@@ -257,8 +319,8 @@ release leaves to be known:
 | `tb/` | self-checking testbench, written from the specification |
 | `model/` | bit-exact reference model in Python and the workload generator |
 | `tests/` | model tests, the reset and scan checks, and test inputs (`tests/cases/`) |
-| `eco/` | release 1.1's patches to the RTL, testbench, model and design description, and release 1.2's in `eco/release_1_2/` |
-| `constraints/` | SDC for the `func` and `shift` modes, and in `constraints/eco/` the production stepping's |
+| `eco/` | release 1.1's patches to the RTL, testbench, model and design description, release 1.2's in `eco/release_1_2/` and the speed grade's in `eco/release_1_3/` |
+| `constraints/` | SDC for the `func` and `shift` modes, in `constraints/eco/` the production stepping's and in `constraints/fast/` the speed grade's |
 | `flow/` | layout settings and hook scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
@@ -335,6 +397,17 @@ the failed steps at the end. It took 87 minutes on 15 cores in release 1.2's
 release run.
 `make signoff SIGNOFF_FLAGS=--release` makes the whole runs release runs, as
 the release run did.
+
+For the speed grade, `make fast-source` applies `eco/release_1_3/` after
+release 1.2's patches to a copy, `make fast-place` runs synthesis and
+placement with their checks on it, `make fast` builds the grade to the routed
+database with its repair and spares, `make fast-paths` reports its worst
+paths by clock pair, `make fast-equiv`, `make scan-check-fast`,
+`make xcheck-fast`, `make final-check-fast`, `make abutment-check-fast`,
+`make copy-point-check` and `make copy-point-check-netlist` check it
+(`make test-copy-point-fails` is the copy-point check's failure test),
+`make handoff-fast` writes its views and `make signoff-fast` runs its
+sign-off. `make signoff` runs all of that as its fifth database.
 
 ## Documents
 
