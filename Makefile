@@ -621,7 +621,8 @@ ci:
 	step "grade placement" "ECO 3 function sign-off" $(CI_SHORT_MAKE) fast-place; \
 	step "grade equivalence" "grade placement" $(CI_SHORT_MAKE) fast-place-equiv; \
 	step "grade function sign-off" "grade equivalence" $(call ci_signoff_fast,fast_function,4) --only lock,design,bench; \
-	step "copy-point check" "grade function sign-off" $(CI_SHORT_MAKE) copy-point-check; \
+	step "grade stage-hold check" "grade function sign-off" $(CI_SHORT_MAKE) stage-hold-check-fast; \
+	step "copy-point check" "grade stage-hold check" $(CI_SHORT_MAKE) copy-point-check; \
 	step "copy-point check test" "copy-point check" $(CI_SHORT_MAKE) test-copy-point-fails; \
 	step "grade early sign-off" "copy-point check test" \
 		$(call ci_signoff_fast,fast_early,4) --early $(FAST_DIR)/layout/results/asap7/rxbf/base/3_place.def; \
@@ -1583,7 +1584,7 @@ FAST_STITCH_RECORD = $(FAST_DIR)/layout/logs/asap7/rxbf/base/3_3_place_gp.log
 FINAL_FAST_DATABASE ?= $(FAST_DIR)/rxbf.odb
 
 .PHONY: fast-equiv test-fast-equiv-fails fast-place-equiv scan-check-fast xcheck-fast final-check-fast \
-	abutment-check-fast copy-point-check copy-point-check-netlist test-copy-point-fails signoff-fast
+	abutment-check-fast copy-point-check copy-point-check-netlist test-copy-point-fails stage-hold-check-fast signoff-fast
 
 fast-equiv fast-place-equiv test-fast-equiv-fails final-check-fast: FUNC_SDC = constraints/fast/rxbf_func.sdc
 
@@ -1623,6 +1624,11 @@ abutment-check-fast:
 # write at frame cycle 0 (16 zone starts, two directions).
 COPY_POINT_TESTS = build/copy_point/tests
 
+# The steadiness of the table write data, which the hold exception on the tables' write data rests on, in every
+# testbench run of the grade's RTL at its period
+stage-hold-check-fast: fast-source
+	scripts/stage_hold.sh --source $(FAST_SOURCE)
+
 copy-point-check: fast-source
 	scripts/copy_point_check.sh --source $(FAST_SOURCE)
 
@@ -1651,6 +1657,7 @@ signoff-fast: fast handoff-fast
 	run $(MAKE) --no-print-directory fast-equiv; \
 	run $(MAKE) --no-print-directory scan-check-fast; \
 	run $(MAKE) --no-print-directory xcheck-fast; \
+	run $(MAKE) --no-print-directory stage-hold-check-fast; \
 	run $(MAKE) --no-print-directory copy-point-check; \
 	run $(MAKE) --no-print-directory copy-point-check-netlist; \
 	run $(MAKE) --no-print-directory abutment-check-fast; \

@@ -9,10 +9,20 @@ cd "$(dirname "$0")/.."
 all_runs="workload fraction_sweep table_rewrite cfg_reset core_reset envelope_switch errors registers first_slice"
 mutant=0
 dir=build/stage_hold
+source_dir=.
+period_ns=0.943
 if [ "${1:-}" = "--mutant" ]; then
     mutant=1
     dir=build/stage_hold_mutant
     shift
+elif [ "${1:-}" = "--source" ]; then
+    # Run a patched design copy, with its own runs and period
+    source_dir=${2:-}
+    [ -f "$source_dir/design.json" ] || { echo "stage_hold: $source_dir/design.json not found"; exit 1; }
+    dir=build/stage_hold_$(basename "$(dirname "$(realpath "$source_dir")")")
+    all_runs=$(python3 -c 'import json, sys; print(" ".join(a.split("=", 1)[1] for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$source_dir/design.json")
+    period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$source_dir/design.json")
+    shift 2
 fi
 runs=${*:-$all_runs}
 
@@ -33,10 +43,11 @@ if [ $mutant -eq 1 ]; then
     fi
     sed "s|^rtl/|$dir/rtl/|" rtl/files.f >> $list
 else
-    cat rtl/files.f >> $list
+    sed "s|^|$source_dir/|" $source_dir/rtl/files.f >> $list
 fi
-grep -q "models/" rtl/files.f || ls models/*.v >> $list
-cat tb/bench.f >> $list
+grep -q "models/" $source_dir/rtl/files.f || ls models/*.v >> $list
+sed "s|^|$source_dir/|" $source_dir/tb/bench.f >> $list
+echo "stage_hold: RTL and testbench of $source_dir at $period_ns ns"
 echo tests/stage_hold/rxbf_stage_hold.sv >> $list
 
 # The team's simulator runs through its hook in tools/
@@ -50,7 +61,7 @@ failed=0
 writes=0
 for name in $runs; do
     log=$dir/$name.log
-    $hook $list rxbf_tb +test=$name +period_ns=0.943 > $log 2>&1 || true
+    $hook $list rxbf_tb +test=$name +period_ns=$period_ns > $log 2>&1 || true
     summary=$(grep "^STAGE HOLD:" $log || true)
     if [ -z "$summary" ]; then
         echo "FAIL $name: no stage-hold summary ($log)"

@@ -41,7 +41,7 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # granted AXI write. No write is granted while a commit's request is raised, the write enables rise only
 # after that request and it falls only after the acknowledge that follows the last write (doc/interface.rst,
 # Table loads), so the data stand still for at least one core cycle on both sides of every write edge and
-# a hold check there guards nothing. Setup stays timed. The RTL check make stage-hold-check asserts this
+# a hold check there guards nothing. Setup stays timed. The RTL check make stage-hold-check-fast asserts this
 # steadiness in every testbench run.
 set_false_path -hold -to [get_pins {u_table_*.u_ram/wd_in[*]}]
 
