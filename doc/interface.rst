@@ -411,6 +411,7 @@ engineering samples (base)   1.0      bits 7..0, F_b is ``fraction``            
 production stepping (ECO 1)  1.0      bits 7..0, F_b is ``fraction``                 read 0
 production stepping (ECO 2)  1.1      bits 16..0, F_b as ``separate`` selects        read 0
 production stepping (ECO 3)  1.2      bits 16..0, F_b as ``separate`` selects        ``clip_high``, ``clip_low``
+1.12 GHz speed grade         1.2      bits 16..0, F_b as ``separate`` selects        ``clip_high``, ``clip_low``
 ===========================  =======  =============================================  ====================
 
 In release 1.0, bits 31..8 of ``ENV_FRACTION`` are not named, so they read as
@@ -424,6 +425,14 @@ writes zero to every register bit that release 1.0 does not name. Software
 that writes ones to bits 16..8 of ``ENV_FRACTION`` can set ``separate`` and so
 change the envelope, so you must change it to write zeros there before it
 runs on release 1.1.
+
+Release 1.3 adds the 1.12 GHz speed grade, with release 1.2's function.
+Its ``core_clk`` runs at 0.892 ns and its ``cfg_clk`` at 1.784 ns, and every
+rule of this document counted in cycles holds as written. Within the window
+that `Frames`_ leaves open, the grade applies a ``ZONE_START`` write accepted
+at the edge that ends frame cycle -1 or earlier to the frame, and not one
+accepted at the edge that ends frame cycle 0 or later. The other databases
+also apply a write accepted at the edge that ends frame cycle 0.
 
 Software written for release 1.1 runs unchanged on release 1.2 unless it
 tests STATUS against zero: there a clipped result sets bit 3 or 4 (see `Clip
