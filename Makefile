@@ -624,7 +624,9 @@ ci:
 	step "grade stage-hold check" "grade function sign-off" $(CI_SHORT_MAKE) stage-hold-check-fast; \
 	step "copy-point check" "grade stage-hold check" $(CI_SHORT_MAKE) copy-point-check; \
 	step "copy-point check test" "copy-point check" $(CI_SHORT_MAKE) test-copy-point-fails; \
-	step "grade early sign-off" "copy-point check test" \
+	step "grade clock-gate check" "copy-point check test" $(CI_SHORT_MAKE) gate-check-fast; \
+	step "grade frame-reading proof" "grade clock-gate check" $(CI_SHORT_MAKE) frame-reading-proof-fast; \
+	step "grade early sign-off" "grade frame-reading proof" \
 		$(call ci_signoff_fast,fast_early,4) --early $(FAST_DIR)/layout/results/asap7/rxbf/base/3_place.def; \
 	placed_step "early sign-off" "grade early sign-off" $(call ci_signoff,early,7) --early $(RESULTS)/3_place.def; \
 	finish
@@ -1584,7 +1586,7 @@ FAST_STITCH_RECORD = $(FAST_DIR)/layout/logs/asap7/rxbf/base/3_3_place_gp.log
 FINAL_FAST_DATABASE ?= $(FAST_DIR)/rxbf.odb
 
 .PHONY: fast-equiv test-fast-equiv-fails fast-place-equiv scan-check-fast xcheck-fast final-check-fast \
-	abutment-check-fast copy-point-check copy-point-check-netlist test-copy-point-fails stage-hold-check-fast signoff-fast
+	abutment-check-fast copy-point-check copy-point-check-netlist test-copy-point-fails stage-hold-check-fast gate-check-fast frame-reading-proof-fast signoff-fast
 
 fast-equiv fast-place-equiv test-fast-equiv-fails final-check-fast: FUNC_SDC = constraints/fast/rxbf_func.sdc
 
@@ -1624,6 +1626,17 @@ abutment-check-fast:
 # write at frame cycle 0 (16 zone starts, two directions).
 COPY_POINT_TESTS = build/copy_point/tests
 
+# The answers to the two surviving mutants on the grade's RTL, whose frame controller holds the zone start copy:
+# the envelope clock-gate check and the frame-reading proof
+gate-check-fast:
+	python3 scripts/eco_source.py --out $(GATE_CHECK_DIR)/fast_source $(FAST_PATCHES)
+	scripts/gate_check.sh --source $(GATE_CHECK_DIR)/fast_source --out $(GATE_CHECK_DIR)/fast
+
+frame-reading-proof-fast:
+	python3 scripts/eco_source.py --out $(FRAME_READING_DIR)/fast_source $(FAST_PATCHES)
+	@RTL_DIR=$(FRAME_READING_DIR)/fast_source/rtl THREADS=$(FRAME_READING_THREADS) \
+		tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/fast_bit1
+
 # The steadiness of the table write data, which the hold exception on the tables' write data rests on, in every
 # testbench run of the grade's RTL at its period
 stage-hold-check-fast: fast-source
@@ -1658,6 +1671,8 @@ signoff-fast: fast handoff-fast
 	run $(MAKE) --no-print-directory scan-check-fast; \
 	run $(MAKE) --no-print-directory xcheck-fast; \
 	run $(MAKE) --no-print-directory stage-hold-check-fast; \
+	run $(MAKE) --no-print-directory gate-check-fast; \
+	run $(MAKE) --no-print-directory frame-reading-proof-fast; \
 	run $(MAKE) --no-print-directory copy-point-check; \
 	run $(MAKE) --no-print-directory copy-point-check-netlist; \
 	run $(MAKE) --no-print-directory abutment-check-fast; \
