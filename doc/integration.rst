@@ -3,25 +3,27 @@ Shannon-RXBF slice integration notes
 
 These notes are for the chip that places eight slices in a row. The ports,
 registers and their behaviour are specified in ``interface.rst``; the
-floorplan, pins and clocking in ``plan.rst``. The figures of all four
-databases come from the release run ``release_1_2``
-(``runs/release_1_2.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean clone of commit 58ec46b with an empty build folder, which rebuilt the
-databases and judged them. The base, ECO 1 and ECO 2 with spares passed
-sign-off with the release bars there (SIGNOFF PASS); ECO 3 passed every
-check but one, ``frozen``'s ``layer/M1``, a tool item that stands open in
-``signoff/pending``, so ECO 3 is not signed off. The base and ECO 1 figures
-equal those of release 1.1's release run (``runs/release_1_1.rst``), and the
-ECO 2 and ECO 3 figures those of ``runs/eco2_spares_01.rst`` and
-``runs/eco3_01.rst``, where each figure names its check. The same release
-run made again at commit b1ab7de (``runs/release_1_2b.rst``) rebuilt the
-four databases byte for byte and gave the same verdicts, as did a third
-run at commit 61bff28 (``runs/release_1_2c.rst``). The ECO 2 column
-of the first table below holds release 1.1's ECO 2, before the spares, from
-``release_1_1``.
+floorplan, pins and clocking in ``plan.rst``. The figures of all five
+databases come from the release run ``release_1_3``
+(``runs/release_1_3.rst``): ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit e869f23 with an empty build folder, which rebuilt the
+databases and judged them. The base, ECO 1, ECO 2 with spares and the 1.12 GHz
+speed grade passed sign-off with the release bars there (SIGNOFF PASS); ECO 3
+passed every check but one, ``frozen``'s ``layer/M1``, a tool item that
+stands open in ``signoff/pending``, so ECO 3 is not signed off. The four
+databases of release 1.2 were rebuilt byte for byte as in its release run
+``release_1_2`` (``runs/release_1_2.rst``, with its repeats
+``release_1_2b`` and ``release_1_2c``), so their figures below are also
+release 1.2's; the base and ECO 1 figures equal those of release 1.1's
+release run (``runs/release_1_1.rst``), and the ECO 2 and ECO 3 figures those
+of ``runs/eco2_spares_01.rst`` and ``runs/eco3_01.rst``, where each figure
+names its check. The grade's equal those of ``runs/fast_01.rst``. The ECO 2
+column of the first table below holds release 1.1's ECO 2, before the spares,
+from ``release_1_1``.
 
-Release 1.2 delivers four databases. They share the pins, pin order,
-outline, macros, power grid and abstract:
+Release 1.3 delivers five databases. They share the pins, pin order,
+outline, macros, power grid and abstract (the grade's special nets, pins and
+macro placements in its DEF equal the base's line for line):
 
 ==========  ======================  ===============================  ================================
 Database    Product                 Function                         Sign-off rules
@@ -36,6 +38,9 @@ ECO 2       production stepping,    release 1.1 (``fraction_b`` and  10 ps hold 
 ECO 3       production stepping,    release 1.2 (release 1.1 and     10 ps hold uncertainty, 110 ps
             release 1.2, metal      STATUS ``clip_low`` and          data transition
             masks only              ``clip_high``)
+grade       1.12 GHz speed grade,   release 1.2                      10 ps hold uncertainty, 110 ps
+            a mask set of its own,                                   data transition, at 0.892 and
+            with 600 spare cells                                     1.784 ns
 ==========  ======================  ===============================  ================================
 
 ECO 1 is a timing-only ECO on the routed base, and ECO 2 a functional ECO on
@@ -376,7 +381,9 @@ to 53.3 MS/s. It runs ``core_clk`` at 0.892 ns (1.121 GHz) and ``cfg_clk`` at
 production stepping's rules (10 ps hold uncertainty, 110 ps data transition).
 It is a full layout of its own, built by ``make fast`` in
 ``build/flow/fast/``, with 600 spare cells by ECO 2's recipe, so that it can
-take a metal-only change too. Its figures come from ``runs/fast_01.rst``.
+take a metal-only change too. Its figures come from the release run
+``release_1_3`` and equal those of ``runs/fast_01.rst``; the base's beside them
+are the same run's.
 
 The grade takes the base's slot. Its outline (551.23 x 124.20 um), signal and
 supply pins, pin order and cascade pin positions equal the base's, and

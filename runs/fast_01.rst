@@ -57,7 +57,9 @@ Routed (flow)             +24.9       +7.9         91,684     11,876 um2   3.39%
 Repaired and spares       +24.9       +9.3         92,312     11,955 um2   3.38%
 ========================  ==========  ===========  =========  ===========  ==============
 
-Synthesis gave 56,044 cells, 9.2% of them SLVT, with 11,686 registers. The
+The floorplan is the base's: the grade's DEF holds the base's pins, special
+nets (the power grid) and macro placements line for line, so nothing inside
+the outline had to change. Synthesis gave 56,044 cells, 9.2% of them SLVT, with 11,686 registers. The
 repair stage found no setup, hold, transition or capacitance miss at the
 grade's constraints, resized or added 42 cells and routed 83 nets again. The
 spare stage placed 600 spares in 42 clusters by ECO 2's recipe and routed them

@@ -12,36 +12,39 @@ tables and one history register file.
 
 ![Routed slice](runs/img/slice.png)
 
-## Release 1.3 (speed grade built and signed off; release run not yet made)
+## Release 1.3 (release run made; ECO 3 not signed off)
 
 Release 1.3 adds a second grade of the slice, **the 1.12 GHz speed grade**,
 for front ends that sample at up to 53.3 MS/s: `core_clk` at 0.892 ns and
 `cfg_clk` at 1.784 ns, release 1.2's function, in the base's slot (the same
-outline, pins, pin order and cascade pin positions). It is a full layout from
-synthesis to GDS with 600 spare cells (`make fast`, `runs/fast_01.rst`). The
-four databases of release 1.2 stay as released.
+outline, pins, pin order, cascade pin positions, macros and power grid). It is
+a full layout from synthesis to GDS with 600 spare cells (`make fast`,
+`runs/fast_01.rst`). The four databases of release 1.2 stay as released,
+byte for byte.
 
 | Database | Product | Function | Made by | Figures from |
 |---|---|---|---|---|
-| base | engineering samples | release 1.0 | the flow, synthesis to GDS | `release_1_2` |
-| ECO 1 | production stepping, release 1.0 | release 1.0 | timing ECO on the routed base (`make eco`) | `release_1_2` |
-| ECO 2 with spares | production stepping, release 1.1 | release 1.1 | ECO 2's flow with the spare stage last (`make eco2`) | `release_1_2` |
-| ECO 3 | production stepping, release 1.2 | release 1.2: STATUS clip bits | metal-only ECO on the routed ECO 2 (`make eco3`) | `release_1_2` |
-| speed grade | 1.12 GHz grade, production rules | release 1.2, zone starts copied into the core domain | the flow at 0.892 ns, repair and spares on the routed database (`make fast`) | `fast_01` |
+| base | engineering samples | release 1.0 | the flow, synthesis to GDS | `release_1_3`, equal to `release_1_2` |
+| ECO 1 | production stepping, release 1.0 | release 1.0 | timing ECO on the routed base (`make eco`) | `release_1_3`, equal to `release_1_2` |
+| ECO 2 with spares | production stepping, release 1.1 | release 1.1 | ECO 2's flow with the spare stage last (`make eco2`) | `release_1_3`, equal to `release_1_2` |
+| ECO 3 | production stepping, release 1.2 | release 1.2: STATUS clip bits | metal-only ECO on the routed ECO 2 (`make eco3`) | `release_1_3`, equal to `release_1_2` |
+| speed grade | 1.12 GHz grade, production rules | release 1.2, zone starts copied into the core domain | the flow at 0.892 ns, repair and spares on the routed database (`make fast`) | `release_1_3`, equal to `fast_01` |
 
-The grade's figures come from `runs/fast_01.rst`, a layout built at commit
-2f1aaa2 (no later commit changes its inputs), and from two whole sign-off
-runs of it: the first passed 29 checks and failed only `record`, which needs
-the grade's rows in `runs/signoff.csv`; the second, with `--record`, wrote
-them. The release run of release 1.3, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone, judges all five databases and is
-still to be made.
+Every figure below comes from the release run `release_1_3`
+(`runs/release_1_3.rst`): `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of commit e869f23 with an empty build folder, 115 minutes on 15 cores.
+Four of its five sign-off runs gave **SIGNOFF PASS** with the release bars
+(base 30 checks, ECO 1 31, ECO 2 with spares 31, speed grade 30); ECO 3's gave
+**SIGNOFF FAIL** on one item, `frozen`'s `layer/M1`, a tool item in
+`signoff/pending` (below), with its other 30 checks passed. Every own check of
+all five databases passed. The DEF files of the four release 1.2 databases
+equal those of `release_1_2`, and the grade's that of `fast_01`.
 
 | Target | Limit | Measured (speed grade) |
 |---|---|---|
 | Setup at SS, 0.892 and 1.784 ns, 28 ps uncertainty | slack >= 0 | +29.4 ps (sign-off) |
 | Hold, 10 ps uncertainty | slack >= 0 | +8.9 ps at FF (sign-off) |
-| Data transition | 110 ps | passed (sign-off) |
+| Data transition, port budgets, outline, throughput, M1 to M7 | the locked limits | passed (sign-off) |
 | Clock transition | 60 ps at every corner | 53.04 ps at SS, 44.79 ps at FF (final check) |
 | SRAM clock lead at SS | 30 to 40 ps | 33.23 to 38.49 ps (final check) |
 | Skew at port registers | 5% of the period (44.6 ps) | 12.90 ps core_clk, 12.17 ps cfg_clk, SS (final check) |
@@ -49,32 +52,41 @@ still to be made.
 | Spare cells and reach | at most 600; 50 um to a buffer, 100 um to a flop | 600 in 42 clusters; 44.90 um and 93.10 um (final check) |
 | Scan chains | no chain over the mean plus one | 730 and 731 flops, 87 unused spare flops off the chains (scan check) |
 | Function | equivalent to the grade's RTL | equivalent (sign-off's `equiv`; `make fast-equiv`) |
-| Copy point of the zone starts | a write the edge before frame cycle 0 applies, one at its end does not, never a mix | 320 directed cases pass on the RTL and routed netlist (`make copy-point-check`) |
+| Copy point of the zone starts | a write at the edge that ends frame cycle -1 applies, one at the edge that ends frame cycle 0 does not, never a mix | 320 directed cases pass on the RTL and routed netlist (`make copy-point-check`) |
 | Cascade between two abutted grade slices | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 247.0 and 287.0 ps, joins +408.0 ps setup at SS and +83.4 ps hold at FF (abutment check) |
-| Outline | the base's, 551.23 x 124.20 um | equal; abstract and pin order equal the base's (sign-off's `rebuilt`) |
 | Static IR drop | 3% per rail | 0.94% (sign-off, scaled SRAM power) |
 | Power at the workload | reported | 147.6 mW, against the base's 138.7 mW (sign-off, estimates) |
 
-What is closed in release 1.3 so far:
+What is closed in release 1.3:
 
-- The grade's layout and sign-off: every check of its whole sign-off run
-  passed but `record`, whose rows the `--record` run wrote; every own check
-  passed (final check, scan shift, four-state reset check on RTL and netlist,
-  equivalence, copy point on RTL and netlist, abutment of two grade slices).
-- The zone start copy (review finding G1) and the grade's source as release
-  1.2's patched copy with its own patch (G2); G1 to G4 each have their test or
-  run in `doc/design_review.rst`.
-- CI adds the grade's placement with its checks, the equivalence of its
-  placed netlist, its function sign-off (lock, design and bench), the
-  copy-point check and its failure test, and its early sign-off.
+- Base, ECO 1, ECO 2 with spares and the speed grade: SIGNOFF PASS with the
+  release bars in the release run, and every own check of each.
+- The speed grade: the zone start copy into the core domain (review finding
+  G1), the grade's source as release 1.2's patched copy with its own patch in
+  `eco/release_1_3/` and its synthesis as the reference (G2), the SRAM lead
+  window (G3) and the periods rounded down (G4), each with its test or run in
+  `doc/design_review.rst`. Its own checks: final check, scan shift, four-state
+  reset check on RTL and netlist, equivalence, copy point on RTL and netlist
+  (with `make test-copy-point-fails`), the stage-hold assertion behind its
+  hold exception, the clock-gate check and frame-reading proof that answer its
+  two surviving mutants, and the abutment of two grade slices. Its hand-off
+  views (`make handoff-fast`), whose abstract and pin order sign-off found
+  equal to the base's.
+- CI adds the grade's placement with its floorplan and scan checks, the
+  equivalence of its placed netlist, its function sign-off (lock, design and
+  bench), its stage-hold and copy-point checks with the copy point's failure
+  test, its clock-gate check and frame-reading proof, and its early sign-off.
 
 What is open in release 1.3:
 
-- The release run of release 1.3 from a clean clone.
-- As in release 1.2: ECO 3 is not signed off (the `frozen` item below), and
-  the second cases of the two equivalence failure tests end with no answer.
+- ECO 3 is not signed off (the `frozen` item, described under release 1.2
+  below); the release run judged it again with sign-off 1.6d and found the
+  same 104 changes.
+- The second cases of `make test-eco2-equiv-fails` and
+  `make test-eco3-equiv-fails` end with no answer from the equivalence
+  checker (below).
 
-## Release 1.2 (release run made; ECO 3 not signed off)
+## Release 1.2
 
 Release 1.2 adds 594 spare cells to ECO 2, the production stepping's tapeout
 database, and makes one functional change in metal only as **ECO 3**: STATUS
@@ -325,7 +337,7 @@ release leaves to be known:
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `handoff/` | the release's abstract and slice pin order of the base and ECO 1, which ECO 2 and ECO 3 share (generated by `make handoff-commit`) |
+| `handoff/` | the release's abstract and slice pin order of the base and ECO 1, which ECO 2 and ECO 3 share with ECO 1 and the speed grade with the base (generated by `make handoff-commit`) |
 | `doc/` | plan, interface specification and design review |
 | `runs/` | table of runs and their records |
 
@@ -341,7 +353,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the testbench with coverage and mutants through
-sign-off, the patched designs' design and bench checks (releases 1.1 and 1.2), the
+sign-off, the patched designs' design and bench checks (releases 1.1 and 1.2 and the
+speed grade), the speed grade's placement, equivalence, stage-hold, copy-point,
+clock-gate and frame-reading checks and its early sign-off, the
 stage-hold check of the table write data, the envelope clock-gate check and
 the frame-reading proof (on the frozen RTL and on release 1.2's patched
 RTL), the 8-lane check, synthesis and placement with their
@@ -390,10 +404,11 @@ whole sign-off run, the reset, scan and cascade checks; ECO 1 and its views,
 its whole sign-off run, its check, scan shift, equivalence proof and cascade
 check; ECO 2 and its views, its whole sign-off run, its check, equivalence
 proof, scan shift and cascade check; ECO 3 and its views, its whole sign-off
-run, its check, equivalence proof, scan shift and cascade check; and the final
-check of all four databases, with the clock-gate check and the frame-reading
+run, its check, equivalence proof, scan shift and cascade check; the speed
+grade and its views, its whole sign-off run and its own checks; and the final
+check of all five databases, with the clock-gate check and the frame-reading
 proof on each patched RTL. It runs every step even after one fails, and names
-the failed steps at the end. It took 87 minutes on 15 cores in release 1.2's
+the failed steps at the end. It took 115 minutes on 15 cores in release 1.3's
 release run.
 `make signoff SIGNOFF_FLAGS=--release` makes the whole runs release runs, as
 the release run did.
@@ -411,9 +426,9 @@ sign-off. `make signoff` runs all of that as its fifth database.
 
 ## Documents
 
-- `doc/plan.rst`: the specification of the slice with its floorplan and clocking, and the plans of releases 1.1 and 1.2.
+- `doc/plan.rst`: the specification of the slice with its floorplan and clocking, and the plans of releases 1.1 to 1.3.
 - `doc/interface.rst`: ports, registers and their behaviour, and what differs between the databases.
-- `doc/design_review.rst`: the reviews of the plan and of releases 1.1 and 1.2, and the test or run that covers each finding.
-- `doc/integration.rst`: what chip integration needs: the views of the four databases and how they differ, abutment and the pin order, cascade budgets and skew between slices, supply pins and static drop, clocks, resets, per-slice settings and each database's scan chains.
-- `runs/release_1_2.rst`: the release run of release 1.2; `runs/release_1_1.rst` and `runs/release_1_0.rst` those of releases 1.1 and 1.0.
+- `doc/design_review.rst`: the reviews of the plan and of releases 1.1 to 1.3, and the test or run that covers each finding.
+- `doc/integration.rst`: what chip integration needs: the views of the five databases and how they differ, abutment and the pin order, cascade budgets and skew between slices, supply pins and static drop, clocks, resets, per-slice settings and each database's scan chains.
+- `runs/release_1_3.rst`: the release run of release 1.3; `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release_1_0.rst` those of releases 1.2, 1.1 and 1.0; `runs/fast_01.rst` the speed grade's layout.
 - `runs/runs.rst`: the runs and what each decided.
