@@ -364,7 +364,7 @@ four-state reset check, the scan shift check through all 16 chains, each
 check's failure test (the final check's included), the VIA12 report's
 failure test, and the early sign-off run
 on the placed design. Its steps run in two lanes side by side on 15 threads
-and took 351 s (28 steps) in a trial from a fresh clone of commit 81e95af
+and took 767 s (37 steps) in a trial from a fresh clone of commit 56c0ef6
 with an empty HOME.
 `make abutment-check` times two abutted slices of a routed build (its
 failure test, `make test-abutment-fails`, runs a slice clocked 500 ps late
