@@ -7,8 +7,10 @@ with the base's floorplan and settings (``flow/config_fast.mk`` changes only
 the constraints). The flow runs to the final database in about two minutes,
 and the grade's stage then repairs the routed database under the grade's
 constraints and adds the spares, in about one more. The layout of this record
-was built at commit 2f1aaa2; the later commits up to the record change no
-input of it. The figures come from the stage logs, ``make fast-paths``, the
+was built at commit 2f1aaa2; of its inputs, later commits changed only a
+comment in ``constraints/fast/rxbf_func.sdc``, and the grade rebuilt after
+that change has the same DEF (SHA-256 ``d09b6cc3...``), as does the release
+run ``release_1_3``. The figures come from the stage logs, ``make fast-paths``, the
 grade's own checks and the whole sign-off runs named below.
 
 .. image:: img/fast_01.png
