@@ -1493,7 +1493,7 @@ $(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
 # netlist to $(FAST_DIR)/rxbf.*.
 FAST_DIR = $(BUILD)/fast
 FAST_SOURCE = $(FAST_DIR)/source
-FAST_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1_3/*.patch))
+FAST_PATCHES = $(sort $(wildcard eco/release_1_3/*.patch))
 FAST_NETLIST = $(FAST_DIR)/synth/rxbf.v
 FAST_FLOW = $(MAKE) --no-print-directory BUILD=$(FAST_DIR) DESIGN_JSON=$(FAST_SOURCE)/design.json \
 	CONSTRAINTS=constraints/fast FLOW_CONFIG=flow/config_fast.mk LAYOUT_SDC=flow/layout_fast.sdc
@@ -1577,7 +1577,7 @@ PATHS_LAYOUT = $(if $(filter 3_place,$(PATHS_STAGE)),fast-place,fast-flow)
 
 fast-paths:
 	@$(if $(PATHS_BEFORE),$(MAKE) --no-print-directory $(PATHS_LAYOUT) FAST_DIR=$(PATHS_DIR) \
-		FAST_PATCHES="$(ECO3_PATCHES) eco/release_1_3/design.patch",$(MAKE) --no-print-directory $(PATHS_LAYOUT))
+		FAST_PATCHES="eco/release_1_3/design.patch",$(MAKE) --no-print-directory $(PATHS_LAYOUT))
 	@mkdir -p $(PATHS_DIR)/paths
 	@$(LAYOUT) DESIGN_CONFIG=$(abspath flow/config_fast.mk) WORK_HOME=$(abspath $(PATHS_DIR))/layout \
 		run RUN_SCRIPT=$(abspath flow/clock_pair_paths.tcl) REPORT_STAGE=$(PATHS_STAGE) \
@@ -1699,7 +1699,7 @@ signoff-fast: fast handoff-fast
 # DEF, GDS and netlist to $(TALL_DIR)/rxbf.*.
 TALL_DIR = $(BUILD)/tall
 TALL_SOURCE = $(TALL_DIR)/source
-TALL_PATCHES = $(ECO3_PATCHES) $(sort $(wildcard eco/release_1_4/*.patch))
+TALL_PATCHES = $(sort $(wildcard eco/release_1_4/*.patch))
 TALL_NETLIST = $(TALL_DIR)/synth/rxbf.v
 TALL_FLOORPLAN_SCRIPTS = flow/outline_tall.tcl flow/macros_tall.tcl flow/pins_tall.tcl scripts/lane_budget.py \
 	scripts/check_floorplan.py

@@ -65,7 +65,9 @@
    "+test=envelope_switch",
    "+test=errors",
    "+test=registers",
-   "+test=first_slice"
+   "+test=first_slice",
+   "+test=null_fractions",
+   "+test=clip_status"
   ]
  },
  "spec": "doc/interface.rst",

@@ -30,6 +30,8 @@ REG_TABLE = 0x100
 
 ID_VALUE = 0x52584246
 ENV_FRACTION_RESET = 0x80
+ENV_FRACTION_BITS = 17
+ENV_SEPARATE = 1 << 16
 HILBERT_RESET = 0x0C101B51
 
 CTRL_IMAGING_ENABLE = 1 << 0
@@ -39,6 +41,9 @@ CTRL_ENVELOPE_ENABLE = 1 << 2
 STATUS_WINDOW = 1 << 0
 STATUS_CASCADE = 1 << 1
 STATUS_SAMPLE_SPACING = 1 << 2
+STATUS_CLIP_LOW = 1 << 3
+STATUS_CLIP_HIGH = 1 << 4
+STATUS_CLIPS = STATUS_CLIP_LOW | STATUS_CLIP_HIGH
 
 # Tables in register order
 TABLE_D0, TABLE_D1, TABLE_D2, TABLE_A, TABLE_B, TABLE_R = range(6)
@@ -49,7 +54,7 @@ TABLE_BYTES = 16
 
 Sums = namedtuple("Sums", "ref null_a null_b")
 CascadeWord = namedtuple("CascadeWord", "valid line ref null_a null_b")
-EnvelopeWord = namedtuple("EnvelopeWord", "line data checked")
+EnvelopeWord = namedtuple("EnvelopeWord", "line data checked clip", defaults=(0,))
 
 IDLE_WORD = CascadeWord(0, 0, 0, 0, 0)
 
@@ -136,9 +141,27 @@ def magnitude(i, q):
     return large + ((3 * small) >> 3)
 
 
-def null_subtract(m_ref, m_a, m_b, fraction):
-    e = m_ref - ((fraction * (m_a + m_b)) >> 8)
-    return min(max(e, 0), ENVELOPE_MAX)
+def null_fractions(register):
+    fraction_a = register & 0xFF
+    fraction_b = (register >> 8) & 0xFF if register & ENV_SEPARATE else fraction_a
+    return fraction_a, fraction_b
+
+
+def null_difference(m_ref, m_a, m_b, register):
+    fraction_a, fraction_b = null_fractions(register)
+    return m_ref - ((fraction_a * m_a + fraction_b * m_b) >> 8)
+
+
+def null_subtract(m_ref, m_a, m_b, register):
+    return min(max(null_difference(m_ref, m_a, m_b, register), 0), ENVELOPE_MAX)
+
+
+def clip_bits(e):
+    if e < 0:
+        return STATUS_CLIP_LOW
+    if e > ENVELOPE_MAX:
+        return STATUS_CLIP_HIGH
+    return 0
 
 
 class TableImage:
@@ -229,6 +252,8 @@ class Slice:
 
     def core_reset(self):
         self.status = 0
+        self.clip = 0
+        self.clip_unspecified = 0
         self.drops = 0
         self.newest = None
         self.previous = None
@@ -252,13 +277,16 @@ class Slice:
         if address == REG_CTRL:
             self.ctrl = merged(self.ctrl, 3)
         elif address == REG_STATUS:
+            # A result of the same cycle comes after the clear, so its set wins
             self.status &= ~(data & mask)
+            self.clip &= ~(data & mask)
+            self.clip_unspecified &= ~(data & mask)
         elif address == REG_DROPS:
             self.drops = 0
         elif address == REG_ENV_SHIFT:
             self.env_shift = merged(self.env_shift, 4)
         elif address == REG_ENV_FRACTION:
-            self.env_fraction = merged(self.env_fraction, 8)
+            self.env_fraction = merged(self.env_fraction, ENV_FRACTION_BITS)
         elif address == REG_HILBERT:
             self.hilbert = merged(self.hilbert, 32)
         elif address == REG_TABLE_ADDR:
@@ -280,7 +308,7 @@ class Slice:
         if address == REG_CTRL:
             return self.ctrl
         if address == REG_STATUS:
-            return self.status
+            return self.status | self.clip
         if address == REG_DROPS:
             return self.drops
         if address == REG_ENV_SHIFT:
@@ -413,6 +441,7 @@ class Slice:
             taps = [entries[j % HISTORY_DEPTH] for j in range(n - 7, n + 8)]
             if any(tap is None for tap in taps):
                 frame.envelope.append(EnvelopeWord(line, 0, False))
+                self.clip_result(None)
                 continue
 
             magnitudes = []
@@ -423,7 +452,20 @@ class Slice:
                 q = hilbert_q(x, n, coefficients)
                 magnitudes.append(magnitude(i, q))
             m_ref, m_a, m_b = magnitudes
-            frame.envelope.append(EnvelopeWord(line, null_subtract(m_ref, m_a, m_b, fraction), True))
+            e = null_difference(m_ref, m_a, m_b, fraction)
+            frame.envelope.append(EnvelopeWord(line, min(max(e, 0), ENVELOPE_MAX), True, clip_bits(e)))
+            self.clip_result(e)
+
+    # Clip status
+
+    def clip_result(self, e):
+        # A result that reads an unwritten history entry may set either bit, until software clears it
+        if e is None:
+            self.clip_unspecified |= STATUS_CLIPS & ~self.clip
+            return
+        bits = clip_bits(e)
+        self.clip |= bits
+        self.clip_unspecified &= ~bits
 
 
 def load(slice_, writes):

@@ -64,7 +64,7 @@ module rxbf #(
   logic                  first_slice;
   logic                  envelope_enable;
   logic [3:0]            env_shift;
-  logic [7:0]            env_fraction;
+  logic [16:0]           env_fraction;
   logic [31:0]           hilbert;
   logic [223:0]          zone_start;
   logic                  tbl_req;
@@ -75,13 +75,15 @@ module rxbf #(
   logic [767:0]          tbl_stage;
   logic                  tbl_ack;
   logic [31:0]           tbl_rdata;
-  logic [2:0]            status;
+  logic [4:0]            status;
   logic [15:0]           drops;
-  logic [2:0]            status_clear;
+  logic [4:0]            status_clear;
   logic                  drops_clear;
   logic                  window_error;
   logic                  cascade_error;
   logic                  spacing_error;
+  logic                  clip_low;
+  logic                  clip_high;
   logic                  start_dropped;
   logic                  spaced;
   logic                  seen_first;
@@ -111,7 +113,7 @@ module rxbf #(
   logic                  word_envelope;
   logic [13:0]           word_depth;
   logic [3:0]            word_shift;
-  logic [7:0]            word_fraction;
+  logic [15:0]           word_fraction;
   logic [31:0]           word_hilbert;
   logic                  word_valid;
   logic                  delay_ce;
@@ -210,6 +212,8 @@ module rxbf #(
     .window_error  (window_error),
     .cascade_error (cascade_error),
     .spacing_error (spacing_error),
+    .clip_low      (clip_low),
+    .clip_high     (clip_high),
     .start_dropped (start_dropped),
     .status_clear  (status_clear),
     .drops_clear   (drops_clear),
@@ -574,7 +578,9 @@ module rxbf #(
     .word_hilbert  (word_hilbert),
     .env_valid     (env_valid),
     .env_line      (env_line),
-    .env_data      (env_data)
+    .env_data      (env_data),
+    .clip_low      (clip_low),
+    .clip_high     (clip_high)
   );
 
   // Scan chains are stitched in the layout

@@ -13,11 +13,13 @@ module rxbf_envelope #(
   input  logic [31:0] word_null_a,
   input  logic [31:0] word_null_b,
   input  logic [3:0]  word_shift,
-  input  logic [7:0]  word_fraction,
+  input  logic [15:0] word_fraction,
   input  logic [31:0] word_hilbert,
   output logic        env_valid,
   output logic [2:0]  env_line,
-  output logic [15:0] env_data
+  output logic [15:0] env_data,
+  output logic        clip_low,
+  output logic        clip_high
 );
 
   localparam int SUMS = 3;
@@ -30,7 +32,7 @@ module rxbf_envelope #(
   logic        frame_start;
   logic [3:0]  frame_depth;
   logic [31:0] frame_hilbert;
-  logic [7:0]  frame_fraction;
+  logic [15:0] frame_fraction;
   logic [1:0]  lower_line;
 
   logic        history_write;
@@ -68,13 +70,16 @@ module rxbf_envelope #(
   logic        null_scale_valid;
 
   logic [2:0]  result_line;
-  logic [7:0]  result_fraction;
+  logic [15:0] result_fraction;
   logic [23:0] magnitude [SUMS];
   logic [23:0] reference_sum;
-  logic [24:0] null_total;
+  logic [23:0] null_a_magnitude;
+  logic [23:0] null_b_magnitude;
   logic [23:0] reference_scaled;
   logic [28:0] null_low;
   logic [28:0] null_high;
+  logic [28:0] null_b_low;
+  logic [28:0] null_b_high;
   logic [34:0] envelope_full;
   logic [15:0] envelope_clipped;
 
@@ -246,18 +251,23 @@ module rxbf_envelope #(
   end
 
   // Scale the null magnitudes
-  // The fraction is split into two nibbles so that each product fits a stage.
+  // Each fraction is split into two nibbles so that each product fits a stage. null_low and null_high hold
+  // null A's products, null_b_low and null_b_high null B's.
   always_ff @(posedge gated_clk) begin
     reference_sum <= magnitude[0];
-    null_total <= 25'(magnitude[1]) + 25'(magnitude[2]);
+    null_a_magnitude <= magnitude[1];
+    null_b_magnitude <= magnitude[2];
     reference_scaled <= reference_sum;
-    null_low <= 29'(null_total) * 29'(result_fraction[3:0]);
-    null_high <= 29'(null_total) * 29'(result_fraction[7:4]);
+    null_low <= 29'(null_a_magnitude) * 29'(result_fraction[3:0]);
+    null_high <= 29'(null_a_magnitude) * 29'(result_fraction[7:4]);
+    null_b_low <= 29'(null_b_magnitude) * 29'(result_fraction[11:8]);
+    null_b_high <= 29'(null_b_magnitude) * 29'(result_fraction[15:12]);
   end
 
   // Subtract and clip
   // Adding 255 below the reference lets one adder give the reference less the floor of the scaled nulls.
-  assign envelope_full = 35'({reference_scaled, 8'hFF}) - 35'({null_high, 4'h0}) - 35'(null_low);
+  assign envelope_full = 35'({reference_scaled, 8'hFF}) - 35'({null_high, 4'h0}) - 35'(null_low)
+                       - 35'({null_b_high, 4'h0}) - 35'(null_b_low);
 
   always_comb begin
     if (envelope_full[34]) begin
@@ -267,6 +277,14 @@ module rxbf_envelope #(
     end else begin
       envelope_clipped = envelope_full[23:8];
     end
+  end
+
+  // Register the clip conditions beside the subtract
+  // They run on the free clock, like the valid bits, so that each is 1 only in the cycle in which env_valid
+  // presents its result and a clip never stays set while the gate is closed.
+  always_ff @(posedge core_clk) begin
+    clip_low <= null_scale_valid && envelope_full[34];
+    clip_high <= null_scale_valid && !envelope_full[34] && |envelope_full[33:24];
   end
 
   always_ff @(posedge gated_clk) begin

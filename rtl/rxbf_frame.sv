@@ -12,7 +12,7 @@ module rxbf_frame #(
   input  logic         first_slice,
   input  logic         envelope_enable,
   input  logic [3:0]   env_shift,
-  input  logic [7:0]   env_fraction,
+  input  logic [16:0]  env_fraction,
   input  logic [31:0]  hilbert,
   input  logic [223:0] zone_start,
   input  logic         first_captured,
@@ -40,7 +40,7 @@ module rxbf_frame #(
   output logic         word_envelope,
   output logic [13:0]  word_depth,
   output logic [3:0]   word_shift,
-  output logic [7:0]   word_fraction,
+  output logic [15:0]  word_fraction,
   output logic [31:0]  word_hilbert
 );
 
@@ -73,7 +73,7 @@ module rxbf_frame #(
   logic        settings_first_slice;
   logic        settings_envelope;
   logic [3:0]  settings_shift;
-  logic [7:0]  settings_fraction;
+  logic [15:0] settings_fraction;
   logic [31:0] settings_hilbert;
   logic [3:0]  read_step;
   logic [STAGES:1] tag_valid;
@@ -142,7 +142,7 @@ module rxbf_frame #(
       settings_first_slice <= first_slice;
       settings_envelope <= envelope_enable;
       settings_shift <= env_shift;
-      settings_fraction <= env_fraction;
+      settings_fraction <= {env_fraction[16] ? env_fraction[15:8] : env_fraction[7:0], env_fraction[7:0]};
       settings_hilbert <= hilbert;
     end
   end

@@ -27,7 +27,7 @@ module rxbf_regs (
   output logic         first_slice,
   output logic         envelope_enable,
   output logic [3:0]   env_shift,
-  output logic [7:0]   env_fraction,
+  output logic [16:0]  env_fraction,
   output logic [31:0]  hilbert,
   output logic [223:0] zone_start,
 
@@ -40,14 +40,14 @@ module rxbf_regs (
   input  logic         tbl_ack,
   input  logic [31:0]  tbl_rdata,
 
-  input  logic [2:0]   status,
+  input  logic [4:0]   status,
   input  logic [15:0]  drops,
-  output logic [2:0]   status_clear,
+  output logic [4:0]   status_clear,
   output logic         drops_clear
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5258_4246;
-  localparam logic [7:0]  FRACTION_RESET = 8'h80;
+  localparam logic [16:0] FRACTION_RESET = 17'h00080;
   localparam logic [31:0] HILBERT_RESET = 32'h0C10_1B51;
 
   // Word addresses (byte address bits 15..2)
@@ -223,10 +223,10 @@ module rxbf_regs (
     case (read_word)
       WORD_ID: register_value = ID_VALUE;
       WORD_CTRL: register_value = {29'd0, envelope_enable, first_slice, imaging_enable};
-      WORD_STATUS: register_value = {29'd0, status};
+      WORD_STATUS: register_value = {27'd0, status};
       WORD_DROPS: register_value = {16'd0, drops};
       WORD_ENV_SHIFT: register_value = {28'd0, env_shift};
-      WORD_ENV_FRACTION: register_value = {24'd0, env_fraction};
+      WORD_ENV_FRACTION: register_value = {15'd0, env_fraction};
       WORD_HILBERT: register_value = hilbert;
       WORD_TABLE_ADDR: register_value = {24'd0, tbl_entry};
       default: begin
@@ -275,7 +275,7 @@ module rxbf_regs (
           end
           WORD_STATUS: begin
             if (axi_wstrb[0]) begin
-              status_clear <= axi_wdata[2:0];
+              status_clear <= axi_wdata[4:0];
             end
           end
           WORD_DROPS: begin
@@ -288,7 +288,13 @@ module rxbf_regs (
           end
           WORD_ENV_FRACTION: begin
             if (axi_wstrb[0]) begin
-              env_fraction <= axi_wdata[7:0];
+              env_fraction[7:0] <= axi_wdata[7:0];
+            end
+            if (axi_wstrb[1]) begin
+              env_fraction[15:8] <= axi_wdata[15:8];
+            end
+            if (axi_wstrb[2]) begin
+              env_fraction[16] <= axi_wdata[16];
             end
           end
           WORD_HILBERT: begin

@@ -6,18 +6,20 @@ module rxbf_status (
   input  logic        window_error,
   input  logic        cascade_error,
   input  logic        spacing_error,
+  input  logic        clip_low,
+  input  logic        clip_high,
   input  logic        start_dropped,
-  input  logic [2:0]  status_clear,
+  input  logic [4:0]  status_clear,
   input  logic        drops_clear,
-  output logic [2:0]  status,
+  output logic [4:0]  status,
   output logic [15:0] drops
 );
 
-  logic [2:0] status_clear_seen;
+  logic [4:0] status_clear_seen;
   logic       drops_clear_seen;
-  logic [2:0] status_clear_now;
+  logic [4:0] status_clear_now;
   logic       drops_clear_now;
-  logic [2:0] events;
+  logic [4:0] events;
 
   // Act on the first core cycle of each clear
   // A clear from the register side lasts two core cycles. Taking it once keeps an event that arrives in the
@@ -25,7 +27,7 @@ module rxbf_status (
   assign status_clear_now = status_clear & ~status_clear_seen;
   assign drops_clear_now = drops_clear && !drops_clear_seen;
 
-  assign events = {spacing_error, cascade_error, window_error};
+  assign events = {clip_high, clip_low, spacing_error, cascade_error, window_error};
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin

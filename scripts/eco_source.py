@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True)
-    parser.add_argument("patches", nargs="+")
+    parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
     # Build the copy beside the output folder and move it there only if it differs, so that a second call, or a

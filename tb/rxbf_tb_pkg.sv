@@ -29,7 +29,7 @@ package rxbf_tb_pkg;
 
   localparam logic [31:0] ID_VALUE = 32'h5258_4246;
   localparam logic [31:0] HILBERT_RESET = 32'h0C10_1B51;
-  localparam logic [7:0] FRACTION_RESET = 8'h80;
+  localparam logic [16:0] FRACTION_RESET = 17'h0_0080;
 
   localparam logic [2:0] CTRL_IMAGING = 3'b001;
   localparam logic [2:0] CTRL_FIRST_SLICE = 3'b010;
@@ -38,12 +38,15 @@ package rxbf_tb_pkg;
   localparam logic [2:0] STATUS_WINDOW = 3'b001;
   localparam logic [2:0] STATUS_CASCADE = 3'b010;
   localparam logic [2:0] STATUS_SPACING = 3'b100;
+  localparam logic [4:0] STATUS_CLIP_LOW = 5'b01000;
+  localparam logic [4:0] STATUS_CLIP_HIGH = 5'b10000;
 
   // register-domain settings that a frame samples at its start
+  // fraction holds ENV_FRACTION: 16 separate, 15..8 fraction_b, 7..0 fraction
   typedef struct packed {
     logic [2:0] ctrl;
     logic [3:0] shift;
-    logic [7:0] fraction;
+    logic [16:0] fraction;
     logic [31:0] hilbert;
     logic [15:0][13:0] zone;
   } settings_t;
@@ -130,6 +133,33 @@ package rxbf_tb_pkg;
     if (value < 0) value = 0;
     if (value > 65535) value = 65535;
     return int'(value);
+  endfunction
+
+  // null A and null B weighted apart, before the clip
+  function automatic longint separate_difference(longint ref_mag, longint a_mag, longint b_mag, int fraction_a,
+                                                 int fraction_b);
+    return ref_mag - ((longint'(fraction_a) * a_mag + longint'(fraction_b) * b_mag) >>> 8);
+  endfunction
+
+  // ENV_FRACTION with separate clear gives release 1.0's value from fraction alone
+  function automatic int envelope_of(longint ref_mag, longint a_mag, longint b_mag, logic [16:0] fraction);
+    longint value;
+    if (!fraction[16]) return envelope_value(ref_mag, a_mag, b_mag, int'(fraction[7:0]));
+    value = separate_difference(ref_mag, a_mag, b_mag, int'(fraction[7:0]), int'(fraction[15:8]));
+    if (value < 0) value = 0;
+    if (value > 65535) value = 65535;
+    return int'(value);
+  endfunction
+
+  // E before the clip, with F_b as separate selects
+  function automatic longint envelope_difference(longint ref_mag, longint a_mag, longint b_mag, logic [16:0] fraction);
+    return separate_difference(ref_mag, a_mag, b_mag, int'(fraction[7:0]),
+                               int'(fraction[16] ? fraction[15:8] : fraction[7:0]));
+  endfunction
+
+  // clip_high and clip_low of one result
+  function automatic logic [1:0] clip_of(longint difference);
+    return {difference > 64'sd65535, difference < 64'sd0};
   endfunction
 
 endpackage
