@@ -80,7 +80,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# outline fixed at RTL freeze: 46% utilization at 4.5:1, die 551.23 x 124.20 um
+# outline fixed at RTL freeze: the die area for 46% utilization; the specification's 4.5:1 is the die's aspect
 [[goal]]
 figure = "die_area_um2"
 min = 67780
