@@ -156,9 +156,9 @@ $(RESULTS)/6_final.odb: $(RECORDS)/final.inputs
 	cp $(RESULTS)/6_final.gds $(BUILD)/final/rxbf.gds
 
 # Sign-off
-# Sign-off: the whole run of the sign-off command on each of the six databases (base, ECO 1, ECO 2, ECO 3, the
-# 1.12 GHz speed grade and the 3:1 outline), each followed by the project's own checks of that database, then the
-# final checks of all six.
+# Sign-off: the whole run of the sign-off command on each of the four databases (base, ECO 1, the 1.12 GHz speed
+# grade and the 3:1 outline), each followed by the project's own checks of that database, then the final checks
+# of all four.
 # SIGNOFF_FLAGS passes options to the whole runs: SIGNOFF_FLAGS=--release makes them release runs.
 SIGNOFF_FLAGS ?=
 
@@ -173,11 +173,9 @@ signoff: final handoff
 		ABUTMENT_PARASITICS=build/signoff/rxbf/parasitics; \
 	run "abutment check test" $(MAKE) --no-print-directory test-abutment-fails ABUTMENT_BUILD=$(BUILD); \
 	run "ECO 1" $(MAKE) --no-print-directory signoff-eco; \
-	run "ECO 2" $(MAKE) --no-print-directory signoff-eco2; \
-	run "ECO 3" $(MAKE) --no-print-directory signoff-eco3; \
 	run "speed grade" $(MAKE) --no-print-directory signoff-fast; \
 	run "3:1 outline" $(MAKE) --no-print-directory signoff-tall; \
-	run "final checks" $(MAKE) --no-print-directory -k final-check final-check-eco final-check-eco2 final-check-eco3 \
+	run "final checks" $(MAKE) --no-print-directory -k final-check final-check-eco \
 		final-check-fast final-check-tall; \
 	if [ -n "$$failed" ]; then echo "signoff: failed steps: $${failed#, }"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -398,37 +396,6 @@ GATE_CHECK_DIR ?= build/gate_check
 gate-check:
 	scripts/gate_check.sh --out $(GATE_CHECK_DIR)/rtl
 
-# The same check on each patched design copy (release 1.1's patches; release 1.1's and 1.2's), copied into a
-# folder of the check's own, with the copy's testbench and runs
-.PHONY: gate-check-eco2 gate-check-eco3
-
-gate-check-eco2:
-	python3 scripts/eco_source.py --out $(GATE_CHECK_DIR)/eco2_source $(ECO2_PATCHES)
-	scripts/gate_check.sh --source $(GATE_CHECK_DIR)/eco2_source --out $(GATE_CHECK_DIR)/eco2
-
-gate-check-eco3:
-	python3 scripts/eco_source.py --out $(GATE_CHECK_DIR)/eco3_source $(ECO3_PATCHES)
-	scripts/gate_check.sh --source $(GATE_CHECK_DIR)/eco3_source --out $(GATE_CHECK_DIR)/eco3
-
-# The gate held open in release 1.2's patched copy must fail every run of that copy's testbench
-.PHONY: test-gate-check-eco3-fails
-
-test-gate-check-eco3-fails:
-	python3 scripts/eco_source.py --out $(GATE_CHECK_DIR)/eco3_source $(ECO3_PATCHES)
-	@echo "test: tests/cases/envelope_gate_open.patch on release 1.2's patched copy must fail the gate check"
-	@log=$(GATE_CHECK_DIR)/eco3_gate_open.log; \
-	if scripts/gate_check.sh --source $(GATE_CHECK_DIR)/eco3_source --patch tests/cases/envelope_gate_open.patch \
-		--out $(GATE_CHECK_DIR)/eco3_gate_open > $$log 2>&1; then \
-		echo "test: the patched copy passed, which it must not"; exit 1; \
-	fi; \
-	runs=$$(grep -c "^gate_check: running " $$log); \
-	hits=$$(grep -c "^FAIL [a-z0-9_]*: the gated clock ticks with the envelope idle" $$log); \
-	if [ $$runs -gt 0 ] && [ $$hits -eq $$runs ]; then \
-		echo "test: the patched copy fails all $$runs runs with the gated clock ticking while idle, as expected"; \
-	else \
-		echo "test: the patched copy fails $$hits of $$runs runs with the expected fault (see $$log)"; exit 1; \
-	fi
-
 test-gate-check-fails:
 	@mkdir -p $(GATE_CHECK_DIR)
 	@for case in tests/cases/envelope_gate_*.patch; do \
@@ -575,8 +542,8 @@ test-equiv-fails: $(RESULTS)/3_place.odb
 
 # Continuous integration in two lanes side by side, within the machine's 15 cores. One lane has 8 threads for
 # placement, the steps that need its design and then the function sign-off. The other has 7, for the short
-# checks, the function sign-off of release 1.1's and release 1.2's patched copies (design and testbench only)
-# and then the early sign-off, whose single-threaded timing audits set the length of the run. A step
+# checks, the placements of the speed grade and the 3:1 outline side by side with their checks, and then the
+# early sign-off, whose single-threaded timing audits set the length of the run. A step
 # starts when the step that it names has ended, or at once for -, and the steps that need the placed design
 # fail at once when placement has failed. Steps that write one build folder share a lane. Each sign-off run
 # holds a lock on its own output folder. Placement stays on 8 threads, because the stage records hold the
@@ -585,8 +552,6 @@ CI_DIR = build/ci
 CI_MAKE = $(MAKE) --no-print-directory THREADS=8
 CI_SHORT_MAKE = $(MAKE) --no-print-directory THREADS=4 SIM_THREADS=4
 ci_signoff = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf.toml -j $(2) --out $(CI_DIR)/$(1)
-ci_signoff_eco2 = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_eco2.toml -j $(2) --out $(CI_DIR)/$(1)
-ci_signoff_eco3 = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_eco3.toml -j $(2) --out $(CI_DIR)/$(1)
 ci_signoff_fast = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_fast.toml -j $(2) --out $(CI_DIR)/$(1)
 ci_signoff_tall = flock $(CI_DIR)/$(1).lock signoff run signoff/rxbf_tall.toml -j $(2) --out $(CI_DIR)/$(1)
 
@@ -617,16 +582,7 @@ ci:
 	step "frame-reading proof test" "frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-fails; \
 	step "final check test" "frame-reading proof test" $(CI_SHORT_MAKE) test-final-check-fails; \
 	step "model corner check test" "final check test" $(CI_SHORT_MAKE) test-handoff-corners-fails; \
-	step "VIA12 report test" "model corner check test" $(CI_SHORT_MAKE) test-via12-report-fails; \
-	step "ECO 3 clock-gate check" "VIA12 report test" $(CI_SHORT_MAKE) gate-check-eco3; \
-	step "ECO 3 clock-gate check test" "ECO 3 clock-gate check" $(CI_SHORT_MAKE) test-gate-check-eco3-fails; \
-	step "ECO 3 frame-reading proof" "ECO 3 clock-gate check test" $(CI_SHORT_MAKE) frame-reading-proof-eco3; \
-	step "ECO 3 frame-reading test" "ECO 3 frame-reading proof" $(CI_SHORT_MAKE) test-frame-reading-proof-eco3-fails; \
-	step "ECO 2 function sign-off" "ECO 3 frame-reading test" \
-		sh -c '$(CI_SHORT_MAKE) eco2-source && $(call ci_signoff_eco2,eco2_function,4) --only lock,design,bench'; \
-	step "ECO 3 function sign-off" "ECO 2 function sign-off" \
-		sh -c '$(CI_SHORT_MAKE) eco3-source && $(call ci_signoff_eco3,eco3_function,4) --only lock,design,bench'; \
-	step "grade placement" "ECO 3 function sign-off" $(CI_SHORT_MAKE) fast-place; \
+	step "grade placement" "model corner check test" $(CI_SHORT_MAKE) fast-place; \
 	step "grade equivalence" "grade placement" $(CI_SHORT_MAKE) fast-place-equiv; \
 	step "grade function sign-off" "grade equivalence" $(call ci_signoff_fast,fast_function,4) --only lock,design,bench; \
 	step "grade stage-hold check" "grade function sign-off" $(CI_SHORT_MAKE) stage-hold-check-fast; \
@@ -636,7 +592,7 @@ ci:
 	step "grade frame-reading proof" "grade clock-gate check" $(CI_SHORT_MAKE) frame-reading-proof-fast; \
 	step "grade early sign-off" "grade frame-reading proof" \
 		$(call ci_signoff_fast,fast_early,4) --early $(FAST_DIR)/layout/results/asap7/rxbf/base/3_place.def; \
-	step "3:1 placement and its checks" "ECO 3 function sign-off" $(CI_SHORT_MAKE) tall-place; \
+	step "3:1 placement and its checks" "model corner check test" $(CI_SHORT_MAKE) tall-place; \
 	step "3:1 equivalence" "3:1 placement and its checks" $(CI_SHORT_MAKE) tall-place-equiv; \
 	step "3:1 early sign-off" "3:1 equivalence" \
 		$(call ci_signoff_tall,tall_early,4) --early $(TALL_DIR)/layout/results/asap7/rxbf/base/3_place.def; \
@@ -736,45 +692,6 @@ signoff-eco: eco handoff-eco
 	run $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO_DIR) ABUTMENT_PARASITICS=build/signoff/rxbf_eco/parasitics; \
 	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi
 
-# Sign-off of ECO 2: the whole run on its own configuration, then the ECO 2 check against ECO 1, the
-# equivalence proof of the ECO 2 netlist against the patched RTL, the scan shift through its chains, the clock-gate
-# check and the frame-reading proof on the patched RTL, and the abutment check
-.PHONY: signoff-eco2
-
-signoff-eco2: eco2 handoff-eco2
-	@failed=""; \
-	run() { echo "$$*"; "$$@" || failed="$$failed, $$*"; }; \
-	run signoff run signoff/rxbf_eco2.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
-	run $(MAKE) --no-print-directory eco2-check; \
-	run $(MAKE) --no-print-directory eco2-equiv; \
-	run $(MAKE) --no-print-directory cut-compare-eco2; \
-	run $(MAKE) --no-print-directory scan-check-eco2; \
-	run $(MAKE) --no-print-directory gate-check-eco2; \
-	run $(MAKE) --no-print-directory frame-reading-proof-eco2; \
-	run $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO2_DIR) ABUTMENT_PARASITICS=build/signoff/rxbf_eco2/parasitics; \
-	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi
-
-# Sign-off of ECO 3: the whole run on its own configuration, then the ECO 3 check against ECO 2, the proof of the
-# ECO 3 netlist against release 1.2's patched RTL, the scan shift, the reset check, the clock-gate check and the
-# frame-reading proof on that RTL, the mask comparison with ECO 2, and the abutment check
-.PHONY: signoff-eco3
-
-signoff-eco3: eco3 handoff-eco3
-	@failed=""; \
-	run() { echo "$$*"; "$$@" || failed="$$failed, $$*"; }; \
-	run signoff run signoff/rxbf_eco3.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); \
-	run $(MAKE) --no-print-directory eco3-check; \
-	run $(MAKE) --no-print-directory eco3-equiv; \
-	run $(MAKE) --no-print-directory cut-compare-eco3; \
-	run $(MAKE) --no-print-directory test-cut-compare-fails; \
-	run $(MAKE) --no-print-directory scan-check-eco3; \
-	run $(MAKE) --no-print-directory xcheck-eco3; \
-	run $(MAKE) --no-print-directory gate-check-eco3; \
-	run $(MAKE) --no-print-directory frame-reading-proof-eco3; \
-	run $(MAKE) --no-print-directory mask-check-eco3; \
-	run $(MAKE) --no-print-directory abutment-check ABUTMENT_BUILD=$(ECO3_DIR) ABUTMENT_PARASITICS=build/signoff/rxbf_eco3/parasitics; \
-	if [ -n "$$failed" ]; then echo "$@: failed: $${failed#, }"; exit 1; fi
-
 # Each bad copy of the ECO database must fail the ECO check with the faults that scripts/eco_bad_layout.tcl
 # names for it (a clock buffer resized, and 3.1% of the instances moved by one site), and a listing cut short
 # must fail as a check that cannot run
@@ -815,245 +732,13 @@ test-eco-check-fails: $(ECO_CHECK_DIR)/base.txt $(ECO_CHECK_DIR)/eco.txt
 	@echo "test: the cut listing failed as it cannot run"
 	@echo "test: every bad ECO layout failed as expected"
 
-# ECO 2 check: the ECO 2 layout against ECO 1 under the stepping's change limits. The clock tree is held but for
-# the sinks of new and removed registers and new leaf buffers that drive new registers only, and every kept
-# register and SRAM clock pin must stay within 5 ps of its ECO 1 arrival at SS, each layout timed on its own
-# extraction. The check reads the databases and builds neither, so ECO2_DATABASE, ECO2_REFERENCE and
-# ECO2_FIGURES may name kept copies or a stand-in.
-ECO2_DATABASE ?= $(ECO2_DIR)/rxbf.odb
-ECO2_REFERENCE ?= $(ECO_DIR)/rxbf.odb
-ECO2_FIGURES ?= $(ECO2_DIR)/layout/reports/asap7/rxbf/base/6_final_figures.txt
-ECO2_CHECK_DIR ?= $(ECO2_DIR)/check
+# Scan shift check of the ECO database, on a netlist written from it into a folder of its own. ECO 1 keeps the
+# base's chains, so it is checked against the base's stitching record. The netlist session takes
+# ECO_CHECK_THREADS, so that THREADS and the stage records stay as they are.
 ECO_CHECK_THREADS ?= 4
-ECO2_CHECK_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO2_CHECK_DIR))/layout NUM_CORES=$(ECO_CHECK_THREADS)
-ECO2_DUMP = $(ECO2_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_layout_dump.tcl) \
-	CLOCK_SDC=$(abspath $(FUNC_SDC)) ARRIVALS=1
-ECO2_COMPARE = python3 scripts/eco_check.py --base $(ECO2_CHECK_DIR)/reference.txt --reference-name "ECO 1" \
-	--figures $(ECO2_FIGURES) --functional --max-added 2500 --max-touched-pct 3 --max-hold-area-pct 10 \
-	--max-arrival-shift-ps 5
-
-.PHONY: eco2-check test-eco2-check-fails
-
-# List one database (first argument) in a file (second) by a listing session (third, ECO2_DUMP when none is
-# given), unless that file lists it already and is newer than both the database and the listing script
-define eco2_listing
-	@test -s $(1) || { echo "eco_check: FAIL cannot run: no database at $(1)"; exit 1; }
-	@mkdir -p $(dir $(2))
-	@if [ $(2) -nt $(1) ] && [ $(2) -nt scripts/eco_layout_dump.tcl ] \
-			&& [ "$$(head -1 $(2))" = "$$(printf 'database\t%s' $(abspath $(1)))" ]; then \
-		echo "eco_check: $(2) lists $(1) already"; \
-	else \
-		echo "eco_check: listing $(1) with its clock arrivals"; \
-		$(or $(3),$(ECO2_DUMP)) RUN_LOG_NAME_STEM=eco_dump_$(basename $(notdir $(2))) DATABASE=$(abspath $(1)) \
-			DUMP=$(abspath $(2)).new > $(basename $(2)).log 2>&1 \
-			|| { tail -20 $(basename $(2)).log; echo "eco_check: FAIL cannot run: the listing session stopped"; exit 1; }; \
-		mv $(2).new $(2); \
-	fi
-endef
-
-eco2-check:
-	$(call eco2_listing,$(ECO2_REFERENCE),$(ECO2_CHECK_DIR)/reference.txt)
-	$(call eco2_listing,$(ECO2_DATABASE),$(ECO2_CHECK_DIR)/eco2.txt)
-	$(ECO2_COMPARE) --eco $(ECO2_CHECK_DIR)/eco2.txt
-
-# Each bad copy of the ECO 2 database must fail the ECO 2 check with the faults that scripts/eco_bad_layout.tcl
-# names for it (an ECO 1 clock leaf buffer moved to a legal place nearby, a kept core_clk register hung from the
-# earliest leaf net on the latest, a new flop without scan, and 3.1% of the instances moved by swapping the
-# places of hold buffer pairs), a listing cut short must fail as a check that cannot run, and a listing with
-# spare cells brought up to 751 (1% of ECO 2's cells) must fail on cells added, since the spares count with the
-# patch. Only cells that the ECO 1 listing holds are changed, and the touched nets are routed again, because the
-# extraction keeps no parasitics while a net is open.
-ECO2_BAD_CASES = clock_buffer_moved register_leaf_moved plain_register_added cells_swapped
-
-test-eco2-check-fails:
-	$(call eco2_listing,$(ECO2_REFERENCE),$(ECO2_CHECK_DIR)/reference.txt)
-	$(call eco2_listing,$(ECO2_DATABASE),$(ECO2_CHECK_DIR)/eco2.txt)
-	@mkdir -p $(ECO2_CHECK_DIR)/tests
-	@for case in $(ECO2_BAD_CASES); do \
-		echo "test: ECO 2 layout with $$case must fail the ECO 2 check"; \
-		out=$(abspath $(ECO2_CHECK_DIR))/tests/$$case; \
-		$(ECO2_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_bad_layout.tcl) RUN_LOG_NAME_STEM=eco_bad_$$case \
-			DATABASE=$(abspath $(ECO2_DATABASE)) REFERENCE_LISTING=$(abspath $(ECO2_CHECK_DIR))/reference.txt \
-			CLOCK_SDC=$(abspath $(FUNC_SDC)) BAD_CASE=$$case BAD_DATABASE=$$out.odb > $$out.make.log 2>&1 \
-			|| { tail -20 $$out.make.log; exit 1; }; \
-		grep "^eco_bad: " $$out.make.log; \
-		$(ECO2_DUMP) RUN_LOG_NAME_STEM=eco_dump_$$case DATABASE=$$out.odb DUMP=$$out.txt > $$out.dump.log 2>&1 \
-			|| { tail -20 $$out.dump.log; exit 1; }; \
-		if $(ECO2_COMPARE) --eco $$out.txt > $$out.log 2>&1; then \
-			echo "test: $$case passed the ECO 2 check, which it must not"; exit 1; \
-		fi; \
-		sed -n 's/^eco_bad: expect: //p' $$out.make.log > $$out.expect; \
-		test -s $$out.expect || { echo "test: $$case expects nothing"; exit 1; }; \
-		while read -r fault; do \
-			if grep -qF "eco_check: FAIL $$fault" $$out.log; then \
-				echo "test: $$case fails with $$fault as expected"; \
-			else \
-				echo "test: $$case does not fail with $$fault (see $$out.log)"; exit 1; \
-			fi; \
-		done < $$out.expect; \
-		rm -f $$out.odb; \
-	done
-	@echo "test: an ECO 2 listing cut short must fail the ECO 2 check"
-	@head -n -1 $(ECO2_CHECK_DIR)/eco2.txt > $(ECO2_CHECK_DIR)/tests/cut.txt
-	@if $(ECO2_COMPARE) --eco $(ECO2_CHECK_DIR)/tests/cut.txt > $(ECO2_CHECK_DIR)/tests/cut.log 2>&1; then \
-		echo "test: the cut listing passed the ECO 2 check, which it must not"; exit 1; \
-	fi
-	@grep -q "^eco_check: FAIL cannot run: .* ends before its last line" $(ECO2_CHECK_DIR)/tests/cut.log \
-		|| { echo "test: the cut listing failed for another reason (see $(ECO2_CHECK_DIR)/tests/cut.log)"; exit 1; }
-	@echo "test: the cut listing failed as it cannot run"
-	@echo "test: an ECO 2 listing with 751 spare cells, 1% of its cells, must fail the ECO 2 check on cells added"
-	@awk -F '\t' -v target=751 '$$1 == "inst" && $$2 ~ /^spare_/ { spares++ } \
-		$$1 == "inst" && $$2 ~ /^spare_.*_buf2_[0-9]+$$/ { buffer = $$0 } \
-		$$1 == "end" { for (n = spares; n < target; n++) { line = buffer; \
-			sub(/^inst\tspare_[^\t]*/, "inst\tspare_surplus_buf2_" n, line); print line } } \
-		{ print }' $(ECO2_CHECK_DIR)/eco2.txt > $(ECO2_CHECK_DIR)/tests/spares_1pct.txt
-	@if $(ECO2_COMPARE) --eco $(ECO2_CHECK_DIR)/tests/spares_1pct.txt > $(ECO2_CHECK_DIR)/tests/spares_1pct.log 2>&1; then \
-		echo "test: the listing with 751 spare cells passed the ECO 2 check, which it must not"; exit 1; \
-	fi
-	@grep "^eco_check: FAIL cells added .*(751 spare cells" $(ECO2_CHECK_DIR)/tests/spares_1pct.log \
-		|| { echo "test: the listing with 751 spare cells failed for another reason (see $(ECO2_CHECK_DIR)/tests/spares_1pct.log)"; exit 1; }
-	@echo "test: every bad ECO 2 layout failed as expected"
-
-# ECO 3 check: the ECO 3 layout against ECO 2 as a change in metal only. Every cell keeps its master and place,
-# fill and taps included. New logic sits on spare cells, and a kept cell changes only at a pin that the patch
-# reconnects or reads, or at the scan input after a used spare flop. Used spare flops must join kept leaf nets
-# of their own register's clock with no clock gate on the way, every other register and SRAM clock pin must
-# stay within 5 ps of its ECO 2 arrival at SS, and the final figures of ECO 3 give the clock transition at both
-# corners and the SRAM lead. Like the ECO 2 check it only reads the databases.
-ECO3_DATABASE ?= $(ECO3_DIR)/rxbf.odb
-ECO3_REFERENCE ?= $(ECO2_DIR)/rxbf.odb
-ECO3_CHECK_PATCH ?= $(ECO3_DIR)/patch.txt
-ECO3_SPARE_MAP ?= $(ECO3_DIR)/spare_map.txt
-ECO3_FIGURES ?= $(ECO3_DIR)/layout/reports/asap7/rxbf/base/6_final_figures.txt
-ECO3_CHECK_DIR ?= $(ECO3_DIR)/check
-ECO3_CHECK_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO3_CHECK_DIR))/layout NUM_CORES=$(ECO_CHECK_THREADS)
-ECO3_DUMP = $(ECO3_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_layout_dump.tcl) \
-	CLOCK_SDC=$(abspath $(FUNC_SDC)) ARRIVALS=1
-ECO3_CLOCK_FIGURES = $(ECO3_CHECK_DIR)/figures/figures.txt
-ECO3_COMPARE = python3 scripts/eco_check.py --base $(ECO3_CHECK_DIR)/reference.txt --reference-name "ECO 2" \
-	--figures $(ECO3_FIGURES) --metal-only --patch $(ECO3_CHECK_PATCH) --spare-map $(ECO3_SPARE_MAP) \
-	--clock-figures $(ECO3_CLOCK_FIGURES) --max-hold-area-pct 10 --max-arrival-shift-ps 5 \
-	--max-clock-slew-ps 60 --sram-lead-ps 30 40
-
-.PHONY: eco3-check test-eco3-check-fails
-
-# List both databases, and write the final figures of ECO 3 unless its own are there and newer than it
-define eco3_check_inputs
-	$(call eco2_listing,$(ECO3_REFERENCE),$(ECO3_CHECK_DIR)/reference.txt,$(ECO3_DUMP))
-	$(call eco2_listing,$(ECO3_DATABASE),$(ECO3_CHECK_DIR)/eco3.txt,$(ECO3_DUMP))
-	@if [ -s $(ECO3_DATABASE) ] && [ $(ECO3_CLOCK_FIGURES) -nt $(ECO3_DATABASE) ] \
-			&& [ $(ECO3_CLOCK_FIGURES) -nt scripts/final_figures.tcl ] \
-			&& [ "$$(head -1 $(ECO3_CLOCK_FIGURES))" = "database $(abspath $(ECO3_DATABASE))" ]; then \
-		echo "eco_check: $(ECO3_CLOCK_FIGURES) gives the figures of $(ECO3_DATABASE) already"; \
-	else \
-		echo "eco_check: clock transition and SRAM lead of $(ECO3_DATABASE)"; \
-		$(ECO3_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/final_figures.tcl) RUN_LOG_NAME_STEM=final_figures \
-			DATABASE=$(abspath $(ECO3_DATABASE)) CLOCK_SDC=$(abspath $(FUNC_SDC)) \
-			OUT=$(abspath $(dir $(ECO3_CLOCK_FIGURES))) > $(ECO3_CHECK_DIR)/figures.log 2>&1 \
-			|| { tail -20 $(ECO3_CHECK_DIR)/figures.log; echo "eco_check: FAIL cannot run: the figures session stopped"; exit 1; }; \
-	fi
-endef
-
-eco3-check:
-	$(call eco3_check_inputs)
-	$(ECO3_COMPARE) --eco $(ECO3_CHECK_DIR)/eco3.txt
-
-# Masks of ECO 3 against ECO 2: the exclusive-or of the two GDS files on every layer. A metal-only change must
-# leave every layer at or below M1 as it is; the list of changed layers is the list of new masks. Sign-off's
-# frozen layers count each new V1 via as a change of M1, whose shapes it leaves as they are (signoff/pending).
-.PHONY: mask-check-eco3 test-mask-check-fails xcheck-eco3
-
-mask-check-eco3: $(BUILD)/eco3/rxbf.odb
-	@mkdir -p $(ECO3_CHECK_DIR)
-	python3 scripts/mask_diff.py $(ECO2_DIR)/rxbf.gds $(ECO3_DIR)/rxbf.gds --metal-only \
-		> $(ECO3_CHECK_DIR)/masks.txt 2>&1; status=$$?; tail -3 $(ECO3_CHECK_DIR)/masks.txt; exit $$status
-
-# VIA12 vias of ECO 3 against ECO 2, net by net and by position, with the pin each new one lands on: a report for
-# the run records (runs/eco3_m1_01.rst), which judges nothing. A DEF without routed nets must stop it.
-.PHONY: via12-report-eco3 test-via12-report-fails
-VIA12_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-
-via12-report-eco3: $(BUILD)/eco3/rxbf.odb
-	@mkdir -p $(ECO3_CHECK_DIR)
-	python3 scripts/via12_report.py $(ECO2_DIR)/rxbf.def $(ECO3_DIR)/rxbf.def $(VIA12_LEFS) \
-		> $(ECO3_CHECK_DIR)/via12.txt; status=$$?; cat $(ECO3_CHECK_DIR)/via12.txt; exit $$status
-
-test-via12-report-fails:
-	@echo "test: a DEF without routed nets must stop the VIA12 report"
-	@python3 scripts/via12_report.py tests/cases/floorplan_bad_row.def tests/cases/floorplan_bad_row.def; \
-		status=$$?; test $$status -eq 2 || { echo "test: exit $$status, not 2"; exit 1; }
-	@echo "test: the VIA12 report stopped as expected"
-
-# ECO 2 against ECO 1 must fail the metal-only comparison, since ECO 2 adds cells, and a GDS file cut short must
-# fail as a comparison that cannot run
-test-mask-check-fails: $(BUILD)/eco2/rxbf.odb
-	@mkdir -p $(ECO3_CHECK_DIR)/tests
-	@echo "test: ECO 2 against ECO 1 must fail the metal-only mask comparison"
-	@python3 scripts/mask_diff.py $(ECO_DIR)/rxbf.gds $(ECO2_DIR)/rxbf.gds --metal-only \
-		> $(ECO3_CHECK_DIR)/tests/masks_eco2.txt 2>&1; status=$$?; tail -2 $(ECO3_CHECK_DIR)/tests/masks_eco2.txt; \
-		test $$status -eq 1 || { echo "test: exit $$status, not 1"; exit 1; }; \
-		grep -q "^mask: FAIL: a metal-only change altered .*M1" $(ECO3_CHECK_DIR)/tests/masks_eco2.txt \
-		|| { echo "test: M1 is not among the altered layers"; exit 1; }
-	@echo "test: a GDS file cut short must fail as a comparison that cannot run"
-	@head -c 1000000 $(ECO2_DIR)/rxbf.gds > $(ECO3_CHECK_DIR)/tests/cut.gds
-	@python3 scripts/mask_diff.py $(ECO2_DIR)/rxbf.gds $(ECO3_CHECK_DIR)/tests/cut.gds --metal-only \
-		> $(ECO3_CHECK_DIR)/tests/masks_cut.txt 2>&1; status=$$?; tail -1 $(ECO3_CHECK_DIR)/tests/masks_cut.txt; \
-		test $$status -eq 2 || { echo "test: exit $$status, not 2"; exit 1; }
-	@echo "test: every bad mask comparison failed as expected"
-
-# The four-state reset check on the ECO 3 netlist
-xcheck-eco3: $(BUILD)/eco3/rxbf.odb
-	scripts/xcheck.sh netlist $(ECO3_DIR)/rxbf.v
-
-# Each bad copy of the ECO 3 database must fail the ECO 3 check with the faults that scripts/eco_bad_layout.tcl
-# names for it: an unused spare buffer moved ten sites and legalized, a kept inverter resized to a smaller one of
-# the same width, the data inputs of two kept scan flops swapped, and a used spare flop hung on the output of a
-# clock gate. Each copy routes its touched nets again.
-ECO3_BAD_CASES = spare_moved cell_resized connection_swapped spare_flop_gated
-
-test-eco3-check-fails:
-	$(call eco3_check_inputs)
-	@mkdir -p $(ECO3_CHECK_DIR)/tests
-	@for case in $(ECO3_BAD_CASES); do \
-		echo "test: ECO 3 layout with $$case must fail the ECO 3 check"; \
-		out=$(abspath $(ECO3_CHECK_DIR))/tests/$$case; \
-		$(ECO3_CHECK_LAYOUT) run RUN_SCRIPT=$(abspath scripts/eco_bad_layout.tcl) RUN_LOG_NAME_STEM=eco_bad_$$case \
-			DATABASE=$(abspath $(ECO3_DATABASE)) REFERENCE_LISTING=$(abspath $(ECO3_CHECK_DIR))/reference.txt \
-			CLOCK_SDC=$(abspath $(FUNC_SDC)) BAD_CASE=$$case BAD_DATABASE=$$out.odb > $$out.make.log 2>&1 \
-			|| { tail -20 $$out.make.log; exit 1; }; \
-		grep "^eco_bad: " $$out.make.log; \
-		$(ECO3_DUMP) RUN_LOG_NAME_STEM=eco_dump_$$case DATABASE=$$out.odb DUMP=$$out.txt > $$out.dump.log 2>&1 \
-			|| { tail -20 $$out.dump.log; exit 1; }; \
-		if $(ECO3_COMPARE) --eco $$out.txt > $$out.log 2>&1; then \
-			echo "test: $$case passed the ECO 3 check, which it must not"; exit 1; \
-		fi; \
-		sed -n 's/^eco_bad: expect: //p' $$out.make.log > $$out.expect; \
-		test -s $$out.expect || { echo "test: $$case expects nothing"; exit 1; }; \
-		while read -r fault; do \
-			if grep -qF "eco_check: FAIL $$fault" $$out.log; then \
-				echo "test: $$case fails with $$fault as expected"; \
-			else \
-				echo "test: $$case does not fail with $$fault (see $$out.log)"; exit 1; \
-			fi; \
-		done < $$out.expect; \
-		rm -f $$out.odb; \
-	done
-	@echo "test: every bad ECO 3 layout failed as expected"
-
-# Scan shift check of each ECO database, on a netlist written from it into a folder of its own. ECO 1 keeps the
-# base's chains, so it is checked against the base's stitching record, and ECO 2 and ECO 3 against the records
-# of their own stitching. ECO 3 also gives each chain's length against ECO 2's, since a chain that takes a
-# spare flop needs one more shift cycle and inverts once more. The netlist session takes ECO_CHECK_THREADS, so
-# that THREADS and the stage records stay as they are.
 ECO_SCAN_DIR ?= $(ECO_DIR)/scan
-ECO2_SCAN_RECORD ?= $(ECO2_DIR)/scan_record.log
-ECO2_SCAN_DIR ?= $(ECO2_DIR)/scan
-ECO3_SCAN_RECORD ?= $(ECO3_DIR)/scan_record.log
-ECO3_SCAN_DIR ?= $(ECO3_DIR)/scan
 
-.PHONY: scan-check-eco scan-check-eco2 scan-check-eco3
+.PHONY: scan-check-eco
 
 # Write the netlist of one database (first argument) into a folder (third) and check it with a record (second)
 # and any further options (fourth)
@@ -1072,29 +757,21 @@ endef
 scan-check-eco: $(CELL_MODELS)
 	$(call scan_check_database,$(ECO_DIR)/rxbf.odb,$(STITCH_RECORD),$(ECO_SCAN_DIR))
 
-scan-check-eco2: $(CELL_MODELS)
-	$(call scan_check_database,$(ECO2_DATABASE),$(ECO2_SCAN_RECORD),$(ECO2_SCAN_DIR))
-
-scan-check-eco3: $(CELL_MODELS)
-	$(call scan_check_database,$(ECO3_DATABASE),$(ECO3_SCAN_RECORD),$(ECO3_SCAN_DIR),--reference-record $(ECO2_SCAN_RECORD))
-
 # Final check of a base and an ECO database against the targets that sign-off does not measure: utilisation,
 # SLVT share, clock transition at both corners, skew at the port registers, hold buffer area and the SRAM clock
 # lead. A layout session writes the figures on the flow's own extraction, and scripts/final_check.py judges them.
-# FINAL_DATABASE and the FINAL_ECO*_DATABASE variables may name kept copies, since the checks read them only.
-# Every database is held to the production stepping's limits. ECO 2 and ECO 3 must hold spare cells, and their
-# checks also judge the spares' count, kinds, clusters and reach. FINAL_CHECK_THREADS sets the session's threads
+# FINAL_DATABASE and the FINAL_*_DATABASE variables may name kept copies, since the checks read them only.
+# Every database is held to the production stepping's limits. The speed grade and the 3:1 outline must hold spare
+# cells, and their checks also judge the spares' count, kinds, clusters and reach. FINAL_CHECK_THREADS sets the session's threads
 # and leaves THREADS as it is.
 FINAL_DATABASE ?= $(RESULTS)/6_final.odb
 FINAL_ECO_DATABASE ?= $(ECO_DIR)/rxbf.odb
-FINAL_ECO2_DATABASE ?= $(ECO2_DIR)/rxbf.odb
-FINAL_ECO3_DATABASE ?= $(ECO3_DIR)/rxbf.odb
 FINAL_CHECK_DIR ?= $(BUILD)/final_check
 FINAL_CHECK_THREADS ?= $(THREADS)
 FINAL_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(FINAL_CHECK_DIR))/layout NUM_CORES=$(FINAL_CHECK_THREADS)
 FINAL_CHECK = python3 scripts/final_check.py
 
-.PHONY: final-check final-check-eco final-check-eco2 final-check-eco3 test-final-check-fails
+.PHONY: final-check final-check-eco test-final-check-fails
 
 # Figures of one database (first argument) in a folder of its own (second), then the check with its options (third)
 define final_check
@@ -1114,12 +791,6 @@ final-check:
 
 final-check-eco:
 	$(call final_check,$(FINAL_ECO_DATABASE),eco)
-
-final-check-eco2:
-	$(call final_check,$(FINAL_ECO2_DATABASE),eco2,--spares)
-
-final-check-eco3:
-	$(call final_check,$(FINAL_ECO3_DATABASE),eco3,--spares)
 
 # Each bad figures file must fail the final check, with the options that its header gives, in exactly the checks
 # that its header expects
@@ -1174,316 +845,18 @@ FRAME_READING_THREADS ?= 4
 frame-reading-proof:
 	@THREADS=$(FRAME_READING_THREADS) tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/bit1
 
-# The same proof on each patched design copy's frame and table controllers
-.PHONY: frame-reading-proof-eco2 frame-reading-proof-eco3 test-frame-reading-proof-eco3-fails
-
-frame-reading-proof-eco2:
-	python3 scripts/eco_source.py --out $(FRAME_READING_DIR)/eco2_source $(ECO2_PATCHES)
-	@RTL_DIR=$(FRAME_READING_DIR)/eco2_source/rtl THREADS=$(FRAME_READING_THREADS) \
-		tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/eco2_bit1
-
-frame-reading-proof-eco3:
-	python3 scripts/eco_source.py --out $(FRAME_READING_DIR)/eco3_source $(ECO3_PATCHES)
-	@RTL_DIR=$(FRAME_READING_DIR)/eco3_source/rtl THREADS=$(FRAME_READING_THREADS) \
-		tools/frame_reading_proof.sh prove 1 $(FRAME_READING_DIR)/eco3_bit1
-
-test-frame-reading-proof-eco3-fails:
-	python3 scripts/eco_source.py --out $(FRAME_READING_DIR)/eco3_source $(ECO3_PATCHES)
-	@echo "test: CYCLE_LAST_WEIGHT with bit 3 inverted in release 1.2's patched copy must fail the frame-reading proof"
-	@RTL_DIR=$(FRAME_READING_DIR)/eco3_source/rtl THREADS=$(FRAME_READING_THREADS) \
-		tools/frame_reading_proof.sh expect-difference 3 $(FRAME_READING_DIR)/eco3_bit3
-
 test-frame-reading-proof-fails:
 	@echo "test: CYCLE_LAST_WEIGHT with bit 3 inverted must fail the frame-reading proof"
 	@THREADS=$(FRAME_READING_THREADS) tools/frame_reading_proof.sh expect-difference 3 $(FRAME_READING_DIR)/bit3
 
-# Release 1.1 on the production stepping (ECO 2): the frozen RTL, bench and model copied to ECO2_SOURCE with the
-# patches in eco/ applied, and that copy synthesized in a build folder of its own as the reference of the
-# gate-level patch and of its equivalence proof
-ECO2_DIR = $(BUILD)/eco2
-ECO2_SOURCE = $(ECO2_DIR)/source
-ECO2_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO2_NETLIST = $(ECO2_DIR)/synth/rxbf.v
+# Spare cells of the speed grade and the 3:1 outline: at most this many, each buffer within the first
+# distance and each flop within the second of the cells that it can stand in for (um)
+SPARES_MAX_CELLS = 600
+SPARES_BUFFER_UM = 50
+SPARES_FLOP_UM = 100
 
-.PHONY: eco2-source eco2-synth
-
-eco2-source:
-	python3 scripts/eco_source.py --out $(ECO2_SOURCE) $(ECO2_PATCHES)
-
-eco2-synth: eco2-source
-	@$(MAKE) --no-print-directory BUILD=$(ECO2_DIR) DESIGN_JSON=$(ECO2_SOURCE)/design.json synth
-
-# Release 1.2 (ECO 3): release 1.1's patched copy with the patches in eco/release_1_2 applied after them, in
-# ECO3_SOURCE, and that copy synthesized in a build folder of its own as the reference of ECO 3
-ECO3_DIR = $(BUILD)/eco3
-ECO3_SOURCE = $(ECO3_DIR)/source
-ECO3_PATCHES = $(ECO2_PATCHES) $(sort $(wildcard eco/release_1_2/*.patch))
-ECO3_NETLIST = $(ECO3_DIR)/synth/rxbf.v
-
-.PHONY: eco3-source eco3-synth
-
-eco3-source:
-	python3 scripts/eco_source.py --out $(ECO3_SOURCE) $(ECO3_PATCHES)
-
-eco3-synth: eco3-source
-	@$(MAKE) --no-print-directory BUILD=$(ECO3_DIR) DESIGN_JSON=$(ECO3_SOURCE)/design.json synth
-
-# ECO 3 on the routed ECO 2 database, with its spares, in a layout work folder of its own under $(ECO3_DIR). The
-# patch is derived as for ECO 2 with the spares left out, each large cone is replaced by a small form over ECO 2's
-# nets where a SAT proof allows, and the new logic is mapped onto the spare gates. The layout stage assigns each
-# new gate and register to a free spare and reconnects in metal only.
-ECO3_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO3_DIR)/layout) NUM_CORES=$(ECO_THREADS)
-ECO3_RESULTS = $(ECO3_DIR)/layout/results/asap7/rxbf/base
-ECO3_REPORTS = $(ECO3_DIR)/layout/reports/asap7/rxbf/base
-ECO3_PATCH_DIR = $(ECO3_DIR)/patch
-ECO3_PATCH = $(ECO3_DIR)/patch.txt
-ECO3_BUFFER_UM = 20
-ECO3_SEGMENT_UM = 50
-ECO3_SCAN_REACH_UM = 25
-ECO3_INPUTS = $(ECO2_DIR)/rxbf.odb $(ECO3_PATCH) flow/config.mk flow/eco3.tcl $(ECO2_RESULTS)/6_final.sdc \
-	flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
-
-.PHONY: eco3 eco3-patch
-
-eco3-patch: $(ECO3_PATCH)
-
-$(ECO3_PATCH): eco3-synth $(ECO2_DIR)/rxbf.odb scripts/eco2_patch.py scripts/eco3_patch.py
-	@mkdir -p $(ECO3_PATCH_DIR)
-	@python3 scripts/eco2_patch.py --patched $(ECO3_NETLIST) --eco $(ECO2_DIR)/rxbf.v --spares 'spare_*' \
-		--prefix eco3 --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(ECO3_PATCH_DIR)/cones.txt \
-		> $(ECO3_PATCH_DIR)/cones.log 2>&1 || { tail -20 $(ECO3_PATCH_DIR)/cones.log; exit 1; }
-	@grep -v "eco2_patch: changed " $(ECO3_PATCH_DIR)/cones.log
-	@python3 scripts/eco3_patch.py --patched $(ECO3_NETLIST) --eco $(ECO2_DIR)/rxbf.v \
-		--kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --patch $(ECO3_PATCH_DIR)/cones.txt \
-		--logic $(ECO3_PATCH_DIR)/logic.v --library $(ECO3_PATCH_DIR)/spare_gates.lib \
-		> $(ECO3_PATCH_DIR)/forms.log 2>&1 || { tail -20 $(ECO3_PATCH_DIR)/forms.log; exit 1; }
-	@grep -v " refused$$" $(ECO3_PATCH_DIR)/forms.log
-	@$(call map_spares,eco3_logic,$(ECO3_PATCH_DIR)/spare_gates.lib,$(ECO3_PATCH_DIR)/mapped.v,$(ECO3_PATCH_DIR)/logic.v) \
-		> $(ECO3_PATCH_DIR)/map.log 2>&1 || { tail -20 $(ECO3_PATCH_DIR)/map.log; exit 1; }
-	@python3 scripts/eco3_patch.py --patched $(ECO3_NETLIST) --eco $(ECO2_DIR)/rxbf.v \
-		--kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --patch $(ECO3_PATCH_DIR)/cones.txt \
-		--logic $(ECO3_PATCH_DIR)/logic.v --library $(ECO3_PATCH_DIR)/spare_gates.lib \
-		--mapped $(ECO3_PATCH_DIR)/mapped.v --out $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(eval $(call stage_record,eco3,$(ECO3_INPUTS),$(ECO3_PATCH),eco3 threads $(ECO_THREADS) buffer $(ECO3_BUFFER_UM) $(ECO3_SEGMENT_UM) scan $(ECO3_SCAN_REACH_UM)))
-
-eco3: $(ECO3_DIR)/rxbf.odb
-
-$(ECO3_DIR)/rxbf.odb: $(RECORDS)/eco3.inputs
-	rm -rf $(ECO3_DIR)/layout $(ECO3_DIR)/rxbf.* $(ECO3_DIR)/scan_record.log $(ECO3_DIR)/spare_map.txt
-	@mkdir -p $(ECO3_DIR)
-	@echo "eco3: spares, clock leaves, scan links and metal-only routing on $(ECO2_DIR)/rxbf.odb"
-	@$(ECO3_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco3.tcl) RUN_LOG_NAME_STEM=6_0_eco3 \
-		ECO3_BASE=$(abspath $(ECO2_DIR)/rxbf.odb) ECO3_PATCH=$(abspath $(ECO3_PATCH)) \
-		ECO3_SCAN_RECORD=$(abspath $(ECO3_DIR)/scan_record.log) ECO3_SPARE_MAP=$(abspath $(ECO3_DIR)/spare_map.txt) \
-		ECO3_SDC=$(abspath $(ECO2_RESULTS)/6_final.sdc) ECO3_BUFFER_UM=$(ECO3_BUFFER_UM) ECO3_SEGMENT_UM=$(ECO3_SEGMENT_UM) \
-		ECO3_SCAN_REACH_UM=$(ECO3_SCAN_REACH_UM) \
-		> $(ECO3_DIR)/eco3_stage.log 2>&1 \
-		|| { tail -30 $(ECO3_DIR)/eco3_stage.log; exit 1; }
-	@grep "^eco3: [a-z_0-9]* " $(ECO3_DIR)/eco3_stage.log
-	@echo "eco3: final report and GDS"
-	@$(ECO3_LAYOUT) do-6_report do-gds > $(ECO3_DIR)/final.log 2>&1 || { tail -30 $(ECO3_DIR)/final.log; exit 1; }
-	@echo "eco3: figures and picture"
-	@$(ECO3_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_figures \
-		> $(ECO3_REPORTS)/6_final_figures.log 2>&1 || { tail -20 $(ECO3_REPORTS)/6_final_figures.log; exit 1; }
-	@grep "^Stage report" $(ECO3_REPORTS)/6_final_figures.log
-	@DEF=$(abspath $(ECO3_RESULTS)/6_final.def) IMAGE=$(abspath $(ECO3_REPORTS)/6_final.png) \
-		MARKERS=$(abspath $(ECO3_REPORTS)/eco3_drc.rpt) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(ECO3_REPORTS)/6_final_picture.log 2>&1 \
-		|| { tail -20 $(ECO3_REPORTS)/6_final_picture.log; exit 1; }
-	cp $(ECO3_RESULTS)/6_final.def $(ECO3_DIR)/rxbf.def
-	cp $(ECO3_RESULTS)/6_final.gds $(ECO3_DIR)/rxbf.gds
-	cp $(ECO3_RESULTS)/6_final.v $(ECO3_DIR)/rxbf.v
-	cp $(ECO3_RESULTS)/6_final.odb $@
-
-# Hand-off views of the ECO 2 database, beside it, on the ECO constraints. The abstract and the pin order must
-# equal ECO 1's, since ECO 2 keeps the pins.
-.PHONY: handoff-eco2
-
-handoff-eco2: $(ECO2_DIR)/rxbf.odb
-	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO2_RESULTS) HANDOFF_DIR=$(ECO2_DIR)/handoff \
-		HANDOFF_DATABASE=eco2 HANDOFF_SDC_DIR=constraints/eco
-
-# Hand-off views of the ECO 3 database, beside it, on the ECO constraints. ECO 3 keeps the pins too.
-.PHONY: handoff-eco3
-
-handoff-eco3: $(ECO3_DIR)/rxbf.odb
-	@$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(ECO3_RESULTS) HANDOFF_DIR=$(ECO3_DIR)/handoff \
-		HANDOFF_DATABASE=eco3 HANDOFF_SDC_DIR=constraints/eco
-
-# Equivalence of the ECO 2 netlist and the patched RTL, with the patched synthesis as the source of the hints.
-# EQUIV_THREADS sets the proof's own thread count and leaves THREADS, and so the stage records, as they are.
+# EQUIV_THREADS sets a proof's own thread count and leaves THREADS, and so the stage records, as they are
 EQUIV_THREADS ?= $(THREADS)
-ECO2_EQUIV_DIR = $(ECO2_DIR)/equiv
-ECO2_EQUIV_TEST_DIR = $(ECO2_DIR)/equiv_eco1
-ECO2_EQUIVALENCE = DESIGN_JSON=$(ECO2_SOURCE)/design.json EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIVALENCE)
-
-.PHONY: eco2-equiv test-eco2-equiv-fails
-
-eco2-equiv: $(ECO2_DIR)/rxbf.odb
-	@$(ECO2_EQUIVALENCE) prepare $(ECO2_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_DIR)
-	@EQUIV_CLAIM="the ECO 2 netlist equals the patched RTL" $(ECO2_EQUIVALENCE) prove $(ECO2_EQUIV_DIR)
-
-# Two netlists must differ from the patched RTL: the ECO 2 netlist with one gate changed, and the ECO 1
-# netlist, which lacks the second fraction. The second has ended with no answer (exit 2) so far, since the
-# difference shows only after a write and a read of ENV_FRACTION.
-ECO2_EQUIV_GATE_DIR = $(ECO2_DIR)/equiv_changed_gate
-
-test-eco2-equiv-fails: $(ECO2_DIR)/rxbf.odb $(ECO_DIR)/rxbf.odb
-	@echo "test: the ECO 2 netlist with one gate changed must differ from the patched RTL"
-	@$(ECO2_EQUIVALENCE) prepare $(ECO2_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_GATE_DIR)
-	@python3 tools/change_gate.py $(ECO2_EQUIV_GATE_DIR)/in/rxbf.v
-	@$(ECO2_EQUIVALENCE) expect-difference $(ECO2_EQUIV_GATE_DIR)
-	@echo "test: the ECO 1 netlist must differ from the patched RTL"
-	@$(ECO2_EQUIVALENCE) prepare $(ECO_DIR)/rxbf.odb $(ECO2_NETLIST) $(ECO2_EQUIV_TEST_DIR)
-	@$(ECO2_EQUIVALENCE) expect-difference $(ECO2_EQUIV_TEST_DIR)
-
-# Equivalence of the ECO 3 netlist and release 1.2's patched RTL. The spare flops that took the new registers
-# are given those registers' names in the proof's copy of the netlist, from the layout stage's spare map.
-ECO3_EQUIV_DIR = $(ECO3_DIR)/equiv
-ECO3_EQUIV_GATE_DIR = $(ECO3_DIR)/equiv_changed_gate
-ECO3_EQUIV_READ_DIR = $(ECO3_DIR)/equiv_read_swap
-ECO3_EQUIVALENCE = DESIGN_JSON=$(ECO3_SOURCE)/design.json EQUIV_THREADS=$(EQUIV_THREADS) \
-	EQUIV_RENAMES=$(abspath $(ECO3_DIR)/spare_map.txt) $(EQUIVALENCE)
-
-.PHONY: eco3-equiv test-eco3-equiv-fails
-
-eco3-equiv: $(ECO3_DIR)/rxbf.odb
-	@$(ECO3_EQUIVALENCE) prepare $(ECO3_DIR)/rxbf.odb $(ECO3_NETLIST) $(ECO3_EQUIV_DIR)
-	@EQUIV_CLAIM="the ECO 3 netlist equals release 1.2's patched RTL" $(ECO3_EQUIVALENCE) prove $(ECO3_EQUIV_DIR)
-
-test-eco3-equiv-fails: $(ECO3_DIR)/rxbf.odb
-	@echo "test: the ECO 3 netlist with read-data bits 2 and 3 swapped must differ from release 1.2's patched RTL"
-	@$(ECO3_EQUIVALENCE) prepare $(ECO3_DIR)/rxbf.odb $(ECO3_NETLIST) $(ECO3_EQUIV_READ_DIR)
-	@python3 scripts/swap_pins.py $(ECO3_EQUIV_READ_DIR)/in/rxbf.v 'u_regs.read_data[2]$$_DFFE_PP_' D \
-		'u_regs.read_data[3]$$_DFFE_PP_' D
-	@$(ECO3_EQUIVALENCE) expect-difference $(ECO3_EQUIV_READ_DIR)
-	@echo "test: the ECO 3 netlist with the clip registers' inputs swapped must differ from release 1.2's patched RTL"
-	@$(ECO3_EQUIVALENCE) prepare $(ECO3_DIR)/rxbf.odb $(ECO3_NETLIST) $(ECO3_EQUIV_GATE_DIR)
-	@python3 scripts/swap_pins.py $(ECO3_EQUIV_GATE_DIR)/in/rxbf.v 'u_envelope.clip_low$$_DFF_P_' D \
-		'u_envelope.clip_high$$_DFF_P_' D
-	@$(ECO3_EQUIVALENCE) expect-difference $(ECO3_EQUIV_GATE_DIR)
-
-# Register-cut comparison of a layout netlist with its synthesis, by random simulation (scripts/cut_compare.py):
-# a search for differences beside the equivalence proofs, which finds the two differences that the equivalence
-# checker leaves without an answer (the second cases of test-eco2-equiv-fails and test-eco3-equiv-fails).
-CUT_COMPARE = python3 scripts/cut_compare.py --kit $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CUT_COMPARE_DIR = $(BUILD)/cut_compare
-
-.PHONY: cut-compare-eco2 cut-compare-eco3 test-cut-compare-fails
-
-cut-compare-eco2: $(ECO2_DIR)/rxbf.odb
-	$(CUT_COMPARE) --reference $(ECO2_NETLIST) --netlist $(ECO2_DIR)/rxbf.v
-
-cut-compare-eco3: $(ECO3_DIR)/rxbf.odb
-	$(CUT_COMPARE) --reference $(ECO3_NETLIST) --netlist $(ECO3_DIR)/rxbf.v --renames $(ECO3_DIR)/spare_map.txt \
-		--work $(CUT_COMPARE_DIR)/eco3
-
-# The ECO 3 netlist with the clip registers' data inputs swapped must differ at both clip registers, the ECO 1
-# netlist must lack release 1.1's new ENV_FRACTION registers and differ in its read data, and a netlist that cannot
-# be read must stop the comparison
-test-cut-compare-fails: $(ECO3_DIR)/rxbf.odb
-	@mkdir -p $(CUT_COMPARE_DIR)/tests
-	@echo "test: the ECO 3 netlist with the clip registers' inputs swapped must differ at both clip registers"
-	@cp $(ECO3_DIR)/rxbf.v $(CUT_COMPARE_DIR)/tests/eco3_clip_swap.v
-	@python3 scripts/swap_pins.py $(CUT_COMPARE_DIR)/tests/eco3_clip_swap.v \
-		$$(awk '$$2 == "u_envelope.clip_low$$_DFF_P_" {print $$1}' $(ECO3_DIR)/spare_map.txt) D \
-		$$(awk '$$2 == "u_envelope.clip_high$$_DFF_P_" {print $$1}' $(ECO3_DIR)/spare_map.txt) D
-	@log=$(CUT_COMPARE_DIR)/tests/eco3_clip_swap.log; \
-	$(CUT_COMPARE) --reference $(ECO3_NETLIST) --netlist $(CUT_COMPARE_DIR)/tests/eco3_clip_swap.v \
-		--renames $(ECO3_DIR)/spare_map.txt --work $(CUT_COMPARE_DIR)/tests/eco3_clip_swap > $$log 2>&1; status=$$?; \
-	tail -4 $$log; test $$status -eq 1 || { echo "test: exit $$status, not 1"; exit 1; }; \
-	for register in clip_low clip_high; do \
-		grep -q "^cut_compare: differs: u_envelope.$$register\$$_DFF_P_/D" $$log \
-			|| { echo "test: $$register is not named as differing"; exit 1; }; \
-	done; grep -q "^cut_compare: 13781 compare points: 2 differ, 0 missing" $$log \
-		|| { echo "test: other points than the two clip registers differ"; exit 1; }
-	@echo "test: the ECO 1 netlist must lack ENV_FRACTION's new registers and differ in its read data"
-	@log=$(CUT_COMPARE_DIR)/tests/eco1_against_eco2.log; \
-	$(CUT_COMPARE) --reference $(ECO2_NETLIST) --netlist $(ECO_DIR)/rxbf.v > $$log 2>&1; status=$$?; \
-	tail -2 $$log; test $$status -eq 1 || { echo "test: exit $$status, not 1"; exit 1; }; \
-	grep -q "^cut_compare: missing from the netlist: u_regs.env_fraction" $$log \
-		|| { echo "test: ENV_FRACTION's new registers are not named as missing"; exit 1; }; \
-	grep -q "^cut_compare: differs: u_regs.read_data" $$log \
-		|| { echo "test: the read data of ENV_FRACTION is not named as differing"; exit 1; }
-	@echo "test: a netlist that cannot be read must stop the comparison"
-	@$(CUT_COMPARE) --reference $(ECO3_NETLIST) --netlist $(CUT_COMPARE_DIR)/tests/missing.v \
-		> $(CUT_COMPARE_DIR)/tests/missing.log 2>&1; status=$$?; tail -1 $(CUT_COMPARE_DIR)/tests/missing.log; \
-		test $$status -eq 2 || { echo "test: exit $$status, not 2"; exit 1; }
-	@echo "test: every bad netlist failed the register-cut comparison as expected"
-
-# ECO 2 on the routed ECO 1 database, in a layout work folder of its own under $(ECO2_DIR). The patch is derived
-# from the patched synthesis and the ECO 1 netlist; the patch stage applies it, places the new cells, hangs the
-# new flops on the clock and the scan chains, and routes; the repair stage then runs the production-stepping
-# repair of flow/eco.tcl on that routed database. The ECO 2 database, DEF, GDS and netlist are copied to
-# $(ECO2_DIR)/rxbf.*, and its scan record to $(ECO2_DIR)/scan_record.log.
-ECO2_LAYOUT = $(LAYOUT) WORK_HOME=$(abspath $(ECO2_DIR)/layout) NUM_CORES=$(ECO_THREADS)
-ECO2_RESULTS = $(ECO2_DIR)/layout/results/asap7/rxbf/base
-ECO2_REPORTS = $(ECO2_DIR)/layout/reports/asap7/rxbf/base
-ECO2_PATCH = $(ECO2_DIR)/patch.txt
-ECO2_PLACE_DENSITY = 0.65
-ECO2_LEAF_BUFFER = BUFx10_ASAP7_75t_L
-ECO2_SPARES_MAX_CELLS = 600
-ECO2_SPARES_BUFFER_UM = 50
-ECO2_SPARES_FLOP_UM = 100
-ECO2_INPUTS = $(ECO_DIR)/rxbf.odb $(ECO2_PATCH) flow/config.mk flow/eco2.tcl flow/eco.tcl flow/eco2_spares.tcl \
-	flow/eco_layout.sdc $(SDC_FILES) flow/global_route_layers.tcl flow/stage_report.tcl flow/picture.tcl
-
-.PHONY: eco2 eco2-patch
-
-eco2-patch: $(ECO2_PATCH)
-
-$(ECO2_PATCH): eco2-synth $(ECO_DIR)/rxbf.odb scripts/eco2_patch.py
-	@python3 scripts/eco2_patch.py --patched $(ECO2_NETLIST) --eco $(ECO_DIR)/rxbf.v \
-		--kit $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $@.new > $(ECO2_DIR)/patch.log 2>&1 \
-		|| { tail -20 $(ECO2_DIR)/patch.log; exit 1; }
-	@grep -v "eco2_patch: changed " $(ECO2_DIR)/patch.log
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(eval $(call stage_record,eco2,$(ECO2_INPUTS),$(ECO2_PATCH),eco2 threads $(ECO_THREADS) density $(ECO2_PLACE_DENSITY) leaf $(ECO2_LEAF_BUFFER) spares $(ECO2_SPARES_MAX_CELLS) $(ECO2_SPARES_BUFFER_UM) $(ECO2_SPARES_FLOP_UM)))
-
-eco2: $(ECO2_DIR)/rxbf.odb
-
-$(ECO2_DIR)/rxbf.odb: $(RECORDS)/eco2.inputs
-	rm -rf $(ECO2_DIR)/layout $(ECO2_DIR)/rxbf.* $(ECO2_DIR)/scan_record.log
-	@mkdir -p $(ECO2_DIR)
-	@echo "eco2: patch, placement, clock, scan and routing on $(ECO_DIR)/rxbf.odb"
-	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2.tcl) RUN_LOG_NAME_STEM=6_0_eco2_patch \
-		ECO2_BASE=$(abspath $(ECO_DIR)/rxbf.odb) ECO2_PATCH=$(abspath $(ECO2_PATCH)) \
-		ECO2_SCAN_RECORD=$(abspath $(ECO2_DIR)/scan_record.log) ECO2_SDC=$(abspath flow/eco_layout.sdc) \
-		ECO2_PLACE_DENSITY=$(ECO2_PLACE_DENSITY) ECO2_LEAF_BUFFER=$(ECO2_LEAF_BUFFER) \
-		> $(ECO2_DIR)/patch_stage.log 2>&1 \
-		|| { tail -30 $(ECO2_DIR)/patch_stage.log; exit 1; }
-	@grep "^eco2: " $(ECO2_DIR)/patch_stage.log
-	@echo "eco2: repair, legalization and routing on the patched database"
-	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco2_repair \
-		ECO_BASE=$(abspath $(ECO2_RESULTS)/6_0_patch.odb) ECO_SDC=$(abspath flow/eco_layout.sdc) \
-		> $(ECO2_DIR)/repair_stage.log 2>&1 || { tail -30 $(ECO2_DIR)/repair_stage.log; exit 1; }
-	@grep "^eco: " $(ECO2_DIR)/repair_stage.log
-	@echo "eco2: spare cells, their ties and routing on the repaired database"
-	mv $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_repair.odb
-	mv $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_repair.sdc
-	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2_spares.tcl) RUN_LOG_NAME_STEM=6_1_eco2_spares \
-		SPARES_BASE=$(abspath $(ECO2_RESULTS)/6_1_repair.odb) SPARES_SDC=$(abspath $(ECO2_RESULTS)/6_1_repair.sdc) \
-		SPARES_MAX_CELLS=$(ECO2_SPARES_MAX_CELLS) SPARES_BUFFER_DISTANCE_UM=$(ECO2_SPARES_BUFFER_UM) \
-		SPARES_FLOP_DISTANCE_UM=$(ECO2_SPARES_FLOP_UM) > $(ECO2_DIR)/spares_stage.log 2>&1 \
-		|| { tail -30 $(ECO2_DIR)/spares_stage.log; exit 1; }
-	@grep "^spares: [a-z_]* " $(ECO2_DIR)/spares_stage.log
-	@echo "eco2: final report and GDS"
-	@$(ECO2_LAYOUT) do-6_report do-gds > $(ECO2_DIR)/final.log 2>&1 || { tail -30 $(ECO2_DIR)/final.log; exit 1; }
-	@echo "eco2: figures and picture"
-	@$(ECO2_LAYOUT) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_figures \
-		> $(ECO2_REPORTS)/6_final_figures.log 2>&1 || { tail -20 $(ECO2_REPORTS)/6_final_figures.log; exit 1; }
-	@grep "^Stage report" $(ECO2_REPORTS)/6_final_figures.log
-	@DEF=$(abspath $(ECO2_RESULTS)/6_final.def) IMAGE=$(abspath $(ECO2_REPORTS)/6_final.png) \
-		MARKERS=$(abspath $(ECO2_REPORTS)/5_route_drc.rpt) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/picture.tcl > $(ECO2_REPORTS)/6_final_picture.log 2>&1 \
-		|| { tail -20 $(ECO2_REPORTS)/6_final_picture.log; exit 1; }
-	cp $(ECO2_RESULTS)/6_final.def $(ECO2_DIR)/rxbf.def
-	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_DIR)/rxbf.gds
-	cp $(ECO2_RESULTS)/6_final.v $(ECO2_DIR)/rxbf.v
-	cp $(ECO2_RESULTS)/6_final.odb $@
 
 # Release 1.3: the 1.12 GHz speed grade, a full layout from synthesis in $(FAST_DIR). Its source is release 1.2's
 # patched copy with the grade's patches in eco/release_1_3 applied after them, in FAST_SOURCE; its constraints are
@@ -1520,7 +893,7 @@ fast-place: fast-source
 fast-flow: fast-source
 	@$(FAST_FLOW) place final
 
-$(eval $(call stage_record,fast,$(FAST_INPUTS),fast-flow,fast spares $(ECO2_SPARES_MAX_CELLS) $(ECO2_SPARES_BUFFER_UM) $(ECO2_SPARES_FLOP_UM)))
+$(eval $(call stage_record,fast,$(FAST_INPUTS),fast-flow,fast spares $(SPARES_MAX_CELLS) $(SPARES_BUFFER_UM) $(SPARES_FLOP_UM)))
 
 fast: $(FAST_DIR)/rxbf.odb
 
@@ -1537,8 +910,8 @@ $(FAST_DIR)/rxbf.odb: $(RECORDS)/fast.inputs
 	mv $(FAST_STAGE_RESULTS)/6_1_fill.sdc $(FAST_STAGE_RESULTS)/6_1_repair.sdc
 	@$(FAST_STAGE_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2_spares.tcl) RUN_LOG_NAME_STEM=6_1_fast_spares \
 		SPARES_BASE=$(abspath $(FAST_STAGE_RESULTS)/6_1_repair.odb) \
-		SPARES_SDC=$(abspath $(FAST_STAGE_RESULTS)/6_1_repair.sdc) SPARES_MAX_CELLS=$(ECO2_SPARES_MAX_CELLS) \
-		SPARES_BUFFER_DISTANCE_UM=$(ECO2_SPARES_BUFFER_UM) SPARES_FLOP_DISTANCE_UM=$(ECO2_SPARES_FLOP_UM) \
+		SPARES_SDC=$(abspath $(FAST_STAGE_RESULTS)/6_1_repair.sdc) SPARES_MAX_CELLS=$(SPARES_MAX_CELLS) \
+		SPARES_BUFFER_DISTANCE_UM=$(SPARES_BUFFER_UM) SPARES_FLOP_DISTANCE_UM=$(SPARES_FLOP_UM) \
 		> $(FAST_DIR)/spares_stage.log 2>&1 || { tail -30 $(FAST_DIR)/spares_stage.log; exit 1; }
 	@grep "^spares: [a-z_]* " $(FAST_DIR)/spares_stage.log
 	@echo "fast: final report and GDS"
@@ -1660,11 +1033,12 @@ copy-point-check: fast-source
 copy-point-check-netlist: $(FAST_DIR)/rxbf.odb
 	scripts/copy_point_check.sh --netlist $(FAST_DIR)/rxbf.v
 
-test-copy-point-fails: eco3-source
+test-copy-point-fails:
 	@mkdir -p $(COPY_POINT_TESTS)
+	python3 scripts/eco_source.py --out $(COPY_POINT_TESTS)/source
 	@echo "test: release 1.2's RTL must fail the copy-point check at frame cycle 0 alone"
 	@log=$(COPY_POINT_TESTS)/release_1_2.log; \
-	if scripts/copy_point_check.sh --source $(ECO3_SOURCE) > $$log 2>&1; then \
+	if scripts/copy_point_check.sh --source $(COPY_POINT_TESTS)/source > $$log 2>&1; then \
 		echo "test: release 1.2's RTL passed, which it must not"; exit 1; \
 	fi; \
 	grep -q "^copy_point: 320 cases run, 32 errors" $$log \
@@ -1733,7 +1107,7 @@ tall-place: tall-source
 tall-flow: tall-source
 	@$(TALL_FLOW) place final
 
-$(eval $(call stage_record,tall,$(TALL_INPUTS),tall-flow,tall spares $(ECO2_SPARES_MAX_CELLS) $(ECO2_SPARES_BUFFER_UM) $(ECO2_SPARES_FLOP_UM)))
+$(eval $(call stage_record,tall,$(TALL_INPUTS),tall-flow,tall spares $(SPARES_MAX_CELLS) $(SPARES_BUFFER_UM) $(SPARES_FLOP_UM)))
 
 tall: $(TALL_DIR)/rxbf.odb
 
@@ -1750,8 +1124,8 @@ $(TALL_DIR)/rxbf.odb: $(RECORDS)/tall.inputs
 	mv $(TALL_STAGE_RESULTS)/6_1_fill.sdc $(TALL_STAGE_RESULTS)/6_1_repair.sdc
 	@$(TALL_STAGE_LAYOUT) run RUN_SCRIPT=$(abspath flow/eco2_spares.tcl) RUN_LOG_NAME_STEM=6_1_tall_spares SPARES_BAND_SPREAD=1 \
 		SPARES_BASE=$(abspath $(TALL_STAGE_RESULTS)/6_1_repair.odb) \
-		SPARES_SDC=$(abspath $(TALL_STAGE_RESULTS)/6_1_repair.sdc) SPARES_MAX_CELLS=$(ECO2_SPARES_MAX_CELLS) \
-		SPARES_BUFFER_DISTANCE_UM=$(ECO2_SPARES_BUFFER_UM) SPARES_FLOP_DISTANCE_UM=$(ECO2_SPARES_FLOP_UM) \
+		SPARES_SDC=$(abspath $(TALL_STAGE_RESULTS)/6_1_repair.sdc) SPARES_MAX_CELLS=$(SPARES_MAX_CELLS) \
+		SPARES_BUFFER_DISTANCE_UM=$(SPARES_BUFFER_UM) SPARES_FLOP_DISTANCE_UM=$(SPARES_FLOP_UM) \
 		> $(TALL_DIR)/spares_stage.log 2>&1 || { tail -30 $(TALL_DIR)/spares_stage.log; exit 1; }
 	@grep "^spares: [a-z_]* " $(TALL_DIR)/spares_stage.log
 	@echo "tall: final report and GDS"
@@ -1813,7 +1187,7 @@ handoff-tall: $(TALL_DIR)/rxbf.odb
 		HANDOFF_PREREQUISITE= HANDOFF_DATABASE=tall HANDOFF_SDC_DIR=constraints/tall
 
 # Own checks of the derivative: the equivalence proof of its routed (and, in CI, placed) netlist against its
-# synthesis of release 1.2's RTL, the floorplan check of its placed and final layouts, the scan shift through its
+# synthesis of the RTL, the floorplan check of its placed and final layouts, the scan shift through its
 # chains with the stitching record of its placement, the four-state reset check on its RTL and netlist, the
 # steadiness of the table write data on its RTL, the final check with its spares, and the abutment check of two
 # slices of this outline. The height budget of the floorplan must refuse the first plan's arrangement.
@@ -1831,11 +1205,11 @@ tall-equiv tall-place-equiv test-tall-equiv-fails final-check-tall: FUNC_SDC = c
 
 tall-equiv: $(TALL_DIR)/rxbf.odb
 	@$(TALL_EQUIVALENCE) prepare $(TALL_DIR)/rxbf.odb $(TALL_NETLIST) $(TALL_EQUIV_DIR)
-	@EQUIV_CLAIM="the derivative's routed netlist equals release 1.2's RTL" $(TALL_EQUIVALENCE) prove $(TALL_EQUIV_DIR)
+	@EQUIV_CLAIM="the derivative's routed netlist equals its RTL" $(TALL_EQUIVALENCE) prove $(TALL_EQUIV_DIR)
 
 tall-place-equiv: tall-place
 	@$(TALL_EQUIVALENCE) prepare $(TALL_RESULTS)/3_place.odb $(TALL_NETLIST) $(TALL_DIR)/equiv_place
-	@EQUIV_CLAIM="the derivative's placed netlist equals release 1.2's RTL" $(TALL_EQUIVALENCE) prove $(TALL_DIR)/equiv_place
+	@EQUIV_CLAIM="the derivative's placed netlist equals its RTL" $(TALL_EQUIVALENCE) prove $(TALL_DIR)/equiv_place
 
 test-tall-equiv-fails: $(TALL_DIR)/rxbf.odb
 	@echo "test: the derivative's routed netlist with one gate changed must differ from its RTL"
@@ -1882,7 +1256,7 @@ test-tall-budget-fails: tall-source
 	@echo "test: the first plan's arrangement failed the height budget, as expected"
 
 # Sign-off of the derivative: the whole run on its own configuration, then its own checks. Its function checks
-# beyond the bench in the whole run (clock-gate check, frame-reading proof) are ECO 3's, on the same RTL.
+# beyond the bench in the whole run (clock-gate check, frame-reading proof) are the base's, on the same RTL.
 signoff-tall: tall handoff-tall
 	@failed=""; \
 	run() { echo "$$*"; "$$@" || failed="$$failed, $$*"; }; \

@@ -250,16 +250,16 @@ def test_envelope_hand_case():
 
     # d = 16, line 0, n = 9: I 81 and Q -92 give 122; nulls give 10 and 100; 122 - 55 = 67
     d, words = outputs[16]
-    assert words[0] == (0, 67, True)
-    assert words[1] == (4, 67, True)
+    assert words[0][:3] == (0, 67, True)
+    assert words[1][:3] == (4, 67, True)
 
 
 def test_envelope_saturates_and_clips():
     high = envelope_run(lambda j: (1 << 20) + 5, lambda j: 0, lambda j: 0, shift=0)
-    assert high[16][1][0] == (0, 65535, True)
+    assert high[16][1][0][:3] == (0, 65535, True)
 
     low = envelope_run(lambda j: 100, lambda j: 300, lambda j: 300, fraction=0x40)
-    assert low[16][1][0] == (0, 0, True)
+    assert low[16][1][0][:3] == (0, 0, True)
 
 
 # Registers, capture and starts

@@ -1,6 +1,5 @@
 # Release 1.1 reference model checks
 
-import importlib.util
 import random
 import subprocess
 import sys
@@ -9,30 +8,25 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
 
-import rxbf_model as release_1_0  # noqa: E402
+import earlier_releases  # noqa: E402
+
+_, release_1_0 = earlier_releases.release_model("1.0", "rxbf_model_release_1_0")
 
 WORKLOAD = ROOT / "tests" / "cases" / "workload"
 
 
 @pytest.fixture(scope="module")
-def source(tmp_path_factory):
-    # Build the patched copy as make eco2-source does
-    folder = tmp_path_factory.mktemp("eco2") / "source"
-    patches = sorted(str(path) for path in (ROOT / "eco").glob("*.patch"))
-    result = subprocess.run([sys.executable, "scripts/eco_source.py", "--out", str(folder), *patches],
-                            cwd=ROOT, capture_output=True, text=True)
-    assert result.returncode == 0, result.stdout + result.stderr
+def source():
+    # Release 1.1's model, taken back from the RTL's release by its successor's patch
+    folder, _ = earlier_releases.release_model("1.1", "rxbf_model_release_1_1_source")
     return folder
 
 
 @pytest.fixture(scope="module")
 def model(source):
-    spec = importlib.util.spec_from_file_location("rxbf_model_release_1_1", source / "model" / "rxbf_model.py")
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
+    return earlier_releases.load_model(source, "rxbf_model_release_1_1")
 
 
 def test_frozen_model_stays_release_1_0(model):

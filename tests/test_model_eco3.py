@@ -1,6 +1,5 @@
 # Release 1.2 reference model checks
 
-import importlib.util
 import random
 import subprocess
 import sys
@@ -9,45 +8,31 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
 
-import rxbf_model as release_1_0  # noqa: E402
+import earlier_releases  # noqa: E402
+
+_, release_1_0 = earlier_releases.release_model("1.0", "rxbf_model_release_1_0_for_1_2")
 
 WORKLOAD = ROOT / "tests" / "cases" / "workload"
-RELEASE_1_1 = sorted(str(path) for path in (ROOT / "eco").glob("*.patch"))
-RELEASE_1_2 = RELEASE_1_1 + sorted(str(path) for path in (ROOT / "eco" / "release_1_2").glob("*.patch"))
 CLIPS = 0x18
 
 
-def patched_copy(folder, patches):
-    result = subprocess.run([sys.executable, "scripts/eco_source.py", "--out", str(folder), *patches],
-                            cwd=ROOT, capture_output=True, text=True)
-    assert result.returncode == 0, result.stdout + result.stderr
-    return folder
-
-
-def load_model(folder, name):
-    spec = importlib.util.spec_from_file_location(name, folder / "model" / "rxbf_model.py")
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
 @pytest.fixture(scope="module")
-def source(tmp_path_factory):
-    # Build the patched copy as make eco3-source does
-    return patched_copy(tmp_path_factory.mktemp("eco3") / "source", RELEASE_1_2)
+def source():
+    # Release 1.2's model is the project's own
+    return ROOT
 
 
 @pytest.fixture(scope="module")
 def model(source):
-    return load_model(source, "rxbf_model_release_1_2")
+    return earlier_releases.load_model(source, "rxbf_model_release_1_2")
 
 
 @pytest.fixture(scope="module")
-def release_1_1(tmp_path_factory):
-    folder = patched_copy(tmp_path_factory.mktemp("eco2") / "source", RELEASE_1_1)
-    return load_model(folder, "rxbf_model_release_1_1_for_1_2")
+def release_1_1():
+    _, module = earlier_releases.release_model("1.1", "rxbf_model_release_1_1_for_1_2")
+    return module
 
 
 class LevelSlice:
