@@ -4,7 +4,8 @@ Shannon-RXBF slice interface
 This document specifies what is seen at the ports and registers of ``rxbf``,
 one 32-channel slice of the receive beamformer. It is written so that you can
 verify the slice from it alone. Sizes are given for ``LANES = 16``, so
-``LINES = 8`` receive lines and ``GROUPS = 2`` channel groups. The delay and
+``LINES = 8`` receive lines and ``GROUPS = 2`` channel groups, and the end of
+`Read cycles`_ gives the rules that differ at ``LANES = 8``. The delay and
 data-flow rules follow the dissertation "Algorithm and Hardware Design for High
 Volume Rate 3-D Medical Ultrasound Imaging", section 4.3.
 
@@ -165,6 +166,14 @@ in the window is written before the frame reads it and is not overwritten
 until the frame ends. A read out of window still takes place, gives an
 unspecified value and sets ``STATUS.window``.
 
+At ``LANES = 8``, lane i serves channels 4i to 4i + 3, channel c in group
+``g = c mod 4``. Read cycle k serves line ``L = k / 4`` and group
+``g = k mod 4`` at entry ``e = 64 * L + 16 * g + z``; lane i takes byte i of
+each table word, and bytes 15..8 are not used. The line sums run over
+g = 0..3 and i = 0..7. The word of line L is due on ``cas_in`` in frame cycle
+``20 + 4L`` and leaves on ``cas_out`` in frame cycle ``24 + 4L``, and one line
+computes an envelope sample in each frame.
+
 Sums
 ~~~~
 
@@ -203,7 +212,10 @@ The ``cas_in`` fields are added as presented. Where ``cas_in_valid`` is 0 or
 cycle that is not due for an accepted frame, ``cas_out`` repeats all fields of
 ``cas_in`` from four cycles before. When ``CTRL.first_slice`` is 1, ``cas_in``
 is taken as all zero (valid 0, line 0, sums 0), so ``cas_out`` carries only the
-slice's own words, and no cascade status is set.
+slice's own words, and no cascade status is set. A write of
+``CTRL.first_slice`` applies to every word sampled on ``cas_in`` from the
+cycle in which the write is accepted, except in the due cycles of an accepted
+frame, which use the setting of that frame.
 
 The sequencer starts slice n's frames 4n cycles after slice 0's, so that slice
 n - 1's words reach slice n exactly when due. Eight lines take frame cycles 22
@@ -316,7 +328,18 @@ Offset     Name              Access  Reset       Fields
 
 The tables are t = 0 D0, 1 D1, 2 D2, 3 A (null A), 4 B (null B) and 5 R
 (reference). STATUS, DROPS and the tables hold core-domain state. All other
-registers, and the staging register, are register-domain state.
+registers, and the staging register, are register-domain state. The staging
+register has no reset value, so after power-up or a register reset you must
+write all 24 staging words before the next commit.
+
+A STATUS or DROPS read returns the value of the core cycle whose closing edge
+accepts its address. A dropped ``fe_valid`` sampled in core cycle t sets
+``STATUS.sample_spacing`` from cycle t + 2, and a dropped ``seq_start``
+sampled in cycle t is counted in DROPS from cycle t + 2. A read out of window
+in read cycle k sets ``STATUS.window`` from frame cycle 12 + k, and a cascade
+fault sets ``STATUS.cascade`` from the cycle in which that line's word appears
+on ``cas_out``. A read accepted after the write response of a clear sees the
+clear.
 
 Table loads
 ~~~~~~~~~~~
@@ -326,15 +349,20 @@ A write to ``TABLE[t]`` word w goes to the 768-bit staging register. A write to
 ``TABLE_ADDR`` in one core cycle that is not a read cycle of any frame. Its
 write response comes only after the tables have been written, and no other
 write is accepted in between, so the staging register and ``TABLE_ADDR``
-cannot change under a waiting commit. A frame accepted after the commit's
-response uses the new entry, a frame accepted before the commit was accepted
-uses the old one, and no frame ever sees part of an entry.
+cannot change under a waiting commit. A table read presented while a commit
+waits is accepted after the commit's response. A frame accepted after the
+commit's response uses the new entry, a frame accepted before the commit was
+accepted uses the old one, and no frame ever sees part of an entry.
+
+A commit leaves the staging register as it was. For an entry that differs from
+the previous one in a few words, you need to write only those words before its
+commit.
 
 A read of ``TABLE[t]`` word w returns that word of table t at entry
 ``TABLE_ADDR``, taken from the table in a cycle that is not a read cycle of
 any frame. It never returns the staging register. While it waits, writes to
-``TABLE_ADDR`` and the staging words are held off, and other writes are
-accepted.
+``TABLE_ADDR``, the staging words and ``TABLE_COMMIT`` are held off, and other
+writes are accepted.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -360,25 +388,25 @@ DROPS count and clear in one cycle          the clear wins
 Resets
 ------
 
-Each domain has its own reset. Both assertion and release pass through a
-synchroniser in the domain's own clock, so each reset takes effect two to
-three cycles after its port changes and every register behind it is reset
-synchronously. The clocks must run while a reset is asserted, and each reset
-must be held for at least 8 core cycles. In shift mode both resets are held
-inactive.
+Each domain has its own reset. Each reset passes through two flops of its own
+clock: the domain's registers are reset from the third rising edge of that
+clock after its port falls through the second after the port rises. The clocks
+must run while a reset is asserted, and each reset must be held for at least 8
+core cycles. In shift mode both resets are held inactive.
 
 A core reset alone clears the sample number, the spacing timers of
 ``fe_valid`` and ``seq_start``, the frame in flight, the cascade and envelope
-pipelines, ``STATUS`` and ``DROPS``. Cascade and envelope words
-in flight are lost, and ``cas_out_valid`` and ``env_valid`` are 0 while the
-reset lasts. Afterwards the slice adds nothing and drops every start until a
-sample with ``fe_first`` arrives. The tables, banks and history are memories
-and keep their contents.
+pipelines, ``STATUS`` and ``DROPS``. Cascade and envelope words in flight are
+lost, and so are the words sampled on ``cas_in`` while it lasts.
+``cas_out_valid`` and ``env_valid`` are 0 during the reset. Afterwards the
+slice adds nothing and drops every start until a sample with ``fe_first``
+arrives. The tables, banks and history are memories and keep their contents.
 
 A register reset alone returns the register-domain registers to their reset
 values, so imaging stops until the host enables it again. While it lasts, and
 after it until ``CTRL.imaging_enable`` is set, every start is dropped and
-counted. Frames already accepted finish with their settings.
+counted. Frames already accepted finish with their settings. A commit whose
+response a register reset cuts off has stored the whole entry or none of it.
 
 No port accepts a transfer while the logic behind it is in reset:
 
