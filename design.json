@@ -67,7 +67,11 @@
    "+test=registers",
    "+test=first_slice",
    "+test=null_fractions",
-   "+test=clip_status"
+   "+test=clip_status",
+   "+test=table_wait",
+   "+test=ctrl_edge",
+   "+test=unaccepted_write",
+   "+test=core_reset_ready"
   ]
  },
  "spec": "doc/interface.rst",

@@ -240,6 +240,12 @@ module rxbf_tb;
     return 0;
   endfunction
 
+  // The core domain is in reset three cycles after its port falls at the latest, so from then on
+  // the slave must take no access to core-domain state.
+  function automatic bit core_closed(int c);
+    return c >= core_assert_at + 3 && c <= core_release_at + 1;
+  endfunction
+
   // register-domain settings and their recent changes
   settings_t settings_now;
   settings_t settings_base;
@@ -398,6 +404,7 @@ module rxbf_tb;
   settings_t frame_settings_old [SLOTS];
   bit frame_settings_open [SLOTS];
   bit frame_commit_open [SLOTS];
+  bit frame_maybe [SLOTS];
   bit [3:0] frame_mask [SLOTS];
   bit [7:0] frame_known [SLOTS][4];
   logic [31:0] frame_sum [SLOTS][4][LINES][3];
@@ -407,6 +414,8 @@ module rxbf_tb;
   int settings_either = 0;
   int settings_old = 0;
   int settings_new = 0;
+  int maybe_accepted = 0;
+  int maybe_dropped_count = 0;
 
   // cascade cycles due for accepted frames
   int due_in_cycle [64];
@@ -891,13 +900,21 @@ module rxbf_tb;
       drop_start(c);
       return;
     end
-    if (!all_on || high > low + 1) begin
-      fail($sformatf("bench: start at cycle %0d too close to a change of imaging_enable, or to two changes", c));
+    if (high > low + 1) begin
+      fail($sformatf("bench: start at cycle %0d too close to two register changes", c));
       return;
     end
+
+    // A CTRL write in the open window that clears or sets imaging_enable leaves two outcomes: the
+    // start runs with all of the settings that enable it, or it is dropped.
     s = settings_pick(high);
     s_old = settings_pick(low);
-    if (s.ctrl[2] != s_old.ctrl[2]) fail($sformatf("bench: start at cycle %0d too close to a change of envelope_enable", c));
+    if (!all_on) begin
+      if (!s.ctrl[0]) s = s_old;
+      s_old = s;
+    end else if (s.ctrl[2] != s_old.ctrl[2]) begin
+      fail($sformatf("bench: start at cycle %0d too close to a change of envelope_enable", c));
+    end
 
     if (last_accept > -NEVER) figure_spacing = min_of(figure_spacing, c - last_accept);
     last_accept = c;
@@ -908,6 +925,7 @@ module rxbf_tb;
     frame_settings[slot] = s;
     frame_settings_old[slot] = s_old;
     frame_settings_open[slot] = s != s_old;
+    frame_maybe[slot] = !all_on;
     record_choice[frame_count % RECORDS] = s != s_old ? -1 : 0;
     if (s != s_old) settings_either++;
     frame_words[slot] = 0;
@@ -1305,6 +1323,28 @@ module rxbf_tb;
     if (frame_depth[slot] == shot_depth && env_line_due[index] == shot_line) shot_seen_at = c;
   endfunction
 
+  // A start that may have been dropped shows its outcome in its first cascade word.
+  function automatic bit maybe_dropped(int c, int slot);
+    int t0;
+    if (!frame_maybe[slot]) return 1'b0;
+    frame_maybe[slot] = 1'b0;
+    t0 = frame_t0[slot];
+    if (cas_out_valid === 1'b1 && cas_out_line === 3'd0) begin
+      maybe_accepted++;
+      note($sformatf("start of cycle %0d met a change of imaging_enable and was taken", t0));
+      return 1'b0;
+    end
+    maybe_dropped_count++;
+    note($sformatf("start of cycle %0d met a change of imaging_enable and was dropped", t0));
+    for (int line = 0; line < LINES; line++) begin
+      if (due_in_cycle[(t0 + 18 + 2 * line) & 63] == t0 + 18 + 2 * line) due_in_cycle[(t0 + 18 + 2 * line) & 63] = -1;
+      if (due_out_cycle[(t0 + 22 + 2 * line) & 63] == t0 + 22 + 2 * line) due_out_cycle[(t0 + 22 + 2 * line) & 63] = -1;
+    end
+    drop_start(t0);
+    if (last_accept == t0) last_accept = -NEVER;
+    return 1'b1;
+  endfunction
+
   // cascade and envelope outputs in every cycle
   function automatic void check_outputs(int c);
     logic [99:0] expected_word;
@@ -1317,7 +1357,7 @@ module rxbf_tb;
       if (cas_out_valid !== 1'b0) fail($sformatf("cas_out_valid is %b during core reset", cas_out_valid));
     end else if (c >= core_assert_at && c < core_assert_at + 4) begin
     end else if (c >= core_release_at + 6 && c <= core_release_at + 7) begin
-    end else if (due_out_cycle[c & 63] == c) begin
+    end else if (due_out_cycle[c & 63] == c && !maybe_dropped(c, due_out_slot[c & 63])) begin
       check_due(c, due_out_slot[c & 63]);
     end else if (c >= first_slice_quiet_from && c <= first_slice_quiet_to) begin
     end else begin
@@ -1446,7 +1486,7 @@ module rxbf_tb;
     write_index = index;
     write_accept = c;
     write_answered = 1'b0;
-    write_core_reset = 1'b0;
+    write_core_reset = c >= core_assert_at && c < core_assert_at + 4;
     write_before = cfg_value(kind, index);
     writes_seen++;
     s = settings_now;
@@ -1494,7 +1534,7 @@ module rxbf_tb;
     read_open = 1'b1;
     read_accept = c;
     read_answered = 1'b0;
-    read_core_reset = 1'b0;
+    read_core_reset = c >= core_assert_at && c < core_assert_at + 4;
     read_has_other = 1'b0;
     read_known = 1'b1;
     read_expect = cfg_value(read_kind, read_index);
@@ -1649,8 +1689,9 @@ module rxbf_tb;
     if (write_taken != data_taken) fail("write address and data accepted apart");
     if (write_taken && data_taken) begin
       if (write_open) fail("write accepted while the previous one is unanswered");
-      if (core_state(c) == 1 && decode(axi_awaddr, index) inside {REG_STATUS, REG_DROPS, REG_COMMIT})
-        fail($sformatf("write to %h accepted during core reset", axi_awaddr));
+      if (core_closed(c) && decode(axi_awaddr, index) inside {REG_STATUS, REG_DROPS, REG_COMMIT})
+        fail($sformatf("write to %h accepted in cycle %0d, in the core reset that began in cycle %0d", axi_awaddr, c,
+                       core_assert_at));
       model_write(axi_awaddr, axi_wdata, axi_wstrb, c);
     end
 
@@ -1679,8 +1720,9 @@ module rxbf_tb;
     // read address
     if (axi_arvalid && axi_arready === 1'b1) begin
       if (read_open) fail("read accepted while the previous one is unanswered");
-      if (core_state(c) == 1 && decode(axi_araddr, index) inside {REG_STATUS, REG_DROPS, REG_TABLE})
-        fail($sformatf("read of %h accepted during core reset", axi_araddr));
+      if (core_closed(c) && decode(axi_araddr, index) inside {REG_STATUS, REG_DROPS, REG_TABLE})
+        fail($sformatf("read of %h accepted in cycle %0d, in the core reset that began in cycle %0d", axi_araddr, c,
+                       core_assert_at));
       model_read(axi_araddr, c);
     end
   endfunction
@@ -2045,6 +2087,7 @@ module rxbf_tb;
   int lag_big = 40;
   int lag_switch = 44;
   int cas_mode = 0;
+  int sample_gap = 0;
 
   localparam int CAS_RANDOM = 0;
   localparam int CAS_SMALL = 1;
@@ -2107,7 +2150,7 @@ module rxbf_tb;
         plan_start(at + start_offset, $urandom_range(0, 300));
       end
     end
-    traffic_next = at + (traffic_index % 5 == 4 ? 22 : 21);
+    traffic_next = at + (sample_gap > 0 ? sample_gap : traffic_index % 5 == 4 ? 22 : 21);
     traffic_index++;
   endfunction
 
@@ -4101,6 +4144,376 @@ module rxbf_tb;
     $display("FIGURE cascade_latency_cycles %0d", figure_latency);
   endtask
 
+  // table reads and commits against starts 21 to 26 cycles apart
+  localparam int TABLE_WAIT_LIMIT = 64;
+
+  // stage the words of the built entry that differ from the staging register
+  task automatic stage_entry(int entry);
+    for (int t = 0; t < TABLES; t++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (!staging_known[4 * t + w] || staging[t][w] !== entry_word(t, w)) reg_write(table_word_addr(t, w), entry_word(t, w));
+      end
+    end
+    if (table_addr_now != 8'(entry)) reg_write(ADDR_TABLE_ADDR, 32'(entry));
+  endtask
+
+  // Commit with a CTRL write presented behind it, and time both from the commit's acceptance.
+  // Where the commit is not answered in time, the starts are stopped so that the run can go on.
+  task automatic timed_commit(input int gap, input logic [31:0] ctrl_value, output int waited);
+    int seen;
+    int accepted;
+    logic [1:0] resp;
+    seen = writes_seen;
+    waited = -1;
+    fork
+      write_request(WRITE_HELD, ADDR_TABLE_COMMIT, 32'h0, 4'hF, 1'b0, 1, ADDR_CTRL, ctrl_value, resp);
+      begin
+        while (writes_seen == seen) @(negedge core_clk);
+        accepted = write_accept;
+        while ((commit_open || writes_seen == seen + 1) && cycle <= accepted + TABLE_WAIT_LIMIT + 32) @(negedge core_clk);
+        if (!commit_open) waited = commit_response - accepted;
+        if (waited < 0 || waited > TABLE_WAIT_LIMIT)
+          fail($sformatf("commit accepted in cycle %0d, starts %0d cycles apart: %s", accepted, gap,
+                         waited < 0 ? "no answer" : $sformatf("answered after %0d cycles", waited)));
+        if (writes_seen == seen + 1)
+          fail($sformatf("CTRL write behind the commit of cycle %0d not accepted by cycle %0d", accepted, cycle));
+        if (commit_open) begin
+          frames_on = 1'b0;
+          while (commit_open) @(negedge core_clk);
+          note($sformatf("commit answered in cycle %0d once the starts stopped", commit_response));
+        end
+      end
+    join
+  endtask
+
+  task automatic timed_read(input int gap, input logic [15:0] addr, output int waited);
+    int seen;
+    int accepted;
+    logic [31:0] data;
+    logic [1:0] resp;
+    seen = reads_accepted;
+    waited = -1;
+    fork
+      axi_read(addr, data, resp);
+      begin
+        while (reads_accepted == seen) @(negedge core_clk);
+        accepted = read_accept;
+        while (!read_answered && cycle <= accepted + TABLE_WAIT_LIMIT + 1) @(negedge core_clk);
+        if (read_answered) waited = read_answer_at - accepted;
+        if (waited < 0 || waited > TABLE_WAIT_LIMIT)
+          fail($sformatf("read of %h accepted in cycle %0d, starts %0d cycles apart: %s", addr, accepted, gap,
+                         waited < 0 ? "no answer" : $sformatf("answered after %0d cycles", waited)));
+        if (!read_answered) begin
+          frames_on = 1'b0;
+          while (!read_answered) @(negedge core_clk);
+          note($sformatf("read answered in cycle %0d once the starts stopped", read_answer_at));
+        end
+      end
+    join
+  endtask
+
+  // imaging on again after a CTRL write or a stop
+  task automatic imaging_again();
+    frames_on = 1'b1;
+    after_planned_start();
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    repeat (2) after_start(0);
+  endtask
+
+  function automatic string wait_text(int worst, bit lost);
+    return lost ? "none" : $sformatf("%0d", worst);
+  endfunction
+
+  task automatic run_table_wait();
+    int gaps [6] = '{21, 22, 23, 24, 25, 26};
+    int zones [16];
+    int waited;
+    int worst_commit;
+    int worst_read;
+    bit commit_lost;
+    bit read_lost;
+    int entry;
+    int accepted;
+    int hits_new;
+    int hits_old;
+    logic [31:0] data;
+    logic [31:0] old_words [TABLES][4];
+    logic [1:0] resp;
+
+    // zone 15 serves every depth once a register reset has cleared the zone starts
+    note("zones 0 and 15 loaded, samples and starts every 21 cycles");
+    for (int z = 0; z < ZONES; z++) zones[z] = z == 0 ? 0 : 16383;
+    program_zones(zones);
+    load_zone(0, CLASS_SMALL);
+    load_zone(15, CLASS_SMALL);
+    set_ctrl(1'b1, 1'b0, 1'b0);
+    wait_cycles(12);
+    sample_gap = 21;
+    lag_switch = 0;
+    lag_big = 4;
+    first_pending = 1'b1;
+    frames_on = 1'b1;
+    traffic_on = 1'b1;
+    wait_number(12);
+
+    entry = entry_of(2, 1, 0);
+    foreach (gaps[g]) begin
+      sample_gap = gaps[g];
+      worst_commit = 0;
+      worst_read = 0;
+      commit_lost = 1'b0;
+      read_lost = 1'b0;
+      note($sformatf("commits and table reads, starts %0d cycles apart", gaps[g]));
+      repeat (3) after_start(0);
+      for (int k = 0; k < 3; k++) begin
+        keep_in_window();
+        random_entry(CLASS_SMALL);
+        stage_entry(entry);
+        after_start(7 * k);
+        timed_commit(gaps[g], 32'h0, waited);
+        if (waited < 0) commit_lost = 1'b1;
+        worst_commit = max_of(worst_commit, waited);
+        imaging_again();
+
+        after_start(3 + 7 * k);
+        timed_read(gaps[g], table_word_addr(k + 3 * (g % 2), (k + g) % 4), waited);
+        if (waited < 0) read_lost = 1'b1;
+        worst_read = max_of(worst_read, waited);
+        if (!frames_on) imaging_again();
+      end
+      $display("FIGURE table_wait_cycles starts %0d apart: commit %s, read %s", gaps[g],
+               wait_text(worst_commit, commit_lost), wait_text(worst_read, read_lost));
+    end
+
+    // every zone start at 0 sends every frame to zone 15, before and after each register reset
+    note("commits cut off by a register reset, starts every 21 cycles");
+    sample_gap = 21;
+    frames_on = 1'b0;
+    wait_cycles(ENVELOPE_DEADLINE);
+    for (int z = 0; z < ZONES; z++) zones[z] = 0;
+    program_zones(zones);
+    entry = entry_of(5, 0, 15);
+    imaging_again();
+    for (int k = 0; k < 8; k++) begin
+      keep_in_window();
+      random_entry(CLASS_SMALL);
+      stage_entry(entry);
+      for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) old_words[t][w] = table_mem[t][entry][32 * w +: 32];
+      after_start(1);
+      accepted = writes_seen;
+      fork
+        axi_write(ADDR_TABLE_COMMIT, 32'h0, 4'hF, resp);
+        begin
+          while (writes_seen == accepted) @(negedge core_clk);
+          wait_cycles(1 + 3 * k);
+          cfg_rst_n = 1'b0;
+          wait_cycles(12);
+          drive_slot();
+          cfg_rst_n = 1'b1;
+        end
+      join
+      wait_cycles(30);
+
+      // read the entry back, it must hold all of the staged words or none
+      reg_write(ADDR_TABLE_ADDR, 32'(entry));
+      hits_new = 0;
+      hits_old = 0;
+      for (int t = 0; t < TABLES; t++) begin
+        for (int w = 0; w < 4; w++) begin
+          reg_read(table_word_addr(t, w), data);
+          if (data === entry_word(t, w)) hits_new++;
+          if (data === old_words[t][w]) hits_old++;
+        end
+      end
+      if (hits_new != 4 * TABLES && hits_old != 4 * TABLES)
+        fail($sformatf("commit cut off %0d cycles after its acceptance stored part of the entry: %0d words new, %0d old",
+                       1 + 3 * k, hits_new, hits_old));
+      else if (hits_new == 4 * TABLES) note($sformatf("commit cut off %0d cycles after its acceptance: entry stored", 1 + 3 * k));
+      else note($sformatf("commit cut off %0d cycles after its acceptance: entry kept", 1 + 3 * k));
+      if (commit_open) commit_end(cycle, hits_new != 4 * TABLES);
+      imaging_again();
+    end
+
+    wait_number(traffic_number + 4);
+    drain();
+    note($sformatf("%0d frames met a commit in flight: %0d took the new entry, %0d the old one", frames_either, frames_new,
+                   frames_old));
+    expect_reg(ADDR_STATUS, 0, 32'h7);
+  endtask
+
+  // CTRL written at the edge that ends frame cycle 0
+  task automatic run_ctrl_edge();
+    logic [31:0] ctrl_from [2] = '{32'h5, 32'h7};
+    logic [31:0] ctrl_to [2] = '{32'h6, 32'h2};
+    int at;
+    int start;
+    int accepted;
+    int accepted_before;
+    int dropped_before;
+
+    note("imaging with the envelope");
+    reg_write(ADDR_ENV_SHIFT, 32'd6);
+    cas_mode = CAS_SMALL;
+    small_setup(1'b1);
+    wait_number(30);
+
+    for (int k = 0; k < 8; k++) begin
+      keep_in_window();
+      after_planned_start();
+      reg_write(ADDR_CTRL, ctrl_from[k % 2]);
+      repeat (3) after_start(0);
+
+      // find a planned start whose frame cycle 0 ends at a cfg_clk edge
+      do begin
+        next_sample(at);
+        start = at + start_offset;
+        if (seq_plan.exists(start) && cfg_edge_at(start) == start) break;
+        while (cycle <= at) @(negedge core_clk);
+      end while (1);
+      accepted_before = maybe_accepted;
+      dropped_before = maybe_dropped_count;
+      write_at(ADDR_CTRL, ctrl_to[k % 2], start, accepted);
+      wait_cycles(40);
+      note($sformatf("CTRL %0d to %0d accepted in frame cycle %0d", ctrl_from[k % 2], ctrl_to[k % 2], accepted - start));
+      if (maybe_accepted == accepted_before && maybe_dropped_count == dropped_before)
+        fail($sformatf("bench: the start of cycle %0d did not meet the CTRL write", start));
+    end
+    after_planned_start();
+    reg_write(ADDR_CTRL, 32'h5);
+    wait_number(traffic_number + 4);
+    drain();
+    note($sformatf("%0d starts took the old CTRL, %0d were dropped", maybe_accepted, maybe_dropped_count));
+  endtask
+
+  // a write that the slave saw but never accepted, then a register reset
+  task automatic run_unaccepted_write();
+    int entry;
+    int hold;
+    int seen;
+    bit commit;
+    int changed;
+    string what;
+    logic [31:0] data;
+    logic [31:0] stored [TABLES][4];
+    int holds [3] = '{8, 14, 20};
+
+    note("one entry loaded, imaging off");
+    entry = entry_of(4, 0, 3);
+    random_entry(CLASS_SMALL);
+    load_entry(entry);
+    for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) stored[t][w] = table_mem[t][entry][32 * w +: 32];
+
+    for (int k = 0; k < 6; k++) begin
+      commit = k % 2 == 1;
+      hold = holds[k / 2];
+      if (commit) begin
+        random_entry(CLASS_BIG);
+        for (int t = 0; t < TABLES; t++) for (int w = 0; w < 4; w++) reg_write(table_word_addr(t, w), entry_word(t, w));
+        reg_write(ADDR_TABLE_ADDR, 32'(entry));
+      end else begin
+        reg_write(ADDR_DROPS, 32'h0);
+        wait_cycles(20);
+        for (int n = 0; n < 4; n++) seq_plan[cycle + 10 + 25 * n] = 14'(n);
+        wait_cycles(120);
+      end
+
+      // The valids meet ready low at one edge and fall with the reset port before the next.
+      what = commit ? "TABLE_COMMIT" : "DROPS write";
+      note($sformatf("%s presented without a handshake, then a register reset held %0d cycles", what, hold));
+      seen = writes_seen;
+      drive_slot();
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      axi_awaddr = commit ? ADDR_TABLE_COMMIT : ADDR_DROPS;
+      axi_wdata = $urandom;
+      axi_wstrb = 4'hF;
+      sample_slot();
+      if (axi_awready === 1'b1 && axi_wready === 1'b1) begin
+        note("the slave took the write at its first edge, so this trial shows nothing");
+        drive_slot();
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        wait_write_response("write taken at once");
+        if (commit_open) commit_end(cycle, 1'b0);
+        continue;
+      end
+      drive_slot();
+      cfg_rst_n = 1'b0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      wait_cycles(hold);
+      drive_slot();
+      cfg_rst_n = 1'b1;
+      wait_cycles(16);
+      if (writes_seen != seen) fail("bench: a handshake took place");
+
+      if (commit) begin
+        reg_write(ADDR_TABLE_ADDR, 32'(entry));
+        changed = 0;
+        for (int t = 0; t < TABLES; t++) begin
+          for (int w = 0; w < 4; w++) begin
+            reg_read(table_word_addr(t, w), data);
+            if (data !== stored[t][w]) changed++;
+          end
+        end
+        if (changed > 0) fail($sformatf("%0d of the 24 words of entry %0d changed by a commit that was never accepted",
+                                        changed, entry));
+      end else begin
+        reg_read(ADDR_DROPS, data);
+        if (data[15:0] < 16'd4) fail($sformatf("DROPS reads %0d after a write that was never accepted, 4 starts were dropped",
+                                              data[15:0]));
+        else note($sformatf("DROPS %0d", data[15:0]));
+      end
+    end
+  endtask
+
+  // STATUS, DROPS and table accesses presented as the core reset begins
+  task automatic run_core_reset_ready();
+    int hold;
+    bit late;
+    string what;
+    logic [31:0] data;
+    logic [1:0] resp;
+    string names [4] = '{"STATUS read", "table read", "DROPS write", "STATUS clear"};
+
+    note("one entry loaded, no traffic");
+    random_entry(CLASS_SMALL);
+    load_entry(entry_of(1, 1, 1));
+    for (int k = 0; k < 16; k++) begin
+      hold = (k / 4) % 2 == 1 ? 20 : 8;
+      late = k >= 8;
+
+      // ARVALID or the write valids rise just after a cfg_clk edge, and the core reset port falls
+      // 100 ps into that core cycle or into the next one
+      what = late ? "the core cycle after the access" : "the access's core cycle";
+      note($sformatf("%s, core reset held %0d cycles from %s", names[k % 4], hold, what));
+      fork
+        begin
+          @(posedge cfg_clk);
+          #0.02;
+          case (k % 4)
+            0: axi_read(ADDR_STATUS, data, resp, 1'b1);
+            1: axi_read(table_word_addr(3, 1), data, resp, 1'b1);
+            2: axi_write(ADDR_DROPS, 32'h0, 4'hF, resp, 1'b1);
+            default: axi_write(ADDR_STATUS, 32'h1F, 4'h1, resp, 1'b1);
+          endcase
+        end
+        begin
+          @(posedge cfg_clk);
+          if (late) @(posedge core_clk);
+          #0.1;
+          core_rst_n = 1'b0;
+          wait_cycles(hold);
+          drive_slot();
+          core_rst_n = 1'b1;
+        end
+      join
+      note($sformatf("accepted in cycle %0d, the reset began in cycle %0d, response %0d",
+                     k % 4 < 2 ? read_accept : write_accept, core_assert_at, resp));
+      wait_cycles(20);
+    end
+  endtask
+
   // watchdog
   initial begin
     while (cycle < cycle_limit && errors < 100) @(negedge core_clk);
@@ -4143,6 +4556,10 @@ module rxbf_tb;
       "registers": run_registers();
       "first_slice": run_first_slice();
       "null_fractions": run_null_fractions();
+      "table_wait": run_table_wait();
+      "ctrl_edge": run_ctrl_edge();
+      "unaccepted_write": run_unaccepted_write();
+      "core_reset_ready": run_core_reset_ready();
       "clip_status": begin
         cycle_limit = 250000;
         run_clip_status();

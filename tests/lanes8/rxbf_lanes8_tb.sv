@@ -13,6 +13,10 @@ module rxbf_lanes8_tb;
   localparam int SHOWN_ERRORS = 10;
   localparam logic [15:0] REG_STATUS = 16'h008;
   localparam logic [15:0] REG_DROPS = 16'h00C;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_ENV_SHIFT = 16'h010;
+  localparam logic [15:0] REG_ENV_FRACTION = 16'h014;
+  localparam logic [15:0] REG_HILBERT = 16'h018;
 
   logic         core_clk = 1'b0;
   logic         cfg_clk = 1'b0;
@@ -251,6 +255,223 @@ module rxbf_lanes8_tb;
     end
   end
 
+  // Frames 21 cycles apart whose computing line comes last, checked against the cascade words seen
+  localparam int PAIR_FRAMES = 26;
+  localparam logic [31:0] HILBERT_FIRST = 32'h0106134F;
+  localparam logic [31:0] HILBERT_SECOND = 32'h7F807F80;
+  localparam logic [16:0] FRACTION_FIRST = 17'h0_0030;
+  localparam logic [16:0] FRACTION_SECOND = 17'h0_0000;
+  localparam int PAIR_SHIFT = 3;
+
+  bit pairs_on = 1'b0;
+  int pair_depth [PAIR_FRAMES];
+  int pair_start [PAIR_FRAMES];
+  logic [31:0] pair_hilbert [PAIR_FRAMES];
+  logic [16:0] pair_fraction [PAIR_FRAMES];
+  longint history [LINES][16][3];
+  bit history_written [LINES][16];
+  int pair_words = 0;
+  int pair_results = 0;
+  int pair_due_line [$];
+  int pair_due_value [$];
+  int pair_due_frame [$];
+  bit pair_due_checked [$];
+  int pair_checked = 0;
+
+  function automatic longint saturate21(logic [31:0] sum);
+    longint value;
+    value = longint'($signed(sum)) >>> PAIR_SHIFT;
+    if (value > 64'sd1048575) value = 64'sd1048575;
+    if (value < -64'sd1048576) value = -64'sd1048576;
+    return value;
+  endfunction
+
+  function automatic longint absolute(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  // magnitude of one sum at depth, from history entries {line, depth - 14 .. depth}
+  function automatic longint envelope_magnitude(int line, int depth, int kind, logic [31:0] coeff);
+    longint taps [15];
+    longint c [4];
+    longint quadrature;
+    longint larger;
+    longint smaller;
+    for (int j = 0; j < 15; j++) taps[j] = history[line][(depth - 14 + j) & 15][kind];
+    for (int b = 0; b < 4; b++) c[b] = longint'($signed(coeff[8 * b +: 8]));
+    quadrature = (c[0] * (taps[6] - taps[8]) + c[1] * (taps[4] - taps[10]) + c[2] * (taps[2] - taps[12])
+                  + c[3] * (taps[0] - taps[14])) >>> 7;
+    larger = absolute(taps[7]);
+    smaller = absolute(quadrature);
+    if (larger < smaller) begin
+      larger = absolute(quadrature);
+      smaller = absolute(taps[7]);
+    end
+    return larger + ((3 * smaller) >>> 3);
+  endfunction
+
+  function automatic int envelope_result(int line, int frame);
+    longint magnitudes [3];
+    longint fraction_a;
+    longint fraction_b;
+    longint value;
+    for (int kind = 0; kind < 3; kind++)
+      magnitudes[kind] = envelope_magnitude(line, pair_depth[frame], kind, pair_hilbert[frame]);
+    fraction_a = longint'(pair_fraction[frame][7:0]);
+    fraction_b = longint'(pair_fraction[frame][16] ? pair_fraction[frame][15:8] : pair_fraction[frame][7:0]);
+    value = magnitudes[0] - ((fraction_a * magnitudes[1] + fraction_b * magnitudes[2]) >>> 8);
+    if (value < 0) value = 0;
+    if (value > 65535) value = 65535;
+    return int'(value);
+  endfunction
+
+  // Write each cascade word into the history, and form the frame's result once its computing line is in.
+  always @(negedge core_clk) begin
+    if (pairs_on && cas_out_valid === 1'b1) begin
+      int frame;
+      int line;
+      frame = pair_words / LINES;
+      line = pair_words % LINES;
+      if (cas_out_line !== 3'(line)) error($sformatf("pair frame %0d: cas_out_line %0d, expected %0d", frame, cas_out_line, line));
+      if ($isunknown({cas_out_ref, cas_out_null_a, cas_out_null_b}))
+        error($sformatf("pair frame %0d line %0d: unknown cascade word", frame, line));
+      history[line][pair_depth[frame] & 15][0] = saturate21(cas_out_ref);
+      history[line][pair_depth[frame] & 15][1] = saturate21(cas_out_null_a);
+      history[line][pair_depth[frame] & 15][2] = saturate21(cas_out_null_b);
+      history_written[line][pair_depth[frame] & 15] = 1'b1;
+      if (((pair_depth[frame] + line) & 3) == 0) begin
+        bit full;
+        full = 1'b1;
+        for (int j = 0; j < 15; j++) full &= history_written[line][(pair_depth[frame] - 14 + j) & 15];
+        pair_due_checked.push_back(full);
+        pair_due_line.push_back(line);
+        pair_due_value.push_back(envelope_result(line, frame));
+        pair_due_frame.push_back(frame);
+      end
+      pair_words++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (pairs_on && env_valid !== 1'b0) begin
+      int frame;
+      if (env_valid !== 1'b1 || pair_due_line.size() == 0) begin
+        error($sformatf("envelope word (valid %b line %0d) in cycle %0d with none due", env_valid, env_line, cycle));
+      end else begin
+        frame = pair_due_frame[0];
+        if (pair_due_checked[0]) pair_checked++;
+        if (env_line !== 3'(pair_due_line[0]) || (pair_due_checked[0] && env_data !== 16'(pair_due_value[0])))
+          error($sformatf("pair frame %0d depth %0d, %0d cycles after the previous start: envelope line %0d data %0d, expected line %0d data %0d",
+                          frame, pair_depth[frame], frame > 0 ? pair_start[frame] - pair_start[frame - 1] : 0, env_line,
+                          env_data, pair_due_line[0], pair_due_value[0]));
+        else if (frame >= 20)
+          $display("lanes8: pair frame %0d depth %0d line %0d envelope %0d in frame cycle %0d", frame, pair_depth[frame],
+                   env_line, env_data, cycle - pair_start[frame]);
+        void'(pair_due_line.pop_front());
+        void'(pair_due_value.pop_front());
+        void'(pair_due_frame.pop_front());
+        void'(pair_due_checked.pop_front());
+      end
+      pair_results++;
+    end
+  end
+
+  // write a register in frame cycles 1 to 12 of one frame, so that only the next frame takes it
+  task automatic write_in_frame(input int frame, input logic [15:0] address, input logic [31:0] data);
+    int accepted;
+    while (cycle < pair_start[frame] + 1) @(negedge core_clk);
+    accepted = -1;
+    fork
+      axi_write(address, data);
+      begin
+        while (!(axi_awvalid && axi_awready === 1'b1)) @(negedge core_clk);
+        accepted = cycle;
+      end
+    join
+    if (accepted - pair_start[frame] < 1 || accepted - pair_start[frame] > 12)
+      error($sformatf("bench: write to %h accepted in frame cycle %0d", address, accepted - pair_start[frame]));
+  endtask
+
+  task automatic run_pairs();
+    int lag;
+    int first_sample;
+    int sample_at [MAX_SAMPLES];
+    int frame_of [MAX_SAMPLES];
+    int last;
+
+    // Depths 21 to 41, then 44, 45, 48, 49 and 52 at consecutive samples, with the sample numbers
+    // eight ahead of the workload's so that every read stays in window.
+    lag = -1;
+    for (int j = 0; j < sample_count && lag < 0; j++) if (frames[j][15]) lag = j - int'(frames[j][13:0]);
+    for (int j = 0; j < MAX_SAMPLES; j++) frame_of[j] = -1;
+    for (int f = 0; f < PAIR_FRAMES; f++) begin
+      pair_depth[f] = f < 21 ? 21 + f : f == 21 ? 44 : f == 22 ? 45 : f == 23 ? 48 : f == 24 ? 49 : 52;
+      frame_of[lag + 8 + (f < 21 ? 21 + f : 21 + f)] = f;
+      pair_hilbert[f] = f >= 23 ? HILBERT_SECOND : HILBERT_FIRST;
+      pair_fraction[f] = f >= 25 ? FRACTION_SECOND : FRACTION_FIRST;
+    end
+    last = lag + 8 + 21 + PAIR_FRAMES - 1;
+    if (last >= sample_count) begin
+      error($sformatf("bench: the pairs need %0d samples, the vectors hold %0d", last + 1, sample_count));
+      return;
+    end
+    $display("lanes8: back-to-back frames, ENV_SHIFT %0d, samples and starts 21 cycles apart, depth lag %0d", PAIR_SHIFT,
+             lag + 8);
+    axi_write(REG_ENV_SHIFT, PAIR_SHIFT);
+    axi_write(REG_HILBERT, HILBERT_FIRST);
+    axi_write(REG_ENV_FRACTION, 32'(FRACTION_FIRST));
+    axi_write(REG_CTRL, 32'h5);
+    repeat (4) @(negedge core_clk);
+    first_sample = cycle + 2;
+    for (int j = 0; j <= last; j++) sample_at[j] = first_sample + 21 * j;
+    for (int j = 0; j <= last; j++) if (frame_of[j] >= 0) pair_start[frame_of[j]] = sample_at[j] + 3;
+    pairs_on = 1'b1;
+
+    fork
+      begin
+        write_in_frame(22, REG_HILBERT, HILBERT_SECOND);
+        write_in_frame(24, REG_ENV_FRACTION, 32'(FRACTION_SECOND));
+      end
+      begin
+        for (int j = 0; j <= last + 6; j++) begin
+          while (cycle < (j <= last ? sample_at[j] : sample_at[last] + 21 * (j - last))) begin
+            @(negedge core_clk);
+            fe_valid = 1'b0;
+            fe_first = 1'b0;
+            seq_start = 1'b0;
+            cas_in_valid = 1'b0;
+            cas_in_line = '0;
+            if (j <= last && cycle == sample_at[j]) begin
+              fe_valid = 1'b1;
+              fe_first = j == 0;
+              fe_data = samples[j][383:0];
+            end
+            for (int f = 0; f < PAIR_FRAMES; f++) begin
+              if (cycle == pair_start[f]) begin
+                seq_start = 1'b1;
+                seq_depth = 14'(pair_depth[f]);
+              end
+              for (int line = 0; line < LINES; line++) begin
+                if (cycle == pair_start[f] + due_cycle(line)) begin
+                  cas_in_valid = 1'b1;
+                  cas_in_line = 3'(line);
+                end
+              end
+            end
+            {cas_in_ref, cas_in_null_a, cas_in_null_b} = '0;
+          end
+        end
+      end
+    join
+    repeat (120) @(negedge core_clk);
+    if (pair_words != PAIR_FRAMES * LINES)
+      error($sformatf("%0d cascade words seen in the pair frames, %0d expected", pair_words, PAIR_FRAMES * LINES));
+    if (pair_due_line.size() != 0) error($sformatf("%0d pair envelope results missing", pair_due_line.size()));
+    if (pair_checked < 6) error($sformatf("only %0d pair envelope values compared", pair_checked));
+    $display("lanes8: pair frames: %0d cascade words and %0d envelope results seen, %0d values compared", pair_words,
+             pair_results, pair_checked);
+  endtask
+
   // Stop a run that hangs
   initial begin
     #200000;
@@ -396,10 +617,13 @@ module rxbf_lanes8_tb;
     if (first_span != 16) error($sformatf("the first frame took %0d read cycles, not 16", first_span));
     axi_read(REG_STATUS, status);
     axi_read(REG_DROPS, drops);
-    if (status !== 32'd0) error($sformatf("STATUS reads %h, not 0", status));
+    // The clip bits follow the workload's clipped results, which the vectors do not mark.
+    if (status[2:0] !== 3'd0 || status[31:5] !== '0) error($sformatf("STATUS reads %h, not 0 outside the clip bits", status));
     if (drops !== 32'd0) error($sformatf("DROPS reads %h, not 0", drops));
     $display("lanes8: %0d cascade words and %0d envelope words compared, read cycles %0d, STATUS %h, DROPS %h",
              word_count, envelope_seen, first_span, status, drops);
+    checking = 1'b0;
+    run_pairs();
     finish();
   end
 
