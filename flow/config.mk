@@ -32,10 +32,14 @@ export SDC_FILE = $(FLOW_DIR)/layout.sdc
 
 # Floorplan: the outline holds this standard-cell area, after scan, clock tree and repair, beside the
 # macros at the utilization target. The area is the routed one measured at RTL freeze (runs/route_02.rst,
-# 10,872 um2); the plan's first estimate was 7,000 um2.
+# 10,872 um2); the plan's first estimate was 7,000 um2. The die is sized at the specification's 4.5:1 and must
+# stay within 1% of it and inside the locked area band.
 export CELL_AREA_UM2 = 10870
 export CORE_UTILIZATION_TARGET = 0.46
-export CORE_ASPECT = 4.5
+export DIE_ASPECT = 4.5
+export DIE_ASPECT_TOLERANCE = 0.01
+export DIE_AREA_MIN_UM2 = 67780
+export DIE_AREA_MAX_UM2 = 68463
 export CORE_MARGIN_UM = 1.08
 export UTILIZATION_TOLERANCE = 0.06
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl

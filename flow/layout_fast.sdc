@@ -3,8 +3,9 @@
 source $::env(PROJECT_DIR)/constraints/fast/rxbf_func.sdc
 
 # Leave scan_en free in the layout, so that its network gets a buffer tree, which the repair skips on a
-# constant net. scan_en changes only between shift and capture at the 100 MHz scan clock, so its network is
-# bounded by the 4 ns of the scan ports and has no hold check.
+# constant net. The tree is bounded to 4 ns from the port, which with the port's own 4 ns fits the 100 MHz
+# scan clock of shift mode. Its hold is timed in shift mode, against the scan clock, and has no check here,
+# where its flops on cfg_clk would take the 15 ps between the two clock ports that test does not have.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside 0 [get_ports scan_en]
 set_max_delay 4000 -from [get_ports scan_en]

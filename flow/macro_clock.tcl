@@ -114,8 +114,9 @@ foreach entry $::macro_clock_pins {
 
 # Build one branch per source
 # Pins spread over the pin channels hang on a tap at the port and get a tree of their own, whose leaves
-# stand at the tops of the channels. The history register file's two pins behind the envelope's clock gate
-# get one driver beside them behind a small tap, so that the gate's own load stays as it was. A 25 fF pin at
+# stand at the tops of the channels. The history register file is clocked from the free core_clk, so its two
+# pins are leaves of that tree as well, and are trimmed against the row below. Pins of one source that lie
+# within 15 um of each other get one driver beside them behind a small tap instead, because a 25 fF pin at
 # the end of a long wire would break the 60 ps transition limit.
 set branches {}
 set branch_nets {}

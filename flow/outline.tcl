@@ -1,6 +1,8 @@
 # Outline
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
 
 # Sum the macro area of the netlist
 set macro_area 0.0
@@ -16,21 +18,53 @@ foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
 
-# Size the core for the utilization target at the aspect ratio, on whole rows and sites
-set core_area [expr {($::env(CELL_AREA_UM2) + $macro_area) / $::env(CORE_UTILIZATION_TARGET)}]
-set core_width [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::env(CORE_ASPECT) / $row_height) * $row_height}]
+# Grids of the outline: whole sites on the M1 tracks across, whole rows on the M2 tracks up
+proc common_step {step pitch} {
+    set grid $step
+    while {$grid % $pitch} {
+        incr grid $step
+    }
+    return $grid
+}
+set width_grid [common_step $site_width [[$tech findLayer M1] getPitchX]]
+set height_grid [common_step $row_height [[$tech findLayer M2] getPitchY]]
 
-# Keep the die to the outline fixed at RTL freeze, which is given to 10 nm (551.23 x 124.20 um). The core on
-# whole sites is 549.072 um wide, so the east margin comes out 2 nm short of the others.
-set margin $::env(CORE_MARGIN_UM)
-set die_width [expr {floor(($core_width + 2 * $margin) * 100.0 + 1e-6) / 100.0}]
-set die_height [expr {floor(($core_height + 2 * $margin) * 100.0 + 1e-6) / 100.0}]
-set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# Find the die height at the aspect whose core, the die less the margin on every side, holds the area at the
+# utilization target. Round the core height down to the grid, because the locked area band ends just below the
+# die for exactly the target, so the utilization comes out a little above it.
+set aspect $::env(DIE_ASPECT)
+set margin [expr {round($::env(CORE_MARGIN_UM) * $dbu)}]
+set core_area [expr {($::env(CELL_AREA_UM2) + $macro_area) / $::env(CORE_UTILIZATION_TARGET) * $dbu * $dbu}]
+set linear [expr {2.0 * $margin * ($aspect + 1.0)}]
+set constant [expr {4.0 * $margin * $margin - $core_area}]
+set exact_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
+set core_height [expr {int(floor(($exact_height - 2 * $margin) / $height_grid)) * $height_grid}]
+set rows [expr {$core_height / $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
 
-puts [format "Outline: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $macro_area $::env(CELL_AREA_UM2) $core_width $core_height $die_width $die_height]
+# Take the width nearest the aspect on its grid, and the core on whole sites inside it
+set die_width [expr {round($aspect * $die_height / double($width_grid)) * $width_grid}]
+set core_width [expr {(($die_width - 2 * $margin) / $site_width) * $site_width}]
+
+# Hold the die to its aspect and its area band
+set die_width_um [expr {double($die_width) / $dbu}]
+set die_height_um [expr {double($die_height) / $dbu}]
+set die_area [expr {$die_width_um * $die_height_um}]
+set die_aspect [expr {$die_width_um / $die_height_um}]
+set aspect_off [expr {abs($die_aspect / $aspect - 1.0)}]
+puts [format "Outline: macros %.0f um2, cells %.0f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um, %.0f um2, %.4f:1 (%.2f%% off %s:1)" \
+    $macro_area $::env(CELL_AREA_UM2) [expr {double($core_width) / $dbu}] [expr {double($core_height) / $dbu}] $rows \
+    $die_width_um $die_height_um $die_area $die_aspect [expr {100.0 * $aspect_off}] $aspect]
+if {$aspect_off > $::env(DIE_ASPECT_TOLERANCE)} {
+    error [format "Outline: the die is %.4f:1, more than %.1f%% off %s:1" $die_aspect [expr {100.0 * $::env(DIE_ASPECT_TOLERANCE)}] $aspect]
+}
+if {$die_area < $::env(DIE_AREA_MIN_UM2) || $die_area > $::env(DIE_AREA_MAX_UM2)} {
+    error [format "Outline: the die's %.0f um2 is outside the band of %s to %s um2" $die_area $::env(DIE_AREA_MIN_UM2) $::env(DIE_AREA_MAX_UM2)]
+}
+
+set ::env(DIE_AREA) [list 0 0 $die_width_um $die_height_um]
+set ::env(CORE_AREA) [list [ord::dbu_to_microns $margin] [ord::dbu_to_microns $margin] \
+    [ord::dbu_to_microns [expr {$margin + $core_width}]] [ord::dbu_to_microns [expr {$margin + $core_height}]]]

@@ -209,11 +209,17 @@ TALL_ROWS = {
 
 
 def check_outline(design, settings, report):
-    """Die width, aspect and area of a layout whose die is sized first (DIE_WIDTH_UM set)."""
+    """Die aspect and area, and the die width of a layout whose die is sized from its width (DIE_WIDTH_UM set)."""
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check("die width", abs(width - float(settings["DIE_WIDTH_UM"])) < 0.005,
-                 f"{width:.2f} um, planned {settings['DIE_WIDTH_UM']}")
+    if "DIE_WIDTH_UM" in settings:
+        report.check("die width", abs(width - float(settings["DIE_WIDTH_UM"])) < 0.005,
+                     f"{width:.2f} um, planned {settings['DIE_WIDTH_UM']}")
+    missing = [key for key in ("DIE_ASPECT", "DIE_ASPECT_TOLERANCE", "DIE_AREA_MIN_UM2", "DIE_AREA_MAX_UM2")
+               if key not in settings]
+    if missing:
+        report.check("outline settings", False, f"the layout settings lack {', '.join(missing)}")
+        return
     aspect = width / height
     target, tolerance = float(settings["DIE_ASPECT"]), float(settings["DIE_ASPECT_TOLERANCE"])
     off = abs(aspect / target - 1.0)
@@ -620,9 +626,9 @@ def main():
             max(row[1] + row[3] * row[4] for row in rows), max(row[2] for row in rows) + row_height)
 
     check_utilization(design, settings, sizes, core, report)
+    check_outline(design, settings, report)
     tall = "MACRO_ARRANGEMENT" in settings
     if tall:
-        check_outline(design, settings, report)
         macros = check_macros_tall(design, settings, sizes, core, report)
     else:
         macros = check_macros(design, settings, sizes, core, report)

@@ -38,6 +38,12 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# scan enable in shift mode, against the scan clock, as the integration notes give it to the chip
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # scan chains are stitched by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }

@@ -12,8 +12,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift: scan_en high, both resets inactive
-set_case_analysis 1 [get_ports scan_en]
+# Hold both resets inactive, since no test resets the slice
 set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 
 # Limits, and the interface delays counted against the scan clock
@@ -21,8 +20,11 @@ set core_clock scan_clk
 set cfg_clock scan_clk
 source [file join [file dirname [info script]] rxbf_common.sdc]
 
-# While scan_en is high every scan flop takes its scan input, so nothing that enters at a functional
-# input is captured, and the neighbouring slices ignore what leaves at a functional output
+# Functional ports
+# A capture cycle takes the functional inputs in as functional mode does, at a tenth of its rate, and the
+# neighbouring slices take the functional outputs alike. Functional mode times these ports against the mean of
+# their own clock's registers, where the neighbours count from. The mean of this mode spans the registers of
+# both clocks and would shift their hold by a few ps, so the ports are left to functional mode.
 set_false_path -from [concat $front_end $sequencer $axi_in $cascade_in]
 set_false_path -to [concat $axi_out $east_out]
 
@@ -33,9 +35,16 @@ set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
+# Scan enable
+# scan_en is timed from its port, not held, so that setup and hold cover its tree to every scan flop and to the
+# envelope clock gate's test enable. The layout holds that tree to 4 ns from the port, so 4 ns at the port
+# leaves 2 ns of the period for the setup time, uncertainty and skew. The chip must not change scan_en before
+# the scan clock edge has reached the slice's registers, as for scan_in.
+set_input_delay {*}$scan_outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$scan_outside -min 0 [get_ports scan_en]
+
 # Table write data
-# While scan_en is high every scan flop takes its scan input, so no table output is captured during the
-# shift and what a table stores then is never seen; the configuration writes the tables again after test.
-# The hold check from the staging register to the table write data therefore guards nothing here, as in
-# functional mode. Setup stays timed.
+# In test the tables are written with whatever the chains hold, so what a table stores in this mode is never
+# used, and the configuration writes the tables again after test. The hold check from the staging register
+# to the table write data therefore guards nothing here, as in functional mode. Setup stays timed.
 set_false_path -hold -to [get_pins {u_table_*.u_ram/wd_in[*]}]
