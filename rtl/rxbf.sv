@@ -59,6 +59,7 @@ module rxbf #(
   end
 
   logic                  core_rst;
+  logic                  core_rst_early;
   logic                  cfg_rst;
   logic                  imaging_enable;
   logic                  first_slice;
@@ -148,15 +149,21 @@ module rxbf #(
   logic [QUADS-1:0][7:0] quad_write_address;
 
   // Resets
-  rxbf_reset_sync u_core_reset_sync (
+  // The core registers are reset two cycles after the register slave sees the core reset, so that the slave,
+  // whose ready is a cfg_clk register, accepts no core access at or after the edge that resets them.
+  rxbf_reset_sync #(
+    .LEAD (2)
+  ) u_core_reset_sync (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
+    .rst_early   (core_rst_early),
     .rst         (core_rst)
   );
 
   rxbf_reset_sync u_cfg_reset_sync (
     .clk         (cfg_clk),
     .rst_n_async (cfg_rst_n),
+    .rst_early   (),
     .rst         (cfg_rst)
   );
 
@@ -165,6 +172,7 @@ module rxbf #(
     .cfg_clk         (cfg_clk),
     .cfg_rst         (cfg_rst),
     .core_rst        (core_rst),
+    .core_rst_early  (core_rst_early),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
     .axi_awaddr      (axi_awaddr),

@@ -45,14 +45,18 @@ module rxbf_envelope #(
   logic [3:0]  tap_offset;
 
   logic        read_active;
-  logic        read_upper;
   logic [3:0]  read_tap;
+  logic [2:0]  read_line;
+  logic [7:0]  read_coefficient;
+  logic [15:0] read_fraction;
   logic [6:0]  read_address;
   logic [62:0] read_data;
 
   logic        return_active;
-  logic        return_upper;
   logic [3:0]  return_tap;
+  logic [2:0]  return_line;
+  logic [7:0]  return_coefficient;
+  logic [15:0] return_fraction;
   logic        take_first;
   logic        take_centre;
 
@@ -149,6 +153,8 @@ module rxbf_envelope #(
   // Step through nine taps of the lower and then the upper line
   // The reads take frame cycles 24 to 41. The frame's own word (offset 0) is read after its line is written,
   // and the next frame writes nothing before cycle 44. Each pair reads its older tap first and the centre last.
+  // Each tap takes its line, coefficient and fraction along with its address, because at four lines the next
+  // frame's start can reload the frame registers in the cycle of the last address, while taps still return.
   always_comb begin
     case (address_tap)
       4'd0: tap_offset = 4'd8;
@@ -166,9 +172,13 @@ module rxbf_envelope #(
   always_ff @(posedge gated_clk) begin
     read_address <= {address_upper, lower_line, frame_depth - tap_offset};
     read_tap <= address_tap;
-    read_upper <= address_upper;
+    read_line <= {address_upper, lower_line};
+    read_coefficient <= frame_hilbert[8*address_tap[2:1] +: 8];
+    read_fraction <= frame_fraction;
     return_tap <= read_tap;
-    return_upper <= read_upper;
+    return_line <= read_line;
+    return_coefficient <= read_coefficient;
+    return_fraction <= read_fraction;
   end
 
   // Route each returned tap
@@ -176,7 +186,7 @@ module rxbf_envelope #(
   assign take_centre = return_active && return_tap == LAST_TAP;
 
   always_ff @(posedge gated_clk) begin
-    coefficient <= frame_hilbert[8*return_tap[2:1] +: 8];
+    coefficient <= return_coefficient;
     difference_first <= return_tap == 4'd1;
     difference_last <= return_tap == OWN_TAP;
     product_first <= difference_first;
@@ -186,8 +196,8 @@ module rxbf_envelope #(
   // Tag the line when its last pair is read
   always_ff @(posedge gated_clk) begin
     if (return_active && return_tap == OWN_TAP) begin
-      result_line <= {return_upper, lower_line};
-      result_fraction <= frame_fraction;
+      result_line <= return_line;
+      result_fraction <= return_fraction;
     end
   end
 

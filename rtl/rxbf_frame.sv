@@ -55,7 +55,6 @@ module rxbf_frame #(
   localparam logic [4:0] CYCLE_WORDS = 5'd18;
   localparam logic [4:0] CYCLE_LAST_READ = 5'd18;
   localparam logic [4:0] CYCLE_SPACED = 5'd22;
-  localparam logic [4:0] CYCLE_LAST_WEIGHT = 5'd23;
   localparam logic [4:0] CYCLE_IDLE = 5'd26;
 
   logic        start_port;
@@ -70,6 +69,7 @@ module rxbf_frame #(
   logic [3:0]  zone;
   logic [13:0] zone_base;
   logic        zone_found;
+  logic        settings_held;
   logic        settings_first_slice;
   logic        settings_envelope;
   logic [3:0]  settings_shift;
@@ -132,13 +132,24 @@ module rxbf_frame #(
     end
   end
 
-  // Sample the frame and its settings
+  // Sample the frame
   always_ff @(posedge clk) begin
     if (accept) begin
       frame_depth <= depth_port;
       zone <= zone_index;
       zone_base <= zone_first;
       zone_found <= |zone_reached;
+    end
+  end
+
+  // Sample the settings with imaging_enable
+  // The settings follow the registers up to the edge that ends frame cycle 0, where enabled_port takes
+  // imaging_enable, and hold from then until the words take them. A frame therefore takes each register write
+  // whole, CTRL included.
+  assign settings_held = accept || (cycle >= CYCLE_ACCEPTED && cycle < CYCLE_WORDS);
+
+  always_ff @(posedge clk) begin
+    if (!settings_held) begin
       settings_first_slice <= first_slice;
       settings_envelope <= envelope_enable;
       settings_shift <= env_shift;
@@ -170,8 +181,8 @@ module rxbf_frame #(
   assign read_step = 4'(cycle - CYCLE_FIRST_READ);
   assign read_entry = {read_step, zone};
 
-  // Mark a frame with table reads still to issue
-  assign frame_reading = cycle >= CYCLE_ACCEPTED && cycle < CYCLE_LAST_WEIGHT;
+  // Mark a frame with delay reads still ahead
+  assign frame_reading = cycle >= CYCLE_ACCEPTED && cycle < CYCLE_LAST_READ;
 
   // Follow each read down the pipeline
   always_ff @(posedge clk) begin

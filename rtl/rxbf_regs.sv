@@ -4,6 +4,7 @@ module rxbf_regs (
   input  logic         cfg_clk,
   input  logic         cfg_rst,
   input  logic         core_rst,
+  input  logic         core_rst_early,
 
   input  logic         axi_awvalid,
   output logic         axi_awready,
@@ -85,6 +86,7 @@ module rxbf_regs (
   logic        write_fire;
   logic        read_fire;
   logic        table_busy;
+  logic        core_held;
   logic        table_read_held;
   logic        table_done;
   logic        table_abort;
@@ -136,24 +138,30 @@ module rxbf_regs (
   assign table_busy = tbl_req || tbl_ack || (write_ready && write_to_commit) || (read_ready && read_to_table);
   assign table_read_held = (tbl_req && !tbl_write) || (read_ready && read_to_table);
 
+  // Hold off core accesses ahead of the core reset
+  // The early copy of the core reset leads the core registers' reset by two core cycles, one cfg_clk cycle, so a
+  // ready raised before it rises is used no later than the edge before the core registers are reset.
+  assign core_held = core_rst_early || core_rst;
+
   // Grant one write at a time
   // Ready is a register raised for one cycle after both valids are seen, so that no input reaches an output
   // within the bus cycle. A write waits while a commit is pending, while the core is in reset if it reaches core
   // state, and while a table read needs TABLE_ADDR.
   assign write_grant = axi_awvalid && axi_wvalid && !write_ready && !bvalid && !(tbl_req && tbl_write)
-                    && !(offered_write_core && core_rst)
+                    && !(offered_write_core && core_held)
                     && !(offered_write_commit && table_busy)
                     && !(offered_write_entry && table_read_held);
 
   // Grant one read at a time, a commit first
   assign read_grant = axi_arvalid && !read_ready && !rvalid && !(tbl_req && !tbl_write)
-                   && !(offered_read_core && core_rst)
+                   && !(offered_read_core && core_held)
                    && !(offered_read_table && (table_busy || (write_grant && offered_write_commit)));
 
-  // Complete every granted access
-  // The valids are not looked at again, because a master must hold them until ready.
-  assign write_fire = write_ready && !cfg_rst;
-  assign read_fire = read_ready && !cfg_rst;
+  // Act only on a handshake
+  // A master drops its valids when its reset starts, which can be while a ready raised before it is still up,
+  // since the synchronised reset follows the port by two edges.
+  assign write_fire = write_ready && axi_awvalid && axi_wvalid && !cfg_rst;
+  assign read_fire = read_ready && axi_arvalid && !cfg_rst;
 
   // End a table access
   // The acknowledge wins over a core reset seen in the same cycle, because the tables are written by then.

@@ -31,24 +31,41 @@ module rxbf_table_ctrl (
   logic        pending;
   logic        hold;
   logic        entry;
+  logic        weight_side;
   logic        serve;
+  logic        serve_delay;
+  logic        serve_weight;
   logic        serve_ram;
   logic        serve_out;
   logic        serve_select;
   logic        done;
   logic        delay_we_port;
   logic        weight_we_port;
+  logic [4:1]  weight_write_due;
+  logic        weight_host;
+  logic [7:0]  host_entry;
   logic [4:0]  host_index;
   logic [31:0] host_word;
 
   // Take a new host request
-  assign entry = tbl_req && !tbl_ack && !pending && !serve_ram && !serve_out && !serve_select;
+  assign entry = tbl_req && !tbl_ack && !pending && !serve_ram && !serve_out && !serve_select
+              && weight_write_due == '0;
 
-  // Serve it in a cycle free of frame reads
-  // A frame accepted before the request, or with it, keeps the old entry, so the request holds until that frame
-  // has issued its last weight read. A frame accepted later may see either entry and does not hold it.
-  // A request withdrawn by a register reset is dropped, so it never writes the reset entry.
-  assign serve = pending && tbl_req && !hold && !read_issue && !weight_issue;
+  always_ff @(posedge clk) begin
+    if (entry) begin
+      host_entry <= tbl_entry;
+    end
+  end
+
+  // Serve it in a cycle free of frame reads on its own port
+  // A commit writes the delays in a cycle without a delay read and the weights five cycles later, the gap by which
+  // every weight read follows its delay read, so each frame reads both halves of an entry before the commit or
+  // both after it. A frame accepted before the request, or with it, keeps the old entry, so a commit holds until
+  // that frame has issued its last delay read. A request withdrawn by a register reset is dropped.
+  assign weight_side = !tbl_write && tbl_table > 3'd2;
+  assign serve = pending && tbl_req && !hold && (weight_side ? !weight_issue : !read_issue);
+  assign serve_delay = serve && !weight_side;
+  assign serve_weight = serve && weight_side;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -59,16 +76,17 @@ module rxbf_table_ctrl (
       serve_select <= 1'b0;
     end else begin
       pending <= tbl_req && (entry || (pending && !serve));
-      hold <= entry ? frame_reading || frame_accept : hold && frame_reading && !frame_accept;
+      hold <= entry ? tbl_write && (frame_reading || frame_accept) : hold && frame_reading;
       serve_ram <= serve;
       serve_out <= serve_ram && !tbl_write;
       serve_select <= serve_out;
     end
   end
 
-  // Acknowledge a commit once written, a read once selected
-  // A core reset keeps an acknowledge that the register side has not yet seen. The commit behind it has
-  // already written the tables, and it must not be answered as failed.
+  // Acknowledge a commit once the delays are written, a read once selected
+  // The weight write that follows cannot be stopped, so the commit is answered with the delay write. A core reset
+  // keeps an acknowledge that the register side has not yet seen, because the commit behind it must not be
+  // answered as failed.
   assign done = (serve_ram && tbl_write) || serve_select;
 
   always_ff @(posedge clk) begin
@@ -86,25 +104,34 @@ module rxbf_table_ctrl (
     if (rst) begin
       delay_ce <= 1'b0;
       delay_we_port <= 1'b0;
-      weight_ce <= 1'b0;
-      weight_we_port <= 1'b0;
+      weight_ce <= weight_write_due[4];
     end else begin
-      delay_ce <= read_issue || serve;
+      delay_ce <= read_issue || serve_delay;
       delay_we_port <= serve && tbl_write;
-      weight_ce <= weight_issue || serve;
-      weight_we_port <= serve && tbl_write;
+      weight_ce <= weight_issue || serve_weight || weight_write_due[4];
     end
   end
 
+  assign weight_host = serve_weight || weight_write_due[4];
+
   always_ff @(posedge clk) begin
-    delay_addr <= serve ? tbl_entry : read_entry;
-    weight_addr <= serve ? tbl_entry : weight_entry;
+    delay_addr <= serve_delay ? host_entry : read_entry;
+    weight_addr <= weight_host ? host_entry : weight_entry;
   end
 
   // Drop a commit that meets the start of a core reset
-  // This keeps the write and its acknowledge together, as a reset also stops the acknowledge.
+  // This keeps the delay write and its acknowledge together, as a reset also stops the acknowledge.
   assign delay_we = delay_we_port && !rst;
-  assign weight_we = weight_we_port && !rst;
+
+  // Write the weights five cycles after the delays
+  // These stages have no reset, so that a commit whose delays are written also writes its weights through a
+  // core or register reset. They take zeros while a core reset lasts and are clear from its fifth cycle on.
+  always_ff @(posedge clk) begin
+    weight_write_due <= {weight_write_due[3:1], delay_we};
+    weight_we_port <= weight_write_due[4];
+  end
+
+  assign weight_we = weight_we_port;
 
   // Register the table words
   always_ff @(posedge clk) begin

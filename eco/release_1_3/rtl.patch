@@ -1,6 +1,6 @@
 --- a/rtl/rxbf_frame.sv
 +++ b/rtl/rxbf_frame.sv
-@@ -63,6 +63,7 @@
+@@ -62,6 +62,7 @@
    logic        enabled_port;
    logic [4:0]  cycle;
    logic        accept;
