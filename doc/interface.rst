@@ -124,8 +124,10 @@ A frame uses the register settings that were in force when it was accepted,
 including ``CTRL.envelope_enable``, ``ENV_SHIFT``, ``ENV_FRACTION`` and
 ``HILBERT``, until its last cascade and envelope output. A register write
 accepted on the bus before frame cycle 0 minus 8 applies to that frame, and
-one accepted after frame cycle 0 does not. Clearing ``CTRL.imaging_enable``
-drops later starts only.
+one accepted after frame cycle 0 does not. A write accepted between applies
+to the frame whole or not at all, so a CTRL write that clears
+``CTRL.imaging_enable`` there either drops the start or leaves the frame all
+of the old CTRL. Clearing ``CTRL.imaging_enable`` drops later starts only.
 
 Zone and step
 ~~~~~~~~~~~~~
@@ -345,11 +347,15 @@ Table loads
 ~~~~~~~~~~~
 
 A write to ``TABLE[t]`` word w goes to the 768-bit staging register. A write to
-``TABLE_COMMIT`` stores all six staged words of 128 bits at entry
-``TABLE_ADDR`` in one core cycle that is not a read cycle of any frame. Its
-write response comes only after the tables have been written, and no other
-write is accepted in between, so the staging register and ``TABLE_ADDR``
-cannot change under a waiting commit. A table read presented while a commit
+``TABLE_COMMIT`` stores the six staged words of 128 bits at entry
+``TABLE_ADDR``. The three delay words are written in a core cycle in which no
+frame reads the delay tables, and the three apodization words exactly five
+cycles later, the distance by which every frame's apodization read of an entry
+follows its delay read. The write response comes once the delay words are
+written, and no other write is accepted between the commit and its response,
+so the staging register and ``TABLE_ADDR`` cannot change under a waiting
+commit. The apodization words reach the tables before any access accepted
+after the response. A table read presented while a commit
 waits is accepted after the commit's response. A frame accepted after the
 commit's response uses the new entry, a frame accepted before the commit was
 accepted uses the old one, and no frame ever sees part of an entry.
@@ -359,8 +365,9 @@ the previous one in a few words, you need to write only those words before its
 commit.
 
 A read of ``TABLE[t]`` word w returns that word of table t at entry
-``TABLE_ADDR``, taken from the table in a cycle that is not a read cycle of
-any frame. It never returns the staging register. While it waits, writes to
+``TABLE_ADDR``, taken from the table in a cycle in which no frame reads that
+table (the delay tables for t = 0 to 2, the apodization tables for t = 3 to
+5). It never returns the staging register. While it waits, writes to
 ``TABLE_ADDR``, the staging words and ``TABLE_COMMIT`` are held off, and other
 writes are accepted.
 
@@ -372,8 +379,13 @@ Requests                                    Outcome
 ==========================================  ==============================================================
 frame bank read and sample write, one bank  the read goes first; the write waits for a free cycle and is
                                             done before the next sample arrives
-frame table reads and a commit              the commit waits for a cycle outside every frame's read cycles
-frame table reads and a table read          the table read waits likewise
+frame table reads and a commit              the commit waits until every frame accepted before it or with it
+                                            has made its last delay read, and for a cycle without a delay
+                                            read; while starts are 21 or more cycles apart its write
+                                            response is valid within 22 core cycles of its acceptance
+frame table reads and a table read          the read waits for a cycle without a frame read of its own
+                                            table; while starts are 21 or more cycles apart its read data
+                                            is valid within 22 core cycles of its acceptance
 commit and table read, same entry           the read returns the old or the new entry, order free; a read
                                             accepted after the commit's response returns the new one
 two writes, or two reads                    taken one at a time, in bus order
@@ -388,11 +400,15 @@ DROPS count and clear in one cycle          the clear wins
 Resets
 ------
 
-Each domain has its own reset. Each reset passes through two flops of its own
-clock: the domain's registers are reset from the third rising edge of that
-clock after its port falls through the second after the port rises. The clocks
-must run while a reset is asserted, and each reset must be held for at least 8
-core cycles. In shift mode both resets are held inactive.
+Each domain has its own reset, and each reset passes through two flops of its
+own clock. The register-domain registers are reset from the third rising edge
+of ``cfg_clk`` after ``cfg_rst_n`` falls through the second after it rises.
+The core reset then passes through two more flops, so the core registers are
+reset from the fifth rising edge of ``core_clk`` after ``core_rst_n`` falls
+through the fourth after it rises. The slave sees the core reset two core
+cycles earlier than the core registers (see below). The clocks must run while
+a reset is asserted, and each reset must be held for at least 8 core cycles.
+In shift mode both resets are held inactive.
 
 A core reset alone clears the sample number, the spacing timers of
 ``fe_valid`` and ``seq_start``, the frame in flight, the cascade and envelope
@@ -415,9 +431,11 @@ No port accepts a transfer while the logic behind it is in reset:
   ``axi_rvalid`` low.
 * While the core domain is in reset the slave accepts no access to STATUS,
   DROPS, a table read or ``TABLE_COMMIT`` (its ready stays low for them), and
-  accepts the other registers as usual. A table read or commit that is waiting
-  when the core reset begins is answered with SLVERR, read data 0, and a
-  commit answered so has not written the tables.
+  accepts the other registers as usual. It accepts none of these at or after
+  the edge at which the core registers are reset. One accepted at an earlier
+  edge is served as before the reset, but a table read or commit that is
+  still waiting when the core reset begins is answered with SLVERR, read data
+  0, and a commit answered so has not written the tables.
 * While the core domain is in reset ``fe_valid`` and ``seq_start`` are ignored.
 
 An access presented in the first cycle after a reset port is released is

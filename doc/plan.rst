@@ -96,9 +96,14 @@ the macros and carried to the lanes through one transport stage, so every lane
 sees them with the same latency.
 
 Table writes are staged in the register domain for one entry of all six tables
-(768 bits) and committed to all six in one free cycle. A lane's start delay
-spans two tables and the null pair must change together, so a commit of part
-of an entry would show a frame a delay or weight pair that was never written.
+(768 bits). A lane's start delay spans two tables and the null pair must change
+together, so a commit of part of an entry would show a frame a delay or weight
+pair that was never written. A commit writes the three delay tables in a cycle
+free of delay reads and the three apodization tables five cycles later. That
+cycle is free of apodization reads, because each frame's apodization read of an
+entry follows its delay read by the same five cycles, so every frame reads both
+halves of an entry before the commit or both after it. The apodization write
+runs on through a reset once the delay write is made.
 
 Lanes
 ~~~~~
@@ -125,10 +130,10 @@ Cascade
 
 ``cas_in`` is registered at the west edge, carried to the centre, added to the
 local line sum, carried east and registered at the east edge. Those four
-registers give the fixed latency of four cycles. While the slice adds nothing
-(imaging disabled, register domain in reset, or a core reset not yet followed
-by ``fe_first``) the local sum is taken as zero and ``cas_in`` passes through
-with the same latency. In the first slice ``CTRL.first_slice`` replaces
+registers give the fixed latency of four cycles. Outside the due cycles of an
+accepted frame the local sum is taken as zero and ``cas_in`` passes through
+with the same latency, so a frame accepted before imaging is disabled or a
+register reset begins still adds its own sums. In the first slice ``CTRL.first_slice`` replaces
 ``cas_in`` with zero.
 
 Envelope and null subtraction
@@ -155,8 +160,8 @@ Register interface
 An AXI4-Lite slave on ``cfg_clk`` holds the control and status registers, the
 staging register and the windows onto the tables. It hands requests to the core
 domain with a level handshake timed as a synchronous path. Table reads and
-commits wait for a cycle outside every frame's read cycles, and the commit's
-write response waits until the tables are written.
+commits wait for a free cycle of their own tables, and a commit is answered
+once the delay tables are written.
 
 Memory port schedules
 ---------------------
@@ -166,13 +171,24 @@ cycles apart. A frame's 16 bank reads and 16 table reads each fall in 16
 consecutive cycles, so any 21 consecutive cycles hold at least five free
 cycles on every bank and table.
 
-==========  ======  ===================================  =========================================
-Memory      Ports   Use in 21 cycles                     Free cycles take
-==========  ======  ===================================  =========================================
-Bank        1 RW    16 frame reads, 2 sample writes      the writes, at most 18 cycles after capture
-Table       1 RW    16 frame reads                       commits and bus table reads, one cycle each
-History     1R 1W   18 reads (two lines x 9 words)       8 writes on the write port
-==========  ======  ===================================  =========================================
+=================  ======  ===================================  =========================================
+Memory             Ports   Use in 21 cycles                     Free cycles take
+=================  ======  ===================================  =========================================
+Bank               1 RW    16 frame reads, 2 sample writes      the writes, at most 18 cycles after capture
+Delay table        1 RW    16 reads, frame cycles 3 to 18       a commit's delay write, bus reads of a
+                                                                delay word, one cycle each
+Apodization table  1 RW    16 reads, frame cycles 8 to 23       that commit's write five cycles later, bus
+                                                                reads of a weight word, one cycle each
+History            1R 1W   18 reads (two lines x 9 words)       8 writes on the write port
+=================  ======  ===================================  =========================================
+
+Frame cycles here are those in which a table's address register is loaded,
+as in the F2 row of the pipeline table below. At a start every 21 cycles the
+free cycles are frame cycles 19 to 23 on the delay tables and 24 to 28 on the
+apodization tables. A commit holds until every
+frame accepted before it or with it has made its last delay read, so it is
+written at frame cycle 19 at the latest and acknowledged within 20 core cycles
+of reaching the table controller, and a table read within 21.
 
 A sample's two writes find their cycles within 18 cycles of capture even when a
 frame's reads begin just as the interpolator is ready, so every word is written
@@ -201,7 +217,8 @@ the edge at which the macro takes its address.
 =====  =====================================================  =============
 Stage  Work                                                   Frame cycle
 =====  =====================================================  =============
-F0     zone, depth and settings                               1
+F0     settings, with ``imaging_enable``                      0
+F0     zone and depth                                         1
 F1     step and sample window                                 2
 F2     frame values into the quads                            3
 F2     delay table address of read cycle k                    3 + k
