@@ -38,10 +38,11 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Table write data
 # The six tables' write data come straight from the staging register on cfg_clk, which changes only on a
-# granted AXI write. No write is granted while a commit's request is raised, the write enables rise only
-# after that request and it falls only after the acknowledge that follows the last write (doc/interface.rst,
-# Table loads), so the data stand still for at least one core cycle on both sides of every write edge and
-# a hold check there guards nothing. Setup stays timed. The RTL check make stage-hold-check-tall asserts this
+# granted AXI write. No write is granted while a commit's request is raised. The delay tables are written with
+# the acknowledge and the apodization tables five core cycles later, and the first write that the slave can
+# take after the commit's response changes the staging register seven core cycles after the acknowledge at the
+# earliest (doc/interface.rst, Table loads), so the data stand still for at least one core cycle on both sides
+# of every write edge and a hold check there guards nothing. Setup stays timed. The RTL check make stage-hold-check-tall asserts this
 # steadiness in every testbench run.
 set_false_path -hold -to [get_pins {u_table_*.u_ram/wd_in[*]}]
 
