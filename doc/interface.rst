@@ -406,7 +406,9 @@ of ``cfg_clk`` after ``cfg_rst_n`` falls through the second after it rises.
 The core reset then passes through two more flops, so the core registers are
 reset from the fifth rising edge of ``core_clk`` after ``core_rst_n`` falls
 through the fourth after it rises. The slave sees the core reset two core
-cycles earlier than the core registers (see below). The clocks must run while
+cycles earlier than the core registers (see below). Edges are counted from the
+first that samples the port's new level, so a change that falls within an
+edge's setup window may take effect one edge later. The clocks must run while
 a reset is asserted, and each reset must be held for at least 8 core cycles.
 In shift mode both resets are held inactive.
 
@@ -444,52 +446,47 @@ accepted once the reset has ended inside the slice, and is served normally.
 Databases and releases
 ----------------------
 
-Release 1.2 delivered four databases: the base for the engineering samples,
-and ECO 1, ECO 2 and ECO 3 for the production stepping, of release 1.0, 1.1
-and 1.2. The production stepping's base layers are ECO 2's, which holds spare
-cells; ECO 3 is a metal-only change of ECO 2 and is the stepping's release 1.2.
-Their functions differ only in ``ENV_FRACTION`` and in STATUS bits 4..3:
+Release 1.5 delivers four databases, all with one function: release 1.2's
+register map and fields, with the repairs of release 1.5 that this document
+describes.
 
-===========================  =======  =============================================  ====================
-Database                     Release  ``ENV_FRACTION``                               STATUS bits 4..3
-===========================  =======  =============================================  ====================
-engineering samples (base)   1.0      bits 7..0, F_b is ``fraction``                 read 0
-production stepping (ECO 1)  1.0      bits 7..0, F_b is ``fraction``                 read 0
-production stepping (ECO 2)  1.1      bits 16..0, F_b as ``separate`` selects        read 0
-production stepping (ECO 3)  1.2      bits 16..0, F_b as ``separate`` selects        ``clip_high``, ``clip_low``
-1.12 GHz speed grade         1.2      bits 16..0, F_b as ``separate`` selects        ``clip_high``, ``clip_low``
-3:1 outline (``rxbf_tall``)  1.2      bits 16..0, F_b as ``separate`` selects        ``clip_high``, ``clip_low``
-===========================  =======  =============================================  ====================
+===========================  ===========================================  ===========================
+Database                     Use                                          Periods, ``core_clk`` /
+                                                                          ``cfg_clk``
+===========================  ===========================================  ===========================
+base (``rxbf``)              engineering samples                          0.943 / 1.886 ns
+ECO 1 (``rxbf_eco``)         production stepping                          0.943 / 1.886 ns
+speed grade (``rxbf_fast``)  1.12 GHz speed grade                         0.892 / 1.784 ns
+3:1 outline (``rxbf_tall``)  a chip whose row of eight slices is 3.6 mm   0.943 / 1.886 ns
+===========================  ===========================================  ===========================
+
+Every rule of this document counted in cycles holds in each of them. The speed
+grade differs in one point within the window that `Frames`_ leaves open: it
+applies a ``ZONE_START`` write accepted at the edge that ends frame cycle -1
+or earlier to the frame, and not one accepted at the edge that ends frame
+cycle 0 or later, where the other databases also apply a write accepted at the
+edge that ends frame cycle 0. The 3:1 outline differs from the base only in
+its outline, pin positions and scan chain lengths (``integration.rst``, The
+3:1 outline).
 
 In release 1.0, bits 31..8 of ``ENV_FRACTION`` are not named, so they read as
-0 and ignore writes. In releases 1.1 and 1.2 the three fields lie in the one
+0 and ignore writes. Since release 1.1 the three fields lie in the one
 register, so a single write changes them together, and a frame takes either
-all the old fields or all the new ones. The reset value is 0x00000080 in every release, so
-``separate`` is 0 after a register reset.
+all the old fields or all the new ones. The reset value is 0x00000080 in every
+release, so ``separate`` is 0 after a register reset.
 
-Software written for release 1.0 runs unchanged on release 1.1 only if it
+Software written for release 1.0 runs unchanged on later releases only if it
 writes zero to every register bit that release 1.0 does not name. Software
 that writes ones to bits 16..8 of ``ENV_FRACTION`` can set ``separate`` and so
-change the envelope, so you must change it to write zeros there before it
-runs on release 1.1.
-
-Release 1.3 adds the 1.12 GHz speed grade, with release 1.2's function.
-Its ``core_clk`` runs at 0.892 ns and its ``cfg_clk`` at 1.784 ns, and every
-rule of this document counted in cycles holds as written. Within the window
-that `Frames`_ leaves open, the grade applies a ``ZONE_START`` write accepted
-at the edge that ends frame cycle -1 or earlier to the frame, and not one
-accepted at the edge that ends frame cycle 0 or later. The other databases
-also apply a write accepted at the edge that ends frame cycle 0.
-
-Software written for release 1.1 runs unchanged on release 1.2 unless it
+change the envelope, so you must change it to write zeros there. Software
+written for release 1.1 runs unchanged on release 1.2 and later unless it
 tests STATUS against zero: there a clipped result sets bit 3 or 4 (see `Clip
 status`_). Software that writes ones to STATUS bits 4..3 clears the clip bits,
 which is harmless in earlier releases, where they read 0.
 
-Release 1.4 adds the 3:1 outline, ``rxbf_tall``, for a chip whose row of
-eight slices is 3.6 mm long. It has release 1.2's function, RTL and register
-map unchanged, at the base's periods of 0.943 ns and 1.886 ns, and the same
-ports with the same cycle behaviour as ECO 3: software for release 1.2 runs on
-it unchanged, and it applies a ``ZONE_START`` write as the base and the ECOs
-do. Only its outline, pin positions and scan chain lengths differ
-(``integration.rst``, The 3:1 outline).
+Software for release 1.2 runs unchanged on release 1.5. Release 1.5 answers
+table reads and commits while starts come every 21 cycles, where release 1.2
+answered them only after a gap of 22 cycles or more between starts; it takes
+each register write whole into a frame, keeps each envelope result's line and
+settings at ``LANES = 8``, acts on no write or read that met no handshake, and
+holds off STATUS, DROPS and table accesses from the start of a core reset.
