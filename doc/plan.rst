@@ -348,16 +348,25 @@ The outline is fixed at RTL freeze from the measured cell area. The routed
 slice of ``route_02`` held 10,872 um2 of standard cells after scan, clock tree
 and repair (the first estimate was 7,000 um2), and the macros take 19,944 um2.
 At 46% utilization of the core by cells and macros, the core needs
+66,987 um2. The specification's 4.5:1 is the die's aspect, and the die adds a
+margin of 1.08 um (four rows) on every side of the core:
 
 .. code-block:: text
 
-   (10,870 + 19,944) / 0.46 = 66,987 um2
-   width  = sqrt(66,987 x 4.5) = 549.0 um, on whole sites 549.07 um
-   height = 549.07 / 4.5        = 122.0 um, on whole rows  122.04 um
+   core area    (10,870 + 19,944) / 0.46 = 66,987 um2
+   die height   (4.5 h - 2.16) (h - 2.16) = 66,987, h = 123.33 um
+   core height  123.33 - 2.16 = 121.17 um, down to the 0.54 um grid
+                (whole rows on the M2 tracks): 120.96 um, 448 rows
+   die          4.5 x 123.12 = 554.04 um (on the 0.108 um grid of sites and
+                M1 tracks) x 123.12 um = 68,213 um2, 4.500:1
+   core         551.88 x 120.96 um = 66,755 um2
 
-so the core is 549.07 x 122.04 um, with the long edges north and south, and
-the die adds a margin of 1.08 um (four rows) on every side: 551.23 x 124.20 um.
-``flow/outline.tcl`` computes it from ``CELL_AREA_UM2`` in ``flow/config.mk``.
+Rounding the core height up to 121.50 um would give a die of 68,813 um2,
+outside the specification's area band of 67,780 to 68,463 um2, so the core is rounded
+down and its utilization comes out a little above 46%. The long edges are
+north and south. ``flow/outline.tcl`` computes the outline from ``CELL_AREA_UM2`` in
+``flow/config.mk`` and stops if the die is more than 1% off 4.5:1 or outside
+the band; the floorplan check holds the placed and final layouts to the same.
 
 Macro row and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1085,3 +1094,61 @@ and a full cluster at its middle, the band's top counts the second tier, and a
 full cluster goes wherever a cell would lie over 92 um from a spare flop
 (``SPARES_BAND_SPREAD``). The recipe's kinds, counts and limits are
 unchanged.
+
+Release 1.5: repairs of the function, laid out again
+----------------------------------------------------
+
+Release 1.5 repairs five faults of release 1.2's function, which the frozen
+release 1.0 RTL shared where it held the same logic, and two targets that were
+met more weakly than the specification asks. Every database carries the
+changed logic, so the design is laid out again once: the RTL holds release
+1.2's function (release 1.1's and 1.2's patches folded in) with the repairs,
+and the base, ECO 1, the speed grade and the 3:1 outline are rebuilt from it.
+ECO 2 and ECO 3, which carried releases 1.1 and 1.2 onto the production
+stepping as a functional and a metal-only ECO, are no longer needed, because
+ECO 1 on the new base carries that function. Their scripts and patches stay in
+the tree outside the build (the README names the commit at which they run).
+
+==========================================  ==================================================
+Fault                                       Repair
+==========================================  ==================================================
+Table reads and commits never answered      a commit writes the delay tables in a cycle free of
+while starts come every 21 cycles           delay reads and the apodization tables five cycles
+                                            later; a read waits only for its own tables
+                                            (Memory port schedules)
+A CTRL write at the edge that ends frame    every setting, ``imaging_enable`` included, is
+cycle 0 taken in part                       taken at that edge (pipeline stage F0)
+At LANES = 8 an envelope result sent        each history tap carries its line, coefficient and
+under the next frame's line and settings    fraction with its address
+A write or read that met no handshake       the slave acts only at an edge with VALID and
+acting when a register reset begins         READY high
+STATUS, DROPS and table accesses accepted   the core registers are reset two core cycles after
+after the core reset began                  the slave sees the core reset (two more flops
+                                            behind the synchroniser), so the slave's
+                                            registered ready is low from the edge that resets
+                                            them
+The die 4.438:1, the core 4.5:1             the die is sized at 4.5:1 (Outline)
+``scan_en`` timed in no signed-off mode     the shift mode times it from its port against the
+                                            scan clock, 0 to 4 ns at the port
+==========================================  ==================================================
+
+The repairs keep every stated figure: 24 sums and 16 read cycles a frame, a
+frame every 21 cycles, four cycles from ``cas_in`` to ``cas_out``, the due
+cycles and the envelope's output cycles. They add about 80 registers (the
+apodization write's five stages and entry, the taps' tags, two reset flops).
+
+The repair of the core reset changes the reset count of the core domain from
+the third to the fifth edge after the port falls. A ready raised at a
+``cfg_clk`` edge is used at the next one, so to refuse an access at the edge
+after the core registers are reset the slave must know of the reset one
+``cfg_clk`` cycle earlier. With two flops the synchroniser's output comes one
+core cycle too late in one phase of ``cfg_clk``, and the only earlier signal is
+its first stage, which may feed nothing but the second. Two more flops delay
+the core registers' reset behind the synchroniser's output, which the slave
+reads.
+
+The shift mode no longer holds ``scan_en`` by case analysis. The layout holds
+its tree to 4 ns from the port, so 4 ns at the port leaves 2 ns of the 10 ns
+period for setup, uncertainty and skew, and the chip must not change it before
+the scan clock edge reaches the slice's registers, as for ``scan_in``
+(``integration.rst``, Modes and scan).
