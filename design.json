@@ -67,11 +67,7 @@
    "+test=registers",
    "+test=first_slice",
    "+test=null_fractions",
-   "+test=clip_status",
-   "+test=table_wait",
-   "+test=ctrl_edge",
-   "+test=unaccepted_write",
-   "+test=core_reset_ready"
+   "+test=clip_status"
   ]
  },
  "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 all_runs="workload fraction_sweep table_rewrite cfg_reset core_reset envelope_switch errors registers first_slice
-          table_wait ctrl_edge unaccepted_write core_reset_ready"
+         "
 period_ns=0.943
 simulators=fourstate
 runs=""

@@ -219,19 +219,17 @@ module rxbf_tb;
   logic core_port_seen = 1'b0;
   logic cfg_port_seen = 1'b0;
 
-  // Each reset acts two to three cycles of its own clock after the port moves,
-  // so the windows below leave a margin of one core cycle either way. Cascade
-  // words sampled while the core reset is held are lost, so cas_out_valid stays
-  // low until four cycles after the held window.
-  // 0 running, 1 held, 2 either
-  function automatic int core_state(int c);
-    if (c < core_assert_at) return 0;
-    if (c < core_assert_at + 4) return 2;
-    if (c <= core_release_at + 1) return 1;
-    if (c <= core_release_at + 4) return 2;
-    return 0;
+  // The core registers are reset at the edges that end cycles core_assert_at + 4 to core_release_at + 3,
+  // counted as the port is seen at each edge. Inputs sampled at those edges are ignored.
+  localparam int CORE_RESET_LEAD = 4;
+  localparam int CORE_RESET_TAIL = 3;
+  int core_reset_edge = NEVER;
+
+  function automatic bit core_held(int c);
+    return c >= core_assert_at + CORE_RESET_LEAD && c <= core_release_at + CORE_RESET_TAIL;
   endfunction
 
+  // register domain: 0 running, 1 held, 2 either
   function automatic int cfg_state(int c);
     if (c < cfg_assert_at) return 0;
     if (c < cfg_assert_at + 8) return 2;
@@ -240,10 +238,21 @@ module rxbf_tb;
     return 0;
   endfunction
 
-  // The core domain is in reset three cycles after its port falls at the latest, so from then on
-  // the slave must take no access to core-domain state.
+  // No STATUS, DROPS or table access may be accepted at an edge that resets the core registers.
   function automatic bit core_closed(int c);
-    return c >= core_assert_at + 3 && c <= core_release_at + 1;
+    return core_held(c);
+  endfunction
+
+  // A table read or commit accepted before the core reset and not answered before its first edge may be
+  // refused. Both take the first core edge at which the response valid is high. An OKAY can still
+  // arrive in the first cfg_clk cycle of the reset, from an acknowledge given at the edge before it, and
+  // a later answer must be SLVERR.
+  function automatic bit reset_cut(int accepted, int valid_at);
+    return accepted < core_assert_at + CORE_RESET_LEAD && valid_at > core_assert_at + CORE_RESET_LEAD;
+  endfunction
+
+  function automatic bit answer_late(int valid_at);
+    return valid_at > core_assert_at + CORE_RESET_LEAD + 2;
   endfunction
 
   // register-domain settings and their recent changes
@@ -355,6 +364,7 @@ module rxbf_tb;
   int commit_entry = 0;
   int commit_accept = NEVER;
   int commit_response = -NEVER;
+  int commit_valid_at = NEVER;
   bit commit_open = 1'b0;
   logic [127:0] commit_old [TABLES];
   bit commit_old_known = 1'b0;
@@ -376,6 +386,7 @@ module rxbf_tb;
   function automatic void commit_end(int c, bit refused);
     commit_open = 1'b0;
     commit_response = c;
+    commit_valid_at = write_valid_at;
     commits_done++;
     if (refused) begin
       for (int t = 0; t < TABLES; t++) table_mem[t][commit_entry] = commit_old[t];
@@ -478,7 +489,7 @@ module rxbf_tb;
   int write_accept;
   bit write_answered = 1'b0;
   logic [1:0] write_resp;
-  bit write_core_reset = 1'b0;
+  int write_valid_at = NEVER;
   logic [31:0] write_before;
   bit read_open = 1'b0;
   reg_kind_t read_kind;
@@ -491,11 +502,26 @@ module rxbf_tb;
   logic [31:0] read_other;
   bit read_has_other;
   bit read_known;
-  bit read_core_reset = 1'b0;
+  int read_valid_at = NEVER;
+  int read_valid_first = NEVER;
   int reads_checked = 0;
   int reads_unchecked = 0;
   int reads_accepted = 0;
   int writes_seen = 0;
+
+  // A STATUS or DROPS read still open when the core registers are reset is judged on the values before it.
+  bit read_frozen = 1'b0;
+  bit frozen_checked;
+  logic [2:0] frozen_status;
+  logic [2:0] frozen_open;
+  int frozen_low;
+  int frozen_high;
+
+  // first core edge at which each response valid is high
+  always @(posedge core_clk) begin
+    if (write_open && write_valid_at == NEVER && axi_bvalid === 1'b1) write_valid_at = cycle;
+    if (read_open && read_valid_at == NEVER && axi_rvalid === 1'b1) read_valid_at = cycle;
+  end
 
   // STATUS clip bits as events in time. A result sets its bit from the cycle after env_valid, and one
   // whose value is unspecified may set it. A clear acts 0 to CLEAR_LATENCY cycles after it is accepted,
@@ -595,15 +621,20 @@ module rxbf_tb;
     for (int b = 0; b < 2; b++) clip_event(b, CLIP_MAYBE, c + 1);
   endfunction
 
-  // core reset cancels everything in flight
+  // core reset cancels everything in flight, at the edge that resets the core registers
   function automatic void core_reset_begins(int c);
+    if (read_open && !read_frozen && read_kind inside {REG_STATUS, REG_DROPS}) begin
+      core_read_judge(frozen_checked, frozen_status, frozen_open, frozen_low, frozen_high);
+      read_frozen = 1'b1;
+    end
+
     for (int k = 0; k < 64; k++) begin
       due_in_cycle[k] = -1;
       due_out_cycle[k] = -1;
     end
     env_head = env_tail;
     status_expect = '0;
-    status_touch = max_of(status_touch, c + 8);
+    status_touch = c;
     for (int b = 0; b < 3; b++) status_event_from[b] = -NEVER;
     for (int b = 0; b < 2; b++) begin
       clip_base[b] = 0;
@@ -613,7 +644,7 @@ module rxbf_tb;
     drops_log.delete();
     drops_settled = 0;
     drops_maybe = 0;
-    drops_cleared_at = c;
+    drops_cleared_at = -NEVER;
     have_first = 1'b0;
     last_accept = -NEVER;
     for (int line = 0; line < LINES; line++) begin
@@ -622,8 +653,6 @@ module rxbf_tb;
         history_owner[line][k] = -1;
       end
     end
-    if (write_open) write_core_reset = 1'b1;
-    if (read_open) read_core_reset = 1'b1;
   endfunction
 
   function automatic void cfg_reset_begins(int c);
@@ -634,13 +663,7 @@ module rxbf_tb;
 
   // sample capture
   function automatic void model_sample(int c);
-    int state;
-    state = core_state(c);
-    if (state == 1) return;
-    if (state == 2) begin
-      if (c >= core_release_at && fe_first) fail("bench: fe_first sample too close to a core reset release");
-      return;
-    end
+    if (core_held(c)) return;
     if (have_first && c - last_capture < MIN_SPACING) begin
       samples_dropped++;
       status_set(STATUS_SPACING, c, c + 8);
@@ -867,7 +890,6 @@ module rxbf_tb;
 
   // frame start
   function automatic void model_start(int c, int depth);
-    int state;
     int low;
     int high;
     bit any_on;
@@ -876,12 +898,7 @@ module rxbf_tb;
     settings_t s_old;
     int slot;
 
-    state = core_state(c);
-    if (state == 1) return;
-    if (state == 2) begin
-      if (c >= core_release_at) fail("bench: start too close to a core reset release");
-      return;
-    end
+    if (core_held(c)) return;
 
     if (!have_first || c - last_accept < MIN_SPACING) begin
       drop_start(c);
@@ -965,8 +982,9 @@ module rxbf_tb;
     if (!core_rst_n && core_port_seen) begin
       core_assert_at = cycle;
       core_release_at = NEVER;
-      core_reset_begins(cycle);
+      core_reset_edge = cycle + CORE_RESET_LEAD;
     end
+    if (cycle == core_reset_edge) core_reset_begins(cycle);
     if (core_rst_n && !core_port_seen) core_release_at = cycle;
     core_port_seen = core_rst_n;
     if (!cfg_rst_n && cfg_port_seen) begin
@@ -1323,13 +1341,37 @@ module rxbf_tb;
     if (frame_depth[slot] == shot_depth && env_line_due[index] == shot_line) shot_seen_at = c;
   endfunction
 
-  // A start that may have been dropped shows its outcome in its first cascade word.
+  // A start that may have been dropped shows its outcome in its first cascade word. A dropped start passes
+  // the word of cas_in through, which can itself be a valid word of line 0, so the sums decide.
   function automatic bit maybe_dropped(int c, int slot);
     int t0;
+    bit taken;
+    bit passed;
+    bit known;
+    logic [99:0] presented;
+    logic [99:0] seen_word;
+    logic [31:0] sums [3];
     if (!frame_maybe[slot]) return 1'b0;
     frame_maybe[slot] = 1'b0;
     t0 = frame_t0[slot];
-    if (cas_out_valid === 1'b1 && cas_out_line === 3'd0) begin
+    seen_word = {cas_out_valid, cas_out_line, cas_out_ref, cas_out_null_a, cas_out_null_b};
+    presented = frame_settings[slot].ctrl[1] ? 100'd0 : cas_in_seen[(c - 4) & 7];
+    taken = 1'b0;
+    known = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (!frame_mask[slot][k] || !frame_known[slot][k][0]) continue;
+      known = 1'b1;
+      sums[0] = presented[95:64] + frame_sum[slot][k][0][0];
+      sums[1] = presented[63:32] + frame_sum[slot][k][0][1];
+      sums[2] = presented[31:0] + frame_sum[slot][k][0][2];
+      if (seen_word === {1'b1, 3'd0, sums[0], sums[1], sums[2]}) taken = 1'b1;
+    end
+    // without known sums, only a word that is not of line 0 tells a dropped start
+    passed = seen_word === (settings_now.ctrl[1] ? 100'd0 : cas_in_seen[(c - 4) & 7]);
+    if (!known) passed = !(cas_out_valid === 1'b1 && cas_out_line === 3'd0);
+    else if (taken && passed)
+      fail($sformatf("bench: the start of cycle %0d adds nothing to line 0, so its outcome is unknown", t0));
+    if (!passed) begin
       maybe_accepted++;
       note($sformatf("start of cycle %0d met a change of imaging_enable and was taken", t0));
       return 1'b0;
@@ -1353,10 +1395,14 @@ module rxbf_tb;
 
     seen_word = {cas_out_valid, cas_out_line, cas_out_ref, cas_out_null_a, cas_out_null_b};
     if (c % 64 == 0) clip_fold(c);
-    if (c >= core_assert_at + 4 && c <= core_release_at + 5) begin
+
+    // judge nothing before the power-up reset has reached the core registers
+    if (core_reset_edge == NEVER && c <= CORE_RESET_LEAD) return;
+
+    // cas_out stays invalid from the cycle after the first reset edge until the first word sampled after the last
+    // one comes out
+    if (c > core_assert_at + CORE_RESET_LEAD && c <= core_release_at + CORE_RESET_TAIL + 4) begin
       if (cas_out_valid !== 1'b0) fail($sformatf("cas_out_valid is %b during core reset", cas_out_valid));
-    end else if (c >= core_assert_at && c < core_assert_at + 4) begin
-    end else if (c >= core_release_at + 6 && c <= core_release_at + 7) begin
     end else if (due_out_cycle[c & 63] == c && !maybe_dropped(c, due_out_slot[c & 63])) begin
       check_due(c, due_out_slot[c & 63]);
     end else if (c >= first_slice_quiet_from && c <= first_slice_quiet_to) begin
@@ -1367,7 +1413,6 @@ module rxbf_tb;
       end
     end
 
-    if (c >= core_assert_at && c < core_assert_at + 4) return;
     if (env_valid === 1'b1) begin
       env_seen++;
       if (env_head == env_tail) begin
@@ -1486,7 +1531,7 @@ module rxbf_tb;
     write_index = index;
     write_accept = c;
     write_answered = 1'b0;
-    write_core_reset = c >= core_assert_at && c < core_assert_at + 4;
+    write_valid_at = NEVER;
     write_before = cfg_value(kind, index);
     writes_seen++;
     s = settings_now;
@@ -1534,7 +1579,9 @@ module rxbf_tb;
     read_open = 1'b1;
     read_accept = c;
     read_answered = 1'b0;
-    read_core_reset = c >= core_assert_at && c < core_assert_at + 4;
+    read_valid_at = NEVER;
+    read_valid_first = NEVER;
+    read_frozen = 1'b0;
     read_has_other = 1'b0;
     read_known = 1'b1;
     read_expect = cfg_value(read_kind, read_index);
@@ -1570,20 +1617,53 @@ module rxbf_tb;
     end
   endfunction
 
+  // judgement of a STATUS or DROPS read from the model's present state
+  function automatic void core_read_judge(output bit checked, output logic [2:0] expected, output logic [2:0] open,
+                                          output int low, output int high);
+    checked = 1'b0;
+    expected = status_expect;
+    open = status_open();
+    low = 0;
+    high = 0;
+    if (read_kind == REG_STATUS) checked = status_touch < read_accept - 2;
+    if (read_kind == REG_DROPS && drops_cleared_at < read_accept - 16) begin
+      checked = 1'b1;
+      low = drops_settled;
+      foreach (drops_log[k]) if (drops_log[k] < read_accept - 8) low++;
+      high = min_of(drops_total() + drops_maybe, 65535);
+      low = min_of(low, 65535);
+    end
+  endfunction
+
+  function automatic string core_reset_text();
+    return core_reset_edge == NEVER ? "" : $sformatf(", core reset from the edge of cycle %0d", core_reset_edge);
+  endfunction
+
   function automatic void read_done(int c, logic [31:0] data, logic [1:0] resp);
     logic [31:0] mask;
     logic [31:0] known_bits;
     logic [2:0] open;
+    logic [2:0] expected;
+    bit checked;
+    bit cut;
     int low;
     int high;
     mask = field_mask(read_kind);
+    cut = reset_cut(read_accept, read_valid_first);
     if (resp == 2'b10) begin
-      if (!(read_kind == REG_TABLE && read_core_reset)) fail($sformatf("read of kind %0d answered SLVERR", read_kind));
+      if (!(read_kind == REG_TABLE && cut))
+        fail($sformatf("read of kind %0d accepted in cycle %0d answered SLVERR in cycle %0d%s", read_kind, read_accept,
+                       read_valid_first, core_reset_text()));
       else if (data !== 32'h0) fail("refused table read returned data");
       return;
     end
     if (resp !== 2'b00) begin
       fail($sformatf("read answered with response %b", resp));
+      return;
+    end
+    if (read_kind == REG_TABLE && cut && answer_late(read_valid_first)) begin
+      fail($sformatf("table read accepted in cycle %0d, still waiting at the core reset, answered OKAY in cycle %0d%s",
+                     read_accept, read_valid_first, core_reset_text()));
       return;
     end
     // STATUS bits 4..3 may be unknown while unspecified, and are judged below
@@ -1593,23 +1673,27 @@ module rxbf_tb;
                      table_addr_now, data, read_expect));
       return;
     end
+    if (read_frozen) begin
+      checked = frozen_checked;
+      expected = frozen_status;
+      open = frozen_open;
+      low = frozen_low;
+      high = frozen_high;
+    end else begin
+      core_read_judge(checked, expected, open, low, high);
+    end
     case (read_kind)
       REG_STATUS: begin
-        if (status_touch < read_accept - 2 && !read_core_reset) begin
+        if (checked) begin
           reads_checked++;
-          open = status_open();
-          if ((data[2:0] & ~open) !== (status_expect & ~open))
-            fail($sformatf("STATUS %h, expected %h%s", data & mask, status_expect,
+          if ((data[2:0] & ~open) !== (expected & ~open))
+            fail($sformatf("STATUS %h, expected %h%s", data & mask, expected,
                            open != 0 ? $sformatf(" in the bits outside %h", open) : ""));
         end else reads_unchecked++;
-        if (!read_core_reset) clip_check(data);
+        if (!read_frozen) clip_check(data);
       end
       REG_DROPS: begin
-        if (drops_cleared_at < read_accept - 16 && !read_core_reset) begin
-          low = drops_settled;
-          foreach (drops_log[k]) if (drops_log[k] < read_accept - 8) low++;
-          high = min_of(drops_total() + drops_maybe, 65535);
-          low = min_of(low, 65535);
+        if (checked) begin
           reads_checked++;
           if (int'(data & mask) < low || int'(data & mask) > high)
             fail($sformatf("DROPS %0d, expected %0d%s", data & mask, high, low == high ? "" : $sformatf(" or down to %0d", low)));
@@ -1642,6 +1726,7 @@ module rxbf_tb;
   // been still for half a cfg cycle, so ready and valid show what that edge takes.
   function automatic void axi_check(int c);
     int state;
+    bit cut;
     bit write_taken;
     bit data_taken;
     int index;
@@ -1669,8 +1754,13 @@ module rxbf_tb;
         if (!write_answered) begin
           write_answered = 1'b1;
           write_resp = axi_bresp;
-          if (axi_bresp == 2'b10 && !(write_kind == REG_COMMIT && write_core_reset))
-            fail($sformatf("write of kind %0d answered SLVERR", write_kind));
+          cut = write_kind == REG_COMMIT && reset_cut(write_accept, write_valid_at);
+          if (axi_bresp == 2'b10 && !cut)
+            fail($sformatf("write of kind %0d accepted in cycle %0d answered SLVERR in cycle %0d%s", write_kind,
+                           write_accept, write_valid_at, core_reset_text()));
+          else if (axi_bresp == 2'b00 && cut && answer_late(write_valid_at))
+            fail($sformatf("commit accepted in cycle %0d, still waiting at the core reset, answered OKAY in cycle %0d%s",
+                           write_accept, write_valid_at, core_reset_text()));
           else if (axi_bresp != 2'b00 && axi_bresp != 2'b10)
             fail($sformatf("write answered with response %b", axi_bresp));
           if (write_kind == REG_COMMIT) commit_end(c, axi_bresp == 2'b10);
@@ -1690,8 +1780,8 @@ module rxbf_tb;
     if (write_taken && data_taken) begin
       if (write_open) fail("write accepted while the previous one is unanswered");
       if (core_closed(c) && decode(axi_awaddr, index) inside {REG_STATUS, REG_DROPS, REG_COMMIT})
-        fail($sformatf("write to %h accepted in cycle %0d, in the core reset that began in cycle %0d", axi_awaddr, c,
-                       core_assert_at));
+        fail($sformatf("write to %h accepted in cycle %0d, in the core reset whose port fell in cycle %0d%s", axi_awaddr,
+                       c, core_assert_at, core_reset_text()));
       model_write(axi_awaddr, axi_wdata, axi_wstrb, c);
     end
 
@@ -1705,6 +1795,7 @@ module rxbf_tb;
           read_data_first = axi_rdata;
           read_resp_first = axi_rresp;
           read_answer_at = c;
+          read_valid_first = read_valid_at;
         end else if (axi_rdata !== read_data_first || axi_rresp !== read_resp_first) begin
           fail("read data changed while waiting");
         end
@@ -1721,8 +1812,8 @@ module rxbf_tb;
     if (axi_arvalid && axi_arready === 1'b1) begin
       if (read_open) fail("read accepted while the previous one is unanswered");
       if (core_closed(c) && decode(axi_araddr, index) inside {REG_STATUS, REG_DROPS, REG_TABLE})
-        fail($sformatf("read of %h accepted in cycle %0d, in the core reset that began in cycle %0d", axi_araddr, c,
-                       core_assert_at));
+        fail($sformatf("read of %h accepted in cycle %0d, in the core reset whose port fell in cycle %0d%s", axi_araddr,
+                       c, core_assert_at, core_reset_text()));
       model_read(axi_araddr, c);
     end
   endfunction
@@ -4145,7 +4236,14 @@ module rxbf_tb;
   endtask
 
   // table reads and commits against starts 21 to 26 cycles apart
-  localparam int TABLE_WAIT_LIMIT = 64;
+  // A wait runs from the handshake edge to the first cfg_clk edge at which the master sees BVALID or RVALID
+  // high. Handshakes fall on cfg_clk edges, so that edge is the first core edge with the valid high, rounded up
+  // to an even count.
+  localparam int TABLE_WAIT_LIMIT = 24;
+
+  function automatic int master_wait(int accepted, int valid_at);
+    return (valid_at - accepted + 1) / 2 * 2;
+  endfunction
 
   // stage the words of the built entry that differ from the staging register
   task automatic stage_entry(int entry);
@@ -4171,7 +4269,7 @@ module rxbf_tb;
         while (writes_seen == seen) @(negedge core_clk);
         accepted = write_accept;
         while ((commit_open || writes_seen == seen + 1) && cycle <= accepted + TABLE_WAIT_LIMIT + 32) @(negedge core_clk);
-        if (!commit_open) waited = commit_response - accepted;
+        if (!commit_open) waited = master_wait(accepted, commit_valid_at);
         if (waited < 0 || waited > TABLE_WAIT_LIMIT)
           fail($sformatf("commit accepted in cycle %0d, starts %0d cycles apart: %s", accepted, gap,
                          waited < 0 ? "no answer" : $sformatf("answered after %0d cycles", waited)));
@@ -4198,8 +4296,8 @@ module rxbf_tb;
       begin
         while (reads_accepted == seen) @(negedge core_clk);
         accepted = read_accept;
-        while (!read_answered && cycle <= accepted + TABLE_WAIT_LIMIT + 1) @(negedge core_clk);
-        if (read_answered) waited = read_answer_at - accepted;
+        while (!read_answered && cycle <= accepted + TABLE_WAIT_LIMIT + 8) @(negedge core_clk);
+        if (read_answered) waited = master_wait(accepted, read_valid_first);
         if (waited < 0 || waited > TABLE_WAIT_LIMIT)
           fail($sformatf("read of %h accepted in cycle %0d, starts %0d cycles apart: %s", addr, accepted, gap,
                          waited < 0 ? "no answer" : $sformatf("answered after %0d cycles", waited)));
@@ -4281,8 +4379,10 @@ module rxbf_tb;
         worst_read = max_of(worst_read, waited);
         if (!frames_on) imaging_again();
       end
-      $display("FIGURE table_wait_cycles starts %0d apart: commit %s, read %s", gaps[g],
-               wait_text(worst_commit, commit_lost), wait_text(worst_read, read_lost));
+      note($sformatf("longest waits with starts %0d cycles apart: commit %s, read %s", gaps[g],
+                     wait_text(worst_commit, commit_lost), wait_text(worst_read, read_lost)));
+      if (!commit_lost) $display("FIGURE table_commit_wait_cycles_%0d %0d", gaps[g], worst_commit);
+      if (!read_lost) $display("FIGURE table_read_wait_cycles_%0d %0d", gaps[g], worst_read);
     end
 
     // every zone start at 0 sends every frame to zone 15, before and after each register reset
@@ -4398,6 +4498,10 @@ module rxbf_tb;
     int holds [3] = '{8, 14, 20};
 
     note("one entry loaded, imaging off");
+    set_ctrl(1'b0, 1'b0, 1'b0);
+    frames_on = 1'b0;
+    traffic_on = 1'b0;
+    wait_cycles(ENVELOPE_DEADLINE);
     entry = entry_of(4, 0, 3);
     random_entry(CLASS_SMALL);
     load_entry(entry);
@@ -4508,8 +4612,9 @@ module rxbf_tb;
           core_rst_n = 1'b1;
         end
       join
-      note($sformatf("accepted in cycle %0d, the reset began in cycle %0d, response %0d",
-                     k % 4 < 2 ? read_accept : write_accept, core_assert_at, resp));
+      note($sformatf("accepted in cycle %0d, answered in cycle %0d with response %0d; port fell in cycle %0d%s",
+                     k % 4 < 2 ? read_accept : write_accept, k % 4 < 2 ? read_valid_first : write_valid_at, resp,
+                     core_assert_at, core_reset_text()));
       wait_cycles(20);
     end
   endtask
@@ -4545,21 +4650,29 @@ module rxbf_tb;
         run_workload();
       end
       "fraction_sweep": run_fraction_sweep();
-      "table_rewrite": run_table_rewrite();
-      "cfg_reset": run_cfg_reset();
-      "core_reset": run_core_reset();
+      "table_rewrite": begin
+        run_table_rewrite();
+        run_table_wait();
+      end
+      "cfg_reset": begin
+        run_cfg_reset();
+        run_unaccepted_write();
+      end
+      "core_reset": begin
+        run_core_reset();
+        run_core_reset_ready();
+      end
       "envelope_switch": run_envelope_switch();
       "errors": begin
         cycle_limit = 60000 + saturate_count + 22 * wrap_samples;
         run_errors();
       end
       "registers": run_registers();
-      "first_slice": run_first_slice();
+      "first_slice": begin
+        run_first_slice();
+        run_ctrl_edge();
+      end
       "null_fractions": run_null_fractions();
-      "table_wait": run_table_wait();
-      "ctrl_edge": run_ctrl_edge();
-      "unaccepted_write": run_unaccepted_write();
-      "core_reset_ready": run_core_reset_ready();
       "clip_status": begin
         cycle_limit = 250000;
         run_clip_status();
