@@ -538,3 +538,154 @@ faults below changed the plan.
        scan checks, the equivalence of its placed netlist and its early
        sign-off, in a chain beside the speed grade's.
      - CI's time in a trial from a fresh clone, in the README.
+
+Release 1.5
+-----------
+
+Five faults of release 1.2's function were found after its release, each with
+a failing case at the ports, together with two targets that were met more
+weakly than the specification asks (F1 to F7). Their repairs changed the plan
+(Release 1.5), so the changed parts were reviewed in the same way: commits and
+table reads against frames every 21 to 26 cycles cycle by cycle, commits cut
+by either reset at every cycle, staging writes and table reads right after a
+commit's response, CTRL and ``ENV_FRACTION`` writes at every edge from frame
+cycle -9 to 2, reset ports falling in both phases of ``cfg_clk``, and the
+envelope at ``LANES = 8``. Findings P1 to P8 are what that review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - With a start every 21 cycles, a commit or table read is never answered
+       and the CTRL write behind it is never accepted: a request waited for a
+       cycle free of both the delay reads (frame cycles 3 to 18) and the
+       apodization reads (8 to 23), and each frame keeps one group busy for 21
+       cycles.
+     - A commit writes the delay tables in a cycle free of delay reads and the
+       apodization tables exactly five cycles later; a read waits only for
+       its own group (plan, Memory port schedules).
+     - +test=table_rewrite (starts 21 to 26 cycles apart, each wait within
+       the specification's 24 core cycles, the CTRL write behind the commit, and
+       commits cut by a register reset whole or absent).
+   * - F2
+     - high
+     - At ``LANES = 8`` a frame computing line 3 followed 21 cycles later by
+       one computing line 0 sends its result as line 0, with the next frame's
+       fraction and coefficient.
+     - Each history tap carries its line, coefficient and fraction with its
+       address.
+     - ``make lanes8-check`` (its second phase, starts 21 cycles apart with
+       HILBERT and ENV_FRACTION rewritten inside a frame).
+   * - F3
+     - medium
+     - A CTRL write accepted at the edge that ends frame cycle 0 gives the
+       frame the old ``imaging_enable`` but the new ``first_slice`` or
+       ``envelope_enable``.
+     - Every setting is taken at the edge that ends frame cycle 0 (pipeline
+       stage F0).
+     - +test=first_slice (CTRL 5 to 6 and 7 to 2 at that edge, all old or all
+       new).
+   * - F4
+     - medium
+     - A write whose valids fell with a register reset, after the slave had
+       raised its ready, still stored a commit or cleared DROPS.
+     - The slave acts only at an edge with VALID and READY high.
+     - +test=cfg_reset (a commit and a DROPS write met by a register reset
+       before the handshake).
+   * - F5
+     - medium
+     - A STATUS read offered just before a core reset was accepted one core
+       cycle after the core registers were reset and returned 0; a table read
+       so accepted was answered SLVERR.
+     - The core registers are reset two core cycles after the slave sees the
+       core reset, so no STATUS, DROPS or table access is accepted at or
+       after the edge that resets them (plan, Release 1.5).
+     - +test=core_reset (every such access checked against the core reset's
+       edges, in both phases of ``cfg_clk``).
+   * - F6
+     - low
+     - The base die was 551.23 x 124.20 um, 4.438:1; the core, not the die,
+       was sized at 4.5:1, and the floorplan check held only the 3:1 die.
+     - The die is sized at 4.5:1 on the grids inside the area band
+       (554.04 x 123.12 um) and held to it within 1%.
+     - ``make test-floorplan-check`` (the old die must fail); the floorplan
+       check of every placed and final layout.
+   * - F7
+     - low
+     - Both modes held ``scan_en`` by case analysis, so its tree to 11,458
+       scan flops and the clock gate's test enable was timed by no signed-off
+       mode.
+     - The shift mode times ``scan_en`` from its port, 0 to 4 ns against the
+       scan clock, a budget given to the chip.
+     - Sign-off's setup and hold in the shift mode of every database.
+   * - P1
+     - high
+     - A staging write accepted right after a commit's response could change
+       the write data at the apodization write, five cycles after the
+       response, and an apodization read could return the old words beside
+       the new delays.
+     - No table request is taken while the apodization write is due, and the
+       first write after the response changes the staging register seven core
+       cycles after the acknowledge at the earliest, two after the apodization
+       write (the reason of the hold exception on the write data).
+     - ``make stage-hold-check`` (write data steady at every table write of
+       every run); +test=table_rewrite.
+   * - P2
+     - high
+     - A core reset between the delay write and the response could answer
+       SLVERR for a commit whose entry was stored.
+     - The acknowledge and the delay write are made in one cycle and dropped
+       together by a reset in that cycle; the apodization write runs on once
+       the delay write is made, and an acknowledge is kept through the reset.
+     - +test=core_reset; ``make stage-hold-check``.
+   * - P3
+     - medium
+     - A register reset returns ``TABLE_ADDR`` to 0 while an apodization write
+       is due, so it could go to entry 0.
+     - The entry is latched when the request is taken; a request dropped by a
+       register reset before its delay write is abandoned.
+     - +test=table_rewrite (commits cut by a register reset at eight points).
+   * - P4
+     - medium
+     - Frames overlap, so one settings stage would give a frame's later lines
+       the next frame's ``first_slice`` or ``ENV_SHIFT``.
+     - The settings pass to the words' registers at frame cycle 18 and are
+       held there until the next frame's, after the frame's last due cycle;
+       the envelope's taps carry theirs.
+     - +test=first_slice, +test=envelope_switch, ``make lanes8-check``.
+   * - P5
+     - medium
+     - The plan's cascade paragraph set the local sum to zero while imaging
+       was disabled or the register domain in reset, against the interface's
+       rule that accepted frames finish.
+     - The plan now says: outside the due cycles of an accepted frame.
+     - +test=cfg_reset, +test=first_slice.
+   * - P6
+     - low
+     - The port schedule and the pipeline table counted table reads from
+       different edges.
+     - The port schedule counts the cycle in which the address register is
+       loaded, as the pipeline table's F2 row does.
+     - Reading of ``doc/plan.rst``.
+   * - P7
+     - medium
+     - Whether a handshake can complete at the edge that resets the register
+       domain was open.
+     - The slave acts only on a handshake, and the master drops its valids
+       with its reset.
+     - +test=cfg_reset.
+   * - P8
+     - low
+     - The reset counts are exact only for a port change that meets an edge's
+       setup time.
+     - The interface says that edges are counted from the first that samples
+       the new level, which a change inside the setup window may delay by
+       one.
+     - Reading of ``doc/interface.rst``.

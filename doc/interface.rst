@@ -381,11 +381,13 @@ frame bank read and sample write, one bank  the read goes first; the write waits
                                             done before the next sample arrives
 frame table reads and a commit              the commit waits until every frame accepted before it or with it
                                             has made its last delay read, and for a cycle without a delay
-                                            read; while starts are 21 or more cycles apart its write
-                                            response is valid within 22 core cycles of its acceptance
+                                            read; while starts are 21 or more cycles apart the master sees
+                                            ``axi_bvalid`` at a ``cfg_clk`` edge at most 12 cycles of
+                                            ``cfg_clk`` (24 core cycles) after the commit's acceptance
 frame table reads and a table read          the read waits for a cycle without a frame read of its own
-                                            table; while starts are 21 or more cycles apart its read data
-                                            is valid within 22 core cycles of its acceptance
+                                            table; while starts are 21 or more cycles apart the master sees
+                                            ``axi_rvalid`` at a ``cfg_clk`` edge at most 12 cycles of
+                                            ``cfg_clk`` (24 core cycles) after the read's acceptance
 commit and table read, same entry           the read returns the old or the new entry, order free; a read
                                             accepted after the commit's response returns the new one
 two writes, or two reads                    taken one at a time, in bus order

@@ -52,6 +52,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan; the RTL declares the ports with scan_out tied low"
 
+# functional ports in shift mode, where scan_en is timed and no longer holds the scan muxes
+[[crossing]]
+scheme = "other"
+from = ["fe_data", "fe_valid", "fe_first", "seq_start", "seq_depth", "axi_awaddr", "axi_awvalid", "axi_wdata", "axi_wstrb", "axi_wvalid", "axi_bready", "axi_araddr", "axi_arvalid", "axi_rready", "cas_in_valid", "cas_in_line", "cas_in_ref", "cas_in_null_a", "cas_in_null_b"]
+modes = ["shift"]
+reason = "a capture cycle takes these inputs in as the functional mode does, which times them against their own clock; the shift SDC leaves them to that mode, so here they show as unclocked"
+
 # reset ports enter their synchronisers only
 [[crossing]]
 scheme = "reset"
