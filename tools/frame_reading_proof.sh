@@ -5,18 +5,21 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: tools/frame_reading_proof.sh prove|expect-difference BIT FOLDER"
+    echo "usage: tools/frame_reading_proof.sh prove|expect-difference hold|last_read_bit3 FOLDER"
     exit 2
 }
 [ $# -eq 3 ] || usage
 action=$1
-bit=$2
+mutant=$2
 folder=$3
 case "$action" in
     prove|expect-difference) ;;
     *) usage ;;
 esac
-[[ "$bit" =~ ^[0-4]$ ]] || usage
+case "$mutant" in
+    hold|last_read_bit3) ;;
+    *) usage ;;
+esac
 
 : "${SYNTH_TOOL:=gatesyn}" "${EQUIV_TOOL:=eqcheck}" "${THREADS:=4}" "${EQUIV_BUDGET_S:=600}"
 # RTL_DIR names a patched design copy's RTL folder in place of the frozen one
@@ -31,22 +34,33 @@ say() {
     echo "frame_reading_proof: $*"
 }
 
-# Invert one bit of the last weight cycle in a copy of the frame controller
+# Make the mutant in a copy of the two controllers
 rm -rf "$folder"
 mkdir -p "$folder/rtl" "$folder/in"
 folder=$(realpath "$folder")
-frozen=$(sed -n "s/^ *localparam logic \[4:0\] CYCLE_LAST_WEIGHT = 5'd\([0-9]*\);$/\1/p" "$rtl/rxbf_frame.sv")
-if [ -z "$frozen" ]; then
-    say "CYCLE_LAST_WEIGHT not found in $rtl/rxbf_frame.sv, so the proof cannot run"
+cp "$rtl/rxbf_frame.sv" "$rtl/rxbf_table_ctrl.sv" "$folder/rtl/"
+case "$mutant" in
+    hold)
+        # the held commit's own term stuck at 1, so that it follows the newest frame's delay reads
+        file=rxbf_table_ctrl.sv
+        sed -i 's/: hold && frame_reading;/: frame_reading;/' "$folder/rtl/$file"
+        what="the commit hold's own term stuck at 1 in u_table_ctrl.hold" ;;
+    last_read_bit3)
+        file=rxbf_frame.sv
+        frozen=$(sed -n "s/^ *localparam logic \[4:0\] CYCLE_LAST_READ = 5'd\([0-9]*\);$/\1/p" "$rtl/$file")
+        if [ -z "$frozen" ]; then
+            say "CYCLE_LAST_READ not found in $rtl/$file, so the proof cannot run"
+            exit 1
+        fi
+        changed=$((frozen ^ 8))
+        sed -i "s/CYCLE_LAST_READ = 5'd$frozen;/CYCLE_LAST_READ = 5'd$changed;/" "$folder/rtl/$file"
+        what="CYCLE_LAST_READ $frozen turned to $changed (bit 3 inverted)" ;;
+esac
+if cmp -s "$rtl/$file" "$folder/rtl/$file"; then
+    say "the change did not apply to $rtl/$file"
     exit 1
 fi
-changed=$((frozen ^ (1 << bit)))
-sed "s/CYCLE_LAST_WEIGHT = 5'd$frozen;/CYCLE_LAST_WEIGHT = 5'd$changed;/" "$rtl/rxbf_frame.sv" > "$folder/rtl/rxbf_frame.sv"
-if cmp -s "$rtl/rxbf_frame.sv" "$folder/rtl/rxbf_frame.sv"; then
-    say "the change did not apply"
-    exit 1
-fi
-say "CYCLE_LAST_WEIGHT $frozen becomes $changed (bit $bit inverted) in a copy of $rtl/rxbf_frame.sv"
+say "mutant: $what, in a copy of $rtl/$file"
 
 # The wrapper's fraction ports take the widths of the frame controller under proof (release 1.1 widens both)
 in_msb=$(sed -n 's/^ *input  *logic \[\([0-9]*\):0\] *env_fraction,.*$/\1/p' "$rtl/rxbf_frame.sv")
@@ -89,11 +103,11 @@ reference() {
     fi
 }
 reference frozen "$rtl/rxbf_frame.sv" "$rtl/rxbf_table_ctrl.sv" "$wrapper"
-reference changed "$folder/rtl/rxbf_frame.sv" "$rtl/rxbf_table_ctrl.sv" "$wrapper"
+reference changed "$folder/rtl/rxbf_frame.sv" "$folder/rtl/rxbf_table_ctrl.sv" "$wrapper"
 
 say "netlist of the changed RTL"
 "$SYNTH_TOOL" --top $top "${lib_args[@]}" --threads "$THREADS" --same-polarity -o "$folder/in/netlist.v" \
-    "$folder/rtl/rxbf_frame.sv" "$rtl/rxbf_table_ctrl.sv" "$wrapper" > "$folder/synth.log" 2>&1 \
+    "$folder/rtl/rxbf_frame.sv" "$folder/rtl/rxbf_table_ctrl.sv" "$wrapper" > "$folder/synth.log" 2>&1 \
     || { tail -20 "$folder/synth.log"; say "synthesis failed"; exit 1; }
 
 # Compare from a reset of one core cycle, with every register free, so that the changed controller's own
@@ -145,14 +159,14 @@ status=0
 proof frozen || status=$?
 case "$action:$status" in
     prove:0)
-        say "PASS: bit $bit of CYCLE_LAST_WEIGHT changes no output of $top" ;;
+        say "PASS: $what changes no output of $top" ;;
     prove:1)
-        say "FAIL: bit $bit of CYCLE_LAST_WEIGHT changes an output of $top (see $folder/frozen.out)"
+        say "FAIL: $what changes an output of $top (see $folder/frozen.out)"
         exit 1 ;;
     expect-difference:1)
-        say "PASS: the checker finds the difference that bit $bit of CYCLE_LAST_WEIGHT makes" ;;
+        say "PASS: the checker finds the difference that $what makes" ;;
     expect-difference:0)
-        say "FAIL: bit $bit of CYCLE_LAST_WEIGHT was proved to change nothing, which it must not"
+        say "FAIL: $what was proved to change nothing, which it must not"
         exit 1 ;;
     *)
         say "FAIL: no answer (exit $status, see $folder/frozen.out)"
