@@ -4379,6 +4379,18 @@ module rxbf_tb;
         worst_read = max_of(worst_read, waited);
         if (!frames_on) imaging_again();
       end
+
+      // read a word of each table group at every cycle of the frame period
+      for (int offset = 0; offset < gaps[g]; offset++) begin
+        for (int group = 0; group < 2; group++) begin
+          keep_in_window();
+          after_start(offset);
+          timed_read(gaps[g], table_word_addr(3 * group + offset % 3, offset % 4), waited);
+          if (waited < 0) read_lost = 1'b1;
+          worst_read = max_of(worst_read, waited);
+          if (!frames_on) imaging_again();
+        end
+      end
       note($sformatf("longest waits with starts %0d cycles apart: commit %s, read %s", gaps[g],
                      wait_text(worst_commit, commit_lost), wait_text(worst_read, read_lost)));
       if (!commit_lost) $display("FIGURE table_commit_wait_cycles_%0d %0d", gaps[g], worst_commit);

@@ -59,6 +59,24 @@ module rxbf_frame_tables (
 );
 
   logic frame_reading;
+  logic request;
+  logic request_write;
+  logic [7:0] request_entry;
+  logic [2:0] request_table;
+  logic [1:0] request_word;
+
+  // Hold a request's fields while it stands
+  // The register slave sets them at the edge where it raises the request and keeps them, and TABLE_ADDR, until
+  // the request falls; the request may fall at any edge, as a register reset lowers it.
+  always_ff @(posedge clk) begin
+    request <= tbl_req;
+    if (tbl_req && !request) begin
+      request_write <= tbl_write;
+      request_entry <= tbl_entry;
+      request_table <= tbl_table;
+      request_word <= tbl_word;
+    end
+  end
 
   rxbf_frame #(
     .LANES (16)
@@ -113,11 +131,11 @@ module rxbf_frame_tables (
     .weight_entry  (weight_entry),
     .frame_reading (frame_reading),
     .frame_accept  (frame_accept),
-    .tbl_req       (tbl_req),
-    .tbl_write     (tbl_write),
-    .tbl_entry     (tbl_entry),
-    .tbl_table     (tbl_table),
-    .tbl_word      (tbl_word),
+    .tbl_req       (request),
+    .tbl_write     (request_write),
+    .tbl_entry     (request_entry),
+    .tbl_table     (request_table),
+    .tbl_word      (request_word),
     .tbl_ack       (tbl_ack),
     .tbl_rdata     (tbl_rdata),
     .delay_ce      (delay_ce),
