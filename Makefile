@@ -1004,7 +1004,7 @@ abutment-check-fast:
 		ABUTMENT_GRADE="ABUTMENT_PERIOD_PS=892.0 ABUTMENT_HOLD_UNCERTAINTY_PS=10.0 ABUTMENT_SDC=$(abspath constraints/fast/rxbf_func.sdc)"
 
 # Copy point of the zone starts: a write accepted at the edge that ends frame cycle minus 1 applies to the frame,
-# one accepted at the edge that ends frame cycle 0 or later does not, and no frame sees a mix. Release 1.2's RTL
+# one accepted at the edge that ends frame cycle 0 or later does not, and no frame sees a mix. The base's RTL
 # looks the zone up from the register-domain value in frame cycle 1, so it must fail exactly the 32 cases with the
 # write at frame cycle 0 (16 zone starts, two directions).
 COPY_POINT_TESTS = build/copy_point/tests
@@ -1034,18 +1034,18 @@ copy-point-check-netlist: $(FAST_DIR)/rxbf.odb
 
 test-copy-point-fails:
 	@mkdir -p $(COPY_POINT_TESTS)
-	python3 scripts/eco_source.py --out $(COPY_POINT_TESTS)/source
-	@echo "test: release 1.2's RTL must fail the copy-point check at frame cycle 0 alone"
-	@log=$(COPY_POINT_TESTS)/release_1_2.log; \
-	if scripts/copy_point_check.sh --source $(COPY_POINT_TESTS)/source > $$log 2>&1; then \
-		echo "test: release 1.2's RTL passed, which it must not"; exit 1; \
+	python3 scripts/eco_source.py --out $(BUILD)/copy_point_source
+	@echo "test: the base's RTL must fail the copy-point check at frame cycle 0 alone"
+	@log=$(COPY_POINT_TESTS)/base.log; \
+	if scripts/copy_point_check.sh --source $(BUILD)/copy_point_source > $$log 2>&1; then \
+		echo "test: the base's RTL passed, which it must not"; exit 1; \
 	fi; \
 	grep -q "^copy_point: 320 cases run, 32 errors" $$log \
 		|| { echo "test: not 32 errors in 320 cases (see $$log)"; exit 1; }; \
 	errors=$$(grep -c "^copy_point: ERROR " $$log); frame_zero=$$(grep -c "^copy_point: ERROR .* first after 0: " $$log); \
 	test "$$errors" -eq 32 && test "$$frame_zero" -eq 32 \
 		|| { echo "test: $$errors errors, $$frame_zero of them at frame cycle 0, not 32 of 32 (see $$log)"; exit 1; }
-	@echo "test: release 1.2's RTL failed the 32 cases at frame cycle 0, as expected"
+	@echo "test: the base's RTL failed the 32 cases at frame cycle 0, as expected"
 
 # Sign-off of the grade: the whole run on its own configuration, then its own checks
 signoff-fast: fast handoff-fast
