@@ -289,6 +289,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,468 base, 10,520 ECO 1, 10,727 ECO 2 and ECO 3, 11,955 grade, 11,655 3:1
      - 45.78% base, 45.86% ECO 1, 46.17% ECO 2 and ECO 3, 48.00% grade, 47.74% 3:1 (final check)
+   * - `repair_01 <repair_01.rst>`_
+     - 653965f (RTL), 806d95c (flow)
+     - release 1.5's repaired RTL: base on the 4.5:1 die, ECO 1, speed grade and 3:1 outline routed; base's layout groups of sign-off: shift crossings unlisted once scan_en is timed, then listed
+     - +24.0 (flow), +29.4 (sign-off)
+     - 0
+     - +3.1 (flow), +3.5 (sign-off)
+     - 0
+     - 0
+     - 10,637
+     - 46.2% (sign-off)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.
