@@ -299,6 +299,16 @@ FF corner once a clock tree exists.
      - 0
      - 10,637
      - 46.2% (sign-off)
+   * - `release_1_5 <release_1_5.rst>`_
+     - 27a6a14, clean clone
+     - release run of release 1.5: four databases, SIGNOFF PASS base, ECO 1, the speed grade and the 3:1 outline with the release bars, every own check passed, DEF files as in repair_01
+     - +29.4 (base), +29.5 (ECO 1), +31.1 (grade), +21.4 (3:1), sign-off
+     - 0
+     - +3.5, +6.5, +8.5, +8.9 (sign-off)
+     - 0
+     - 0
+     - 10,637 (base)
+     - 46.21% (base, final check)
 
 The function's own runs have records of their own: `mutants_01 <mutants_01.rst>`_
 names the two survivors of the mutation check and how each is answered.

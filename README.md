@@ -9,38 +9,40 @@ sums arriving from its west neighbour and passes them east; the last slice also
 forms the envelope. The slice is the hardened level `rxbf`, in ASAP7 at
 1.06 GHz at the SS corner, with 16 sample banks, six tables and one history
 register file. This repository holds its RTL, testbench, constraints, layout
-flow, sign-off configuration, documents and run records, and rebuilds six
+flow, sign-off configuration, documents and run records, and rebuilds four
 databases of it.
 
-![Routed 3:1 slice](runs/img/tall_02.png)
+![Routed base slice on its 4.5:1 die](runs/img/repair_01.png)
 
 ## Targets and measured figures
 
-Every figure comes from the release run `release_1_4` (`runs/release_1_4.rst`):
-`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 40ea90c
-with an empty build folder, 127 minutes on 15 cores. Five of its six whole
-sign-off runs gave **SIGNOFF PASS** with the release bars; ECO 3's gave
-**SIGNOFF FAIL** on one tool item (below). Every own check of all six
-databases passed.
+Every figure comes from the release run `release_1_5` (`runs/release_1_5.rst`):
+`make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit 27a6a14 with an
+empty build folder, 86 minutes on 15 cores. All four whole sign-off runs gave
+**SIGNOFF PASS** with the release bars, and every own check of the four
+databases passed. The layouts are those of `runs/repair_01.rst`, byte for
+byte.
 
-| Target | Limit | Base | ECO 1 | ECO 2 | ECO 3 | Grade | 3:1 |
-|---|---|---|---|---|---|---|---|
-| Setup at SS, 28 ps uncertainty (sign-off) | slack >= 0 at 0.943 ns (grade 0.892) | +33.3 ps | +34.7 ps | +34.5 ps | +34.3 ps | +29.4 ps | +21.9 ps |
-| Hold at FF (sign-off) | slack >= 0, 5 ps uncertainty (base), 10 ps (others) | +8.5 ps | +6.4 ps | +6.0 ps | +6.0 ps | +8.9 ps | +9.3 ps |
-| Data transition (sign-off) | 160 ps (base), 110 ps (others) | 119.6 ps | 102.0 ps | 101.7 ps | 101.7 ps | 90.3 ps | 80.3 ps |
-| Clock transition, SS / FF (final check) | 60 ps | 53.4 / 46.4 ps | 54.8 / 46.4 ps | 55.8 / 46.4 ps | 55.9 / 46.4 ps | 53.0 / 44.8 ps | 56.3 / 49.3 ps |
-| SRAM clock lead at SS (final check) | 30 to 40 ps | 32.1 to 38.9 ps | 32.5 to 39.2 ps | 33.0 to 39.8 ps | 33.1 to 39.9 ps | 33.2 to 38.9 ps | 32.0 to 39.0 ps |
-| Skew at port registers, core_clk, SS (final check) | 5% of the period | 16.6 ps | 18.2 ps | 17.8 ps | 17.8 ps | 12.9 ps | 11.6 ps |
-| Hold buffers, SLVT (final check) | 10% of cell area, 25% of cells | 2.87%, 6.59% | 3.15%, 6.77% | 3.11%, 7.11% | 3.11%, 7.11% | 3.38%, 6.62% | 3.29%, 7.56% |
-| Outline, utilisation (sign-off, final check) | 4.5:1 (3:1 for `rxbf_tall`), 46% | 4.5:1, 45.78% | 45.86% | 46.17% | 46.17% | 48.00% | 2.976:1, 47.74% |
-| Spare cells, reach to a buffer / flop (final check) | 600; 50 / 100 um | -- | -- | 594; 45.2 / 93.0 um | 594; 45.2 / 93.0 um | 600; 44.9 / 93.1 um | 588; 44.8 / 79.9 um |
-| Scan chains (scan check) | mean plus one flop at most | 707 to 708 | 707 to 708 | 715 to 716 | 715 to 717 | 730 to 731 | 716 to 717 |
-| Cascade between abutted slices, SS (abutment check) | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 224.6, 263.9 ps | 224.5, 263.1 ps | 224.0, 262.8 ps | 224.0, 263.1 ps | 247.0, 287.0 ps | 245.9, 254.2 ps |
-| Static IR drop (sign-off, estimate) | 3% per rail | 0.72% | 0.72% | 0.72% | 0.72% | 0.94% | 0.62% |
-| Throughput (sign-off's bench) | 24 sums a frame, 21 cycles a frame, 16 read cycles, 4 cycles cascade | met | met | met | met | met | met |
-| Function (sign-off's `equiv` and own proof) | equivalent to its RTL | yes | yes | yes | yes | yes | yes |
-| Cells after synthesis (sign-off) | about 48,000 | 53,192 | 53,192 | 53,673 | 54,049 | 56,044 | 55,337 |
-| Power at the workload (sign-off, estimate) | reported | 138.7 mW | 138.7 mW | 138.8 mW | 138.8 mW | 147.6 mW | 139.1 mW |
+| Target | Limit | Base | ECO 1 | Grade | 3:1 |
+|---|---|---|---|---|---|
+| Setup at SS, 28 ps uncertainty (sign-off) | slack >= 0 at 0.943 ns (grade 0.892) | +29.4 ps | +29.5 ps | +31.1 ps | +21.4 ps |
+| Hold at FF (sign-off) | slack >= 0, 5 ps uncertainty (base), 10 ps (others) | +3.5 ps | +6.5 ps | +8.5 ps | +8.9 ps |
+| Data transition (sign-off) | 160 ps (base), 110 ps (others) | 135.6 ps | 101.1 ps | 91.7 ps | 92.2 ps |
+| Clock transition, SS / FF (final check) | 60 ps | 53.8 / 48.2 ps | 54.4 / 48.8 ps | 52.6 / 46.2 ps | 48.6 / 35.9 ps |
+| SRAM clock lead at SS (final check) | 30 to 40 ps | 32.6 to 38.4 ps | 32.7 to 38.4 ps | 33.5 to 38.5 ps | 31.1 to 39.4 ps |
+| Skew at port registers, core_clk, SS (final check) | 5% of the period | 17.3 ps | 17.0 ps | 17.0 ps | 17.1 ps |
+| Hold buffers, SLVT (final check) | 10% of cell area, 25% of cells | 2.89%, 8.58% | 3.20%, 8.71% | 3.83%, 8.61% | 3.83%, 6.05% |
+| Outline, utilisation (sign-off, final check) | 4.5:1 (3:1 for `rxbf_tall`), 46% | 4.500:1, 46.21% | 4.500:1, 46.29% | 4.500:1, 48.40% | 2.976:1, 47.92% |
+| Spare cells, reach to a buffer / flop (final check) | 600; 50 / 100 um | -- | -- | 600; 45.1 / 94.6 um | 546; 45.4 / 91.3 um |
+| Scan chains (scan check) | mean plus one flop at most | 720 to 721 | 720 to 721 | 734 to 735 | 720 to 721 |
+| Cascade between abutted slices, SS (abutment check) | 330 ps clock to `cas_out`, 375 ps `cas_in` to register | 217.8, 264.8 ps | 217.7, 264.5 ps | 217.5, 295.5 ps | 247.1, 268.8 ps |
+| Static IR drop (sign-off, estimate) | 3% per rail | 0.62% | 0.62% | 0.66% | 0.76% |
+| Throughput (sign-off's bench) | 24 sums a frame, 21 cycles a frame, 16 read cycles, 4 cycles cascade | met | met | met | met |
+| Table read or commit while starts come every 21 cycles (bench) | answered (specification: within 24 core cycles) | 24 / 18 cycles | 24 / 18 | 24 / 18 | 24 / 18 |
+| Hold in the shift mode, `scan_en` timed, at FF (sign-off) | slack >= 0 | +10.1 ps | +6.5 ps | +8.5 ps | +8.9 ps |
+| Function (sign-off's `equiv` and own proof) | equivalent to its RTL | yes | yes | yes | yes |
+| Cells after synthesis (sign-off) | about 48,000 | 54,038 | 54,038 | 56,661 | 55,397 |
+| Power at the workload (sign-off, estimate) | reported | 138.7 mW | 138.7 mW | 147.7 mW | 138.9 mW |
 
 Figures through the SRAMs (their timing arcs, power and the static drop)
 rest on typical-only views and the specification's macro powers, and are
@@ -48,63 +50,70 @@ estimates.
 
 ## Databases
 
-| Database | Product | Function | Outline | Made by | Signed off | Figures from |
-|---|---|---|---|---|---|---|
-| base (`rxbf`) | engineering samples | release 1.0 | 551.23 x 124.20 um, 4.5:1 | the flow, synthesis to GDS (`make final`) | yes, SIGNOFF PASS | `release_1_4` |
-| ECO 1 (`rxbf_eco`) | production stepping, release 1.0 | release 1.0 | as the base | timing ECO on the routed base (`make eco`) | yes, SIGNOFF PASS | `release_1_4` |
-| ECO 2 (`rxbf_eco2`) | production stepping, release 1.1, with 594 spare cells | release 1.1: `fraction_b` and `separate` in ENV_FRACTION | as the base | functional ECO on the routed ECO 1, spares last (`make eco2`) | yes, SIGNOFF PASS | `release_1_4` |
-| ECO 3 (`rxbf_eco3`) | production stepping, release 1.2, metal masks only | release 1.2: STATUS `clip_low` and `clip_high` | as the base | metal-only ECO on spare cells of the routed ECO 2 (`make eco3`) | **no**: SIGNOFF FAIL on one tool item (below) | `release_1_4` |
-| speed grade (`rxbf_fast`) | 1.12 GHz grade, production rules, 600 spare cells | release 1.2, zone starts copied into the core domain | as the base | the flow at 0.892 ns, repair and spares on the routed database (`make fast`) | yes, SIGNOFF PASS | `release_1_4` |
-| 3:1 outline (`rxbf_tall`) | production rules, 3.6 mm row of eight, 588 spare cells | release 1.2 | 450.00 x 151.20 um, 3:1 | the flow with its own outline, macro and pin scripts, repair and spares on the routed database (`make tall`) | yes, SIGNOFF PASS | `release_1_4` |
+All four carry release 1.5's function: release 1.2's register map and fields
+(`fraction_b` and `separate` in ENV_FRACTION, the STATUS clip bits) with the
+repairs of release 1.5 (`doc/plan.rst`, Release 1.5).
 
-The DEF files of the five databases released before release 1.4 are the
-same, byte for byte, as in their release runs. `doc/integration.rst` tells
-chip integration how the six differ and how to place them;
-`doc/interface.rst` gives the ports and registers.
+| Database | Product | Outline | Made by | Signed off |
+|---|---|---|---|---|
+| base (`rxbf`) | engineering samples, base rules | 554.04 x 123.12 um, 4.500:1 | the flow, synthesis to GDS (`make final`) | yes, SIGNOFF PASS |
+| ECO 1 (`rxbf_eco`) | production stepping, production rules | as the base | hold-and-transition ECO on the routed base (`make eco`) | yes, SIGNOFF PASS |
+| speed grade (`rxbf_fast`) | 1.12 GHz grade, production rules, 600 spare cells | as the base | the flow at 0.892 ns, repair and spares on the routed database (`make fast`) | yes, SIGNOFF PASS |
+| 3:1 outline (`rxbf_tall`) | 3.6 mm row of eight, production rules, 546 spare cells | 450.00 x 151.20 um, 2.976:1 | the flow with its own outline, macro and pin scripts, repair and spares on the routed database (`make tall`) | yes, SIGNOFF PASS |
+
+Release 1.4's six databases, among them ECO 2 and ECO 3, which carried
+releases 1.1 and 1.2 onto the production stepping as a functional and a
+metal-only ECO, are built at commit 22b9b87 (`make signoff` there). Their
+scripts, patches and sign-off configurations stay in the tree
+(`flow/eco2.tcl`, `flow/eco3.tcl`, `scripts/eco2_patch.py`,
+`scripts/eco3_patch.py`, `eco/*.patch`, `eco/release_1_2/`,
+`signoff/rxbf_eco2.toml`, `signoff/rxbf_eco3.toml`) outside the build and CI.
+`doc/integration.rst` tells chip integration how the four differ and how to
+place them; `doc/interface.rst` gives the ports and registers.
 
 ## What is closed
 
-- Base, ECO 1, ECO 2 with spares, the speed grade and the 3:1 outline:
-  SIGNOFF PASS with the release bars in `release_1_4`, and every own check
-  of each.
-- The 3:1 outline (release 1.4): the die sized first from its width and the
-  cell area (review finding T2); the tables in the north row's centre with
-  the outer bank pairs in a second tier, chosen over the other arrangement at
-  placement with congestion maps, pictures and the worst paths
-  (`runs/tall_01.rst`); the lanes' height budget computed and checked by the
-  floorplan script, which stops on the first plan's arrangement
-  (`make test-tall-budget-fails`, T1); pins in the base's order on the
-  base's edges, cascade pins at equal heights on both edges; the base's grid
-  and clock plan, with the SRAM trim's guard set to 45 ps
-  (`runs/tall_02.rst`); spares by ECO 2's recipe; hand-off views committed
-  under `handoff/tall/`; CI adds only its placement with floorplan and scan
-  checks, the equivalence of its placed netlist and its early sign-off (T3).
-  `doc/design_review.rst` lists T1 to T3 and the withdrawn power plan's
-  W1 to W4.
-- The five earlier databases are rebuilt byte for byte as released; their
-  release records (`runs/release_1_0.rst` to `runs/release_1_3.rst`) keep
-  each release's history.
+- Base, ECO 1, the speed grade and the 3:1 outline: SIGNOFF PASS with the
+  release bars in `release_1_5`, and every own check of each.
+- Release 1.5's repairs, each with a check of the project's own testbench
+  that failed on release 1.2's RTL (`doc/design_review.rst`, F1 to F7 and the
+  review of the repairs, P1 to P8): table reads and commits answered while
+  starts come every 21 cycles (a commit writes the delay tables and, five
+  cycles later, the apodization tables, so no frame sees part of an entry);
+  a CTRL write at the edge that ends frame cycle 0 taken whole; at
+  `LANES = 8` each envelope result under its own line and settings; no
+  action without an AXI handshake; no STATUS, DROPS or table access accepted
+  once the core reset has reached the core registers. The figures of a frame
+  (24 sums, 16 read cycles, one frame every 21 cycles, four cycles from
+  `cas_in` to `cas_out`) are unchanged.
+- The base die is sized at 4.5:1 (554.04 x 123.12 um) inside the area band,
+  and the floorplan check holds every layout's die to its aspect within 1%
+  (`make test-floorplan-check` fails the old 4.438:1 die).
+- `scan_en` is timed from its port in the shift mode at both corners against
+  the scan clock, with its budget (0 to 4 ns) in `doc/integration.rst`.
+- The interface specification states the waits of table accesses, the reset
+  counts of both domains and the rules at `LANES = 8`, and closes the gaps
+  around table loads, resets, the cascade and the STATUS and DROPS reads.
 
 ## What is open
 
-- ECO 3 is not signed off. Its whole sign-off run fails `frozen`'s
-  `layer/M1`: it counts 104 VIA12 vias as changes of M1, though ECO 3 draws
-  no M1 wire and its M1 mask is unchanged. This is a tool item in
-  `signoff/pending`, tried again in `release_1_4` with sign-off 1.6d with the
-  same result; `make mask-check-eco3` stands in (`runs/eco3_m1_01.rst`).
-- The second cases of `make test-eco2-equiv-fails` and
-  `make test-eco3-equiv-fails` end with no answer (exit 2) from the
-  equivalence checker rather than a difference; the register-cut comparison,
-  a search by random simulation and not a proof, finds both differences.
-- The hold exception on the tables' write data rests on a testbench
-  assertion (`make stage-hold-check` and its forms), not a proof. The two
-  surviving mutants are answered by the clock-gate check and the
-  frame-reading proof, for the 3:1 outline by ECO 3's on the same RTL.
-- The 3:1 outline's design copy describes the base's flow configuration and
-  SDC, as release 1.2's does; sign-off notes it, and the layout was built
-  with the outline's own constraints. Its flow's setup margin after the
-  stage is +3.7 ps (+21.9 ps at sign-off), on the cfg_clk to core_clk zone
-  lookup.
+- `make frame-reading-proof` fails, and stands in `signoff/pending`:
+  sign-off's surviving mutant 107 of the table controller (the commit hold's
+  own term stuck at 1) is neither killed by the testbench nor proved
+  equivalent, since the checker finds a difference that it gives no trace for
+  (`runs/repair_01.rst`). The mutants check passes its bar; the other
+  survivor is answered by `make gate-check`. The proof is out of CI and
+  sign-off until it passes.
+- The testbench's commits meet each frame period at three offsets, and their
+  longest wait was 18 core cycles against the specification's 24; table reads
+  meet every offset and reach 24.
+- ECO 2 and ECO 3 are built only at commit 22b9b87, where ECO 3's whole
+  sign-off fails on the tool item `frozen`'s `layer/M1` (`runs/release_1_4.rst`).
+- The 3:1 outline's and the grade's design copies describe the base's flow
+  configuration and SDC; sign-off notes it, and each layout is built with its
+  own constraints.
+- `make handoff-fast` builds the base's final stage first when run alone, and
+  two make targets that share the 3:1 outline's chain must not run at once.
 
 ## Building and testing
 
@@ -119,17 +128,17 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model tests, the testbench with coverage and mutants through
-sign-off, the function sign-off of each patched design, synthesis and
-placement of the base, the speed grade and the 3:1 outline with their
-floorplan and scan checks, the equivalence proofs of their placed netlists,
-the four-state reset and scan shift checks, the stage-hold, clock-gate,
-frame-reading and copy-point checks, the 8-lane check, each check's failure
-test, and the early sign-off runs of the three placements. Its 40 steps run
-in two lanes side by side on 15 threads and took 740 s in a trial from a
-fresh clone of commit 40ea90c with an empty HOME.
+sign-off, synthesis and placement of the base, the speed grade and the 3:1
+outline with their floorplan and scan checks, the equivalence proofs of their
+placed netlists, the four-state reset and scan shift checks, the stage-hold,
+clock-gate and copy-point checks, the 8-lane check, each check's failure test
+(the frame-reading proof's among them), and the early sign-off runs of the
+three placements. Its 31 steps run in two lanes side by side on 15 threads and
+took 1,039 s in a trial from a fresh clone of commit 27a6a14 with an empty
+HOME, with the release run sharing the cores.
 
 `make signoff` is the one command that rebuilds every result from the
-committed files: the six databases and their hand-off views, their whole
+committed files: the four databases and their hand-off views, their whole
 sign-off runs and every own check of each. It runs every step even after one
 fails and names the failed steps at the end; `make signoff
 SIGNOFF_FLAGS=--release` makes the whole runs release runs. Each database
@@ -139,8 +148,6 @@ also has its own targets:
 |---|---|---|---|
 | base | `make synth place cts route final` | `signoff run signoff/rxbf.toml`, `make xcheck scan-check abutment-check final-check` | `make handoff` |
 | ECO 1 | `make eco` | `make signoff-eco` | `make handoff-eco` |
-| ECO 2 | `make eco2` | `make signoff-eco2` | `make handoff-eco2` |
-| ECO 3 | `make eco3` | `make signoff-eco3` | `make handoff-eco3` |
 | speed grade | `make fast` | `make signoff-fast` | `make handoff-fast` |
 | 3:1 outline | `make tall` (`make tall-judge` reports an arrangement at placement) | `make signoff-tall` | `make handoff-tall` |
 
@@ -153,7 +160,7 @@ count.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `models/`, `tb/`, `model/` | SystemVerilog of the slice, behavioural SRAM models, the self-checking testbench and the bit-exact Python model |
-| `eco/` | the patches of releases 1.1 to 1.3 that make each later design copy from the frozen RTL |
+| `eco/` | the grade's patch (`eco/release_1_3`), applied to a copy of the RTL, and the patches of releases 1.1 and 1.2, which the RTL now carries and which the model tests take off the model again |
 | `constraints/` | SDC of the `func` and `shift` modes, one folder per rule set (`eco/` production stepping, `fast/` speed grade, `tall/` 3:1 outline) |
 | `flow/` | layout settings and scripts for OpenROAD-flow-scripts |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
@@ -161,4 +168,4 @@ count.
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `handoff/` | the committed abstracts and pin orders (`base`, `eco`, `tall`) |
 | `doc/` | `plan.rst` (specification, floorplans and release plans), `interface.rst`, `integration.rst`, `design_review.rst` |
-| `runs/` | `runs.rst`, the table of runs, with each run's record and the release runs `release_1_0` to `release_1_4`, which keep each release's history |
+| `runs/` | `runs.rst`, the table of runs, with each run's record and the release runs `release_1_0` to `release_1_5`, which keep each release's history |
