@@ -1134,7 +1134,7 @@ The die 4.438:1, the core 4.5:1             the die is sized at 4.5:1 (Outline)
 
 The repairs keep every stated figure: 24 sums and 16 read cycles a frame, a
 frame every 21 cycles, four cycles from ``cas_in`` to ``cas_out``, the due
-cycles and the envelope's output cycles. They add about 80 registers (the
+cycles and the envelope's output cycles. They add about 70 registers (the
 apodization write's five stages and entry, the taps' tags, two reset flops).
 
 The repair of the core reset changes the reset count of the core domain from
