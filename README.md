@@ -134,8 +134,8 @@ placed netlists, the four-state reset and scan shift checks, the stage-hold,
 clock-gate and copy-point checks, the 8-lane check, each check's failure test
 (the frame-reading proof's among them), and the early sign-off runs of the
 three placements. Its 31 steps run in two lanes side by side on 15 threads and
-took 1,039 s in a trial from a fresh clone of commit 27a6a14 with an empty
-HOME, with the release run sharing the cores.
+took 875 s in a trial from a fresh clone of commit 0aa7fed with an empty
+HOME.
 
 `make signoff` is the one command that rebuilds every result from the
 committed files: the four databases and their hand-off views, their whole
