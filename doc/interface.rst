@@ -257,9 +257,7 @@ where the fractions are unsigned, in units of 1/256. F_a is
 ``ENV_FRACTION.fraction``. F_b is ``ENV_FRACTION.fraction_b`` when
 ``ENV_FRACTION.separate`` is 1, and ``ENV_FRACTION.fraction`` when it is 0.
 With F_b equal to F_a the result is release 1.0's
-``M_ref - ((ENV_FRACTION * (M_a + M_b)) >> 8)`` for every input. Only release
-1.1 of the production stepping has ``fraction_b`` and ``separate`` (see
-`Databases and releases`_), so in every other database F_b is always F_a.
+``M_ref - ((ENV_FRACTION * (M_a + M_b)) >> 8)`` for every input.
 
 Each result appears on ``env_valid``, ``env_line`` and ``env_data`` for one
 cycle, in frame order, and no later than frame cycle 96. ``env_valid`` is 0 in
@@ -294,10 +292,8 @@ frames of consecutive depth d after the reset (a result at depth d reads the
 entries of depths d - 14 to d of its line). From that clear on, the bits follow
 the rules above exactly.
 
-Only release 1.2 has the clip bits (see `Databases and releases`_); in every
-other database bits 4..3 of STATUS read 0. Software that tests STATUS against
-zero, rather than testing its named bits, sees the clip bits, and on release
-1.2 takes a clipped result for an error.
+Software that tests STATUS against zero, rather than testing its named bits,
+takes a clipped result for an error.
 
 Register interface
 ------------------
